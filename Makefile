@@ -178,7 +178,8 @@ check-layout-bad: | $(FLOW_BUILD)/3_1_global_place.odb
 	grep -q 'list_data\[0\] is on the west edge' $(FLOW_BUILD)/logs/check_layout_bad.txt && \
 	grep -q '^FAIL keep-out' $(FLOW_BUILD)/logs/check_layout_bad.txt && \
 	grep -q 'has orientation R180' $(FLOW_BUILD)/logs/check_layout_bad.txt && \
-	grep -q 'no VDD square at the bump (25, 25)' $(FLOW_BUILD)/logs/check_layout_bad.txt && \
+	grep -q 'bump (25, 25) has no VDD strap' $(FLOW_BUILD)/logs/check_layout_bad.txt && \
+	grep -q 'VDD M9 box .* is 4.00 um wide' $(FLOW_BUILD)/logs/check_layout_bad.txt && \
 	grep -q 'utilization .* at floorplan' $(FLOW_BUILD)/logs/check_layout_bad.txt
 
 clean-flow:

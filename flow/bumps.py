@@ -4,7 +4,8 @@ import argparse
 PITCH = 50.0
 OFFSET = 25.0
 PAD = 16.0
-SOURCE_STEP = 6.0
+SOURCE_ACROSS = 5.0  # two strap pitches, so every point is on a strap centre
+SOURCE_ALONG = 6.0
 EDGE = 0.5
 
 
@@ -25,15 +26,15 @@ def bumps(width, height):
     return found
 
 
-# Sign-off feeds each rail at points of its own pads: a 3 x 3 grid over each 16 um pad. A pad near the die's
-# edge is cut there, and so are its points.
+# Sign-off feeds each rail at points of its own pads: a 3 x 3 grid on the centres of the pad's vertical M9 straps.
+# A pad near the die's edge is cut there, and so are its points.
 def sources(width, height, rail):
     points = []
     for x, y, bump_rail in bumps(width, height):
         if bump_rail != rail:
             continue
-        for dx in (-SOURCE_STEP, 0.0, SOURCE_STEP):
-            for dy in (-SOURCE_STEP, 0.0, SOURCE_STEP):
+        for dx in (-SOURCE_ACROSS, 0.0, SOURCE_ACROSS):
+            for dy in (-SOURCE_ALONG, 0.0, SOURCE_ALONG):
                 px, py = x + dx, y + dy
                 if EDGE < px < width - EDGE and EDGE < py < height - EDGE:
                     points.append((px, py))

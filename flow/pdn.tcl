@@ -85,9 +85,9 @@ proc vias {net {bottom *}} {
 set die [$block getDieArea]
 
 # BUMP PADS
-# Each bump lands on a square of M9 of its own rail that ends on strap edges, or at the die's edge where the bump
-# is near it. The other rail's M9 straps stop 1 um short of it, and the pad's own M8 straps below get vias where
-# those straps were.
+# Each bump lands on a square window of M9 straps of its own rail that ends on strap edges, or at the die's edge
+# where the bump is near it. The pad is not one solid box, since the deck allows no M9 wider than 2 um. The other
+# rail's straps stop 1 um short of the window, and strap pieces of the pad's rail take their place inside it.
 set m9 [$tech findLayer M9]
 set clearance [dbu 1.0]
 set straps [dict create VDD [shapes VDD M9] VSS [shapes VSS M9]]
@@ -110,7 +110,7 @@ foreach {x y rail} [exec python3 $flow_dir/bumps.py [um [$die xMax]] [um [$die y
   set x2 [expr {min([$die xMax], [dbu $x] + $half)}]
   set y1 [expr {max([$die yMin], [dbu $y] - $half)}]
   set y2 [expr {min([$die yMax], [dbu $y] + $half)}]
-  lappend pads [list $rail $x1 $y1 $x2 $y2]
+  lappend pads [list $rail $x1 $y1 $x2 $y2 $x $y]
   puts [format "Bump %s at (%.1f, %.1f): pad %.2f x %.2f um" $rail $x $y [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]]]
 }
 
@@ -122,7 +122,7 @@ foreach net {VDD VSS} {
       lassign $pad rail x1 y1 x2 y2
       if {$rail ne $net && [overlaps $strap $x1 [expr {$y1 - $clearance}] $x2 [expr {$y2 + $clearance}]]} {
         lappend gaps [list [expr {$y1 - $clearance}] [expr {$y2 + $clearance}]]
-        lappend cuts [list [expr {([$strap xMin] + [$strap xMax]) / 2}] $pad]
+        lappend cuts [list [$strap xMin] [$strap xMax] $pad]
       }
     }
     if {![llength $gaps]} continue
@@ -150,37 +150,23 @@ foreach net {VDD VSS} {
     }
   }
 
-  # Pads of the other rail now stand where this rail's straps were: they get those straps' vias down to M8.
+  # A pad of the other rail gets a strap piece of its own rail where each of this rail's straps was cut, with vias
+  # down to its rail's M8 straps.
   set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
   set own_via [lindex [vias $other M8] 0]
   set swire [$own_via getSWire]
   set m8_straps [shapes $other M8]
   foreach cut $cuts {
-    lassign $cut via_x pad
+    lassign $cut sx1 sx2 pad
     lassign $pad rail x1 y1 x2 y2
+    odb::dbSBox_create $swire $m9 $sx1 $y1 $sx2 $y2 STRIPE
     foreach strap $m8_straps {
       if {[$strap yMin] >= $y1 && [$strap yMax] <= $y2} {
-        odb::dbSBox_create $swire [$own_via getBlockVia] $via_x [expr {([$strap yMin] + [$strap yMax]) / 2}] STRIPE
+        odb::dbSBox_create $swire [$own_via getBlockVia] [expr {($sx1 + $sx2) / 2}] \
+          [expr {([$strap yMin] + [$strap yMax]) / 2}] STRIPE
       }
     }
   }
-}
-
-set bterms [dict create]
-foreach pad $pads {
-  lassign $pad rail x1 y1 x2 y2
-  set net [$block findNet $rail]
-  set via [lindex [vias $rail M8] 0]
-  odb::dbSBox_create [$via getSWire] $m9 $x1 $y1 $x2 $y2 STRIPE
-  if {![dict exists $bterms $rail]} {
-    set bterm [odb::dbBTerm_create $net $rail]
-    $bterm setSigType [$net getSigType]
-    $bterm setIoType INOUT
-    dict set bterms $rail $bterm
-  }
-  set bpin [odb::dbBPin_create [dict get $bterms $rail]]
-  odb::dbBox_create $bpin $m9 $x1 $y1 $x2 $y2
-  $bpin setPlacementStatus FIRM
 }
 
 # MONITOR KEEP-OUT
@@ -210,6 +196,30 @@ foreach net {VDD VSS} {
       odb::dbSBox_destroy $strap
     }
   }
+}
+
+# BUMP PINS
+# Each strap of a pad gives its rail's pin one box, cut to the pad's window.
+set bterms [dict create]
+foreach pad $pads {
+  lassign $pad rail x1 y1 x2 y2 x y
+  set net [$block findNet $rail]
+  if {![dict exists $bterms $rail]} {
+    set bterm [odb::dbBTerm_create $net $rail]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    dict set bterms $rail $bterm
+  }
+  set count 0
+  foreach strap [shapes $rail M9] {
+    if {![overlaps $strap $x1 $y1 $x2 $y2]} continue
+    set bpin [odb::dbBPin_create [dict get $bterms $rail]]
+    odb::dbBox_create $bpin $m9 [expr {max($x1, [$strap xMin])}] [expr {max($y1, [$strap yMin])}] \
+      [expr {min($x2, [$strap xMax])}] [expr {min($y2, [$strap yMax])}]
+    $bpin setPlacementStatus FIRM
+    incr count
+  }
+  puts [format "Bump %s at (%.1f, %.1f): %d pin straps" $rail $x $y $count]
 }
 
 # CHECKS

@@ -25,19 +25,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# BUMP SQUARE REMOVED
-# The VDD square under the bump at (25, 25)
+# BUMP STRAPS REMOVED
+# The VDD strap pieces that stand in for VSS straps under the bump at (25, 25)
 set bump [expr {25 * $dbu}]
+set reach [expr {round(8.5 * $dbu)}]
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
     if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-    if {[$box xMin] <= $bump && [$box xMax] >= $bump && [$box yMin] <= $bump && [$box yMax] >= $bump &&
-        [$box getDX] >= 10 * $dbu && [$box getDY] >= 10 * $dbu} {
+    if {[$box xMin] >= $bump - $reach && [$box xMax] <= $bump + $reach &&
+        [$box yMin] >= $bump - $reach && [$box yMax] <= $bump + $reach} {
+      puts [format "bump: removed the VDD strap at x %.2f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
       odb::dbSBox_destroy $box
-      puts "bump: removed the VDD square at (25, 25)"
     }
   }
 }
+
+# WIDE M9
+set swire [lindex [[$block findNet VDD] getSWires] 0]
+odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M9] [expr {48 * $dbu}] [expr {45 * $dbu}] \
+  [expr {52 * $dbu}] [expr {55 * $dbu}] STRIPE
+puts "width: a 4 um VDD M9 box at (48, 45)"
+
 write_db $::env(FLOW_BUILD)/check_layout_bad.odb
 
 # FLOORPLAN OVER ITS UTILIZATION

@@ -16,7 +16,10 @@ MIN_CHANNEL = 14.0
 BUMP_REACH = 40.0  # from an SRAM's centre to the nearest bump of each rail; a die corner can be 60 um away
 BUMP_PITCH = 50.0
 BUMP_OFFSET = 25.0
-BUMP_SQUARE = 10.0  # the smallest side of a bump square; straps are 1.5 um wide
+BUMP_WINDOW = 16.0  # the side of the M9 strap window that a bump lands on
+STRAP_PITCH = 2.5  # M9 strap centres, alternating VDD and VSS
+STRAP_WIDTH = 1.5
+POWER_WIDTH = 2.0  # the deck's widest M9 (M9.W.5), held on M8 too
 CHAINS = 16
 FABRIC_CHAIN = 15
 CHAIN_SPREAD = 0.05  # among the core chains; the hclk chain holds every hclk flop
@@ -273,43 +276,88 @@ def check_srams(geometry, srams):
 
 
 # BUMP MAP
-# Every bump that falls on the die lands on an M9 square of its own rail, and sign-off feeds each rail only inside
-# its own squares.
+# Every bump that falls on the die lands on a window of M9 straps of its own rail, with no M9 of the other rail in
+# it, and sign-off feeds each rail only on its own straps there.
 def check_bumps(geometry):
     problems = []
-    squares = {"VDD": [], "VSS": []}
-    for rail in squares:
+    straps = {"VDD": [], "VSS": []}
+    vias = {"VDD": [], "VSS": []}
+    for rail in straps:
         net = geometry.block.findNet(rail)
         if net is None:
             problems.append(f"no {rail} net")
             continue
         for swire in net.getSWires():
             for box in swire.getWires():
-                if box.isVia() or box.getTechLayer().getName() != "M9":
-                    continue
-                x1, y1, x2, y2 = geometry.um(box)
-                if min(x2 - x1, y2 - y1) >= BUMP_SQUARE:
-                    squares[rail].append((x1, y1, x2, y2))
-    inside = [(x, y, rail) for x, y, rail in bumps(geometry) if x < geometry.width and y < geometry.height]
-    for x, y, rail in inside:
+                if box.isVia():
+                    via = box.getBlockVia() or box.getTechVia()
+                    if via.getTopLayer().getName() == "M9":
+                        vias[rail].append(geometry.um(box))
+                elif box.getTechLayer().getName() == "M9":
+                    straps[rail].append(geometry.um(box))
+
+    half = BUMP_WINDOW / 2
+    pads = [(x, y, rail, (max(0.0, x - half), max(0.0, y - half), min(geometry.width, x + half),
+                          min(geometry.height, y + half)))
+            for x, y, rail in bumps(geometry) if x < geometry.width and y < geometry.height]
+    for x, y, rail, window in pads:
+        missing = []
+        for step in range(-int(half // STRAP_PITCH), int(half // STRAP_PITCH) + 1):
+            centre = x + step * STRAP_PITCH
+            if centre - STRAP_WIDTH / 2 < 0.0 or centre + STRAP_WIDTH / 2 > geometry.width:
+                continue
+            if not any(x1 <= centre <= x2 and y1 <= window[1] and y2 >= window[3] for x1, y1, x2, y2 in straps[rail]):
+                missing.append(f"{centre:.1f}")
+        if missing:
+            problems.append(f"the bump ({x:.0f}, {y:.0f}) has no {rail} strap at x {', '.join(missing)}")
         other = "VSS" if rail == "VDD" else "VDD"
-        if not any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in squares[rail]):
-            problems.append(f"no {rail} square at the bump ({x:.0f}, {y:.0f})")
-        if any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in squares[other]):
-            problems.append(f"a {other} square covers the {rail} bump ({x:.0f}, {y:.0f})")
+        for kind, boxes in (("strap", straps[other]), ("via", vias[other])):
+            for box in boxes:
+                if overlaps(box, window):
+                    problems.append(f"{other} M9 {kind} at ({box[0]:.2f}, {box[1]:.2f}) lies in the window of the "
+                                    f"{rail} bump ({x:.0f}, {y:.0f})")
 
     sources = tomllib.loads((PROJECT / "signoff/guttera_mrg.toml").read_text())["power"]["sources"]
-    for rail in squares:
+    for rail in straps:
         points = sources.get(rail, [])
         if not points:
             problems.append(f"sign-off has no {rail} sources")
         for layer, x, y in points:
-            if layer != "M9" or not any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in squares[rail]):
-                problems.append(f"{rail} source {layer} ({x}, {y}) lies outside the {rail} squares")
-        for bump_x, bump_y, bump_rail in inside:
-            if bump_rail == rail and not any(math.dist((x, y), (bump_x, bump_y)) <= BUMP_SQUARE for _, x, y in points):
+            if layer != "M9" or not any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in straps[rail]):
+                problems.append(f"{rail} source {layer} ({x}, {y}) is not on a {rail} M9 strap")
+            if not any(pad_rail == rail and window[0] <= x <= window[2] and window[1] <= y <= window[3]
+                       for _, _, pad_rail, window in pads):
+                problems.append(f"{rail} source ({x}, {y}) lies outside the windows of the {rail} bumps")
+        for bump_x, bump_y, bump_rail, window in pads:
+            if bump_rail == rail and not any(window[0] <= x <= window[2] and window[1] <= y <= window[3]
+                                             for _, x, y in points):
                 problems.append(f"sign-off feeds no point of the {rail} bump ({bump_x:.0f}, {bump_y:.0f})")
-    report("bump map", problems, f"{len(inside)} bumps on M9 squares of their own rail, each fed in sign-off")
+    report("bump map", problems, f"{len(pads)} bumps on windows of M9 straps of their own rail, each fed in "
+           "sign-off on those straps")
+
+
+# POWER STRAP WIDTH
+def check_power_width(geometry):
+    problems = []
+    count = 0
+    for net in geometry.block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        boxes = [box for swire in net.getSWires() for box in swire.getWires() if not box.isVia()]
+        boxes += [box for bterm in net.getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        for box in boxes:
+            layer = box.getTechLayer().getName()
+            if layer not in ("M8", "M9"):
+                continue
+            count += 1
+            x1, y1, x2, y2 = geometry.um(box)
+            if min(x2 - x1, y2 - y1) > POWER_WIDTH + 0.001:
+                problems.append(f"{net.getName()} {layer} box ({x1:.2f}, {y1:.2f}, {x2:.2f}, {y2:.2f}) is "
+                                f"{min(x2 - x1, y2 - y1):.2f} um wide")
+    if not count:
+        problems.append("no M8 or M9 power shapes")
+    report("power strap width", problems, f"{count} M8 and M9 power shapes and pin boxes no wider than "
+           f"{POWER_WIDTH:.1f} um")
 
 
 # ROUTING LAYERS
@@ -514,6 +562,7 @@ def main():
     check_pins(geometry, srams)
     check_srams(geometry, srams)
     check_bumps(geometry)
+    check_power_width(geometry)
     check_layers(geometry)
     check_scan(geometry, args.global_placement)
 

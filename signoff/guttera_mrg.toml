@@ -79,7 +79,7 @@ reason = "the shadow register set is read by the core only between the synchroni
 workload = "+test=workload +case=workload"
 from_ns = "burst_from_ns"
 to_ns = "burst_to_ns"
-# Each rail is fed at the M9 points inside its own 16 um bump squares. The two lines below are written by
+# Each rail is fed at M9 points on the straps of its own 16 um bump windows. The two lines below are written by
 # python3 flow/bumps.py 178.2 142.56 --format toml for the fixed outline.
-sources.VDD = [["M9", 19.000, 19.000], ["M9", 19.000, 25.000], ["M9", 19.000, 31.000], ["M9", 25.000, 19.000], ["M9", 25.000, 25.000], ["M9", 25.000, 31.000], ["M9", 31.000, 19.000], ["M9", 31.000, 25.000], ["M9", 31.000, 31.000], ["M9", 119.000, 19.000], ["M9", 119.000, 25.000], ["M9", 119.000, 31.000], ["M9", 125.000, 19.000], ["M9", 125.000, 25.000], ["M9", 125.000, 31.000], ["M9", 131.000, 19.000], ["M9", 131.000, 25.000], ["M9", 131.000, 31.000], ["M9", 69.000, 69.000], ["M9", 69.000, 75.000], ["M9", 69.000, 81.000], ["M9", 75.000, 69.000], ["M9", 75.000, 75.000], ["M9", 75.000, 81.000], ["M9", 81.000, 69.000], ["M9", 81.000, 75.000], ["M9", 81.000, 81.000], ["M9", 169.000, 69.000], ["M9", 169.000, 75.000], ["M9", 169.000, 81.000], ["M9", 175.000, 69.000], ["M9", 175.000, 75.000], ["M9", 175.000, 81.000], ["M9", 19.000, 119.000], ["M9", 19.000, 125.000], ["M9", 19.000, 131.000], ["M9", 25.000, 119.000], ["M9", 25.000, 125.000], ["M9", 25.000, 131.000], ["M9", 31.000, 119.000], ["M9", 31.000, 125.000], ["M9", 31.000, 131.000], ["M9", 119.000, 119.000], ["M9", 119.000, 125.000], ["M9", 119.000, 131.000], ["M9", 125.000, 119.000], ["M9", 125.000, 125.000], ["M9", 125.000, 131.000], ["M9", 131.000, 119.000], ["M9", 131.000, 125.000], ["M9", 131.000, 131.000]]
-sources.VSS = [["M9", 69.000, 19.000], ["M9", 69.000, 25.000], ["M9", 69.000, 31.000], ["M9", 75.000, 19.000], ["M9", 75.000, 25.000], ["M9", 75.000, 31.000], ["M9", 81.000, 19.000], ["M9", 81.000, 25.000], ["M9", 81.000, 31.000], ["M9", 169.000, 19.000], ["M9", 169.000, 25.000], ["M9", 169.000, 31.000], ["M9", 175.000, 19.000], ["M9", 175.000, 25.000], ["M9", 175.000, 31.000], ["M9", 19.000, 69.000], ["M9", 19.000, 75.000], ["M9", 19.000, 81.000], ["M9", 25.000, 69.000], ["M9", 25.000, 75.000], ["M9", 25.000, 81.000], ["M9", 31.000, 69.000], ["M9", 31.000, 75.000], ["M9", 31.000, 81.000], ["M9", 119.000, 69.000], ["M9", 119.000, 75.000], ["M9", 119.000, 81.000], ["M9", 125.000, 69.000], ["M9", 125.000, 75.000], ["M9", 125.000, 81.000], ["M9", 131.000, 69.000], ["M9", 131.000, 75.000], ["M9", 131.000, 81.000], ["M9", 69.000, 119.000], ["M9", 69.000, 125.000], ["M9", 69.000, 131.000], ["M9", 75.000, 119.000], ["M9", 75.000, 125.000], ["M9", 75.000, 131.000], ["M9", 81.000, 119.000], ["M9", 81.000, 125.000], ["M9", 81.000, 131.000], ["M9", 169.000, 119.000], ["M9", 169.000, 125.000], ["M9", 169.000, 131.000], ["M9", 175.000, 119.000], ["M9", 175.000, 125.000], ["M9", 175.000, 131.000]]
+sources.VDD = [["M9", 20.000, 19.000], ["M9", 20.000, 25.000], ["M9", 20.000, 31.000], ["M9", 25.000, 19.000], ["M9", 25.000, 25.000], ["M9", 25.000, 31.000], ["M9", 30.000, 19.000], ["M9", 30.000, 25.000], ["M9", 30.000, 31.000], ["M9", 120.000, 19.000], ["M9", 120.000, 25.000], ["M9", 120.000, 31.000], ["M9", 125.000, 19.000], ["M9", 125.000, 25.000], ["M9", 125.000, 31.000], ["M9", 130.000, 19.000], ["M9", 130.000, 25.000], ["M9", 130.000, 31.000], ["M9", 70.000, 69.000], ["M9", 70.000, 75.000], ["M9", 70.000, 81.000], ["M9", 75.000, 69.000], ["M9", 75.000, 75.000], ["M9", 75.000, 81.000], ["M9", 80.000, 69.000], ["M9", 80.000, 75.000], ["M9", 80.000, 81.000], ["M9", 170.000, 69.000], ["M9", 170.000, 75.000], ["M9", 170.000, 81.000], ["M9", 175.000, 69.000], ["M9", 175.000, 75.000], ["M9", 175.000, 81.000], ["M9", 20.000, 119.000], ["M9", 20.000, 125.000], ["M9", 20.000, 131.000], ["M9", 25.000, 119.000], ["M9", 25.000, 125.000], ["M9", 25.000, 131.000], ["M9", 30.000, 119.000], ["M9", 30.000, 125.000], ["M9", 30.000, 131.000], ["M9", 120.000, 119.000], ["M9", 120.000, 125.000], ["M9", 120.000, 131.000], ["M9", 125.000, 119.000], ["M9", 125.000, 125.000], ["M9", 125.000, 131.000], ["M9", 130.000, 119.000], ["M9", 130.000, 125.000], ["M9", 130.000, 131.000]]
+sources.VSS = [["M9", 70.000, 19.000], ["M9", 70.000, 25.000], ["M9", 70.000, 31.000], ["M9", 75.000, 19.000], ["M9", 75.000, 25.000], ["M9", 75.000, 31.000], ["M9", 80.000, 19.000], ["M9", 80.000, 25.000], ["M9", 80.000, 31.000], ["M9", 170.000, 19.000], ["M9", 170.000, 25.000], ["M9", 170.000, 31.000], ["M9", 175.000, 19.000], ["M9", 175.000, 25.000], ["M9", 175.000, 31.000], ["M9", 20.000, 69.000], ["M9", 20.000, 75.000], ["M9", 20.000, 81.000], ["M9", 25.000, 69.000], ["M9", 25.000, 75.000], ["M9", 25.000, 81.000], ["M9", 30.000, 69.000], ["M9", 30.000, 75.000], ["M9", 30.000, 81.000], ["M9", 120.000, 69.000], ["M9", 120.000, 75.000], ["M9", 120.000, 81.000], ["M9", 125.000, 69.000], ["M9", 125.000, 75.000], ["M9", 125.000, 81.000], ["M9", 130.000, 69.000], ["M9", 130.000, 75.000], ["M9", 130.000, 81.000], ["M9", 70.000, 119.000], ["M9", 70.000, 125.000], ["M9", 70.000, 131.000], ["M9", 75.000, 119.000], ["M9", 75.000, 125.000], ["M9", 75.000, 131.000], ["M9", 80.000, 119.000], ["M9", 80.000, 125.000], ["M9", 80.000, 131.000], ["M9", 170.000, 119.000], ["M9", 170.000, 125.000], ["M9", 170.000, 131.000], ["M9", 175.000, 119.000], ["M9", 175.000, 125.000], ["M9", 175.000, 131.000]]

@@ -26,7 +26,7 @@ define stage
 	if [ $$status -ne 0 ]; then tail -n 40 $(FLOW_BUILD)/logs/$(1).log; echo "$(1) failed"; exit $$status; fi
 endef
 
-.PHONY: flow ci-flow cts global-route route final macro-libs synth floorplan pdn scan-swap global-place scan-stitch place ir-estimate \
+.PHONY: flow ci-flow cts global-route route eco final macro-libs synth floorplan pdn scan-swap global-place scan-stitch place ir-estimate \
 	check-layout check-layout-bad clean-flow
 
 flow: place
@@ -107,12 +107,19 @@ route: $(FLOW_BUILD)/5_route.odb
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/setup.tcl
 	$(call stage,5_2_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
+# The ECO on the routed database repairs setup and slew against the routed layout's own extraction by threshold
+# voltage swaps alone, so that no wire changes.
+eco: $(FLOW_BUILD)/5_3_eco.odb
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl $(SETUP)
+	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
 # HAND-OFF VIEWS
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final.,odb def v gds)
 
 final: $(FINAL_VIEWS)
 
-$(FINAL_VIEWS) &: $(FLOW_BUILD)/5_route.odb flow/final.tcl $(SETUP)
+$(FINAL_VIEWS) &: $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(SETUP)
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 # INTEGRATION VIEWS

@@ -14,13 +14,7 @@ if {![design_is_routed]} {
 }
 
 # FILL
-set fillers {}
-foreach vt {L R SL} {
-  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${filler}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
+place_fillers
 check_placement -verbose
 check_supplies
 report_design_area

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import pathlib
 import sys
 
@@ -57,13 +58,29 @@ def tiles(points, level):
     return worst, elsewhere
 
 
+# PSM in the flow writes NET.voltage, sign-off's ir writes NET.voltage.csv, in the same columns.
+def voltage_file(folder, net):
+    for name in (f"{net}.voltage", f"{net}.voltage.csv"):
+        if (folder / name).exists():
+            return folder / name
+    sys.exit(f"{folder}: no voltages of {net}")
+
+
 def main():
-    ir_dir = pathlib.Path(sys.argv[1])
-    summary = read_summary(ir_dir / "summary.txt")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("ir_dir", type=pathlib.Path)
+    parser.add_argument("--summary", type=pathlib.Path)
+    parser.add_argument("--voltages", type=pathlib.Path)
+    parser.add_argument("--title")
+    parser.add_argument("--out", type=pathlib.Path)
+    args = parser.parse_args()
+    ir_dir = args.ir_dir
+    summary = read_summary(args.summary or ir_dir / "summary.txt")
+    voltages = args.voltages or ir_dir
     width, height = summary["die"]
     volts = summary["power"]["volts"]
-    maps = {"VDD": tiles(read_voltages(ir_dir / "VDD.voltage"), volts),
-            "VSS": tiles(read_voltages(ir_dir / "VSS.voltage"), 0.0)}
+    maps = {"VDD": tiles(read_voltages(voltage_file(voltages, "VDD")), volts),
+            "VSS": tiles(read_voltages(voltage_file(voltages, "VSS")), 0.0)}
     peak = max(elsewhere for worst, elsewhere in maps.values())
 
     layout = kdb.Layout()
@@ -106,8 +123,11 @@ def main():
     text("0 mV", 0.0, legend_y - 8.0)
     text(f"{1e3 * peak:.1f} mV and more", 2 * width + GAP - 75.0, legend_y - 8.0)
     power = summary["power"]
-    text(f"Static IR drop estimate before the clock tree: logic {power['logic_mw']:.1f} mW at activity "
-         f"{power['activity']:.2f}, SRAMs {power['sram_mw']:.1f} mW, bump pads outlined", 0.0, height + 14.0)
+    if args.title:
+        text(args.title, 0.0, height + 14.0)
+    else:
+        text(f"Static IR drop estimate before the clock tree: logic {power['logic_mw']:.1f} mW at activity "
+             f"{power['activity']:.2f}, SRAMs {power['sram_mw']:.1f} mW, bump pads outlined", 0.0, height + 14.0)
 
     view = klay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -129,10 +149,11 @@ def main():
         nodes.next()
     view.max_hier()
     view.zoom_box(kdb.DBox(-5.0, legend_y - 14.0, 2 * width + GAP + 5.0, height + 24.0))
-    view.save_image(str(ir_dir / "drop_map.png"), 1800, 1000)
+    image = args.out or ir_dir / "drop_map.png"
+    view.save_image(str(image), 1800, 1000)
     for rail, (worst, elsewhere) in maps.items():
         print(f"{rail}: worst {1e3 * max(worst.values()):.1f} mV, away from clock gates {1e3 * elsewhere:.1f} mV")
-    print(f"{ir_dir / 'drop_map.png'} written")
+    print(f"{image} written")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # LIBRARIES
 read_corner_libraries
@@ -25,6 +25,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
+write_ir_summary $build_dir/6_final_ir_summary.txt "power volts 0.70"
 
 # GDS
 # The technology file names its LEFs relative to the DEF's folder: read from anywhere else, the GDS silently loses

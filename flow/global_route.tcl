@@ -25,13 +25,15 @@ estimate_parasitics -global_routing
 report_corners "Global route"
 
 # REPAIR
-repair_design
+# The routed layout read 10 ps worse in setup than its global route, and 25 ps over the slew limit, and the ECO after
+# routing only swaps threshold voltages. Repair here leaves margin for both.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement

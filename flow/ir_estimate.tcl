@@ -42,9 +42,7 @@ if {![regexp {\nTotal\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> logic_total]} 
 # Each rail is fed at the points of its own bump pads, as sign-off feeds it.
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
-set summary [open $ir_dir/summary.txt w]
-puts $summary [format "die %.3f %.3f" $width $height]
-puts $summary [format "power logic_mw %.2f sram_mw %.2f activity %.2f volts %.2f" \
+write_ir_summary $ir_dir/summary.txt [format "power logic_mw %.2f sram_mw %.2f activity %.2f volts %.2f" \
   [expr {1e3 * $logic_total}] [expr {1e3 * $sram_total}] $activity $volts]
 foreach {net level} [list VDD $volts VSS 0.0] {
   set sources $ir_dir/$net.vsrc
@@ -52,15 +50,3 @@ foreach {net level} [list VDD $volts VSS 0.0] {
   set_pdnsim_net_voltage -net $net -voltage $level
   analyze_power_grid -net $net -vsrc $sources -voltage_file $ir_dir/$net.voltage
 }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    puts $summary [format "sram %s %.3f %.3f %.3f %.3f" [[$inst getMaster] getName] \
-      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-  }
-}
-foreach {x y rail} [exec python3 $flow_dir/bumps.py $width $height] {
-  puts $summary "bump $rail $x $y"
-}
-close $summary

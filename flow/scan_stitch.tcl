@@ -136,7 +136,22 @@ proc port_load_net {port} {
       return [[[$pin getInst] findITerm Y] getNet]
     }
   }
-  return $net
+
+  # The port had no load when the ports were buffered, so its buffer is added here, beside the port.
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] input_$name]
+  set output [odb::dbNet_create $::block ${name}_buffered]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set core [$::block getCoreArea]
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
+  return $output
 }
 
 proc drive_port {port net} {

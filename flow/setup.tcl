@@ -79,6 +79,16 @@ proc read_flow_constraints {{check 1}} {
   set test_ports [get_ports {scan_en test_mode}]
   unset_case_analysis $test_ports
   set_input_delay {*}[at_mean_arrival core_clk] 0 $test_ports
+  # Shift mode times the core reset as a synchronous input into the reset synchronizer, so the flow keeps that hold
+  # check. The reset's other paths keep their false path.
+  unset_path_exceptions -hold -from [get_ports rst_n]
+  set other_pins {}
+  foreach pin [all_registers -data_pins] {
+    if {![string match *sync_stage1* [get_full_name $pin]]} {
+      lappend other_pins $pin
+    }
+  }
+  set_false_path -hold -from [get_ports rst_n] -to $other_pins
   if {$check} {
     check_constraints
   }
@@ -180,4 +190,39 @@ proc report_vt_share {} {
   dict for {vt count} $counts {
     puts [format "Threshold %sVT: %d of %d cells (%.1f%%)" $vt $count $total [expr {100.0 * $count / $total}]]
   }
+}
+
+# Filler and decap cells of every threshold voltage, after detailed routing
+proc place_fillers {} {
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${filler}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+}
+
+# Die, SRAM outlines and bumps for the drop maps, with a line that states the power
+proc write_ir_summary {path power} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {double([$die xMax]) / $dbu}]
+  set height [expr {double([$die yMax]) / $dbu}]
+  set summary [open $path w]
+  puts $summary [format "die %.3f %.3f" $width $height]
+  puts $summary $power
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $summary [format "sram %s %.3f %.3f %.3f %.3f" [[$inst getMaster] getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
+  foreach {x y rail} [exec python3 $::flow_dir/bumps.py $width $height] {
+    puts $summary "bump $rail $x $y"
+  }
+  close $summary
 }

@@ -13,6 +13,9 @@ if [ ! -f runs/signoff.csv ]; then
     record=(--record)
 fi
 step signoff signoff run signoff/guttera_mrg.toml -j 8 "${record[@]}"
+step drop-map python3 flow/drop_map.py build/signoff --summary ${FINAL}_ir_summary.txt \
+    --voltages build/signoff/guttera_mrg/ir --out build/signoff/drop_map.png \
+    --title "Static IR drop at the workload's burst, sign-off ir on the final layout, macro power as specified (estimate)"
 
 # OWN CHECKS ON THE FINAL DATABASE
 step layout-check make check-layout LAYOUT=6_final.odb

@@ -1,0 +1,105 @@
+source [file dirname [info script]]/setup.tcl
+read_db $build_dir/5_route.odb
+
+# LIBRARIES
+read_corner_libraries
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_flow_dont_use
+
+# PARASITICS
+# The repairs are judged on the routed layout's own extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_3_eco_routed.spef
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_3_eco_routed.spef
+}
+report_corners "Routed"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SNAPSHOT
+# The ECO only swaps cells for their twins of another threshold voltage, which have the same outline and pins, so
+# no wire changes. Anything that needs a new cell or a new wire is left to the stages before routing.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc flavour {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base vt]} {
+    return [list $master ""]
+  }
+  return [list $base $vt]
+}
+
+# SETUP
+# Swapping a master marks its nets for the global router, which must be started first. Its routes are not used.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+
+# SLEW
+# A driver whose load pins see too slow a slew is swapped to its SLVT twin, which drives harder.
+set db [ord::get_db]
+for {set round 0} {$round < 3} {incr round} {
+  tee -variable slews {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach {-> pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
+    set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swapped 0
+  foreach inst [dict keys $drivers] {
+    lassign [flavour [[$inst getMaster] getName]] base vt
+    if {$vt eq "" || $vt eq "SL"} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts "ECO: slew round $round, $swapped drivers swapped to SLVT"
+  if {!$swapped} break
+}
+
+global_route -end_incremental
+
+# CHECK
+# Every cell keeps its place, orientation and outline, and no cell is added or removed.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "the ECO added $name"
+  }
+  lassign [dict get $before $name] master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    error "the ECO moved $name"
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    if {[lindex [flavour $master] 0] ne [lindex [flavour [[$inst getMaster] getName]] 0]} {
+      error "the ECO resized $name from $master to [[$inst getMaster] getName]"
+    }
+    incr changed
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "the ECO removed cells"
+}
+puts "ECO: $changed cells swapped to another threshold voltage, no cell moved, added or resized"
+
+report_corners "ECO"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_vt_share
+write_db $build_dir/5_3_eco.odb

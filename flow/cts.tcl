@@ -77,14 +77,106 @@ foreach inst [$block getInsts] {
 set register_mean [expr {$total / $count}]
 puts [format "Register clock: mean arrival %.1f ps over %d flops on the ungated core tree" $register_mean $count]
 
+# GATED BRANCHES
+# The tree builder clocks the registers behind the clock gates about 45 ps ahead of the ungated ones, which spreads
+# the register arrivals over 120 ps. A core clock gate whose registers arrive more than 20 ps ahead of the ungated
+# mean gets a BUFx12 on its output, one a round, for up to three rounds.
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $master]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+proc on_core_clock {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set core_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [on_core_clock $inst]} {
+    lappend core_gates $inst
+  }
+}
+set delayed 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set added 0
+  foreach gate $core_gates {
+    set registers [gated_registers $gate]
+    if {![llength $registers]} continue
+    set total 0.0
+    foreach inst $registers {
+      set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $registers]}]
+    if {$mean >= $register_mean - 20.0} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [$gate getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_gate_delay_$delayed]
+    set delayed_net [odb::dbNet_create $block clknet_gate_delay_$delayed]
+    $delayed_net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $delayed_net
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $delayed_net
+    incr delayed
+    incr added
+    puts [format "Clock gate %s: %d registers at a mean of %.1f ps, one buffer added" [$gate getName] \
+      [llength $registers] $mean]
+  }
+  if {!$added} break
+}
+puts "Clock gates: [llength $core_gates] on the core clock, $delayed delay buffers added"
+
 # SRAM CLOCK
-# An SRAM clock pin loads as much as fifty flops, so each SRAM gets a BUFx12 of its own beside its clock pins. It
-# hangs on the nearest tree net whose arrival lets it clock the SRAM 20 ps ahead of the mean register arrival, at
-# most two SRAMs a net. Each fakeram input wants about 50 ps of hold, so an SRAM clocked after its registers costs a
-# chain of hold buffers on every input. Hung beside the nearest register leaf, the banks all shared one distant net
-# and were clocked 80 to 100 ps late.
+# An SRAM clock pin loads as much as fifty flops. Each SRAM gets two BUFx12: a trunk buffer beside the tree buffer
+# that feeds it, so that the tree net carries no long wire, and a leaf buffer beside its clock pins, so that the long
+# wire carries one buffer input. The feed is the nearest tree net whose arrival lets it clock the SRAM 20 ps ahead
+# of the mean register arrival, at most two SRAMs a net. Each fakeram input wants about 50 ps of hold, so an SRAM
+# clocked after its registers costs a chain of hold buffers on every input. With one buffer beside the SRAM, the long
+# wires on the tree nets made the ungated registers 30 ps later than the gated ones.
 set target [expr {$register_mean - 20.0}]
-set buffer_delay 20.0
+set feed_delay 45.0
 proc create_buffer {name input x y} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_$name]
   set output [odb::dbNet_create $::block clknet_$name]
@@ -93,7 +185,7 @@ proc create_buffer {name input x y} {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
-  return $output
+  return $buffer
 }
 
 set sources {}
@@ -102,12 +194,13 @@ foreach inst $tree_buffers {
   lappend sources [list $inst [get_property $output arrival_max_rise] {*}[lrange [[$inst findITerm Y] getAvgXY] 1 2]]
 }
 
-set sram_leaves {}
+set trunks {}
 set taken {}
 foreach iterm $sram_clock_pins {
   set inst [$iterm getInst]
-  if {[dict exists $sram_leaves [$inst getName]]} {
-    $iterm connect [dict get $sram_leaves [$inst getName]]
+  if {[dict exists $trunks [$inst getName]]} {
+    set leaf [lindex [dict get $trunks [$inst getName]] 1]
+    $iterm connect [[$leaf findITerm Y] getNet]
     continue
   }
   lassign [$iterm getAvgXY] found x y
@@ -115,13 +208,15 @@ foreach iterm $sram_clock_pins {
   for {set window 30.0} {$nearest eq "" && $window <= 120.0} {set window [expr {$window + 30.0}]} {
     foreach source $sources {
       lassign $source buffer arrival buffer_x buffer_y
-      if {abs($arrival + $buffer_delay - $target) > $window} continue
+      if {abs($arrival + $feed_delay - $target) > $window} continue
       if {[dict exists $taken $buffer] && [dict get $taken $buffer] >= 2} continue
       set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
       if {$nearest eq "" || $distance < $least} {
         set nearest $buffer
         set least $distance
         set chosen $arrival
+        set chosen_x $buffer_x
+        set chosen_y $buffer_y
       }
     }
   }
@@ -130,23 +225,17 @@ foreach iterm $sram_clock_pins {
   }
   dict incr taken $nearest
   set source [[$nearest findITerm Y] getNet]
-  set leaf [create_buffer sram_leaf_[dict size $sram_leaves] $source $x $y]
-  dict set sram_leaves [$inst getName] $leaf
-  $iterm connect $leaf
-  puts [format "SRAM clock: %s on %s, fed from %s at %.1f ps, %.1f um away" [$inst getName] [$leaf getName] \
-    [$source getName] $chosen [expr {$least / double([$block getDbUnitsPerMicron])}]]
+  set index [dict size $trunks]
+  set trunk [create_buffer sram_trunk_$index $source $chosen_x $chosen_y]
+  set leaf [create_buffer sram_leaf_$index [[$trunk findITerm Y] getNet] $x $y]
+  dict set trunks [$inst getName] [list $trunk $leaf]
+  $iterm connect [[$leaf findITerm Y] getNet]
+  puts [format "SRAM clock: %s on %s, fed from %s at %.1f ps, %.1f um away" [$inst getName] \
+    [[[$leaf findITerm Y] getNet] getName] [$source getName] $chosen [expr {$least / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Each SRAM hung later than the target is moved one tree level up, until none is or three rounds have passed.
-# The wire to a distant bank costs more than the estimate above allows for.
-proc source_net {leaf} {
-  foreach pin [$leaf getITerms] {
-    if {[$pin isOutputSignal]} {
-      return [[[$pin getInst] findITerm A] getNet]
-    }
-  }
-}
-
+# Each SRAM clocked later than the target has its trunk moved one tree level up, until none is or three rounds
+# have passed. The wire to a distant bank costs more than the estimate above allows for.
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set moved 0
@@ -155,8 +244,8 @@ for {set round 0} {$round < 3} {incr round} {
     if {[[$iterm getMTerm] getName] eq "rclk"} continue
     set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
     if {$arrival <= $target + 15.0} continue
-    set leaf [dict get $sram_leaves [$inst getName]]
-    set source [source_net $leaf]
+    set trunk [lindex [dict get $trunks [$inst getName]] 0]
+    set source [[$trunk findITerm A] getNet]
     set driver ""
     foreach pin [$source getITerms] {
       if {[$pin isOutputSignal]} {
@@ -165,13 +254,17 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     set upper [[$driver findITerm A] getNet]
-    foreach pin [$leaf getITerms] {
+    [$trunk findITerm A] disconnect
+    [$trunk findITerm A] connect $upper
+
+    # The trunk goes beside the new net's driver, so that this net, too, carries no long wire.
+    set place $driver
+    foreach pin [$upper getITerms] {
       if {[$pin isOutputSignal]} {
-        set buffer [$pin getInst]
+        set place [$pin getInst]
       }
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $upper
+    $trunk setLocation {*}[$place getLocation]
     incr moved
     puts [format "SRAM clock: %s at %.1f ps, moved up from %s to %s" [$inst getName] $arrival [$source getName] [$upper getName]]
   }

@@ -111,8 +111,9 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.
 # voltage swaps alone, so that no wire changes.
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl $(SETUP)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/eco_apply.tcl $(SETUP)
 	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+	$(call stage,5_3_eco_apply,$(OPENROAD) flow/eco_apply.tcl)
 
 # HAND-OFF VIEWS
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final.,odb def v gds)

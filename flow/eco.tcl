@@ -43,7 +43,8 @@ proc flavour {master} {
 }
 
 # SETUP
-# Swapping a master marks its nets for the global router, which must be started first. Its routes are not used.
+# Swapping a master marks its nets for the global router, which must be started first, and the router then strips
+# their wires. So this session only chooses the swaps, and flow/eco_apply.tcl makes them on the routed database.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
@@ -73,10 +74,9 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$swapped} break
 }
 
-global_route -end_incremental
-
 # CHECK
 # Every cell keeps its place, orientation and outline, and no cell is added or removed.
+set swaps [open $build_dir/5_3_eco_swaps.txt w]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -91,15 +91,16 @@ foreach inst [$block getInsts] {
     if {[lindex [flavour $master] 0] ne [lindex [flavour [[$inst getMaster] getName]] 0]} {
       error "the ECO resized $name from $master to [[$inst getMaster] getName]"
     }
+    puts $swaps [list $name $master [[$inst getMaster] getName]]
     incr changed
   }
 }
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "the ECO removed cells"
 }
+close $swaps
 puts "ECO: $changed cells swapped to another threshold voltage, no cell moved, added or resized"
 
 report_corners "ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_vt_share
-write_db $build_dir/5_3_eco.odb

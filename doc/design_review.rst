@@ -102,9 +102,11 @@ Plan review
      - An M9 strap along a bump column crosses the other rail's squares, and
        a 20 um square passes the east edge.
      - moderate
-     - 16 um squares inside the die. M9 straps are cut around the other
-       rail's squares.
-     - sign-off ``grid`` and ``routing``; the layout check of the bump map
+     - 16 um pads inside the die, built from M9 straps of the pad's rail,
+       none wider than the kit's 2 um. The other rail's straps are cut
+       around each pad.
+     - sign-off ``grid``, ``routing`` and ``drc``; the layout check of the
+       bump map and of power strap width
 
 Second reading of the plan
 --------------------------

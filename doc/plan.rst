@@ -293,7 +293,8 @@ the derivation). The figures below are those of the RTL proposed for freeze
      - 178.200 x 142.560 um (1.25:1)
 
 Twelve bumps fall on the die. The three at x = 175 lie 3.2 um from the east
-edge, so their M9 squares are cut to 11.45 x 16.5 um to stay inside.
+edge, so their pads keep only the straps that fit inside it, up to
+x = 175.75 um.
 
 .. list-table:: Macro places (lower-left and upper-right corners, um)
    :header-rows: 1
@@ -333,11 +334,17 @@ Power
 
 Supply enters from flip-chip bumps on a 50 um grid offset 25 um from the
 lower-left corner, VDD and VSS alternating in a checkerboard with VDD at
-(25, 25). Each bump lands on a square of M9 inside the die, 16 um widened to
-the edges of the M9 straps under it (16.5 um). The grid has
-M1 and M2 rails, M5, M6 and M7 straps, and a dense M8 and M9 mesh of
-alternating rails. M9 straps are cut around the other rail's squares. The
-macros get M5 straps onto their M4 supply pins.
+(25, 25). Each bump lands on a pad inside the die, a 16.5 um square window
+of M9 straps that all belong to the bump's rail. The kit allows no M9 wider
+than 2 um, so a pad is not one solid shape: it keeps the 1.5 um straps of the
+mesh, the other rail's straps stop 1 um short of the window, and strap pieces
+of the pad's rail take their place inside it, each joined by V8 vias to the
+rail's M8 straps below. The supply pin has one box on each strap of a pad,
+and sign-off feeds each rail at points on the strap centres of its own pads
+(x offsets of -5, 0 and +5 um, y offsets of -6, 0 and +6 um from the bump).
+The grid has M1 and M2 rails, M5, M6 and M7 straps, and a dense M8 and M9
+mesh of alternating rails. The macros get M5 straps onto their M4 supply
+pins.
 
 The limit is 3% static drop per rail at 1.25 times the peak workload's power.
 Static drop is linear in current, so this is 2.4% at the workload's own power,

@@ -191,12 +191,14 @@ its input and passes only when the check rejects it for the planted reason.
      - floorplan utilization 48% to 52%, the north-west keep-out (no cells,
        no M1 to M7 shapes, no vias, hard placement and routing blockages),
        pin edges and layers, list lanes in order, SRAM counts, orientations
-       and places, the bump map (each bump on an M9 square of its own rail,
-       each rail fed in sign-off only inside its own squares), signal layers
-       M2 to M7, scan flops and chains
+       and places, the bump map (each bump's window covered by M9 straps of
+       its own rail and by none of the other, each rail fed in sign-off only
+       on its own pads' straps), no M8 or M9 power shape or pin wider than
+       2 um, signal layers M2 to M7, scan flops and chains
      - a list pin on the west edge, a cell in the keep-out, the collocated
-       window turned to R180, the VDD square at (25, 25) removed, and 3,000
-       decap cells added to the floorplan
+       window turned to R180, the VDD straps of the pad at (25, 25) removed,
+       a 4 um wide VDD box on M9, and 3,000 decap cells added to the
+       floorplan
    * - ``make clock-report``
      - at one corner, the spread of register clock arrivals (100 ps), the
        latest register or SRAM clock pin (500 ps) and each SRAM clock pin

@@ -117,40 +117,56 @@ The final stage's own timing, with the extracted SPEF read for each corner:
    Final fast setup: worst 199.6 ps, total 0.0 ps
    Final fast hold: worst -2.4 ps, total -2.4 ps
 
-The sign-off run of ``make signoff`` was stopped when this record landed,
-about half an hour in. These checks had reported by then:
+The sign-off run of ``make signoff`` was stopped when this record first
+landed, about half an hour in. The full run was then made on the same
+databases (``signoff run signoff/guttera_mrg.toml -j 6`` in the release
+clone at commit 6e5dda5, whose sign-off configuration and SDC differ from
+58e0e2c's only in the scan ports' functional budget of 40% in place of their
+exceptions). It took 2,557 s:
 
 .. code-block:: text
 
-   PASS  lock, placement, size, design, grid, equiv, parasitics, corners,
-         crossings, lvs, coverage, macros, rtl, bench, power, routing, gatesim, ir
-           note: the power of fakeregfile_128x64, fakeram_256x64, fakeregfile_64x64 is only what
-           Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-   N/A   rebuilt (no view listed), frozen (nothing frozen), antenna (the kit has no antenna rules)
-   FAIL  structure    fail unread_input: haddr[0], haddr[1], hsize[0], hsize[1], hsize[2] and 1 more
-   FAIL  electrical   fail slew/func/SS: 21 pins over; worst u_motion_store/_7509_/B 0.3454 ns (at most 0.32)
+   PASS  lock, placement, size, structure, grid, design, lvs, equiv, crossings,
+         macros, parasitics, corners, bench, power, coverage, ir, rtl, routing,
+         gatesim, mutants, exceptions, constrained, sdc, goals
+   N/A   rebuilt, frozen, antenna, levels, faults
+   OPEN  electrical   fail slew/func/SS: 21 pins over; worst u_motion_store/_7509_/B 0.3454 ns (at most 0.32)
                       fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[11], scan_in[14]
-   FAIL  slack        fail setup/func/SS: -0.020915 ns, u_crossbar/xbar_slot[685]$_DFF_P_/QN to
+   OPEN  slack        fail setup/func/SS: -0.020915 ns, u_crossbar/xbar_slot[685]$_DFF_P_/QN to
                       g_lane[2].u_lane/s1_orig[187]$_DFF_P_/D; 142 of 22309 endpoints miss, by 0.8482 ns in all
-                      fail hold/func/FF: -0.002304 ns, scan_in[11] to u_list_out/skid_data[13]$_DFF_P_/SI
-                      fail hold/shift/SS: -0.015301 ns, rst_n to u_reset_sync/sync_stage1$_DFF_P_/D;
-                      2 of 22308 endpoints miss
+                      fail hold/func/SS, TT, FF: -0.000747, -0.000398, -0.002304 ns, scan_in[11] to
+                      u_list_out/skid_data[13]$_DFF_P_/SI
+                      fail hold/shift/SS, TT, FF: -0.015301, -0.009325, -0.009597 ns, rst_n to
+                      u_reset_sync/sync_stage1$_DFF_P_/D; 2 of 22308 endpoints miss
+   OPEN  drc          fail rule/M9.W.5: 8 of 'Max. width of M9 : 2000nm' at (125.00, 75.00),
+                      (125.00, 125.00), (125.00, 25.00) and 5 more
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.056647 ns (at most 0.04715),
+                      u_col_window/store_data[18]$_DFF_P_/CLK at 0.3874, mean 0.3308; 18 of 1635 port registers over
+                      fail port_skew/func/TT/core_clk: 0.048034 ns (at most 0.04715); 3 of 1635 over
+   ERROR record       runs/signoff.csv has no row for guttera_mrg
+   SIGNOFF FAIL guttera_mrg (not signed off): 24 passed; failed: clocks, record;
+                open: drc, slack, electrical
+
+The figures of that run: power 47.98 mW (28.26 mW of it the macros'), drop
+1.39% (9.72 mV), wire length 562,146 um, utilization 56.0%, mutants 96.7%
+(control 85.0%), lines 100% and branches 99.3%.
 
 Setup missed by 20.9 ps at SS, where the flow had left -11.0 ps at global
 route, so extraction did not bring the gain over global route that other
 blocks saw. The flow repairs only with placement and global-route
-parasitics. The hold misses sit on inputs: a scan input in functional mode
-and the core reset in shift mode, where shift's 40% input budget counts from
-the mean clock arrival. The slew misses are in the motion store. The unread
-AHB inputs are listed under ``[[allow]]`` since (08aaa17). Sign-off's ir
-gave 1.39% on VDD and 1.33% on VSS at the workload's burst (9.72 and
-9.34 mV), which is 1.74% and 1.66% at 1.25 times that power, under the 3%
-limit. drc failed on M9.W.5: the 16 um bump squares break M9's 2 um maximum
-width at 8 bumps, so the squares must be built from narrower straps. Clocks,
-sdc, constrained, exceptions, the mutants and goals had not reported. The
-misses are the work of an ECO stage on the routed database and of the next
-full run. The drop map of this ir run is not drawn; the committed one is the
-placed estimate's.
+parasitics. The hold misses sit on inputs that reach a flop with no cell
+between: a scan input in functional mode, and the core reset into its
+synchronizer in shift mode, where the tester's input counts from the mean
+clock arrival and the synchronizer is clocked later. The slew misses are on
+one net of the motion store. The clock check's port skew fails because the
+ungated registers arrive about 45 ps after those behind the clock gates
+(runs/clock_tree_balance.rst). Sign-off's ir gave 1.39% on VDD and 1.33% on
+VSS at the workload's burst (9.72 and 9.34 mV), which is 1.74% and 1.66% at
+1.25 times that power, under the 3% limit. drc failed on M9.W.5: the 16 um
+bump squares break M9's 2 um maximum width, and the deck ran on 54 of the
+die's 270 windows, so 8 is the count in those windows only. The record check
+fails until a complete ``make signoff`` run writes runs/signoff.csv.
+runs/routed_eco.rst follows up these misses.
 
 The project's own checks on the final database:
 
@@ -167,7 +183,7 @@ The project's own checks on the final database:
 
 The scan shift simulation and the four-state run on the final netlist, and
 the bad-input targets, come after the sign-off run in ``make signoff`` and
-had not run.
+did not run on this pass's final database.
 
 Sign-off's logic checks do not need the routed layout, so they were run on
 this pass's clock-tree database (4_cts.odb, with 1_synth.v as the

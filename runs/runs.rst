@@ -58,8 +58,8 @@ something. The records beside this file give the details.
      -
      - clock_tree_sram_hookup.rst
    * - first ``make signoff`` from a clean clone
-     - 58e0e2c
-     - final views; sign-off run stopped partway
+     - 58e0e2c (sign-off run in full at 6e5dda5)
+     - sign-off
      - -20.9 (SS, sign-off)
      - -848
      - -15.3 (shift, SS)
@@ -67,3 +67,33 @@ something. The records beside this file give the details.
      - 0
      - 13,849 (56%)
      - full_pass.rst
+   * - global-route layer adjustments of 0.6, 0.45 and 0.2
+     - clock-tree database of 58e0e2c
+     - first detailed-route iteration
+     - +0.1 (SS, global route)
+     - 0
+     - not compared
+     - 0
+     - 20,215 after the first iteration
+     -
+     - routing_layers.rst
+   * - clock tree balance, five tries
+     - placed database of 58e0e2c
+     - clock tree, before repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree_balance.rst
+   * - threshold-voltage ECO and strap pads, development sign-off
+     - routed database of 58e0e2c, flow of 11de8c5
+     - sign-off
+     - +6.0 (SS, flow)
+     - 0
+     - -14.8 (shift, SS)
+     - 0
+     - 0 in the sampled windows
+     - 13,849 (56%)
+     - routed_eco.rst

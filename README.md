@@ -17,37 +17,50 @@ The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DE
 | target | limit | measured | run |
 |---|---|---|---|
 | setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +46.2 ps, TNS 0 | `make signoff` from a clean clone, commit 58e0e2c (runs/full_pass.rst) |
-| timing closed in `func` and `shift` at sign-off | no negative slack | func setup -20.9 ps at SS (142 endpoints, -0.848 ns in all), func hold -2.3 ps at FF (one scan input), shift hold -15.3 ps at SS (`rst_n` into the reset synchronizer); 21 pins over the slew limit | sign-off `slack` and `electrical` in the `make signoff` run of 58e0e2c (runs/full_pass.rst) |
-| SLVT share of instances | at most 25% | 132 of 147,529 (0.1%), fill included (`make vt-share` on the final database) | `make signoff`, 58e0e2c |
-| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.39% VDD, 1.33% VSS; at 1.25 times it, 1.74% and 1.66% (static drop is linear in current) | sign-off `ir` in the `make signoff` run of 58e0e2c |
+| timing closed in `func` and `shift` at sign-off | no negative slack | first pass: func setup -20.9 ps at SS (142 endpoints, -0.848 ns in all), func hold -2.3 ps at FF (one scan input), shift hold -15.3 ps at SS (`rst_n` into the reset synchronizer), 21 pins over the slew limit. After the threshold-voltage ECO on that routed database: setup met (+5.9 ps at SS), the two hold misses unchanged, 10 pins over the slew limit (334.5 ps) | sign-off of the `make signoff` run of 58e0e2c, made in full at 6e5dda5 (runs/full_pass.rst); development sign-off of the ECO database at 11de8c5 (runs/routed_eco.rst) |
+| SLVT share of instances | at most 25% | 132 of 147,529 (0.1%), fill included (`make vt-share` on the final database); 162 after the ECO's swaps | `make signoff`, 58e0e2c; ECO stage at 11de8c5 |
+| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst with the strap pads: 1.50% VDD, 1.46% VSS; at 1.25 times it, 1.87% and 1.82% (static drop is linear in current). With the first pass's solid pads: 1.39% and 1.33% | sign-off `ir`, development run at 11de8c5 (runs/routed_eco.rst, doc/images/drop_map_signoff.png); first pass, 58e0e2c |
 | loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | bench workload run, `signoff run --only lock,design,bench,goals`, ddb52f4 |
 | instances | about 50,000 | 54,034 after synthesis at three lanes, 64,487 after the clock tree, taps included | `make signoff`, 58e0e2c |
 | utilization at floorplan | 50% | 50.0% | as above |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 100% lines, 99.3% branches; 29 of 30 and 17 of 20 | `signoff run --only lock,design,bench,mutants,coverage`, b32946d with the bench of ff5f25f |
-| control outputs known after reset | every bit 0 or 1 | all seven known on the synthesized netlist (`make four-state`) | CI dry run on a clean clone of 7cd872b |
-| scan chains | 16, balanced within 5%, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk` (5.4%) | `make signoff`, 58e0e2c; balance open in signoff/pending |
-| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | 118.2 ps spread, 438.4 ps insertion, SRAM clock pins -45.1 to +53.1 ps from the register mean, extracted parasitics | `make clock-report` on the final database of the `make signoff` run, 58e0e2c; spread open in signoff/pending |
+| control outputs known after reset | every bit 0 or 1 | all seven known on the final netlist (`make four-state`) | final netlist of the ECO database, 11de8c5 (runs/routed_eco.rst) |
+| scan chains | 16, balanced within 5%, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk` (5.4%); all sixteen shift (`make scan-sim`) | `make signoff`, 58e0e2c, and the ECO database at 11de8c5; balance open in signoff/pending |
+| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | first pass: 118.2 ps spread, 438.4 ps insertion, extracted parasitics. Tree stage with the SRAM trunks and gate delays on that placement: 73.6 ps spread, 434.1 ps insertion, SRAM pins -36.1 to -1.4 ps from the register mean, placement parasitics | `make clock-report`: final database of 58e0e2c; tree stage of 4ddfe7f (runs/clock_tree_balance.rst); spread open in signoff/pending |
+| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC | all built, one timing session a mode and corner (`list_valid` clock-to-output 462.7 ps at SS, 279.2 ps at FF) | `make views` on the ECO database, 11de8c5 (runs/routed_eco.rst) |
 
 ## Status
 
 The block is not signed off. The RTL is proposed for freeze with the outline
 of doc/plan.rst (178.200 x 142.560 um). The first `make signoff` from a clean
-clone (commit 58e0e2c) built the block to GDS: 3,994 hold buffers after the
-clock tree, no overflow at global route, and zero violations after detailed
-routing. Its sign-off run was stopped partway, when this landed. Of the
-checks that reported, lock, placement, size, design, grid, equiv, parasitics,
-corners, crossings, lvs, coverage, macros, rtl, bench, power, routing,
-gatesim and ir passed, and slack, electrical, drc (M9 maximum width at the
-bump squares) and structure failed (structure on the unread AHB inputs,
-since listed). The clock and constraint checks and the mutants had not
-reported, and the hand-off views were not built from the final database.
-The committed drop map (doc/images/drop_map_placed.png) is still that of the
-placed estimate, not of sign-off's ir. The macro views are typical only, so
-every figure that rests on them is an estimate.
+clone (commit 58e0e2c) built the block to GDS, and its sign-off run, made in
+full on those databases at commit 6e5dda5, passed 24 checks and failed on
+slack, electrical, drc, clocks and record (runs/full_pass.rst).
 
-Open items stand in signoff/pending. The weaknesses that we know of are in
-doc/verification.rst (four surviving mutants with their reasons) and in
-runs/.
+The fixes since then are in the flow, but no full pass has run through them
+from a clean clone yet:
+
+- The bump pads are built from 1.5 um M9 straps (M9 allows 2 um at most).
+- The chain stitcher buffers every scan input, and the flow keeps the hold
+  check of the core reset into its synchronizer, which shift mode times.
+- Global route repairs with a 15 ps setup margin and a 10% slew margin.
+- Each SRAM clock has a trunk buffer beside its tree driver and a leaf buffer
+  beside the SRAM, and clock gates that run early get a delay buffer. On the
+  first pass's placement this took the register spread at the tree stage
+  from 122.2 to 73.6 ps (runs/clock_tree_balance.rst).
+- An ECO after routing swaps threshold voltages only. On the first pass's
+  routed database it took SS setup from -20.9 to +6.0 ps. Incremental
+  routing after new cells rerouted the whole block, so new cells stay before
+  routing (runs/routed_eco.rst).
+
+A development sign-off of that ECO database, with the strap pads copied in,
+met setup at every corner and found no M9 width fault. The two input hold
+paths, 10 slew pins on one motion-store net, the two bare scan inputs and the
+port skew remain there, since their fixes sit before routing
+(runs/routed_eco.rst). Open items stand in signoff/pending. The
+weaknesses that we know of are in doc/verification.rst (four surviving
+mutants with their reasons) and in runs/. The macro views are typical only,
+so every figure that rests on them is an estimate.
 
 ## Use
 
@@ -74,7 +87,7 @@ runs outside CI.
 | `make cases` | regenerates the test cases from the reference model |
 | `make bench` | runs the testbench through the sign-off tool |
 | `make synth`, `floorplan`, `pdn`, `scan-swap`, `global-place`, `scan-stitch`, `place` | the flow, one database a stage under build/flow |
-| `make cts`, `global-route`, `route`, `final` | clock tree, global route with its repairs, detailed route with fill, and the final database, DEF, netlist and GDS |
+| `make cts`, `global-route`, `route`, `eco`, `final` | clock tree, global route with its repairs, detailed route with fill, the threshold-voltage ECO on the routed database, and the final database, DEF, netlist and GDS |
 | `make views` | LEF abstract, SPEF, netlist, SDC of each mode, and a Liberty model for each mode at SS, TT and FF |
 | `make ir-estimate` | OpenROAD's own drop analysis of the placed design, with the drop map |
 | `make check-layout`, `check-layout-bad` | utilization, keep-out, pin sides, SRAM places and orientations, bump map, layers and chains |

@@ -144,7 +144,9 @@ register's clock gate and had no reset. ``list_last`` is now reset with
 ``list_valid``. On the netlist synthesized from that change (54,034 cells)
 all seven control outputs are known at every sample, ``hrdata`` is known and
 all 960 bits of ``list_data`` are unknown. The run takes about 15 seconds
-and runs in CI.
+and runs in CI. On the final netlist of the first pass after the routed
+database's ECO (commit 11de8c5) the result is the same, and the bad input is
+rejected there too.
 
 ``make four-state-bad`` ties the two reset inputs of the cell in front of the
 ``list_valid`` flop (``rst_n_port`` and ``rst_n``) to 1 in a copy of the
@@ -164,7 +166,9 @@ seeded pattern of 2 x (longest chain + 8) bits through all sixteen chains at
 once. Each ``scan_out[i]`` must show the pattern delayed by the chain's flop
 count, with the inversion that the chain's path gives. On the placed
 database of commit 0d70ebf all sixteen chains pass (666 to 668 flops on
-``clk``, 631 on ``hclk``), in about 7.5 minutes. ``make scan-sim-bad``
+``clk``, 631 on ``hclk``), in about 7.5 minutes, and so they do on the
+final database of the first pass after its ECO (11de8c5, 666 to 667 on
+``clk``). ``make scan-sim-bad``
 exchanges the tails of chains 3 and 7 in a copy of the netlist and passes
 only when the check rejects exactly those two.
 

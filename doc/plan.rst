@@ -238,11 +238,18 @@ Clock tree
 Both trees are built by OpenROAD from BUFx12 cells, with clock wires
 estimated on M5. The SRAM clock pins are taken off the clock before the tree
 is built, because the tree builder would give the macros a tree of their own,
-balanced apart from the registers. Each SRAM then gets a BUFx12 beside its
-clock pins, hung on the tree net that clocks it about 20 ps ahead of the mean
-register arrival. An SRAM still later than that is moved one tree level up.
-Every fakeram input needs about 50 ps of hold at each corner, so an SRAM
-clocked after its registers costs a chain of hold buffers on each input.
+balanced apart from the registers. Each SRAM then gets two BUFx12: a trunk
+buffer beside the driver of the tree net that clocks it about 20 ps ahead of
+the mean register arrival, and a leaf buffer beside its clock pins, so that
+the long wire between them loads neither the tree net nor the SRAM's pins. An
+SRAM still later than that has its trunk moved one tree level up, beside the
+new net's driver. Every fakeram input needs about 50 ps of hold at each
+corner, so an SRAM clocked after its registers costs a chain of hold buffers
+on each input.
+
+The tree builder clocks the registers behind the clock gates ahead of the
+ungated ones, so a gate whose registers arrive more than 20 ps ahead of the
+ungated mean gets a BUFx12 on its output.
 
 The chains are stitched by location before the tree exists. After the tree,
 each chain keeps its flops and ends and is regrouped by clock leaf, visiting

@@ -97,3 +97,13 @@ something. The records beside this file give the details.
      - 0 in the sampled windows
      - 13,849 (56%)
      - routed_eco.rst
+   * - second pass to global route
+     - bf497f1, CI dry run's stitched database
+     - global route
+     - +15.2 (SS)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - not run
+     - 13,924 (56%)
+     - second_pass.rst

@@ -53,7 +53,10 @@ from a clean clone yet:
   routing after new cells rerouted the whole block, so new cells stay before
   routing (runs/routed_eco.rst).
 
-A development sign-off of that ECO database, with the strap pads copied in,
+The flow with all of these ran from a clean clone through global route: no
+overflow, +15.2 ps setup at SS and a 73.6 ps register spread there
+(runs/second_pass.rst). A development sign-off of the first pass's ECO
+database, with the strap pads copied in,
 met setup at every corner and found no M9 width fault. The two input hold
 paths, 10 slew pins on one motion-store net, the two bare scan inputs and the
 port skew remain there, since their fixes sit before routing

@@ -53,8 +53,8 @@ from a clean clone yet:
   routing after new cells rerouted the whole block, so new cells stay before
   routing (runs/routed_eco.rst).
 
-The flow with all of these ran from a clean clone through global route: no
-overflow, +15.2 ps setup at SS and a 73.6 ps register spread there
+The flow with all of these ran through global route, continuing from the
+stitched database of a clean-clone CI run: no overflow, +15.2 ps setup at SS and a 73.6 ps register spread there
 (runs/second_pass.rst). A development sign-off of the first pass's ECO
 database, with the strap pads copied in,
 met setup at every corner and found no M9 width fault. The two input hold

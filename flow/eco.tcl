@@ -55,7 +55,11 @@ set db [ord::get_db]
 for {set round 0} {$round < 3} {incr round} {
   tee -variable slews {report_check_types -max_slew -violators}
   set drivers {}
-  foreach {-> pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
+  set rows [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews]
+  if {[llength $rows] / 2 != [regexp -all {\(VIOLATED\)} $slews]} {
+    error "unparsed lines in the slew report"
+  }
+  foreach {-> pin} $rows {
     set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
       dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1

@@ -100,3 +100,15 @@ outputs known after reset), and both bad inputs were rejected. ``make views``
 wrote the LEF abstract, SPEF, netlist, an SDC for each mode and a Liberty
 model for each mode at SS, TT and FF, one session each (``list_valid``
 clock-to-output 462.7 ps at SS and 279.2 ps at FF for the smallest load).
+
+Known weaknesses
+----------------
+
+- The ECO's guard that no routed net loses its wires failed on the first
+  try, as it should have (``the ECO stripped the wires of cfg_active\[470\]``).
+  Its guards against a moved, added or resized cell, and the check that a
+  twin has the same outline, have not been seen to fail on a bad input.
+- The sign-off deck ran on 54 of the die's 270 windows. Another ``--seed``
+  draws other windows, and none was drawn here.
+- The sign-off above is of a database patched after routing, not of a clean
+  build. The next full ``make signoff`` gives the figures that count.

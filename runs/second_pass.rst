@@ -73,7 +73,28 @@ and each scan input now enters through its own buffer.
 
 The spread is within the plan's 100 ps at this stage. The timing before
 global route's repair fell further than in the first pass (110 ps against
-66 ps), which the repair recovered with its 15 ps margin. Detailed routing
-of this database was started on twelve threads when this record was
-written. Its result and the ECO, sign-off and extracted clock figures belong
-to the next full ``make signoff`` run from a clean clone.
+66 ps), which the repair recovered with its 15 ps margin.
+
+Detailed routing of this database ran with ``make route NUM_CORES=12``
+beside a CI dry run, and was stopped by the landing of this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - time (min)
+     - first pass, eight threads
+   * - 0
+     - 26,621
+     - 33.2
+     - 26,624 in 48.0
+   * - 1
+     - 4,946
+     - 39.8
+     - 5,021 in 57.9
+
+The router converges as in the first pass, about 1.45 times faster on
+twelve threads than on eight, which puts a whole detailed route near 2 hours
+15 minutes. Its result and the ECO, sign-off and extracted clock figures
+belong to the next full ``make signoff`` run from a clean clone.

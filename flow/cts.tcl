@@ -36,21 +36,40 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 
-# Buffers of the ungated core clock tree: reached from the clk port through tree buffers only
-set tree_buffers {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-      lappend tree_buffers $inst
-      lappend nets [[$inst findITerm Y] getNet]
+# Buffers and scan flops reached from a net through buffers only
+proc buffered_fanout {net} {
+  set buffers {}
+  set flops {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $master]} {
+        lappend flops $inst
+      }
     }
   }
+  return [list $buffers $flops]
 }
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Buffers of the ungated core clock tree: reached from the clk port through tree buffers only
+set tree_buffers [lindex [buffered_fanout [[$block findBTerm clk] getNet]] 0]
 
 # CLOCK ARRIVALS OF THE BARE TREE
 # The SRAMs are still off the clock, so the paths from their outputs are left unconstrained until they are hung.
@@ -81,38 +100,13 @@ puts [format "Register clock: mean arrival %.1f ps over %d flops on the ungated 
 # The tree builder clocks the registers behind the clock gates about 45 ps ahead of the ungated ones, which spreads
 # the register arrivals over 120 ps. A core clock gate whose registers arrive more than 20 ps ahead of the ungated
 # mean gets a BUFx12 on its output, one a round, for up to three rounds.
-proc gated_registers {gate} {
-  set found {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match SDF* $master]} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
 proc on_core_clock {gate} {
   set net [[$gate findITerm CLK] getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [expr {[$bterm getName] eq "clk"}]
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       return 0
     }
@@ -132,7 +126,7 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set added 0
   foreach gate $core_gates {
-    set registers [gated_registers $gate]
+    set registers [lindex [buffered_fanout [[$gate findITerm GCLK] getNet]] 1]
     if {![llength $registers]} continue
     set total 0.0
     foreach inst $registers {
@@ -246,23 +240,16 @@ for {set round 0} {$round < 3} {incr round} {
     if {$arrival <= $target + 15.0} continue
     set trunk [lindex [dict get $trunks [$inst getName]] 0]
     set source [[$trunk findITerm A] getNet]
-    set driver ""
-    foreach pin [$source getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
+    set driver [net_driver $source]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     set upper [[$driver findITerm A] getNet]
     [$trunk findITerm A] disconnect
     [$trunk findITerm A] connect $upper
 
     # The trunk goes beside the new net's driver, so that this net, too, carries no long wire.
-    set place $driver
-    foreach pin [$upper getITerms] {
-      if {[$pin isOutputSignal]} {
-        set place [$pin getInst]
-      }
+    set place [net_driver $upper]
+    if {$place eq ""} {
+      set place $driver
     }
     $trunk setLocation {*}[$place getLocation]
     incr moved

@@ -7,22 +7,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_flow_dont_use
 
-# PARASITICS
+# EXTRACTION AND CONSTRAINTS
 # The repairs are judged on the routed layout's own extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_3_eco_routed.spef
-}
-
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_3_eco_routed.spef
-}
+time_extracted $build_dir/5_3_eco_routed.spef
 report_corners "Routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -46,26 +46,8 @@ exec klayout -zz -rd design_name=guttera_mrg -rd in_def=$build_dir/6_final.def -
   -rd seal_file= -rd out_file=$build_dir/6_final.gds -rd tech_file=$build_dir/klayout.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# EXTRACTION
-# Each corner reads the SPEF for itself. Read once for both, the fast corner's hold came out a few ps off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
-
-# CONSTRAINTS
-# The port budgets' reference register is chosen from extracted clock arrivals, so the SDC follows the SPEF.
-set ::clock_tree_built 1
-read_flow_constraints
-set_propagated_clock [all_clocks]
-
-
-# The SDC's output loads came after the SPEF, and such a load is timed wrongly until the SPEF is read again.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
+# EXTRACTION AND CONSTRAINTS
+time_extracted $build_dir/6_final.spef
 
 # REPORTS
 hold_test_ports

@@ -226,3 +226,22 @@ proc write_ir_summary {path power} {
   }
   close $summary
 }
+
+# Extracts the routed layout into the SPEF and times both corners with it. Each corner reads the SPEF for itself:
+# read once for both, the fast corner's hold came out a few ps off. The port budgets' reference register is chosen
+# from extracted clock arrivals, so the SDC follows the SPEF, and its output loads are timed wrongly until the SPEF
+# is read again.
+proc time_extracted {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}

@@ -19,10 +19,11 @@ Diagnosis
 ---------
 
 The registers were grouped by the clock gate that drives them, with the
-registers on the ungated tree as one group (a short script on the tree
-database). On the unchanged tree:
+registers on the ungated tree as one group (``DB=4_cts.odb openroad
+scripts/clock_groups.tcl``, placement parasitics). On the tree of run 1
+below:
 
-.. list-table:: Register clock arrival at SS by group, unchanged tree (ps)
+.. list-table:: Register clock arrival at SS by group, run 1 (ps)
    :header-rows: 1
 
    * - group
@@ -55,7 +56,7 @@ database). On the unchanged tree:
      - 340.1
      - 354.7
      - 347.7
-   * - other 26 gates
+   * - other 27 gates
      - 38 to 961
      - 336.0
      - 396.9
@@ -63,11 +64,14 @@ database). On the unchanged tree:
 
 The registers behind the gates sit between 326 and 397 ps. The ungated
 registers arrive 45 ps later on average, and the latest of them
-(``u_temporal`` product registers) make the tail. The tree stage measures the
-ungated mean at 385 ps on the bare tree and 419 ps once the SRAMs are hung:
-each SRAM's buffer stood beside the SRAM, so the tree net that fed it
-carried a wire of 40 to 110 um, and the feeds that were late were moved up to
-nets nearer the root, taking their wires with them.
+(``u_temporal`` product registers) make the tail. Each SRAM's buffer stood
+beside the SRAM, so the tree net that fed it carried a wire of 40 to 110 um,
+and the feeds that were late were moved up to nets nearer the root, taking
+their wires with them. The tree stage's own estimate puts the ungated mean at
+385 ps on the bare tree, before the SRAMs are hung, against 419 ps in the
+report after them. The two are not timed alike (the stage has both corners
+loaded and no derates), so the gap points at the hook-up without measuring
+it.
 
 Runs
 ----
@@ -81,8 +85,11 @@ Runs
      - latest register (ps)
      - SRAM pins from the register mean (ps)
    * - 1
-     - unchanged (the tree builder's sink clustering set to 25 um and 10 sinks,
-       which gave the same tree to the bit, so the options do not act here)
+     - the tree builder's sink clustering set to 25 um and 10 sinks, with the
+       flow otherwise unchanged. The same run with ``-balance_levels`` added,
+       which the tool reports as obsolete, gave the same report to the digit.
+       The unchanged stage was not run on two threads; on eight, in the first
+       pass, it gave 117.8 ps
      - 122.2
      - 448.5
      - -22.8 to +49.4
@@ -108,7 +115,8 @@ Runs
      - 434.1
      - -36.1 to -1.4
 
-Run 2 freed the tree nets, but the SRAM buffer then drove the long wire and
+Runs 2 to 5 use the tree builder's default clustering. Run 2 freed the tree
+nets, but the SRAM buffer then drove the long wire and
 its two clock pins, and the banks came 95 ps late. Run 3 split the feed into
 a trunk and a leaf buffer, but a late feed moved up left the trunk where it
 was, so the upper net carried the long wire instead. Run 5 moves the trunk

@@ -120,9 +120,11 @@ The final stage's own timing, with the extracted SPEF read for each corner:
 The sign-off run of ``make signoff`` was stopped when this record first
 landed, about half an hour in. The full run was then made on the same
 databases (``signoff run signoff/guttera_mrg.toml -j 6`` in the release
-clone at commit 6e5dda5, whose sign-off configuration and SDC differ from
-58e0e2c's only in the scan ports' functional budget of 40% in place of their
-exceptions). It took 2,557 s:
+clone at commit 6e5dda5). Its sign-off configuration and SDC differ from
+58e0e2c's in the scan ports' functional budget (40% of the period, where
+58e0e2c gave them the whole period), in the unread AHB inputs listed under
+``[[allow]]``, and in the driving cell left off for timing models, which
+sign-off does not write. It took 2,557 s:
 
 .. code-block:: text
 

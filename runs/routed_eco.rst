@@ -48,8 +48,9 @@ without the router and checks that every routed net keeps its wires
    ECO: 30 cells swapped, 62507 routed nets keep their wires
 
 The hold rows are the two input paths that sign-off reported, both with no
-cell to swap. The slews fell from 345 to 334.5 ps, since the driver of that
-motion-store net was already at its largest size.
+cell to swap. The slews fell from 345 to 334.5 ps when the five drivers
+became SLVT, and stayed over the limit, since the ECO may neither resize nor
+buffer them.
 
 Strap pads
 ----------

@@ -71,12 +71,18 @@ and each scan input now enters through its own buffer.
    4_cts.odb              74.0 ps  431.4 ps    -35.2 to -2.1 ps
    5_1_global_route.odb   73.6 ps  434.1 ps    -36.1 to -1.4 ps
 
+.. image:: ../doc/images/second_pass_global_route.png
+
+The global-route database, drawn by ``scripts/layout_picture.py`` from a DEF
+written by ``write_def`` (no detailed wires yet; M8 and M9 hidden).
+
 The spread is within the plan's 100 ps at this stage. The timing before
 global route's repair fell further than in the first pass (110 ps against
 66 ps), which the repair recovered with its 15 ps margin.
 
 Detailed routing of this database ran with ``make route NUM_CORES=12``
-beside a CI dry run, and was stopped by the landing of this record:
+beside a CI dry run, and was stopped in its third iteration to free the cores
+for the last checks:
 
 .. list-table::
    :header-rows: 1

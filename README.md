@@ -37,33 +37,45 @@ clone (commit 58e0e2c) built the block to GDS, and its sign-off run, made in
 full on those databases at commit 6e5dda5, passed 24 checks and failed on
 slack, electrical, drc, clocks and record (runs/full_pass.rst).
 
-The fixes since then are in the flow, but no full pass has run through them
-from a clean clone yet:
+Closed, each with its figure and run in the table above: the drop limit, the
+SLVT share, the loop overhead, the bench, coverage and mutant bars, the
+four-state reset run, the scan shift through all chains and the hand-off
+views. The M9 width fault and the setup miss are cleared in a development
+sign-off, not yet in a clean build.
+
+Open, each in signoff/pending with its figure: hold on two input paths and
+the slew on one motion-store net (slack, electrical), two scan inputs with no
+buffer, the port skew of the clock check, the register spread on an extracted
+layout, the scan chain balance (5.4%), and the sign-off record. No
+`make signoff` has yet run from a clean clone through the fixes below.
 
 - The bump pads are built from 1.5 um M9 straps (M9 allows 2 um at most).
 - The chain stitcher buffers every scan input, and the flow keeps the hold
   check of the core reset into its synchronizer, which shift mode times.
-- Global route repairs with a 15 ps setup margin and a 10% slew margin.
+- Global route repairs with a 15 ps setup margin and a 10% slew margin. These
+  margins stand for the gap between global-route estimates and extraction
+  (10 ps of setup and 25 ps of slew in the first pass), which is not fixed.
 - Each SRAM clock has a trunk buffer beside its tree driver and a leaf buffer
-  beside the SRAM, and clock gates that run early get a delay buffer. On the
-  first pass's placement this took the register spread at the tree stage
-  from 122.2 to 73.6 ps (runs/clock_tree_balance.rst).
+  beside the SRAM, and clock gates that run early get a delay buffer. At the
+  tree stage on the first pass's placement, the register spread was 122.2 ps
+  with the tree builder's clustering changed and 73.6 ps with these fixes
+  (runs/clock_tree_balance.rst).
 - An ECO after routing swaps threshold voltages only. On the first pass's
-  routed database it took SS setup from -20.9 to +6.0 ps. Incremental
-  routing after new cells rerouted the whole block, so new cells stay before
-  routing (runs/routed_eco.rst).
+  routed database it took SS setup from -20.9 to +6.0 ps (flow figures).
+  Incremental routing after new cells rerouted the whole block, so new cells
+  stay before routing (runs/routed_eco.rst).
 
 The flow with all of these ran through global route, continuing from the
-stitched database of a clean-clone CI run: no overflow, +15.2 ps setup at SS and a 73.6 ps register spread there
-(runs/second_pass.rst). A development sign-off of the first pass's ECO
-database, with the strap pads copied in,
-met setup at every corner and found no M9 width fault. The two input hold
-paths, 10 slew pins on one motion-store net, the two bare scan inputs and the
-port skew remain there, since their fixes sit before routing
-(runs/routed_eco.rst). Open items stand in signoff/pending. The
-weaknesses that we know of are in doc/verification.rst (four surviving
-mutants with their reasons) and in runs/. The macro views are typical only,
-so every figure that rests on them is an estimate.
+stitched database of a clean-clone CI run of bf497f1: no overflow, +15.2 ps
+setup at SS and a 73.6 ps register spread there (runs/second_pass.rst). A
+development sign-off of the first pass's ECO database at 11de8c5, with the
+strap pads copied in, met setup at every corner and found no M9 width fault
+in the windows it sampled. The two input hold paths, 10 slew pins on one
+motion-store net, the two bare scan inputs and the port skew remain there,
+since their fixes sit before routing (runs/routed_eco.rst). The weaknesses
+that we know of are in doc/verification.rst (four surviving mutants with
+their reasons) and in runs/. The macro views are typical only, so every
+figure that rests on them is an estimate.
 
 ## Use
 

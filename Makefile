@@ -111,9 +111,18 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.
 # voltage swaps alone, so that no wire changes.
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/eco_apply.tcl $(SETUP)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_guard.tcl $(SETUP)
 	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 	$(call stage,5_3_eco_apply,$(OPENROAD) flow/eco_apply.tcl)
+
+# The ECO's guards must reject each of seven broken edits of a routed database (scripts/eco_guard_bad.tcl).
+.PHONY: eco-guard-bad
+eco-guard-bad: | $(DB)
+	@mkdir -p $(FLOW_BUILD)/logs
+	DB=$(DB) $(OPENROAD) scripts/eco_guard_bad.tcl > $(FLOW_BUILD)/logs/eco_guard_bad.txt 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/logs/eco_guard_bad.txt; \
+	test $$status -eq 0 && test "$$(grep -c '^REJECTED ' $(FLOW_BUILD)/logs/eco_guard_bad.txt)" -eq 7 && \
+	test "$$(tail -n 1 $(FLOW_BUILD)/logs/eco_guard_bad.txt)" = "ECO GUARD PASS: all 7 cases rejected"
 
 # HAND-OFF VIEWS
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final.,odb def v gds)

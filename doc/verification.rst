@@ -182,7 +182,8 @@ Layout, clock and threshold checks
 ----------------------------------
 
 Sign-off does not measure every target of the plan, so three short scripts
-of our own cover the rest. Each has a ``-bad`` target that damages a copy of
+of our own cover the rest, and a fourth holds the routed-database ECO to its
+rules. Each has a ``-bad`` target that damages a copy of
 its input and passes only when the check rejects it for the planted reason.
 
 .. list-table::
@@ -212,6 +213,15 @@ its input and passes only when the check rejects it for the planted reason.
      - SLVT at most 25% of all instances, physical-only cells included, with
        the share among logic cells alone reported beside it
      - cells swapped to their SLVT twins until 30% of instances are SLVT
+   * - ``make eco-guard-bad``
+     - the routed-database ECO's own guards (``flow/eco_guard.tcl``): every
+       cell keeps its place, orientation and base master, none is added or
+       removed, a twin has its cell's outline, and every routed net keeps its
+       wires
+     - seven broken edits of the routed database, one at a time: a moved, a
+       resized, an added and a removed cell, a swap to a twin of another
+       outline, a swap of a cell that is not there, and a net stripped of its
+       wires
 
 ``scripts/clock_tree.tcl`` times the database in one OpenROAD session a
 corner, with the functional constraints and propagated clocks, and reads a

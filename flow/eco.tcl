@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco_guard.tcl
 read_db $build_dir/5_route.odb
 
 # LIBRARIES
@@ -17,17 +18,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # The ECO only swaps cells for their twins of another threshold voltage, which have the same outline and pins, so
 # no wire changes. Anything that needs a new cell or a new wire is left to the stages before routing.
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-proc flavour {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base vt]} {
-    return [list $master ""]
-  }
-  return [list $base $vt]
-}
+set before [eco_snapshot $block]
 
 # SETUP
 # Swapping a master marks its nets for the global router, which must be started first, and the router then strips
@@ -54,7 +45,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set swapped 0
   foreach inst [dict keys $drivers] {
-    lassign [flavour [[$inst getMaster] getName]] base vt
+    lassign [eco_flavour [[$inst getMaster] getName]] base vt
     if {$vt eq "" || $vt eq "SL"} continue
     set twin [$db findMaster ${base}_ASAP7_75t_SL]
     if {$twin eq "NULL"} continue
@@ -67,30 +58,13 @@ for {set round 0} {$round < 3} {incr round} {
 
 # CHECK
 # Every cell keeps its place, orientation and outline, and no cell is added or removed.
-set swaps [open $build_dir/5_3_eco_swaps.txt w]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    error "the ECO added $name"
-  }
-  lassign [dict get $before $name] master location orient
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-    error "the ECO moved $name"
-  }
-  if {$master ne [[$inst getMaster] getName]} {
-    if {[lindex [flavour $master] 0] ne [lindex [flavour [[$inst getMaster] getName]] 0]} {
-      error "the ECO resized $name from $master to [[$inst getMaster] getName]"
-    }
-    puts $swaps [list $name $master [[$inst getMaster] getName]]
-    incr changed
-  }
+set swaps [eco_check_cells $block $before]
+set file [open $build_dir/5_3_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $file $swap
 }
-if {[llength [$block getInsts]] != [dict size $before]} {
-  error "the ECO removed cells"
-}
-close $swaps
-puts "ECO: $changed cells swapped to another threshold voltage, no cell moved, added or resized"
+close $file
+puts "ECO: [llength $swaps] cells swapped to another threshold voltage, no cell moved, added or resized"
 
 report_corners "ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

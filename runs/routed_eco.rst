@@ -108,7 +108,15 @@ Known weaknesses
 - The ECO's guard that no routed net loses its wires failed on the first
   try, as it should have (``the ECO stripped the wires of cfg_active\[470\]``).
   Its guards against a moved, added or resized cell, and the check that a
-  twin has the same outline, have not been seen to fail on a bad input.
+  twin has the same outline, were not seen to fail on a bad input when this
+  record was written. They now stand as procedures in ``flow/eco_guard.tcl``,
+  and ``make eco-guard-bad`` breaks a routed database in seven ways (moved,
+  resized, added and removed cell, a twin of another outline, a cell that is
+  not there, a stripped net). On the final database of this record all seven
+  were rejected, and with the move guard disabled in a scratch copy the target
+  failed on ``NOT REJECTED moved``. The ECO with the guards as procedures,
+  rerun on this record's routed database on three threads, wrote the same 30
+  swaps, the same log and a byte-identical ``5_3_eco.odb``.
 - The sign-off deck ran on 54 of the die's 270 windows. Another ``--seed``
   draws other windows, and none was drawn here.
 - The sign-off above is of a database patched after routing, not of a clean

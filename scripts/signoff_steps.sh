@@ -32,5 +32,6 @@ step vt-share-rejects-bad make vt-share-bad
 step clock-tree-rejects-bad make clock-report-bad
 step scan-shift-rejects-bad make scan-sim-bad SCAN_DB=$FINAL.odb
 step four-state-rejects-bad make four-state-bad NETLIST=$FINAL.v
+step eco-guard-rejects-bad make eco-guard-bad DB=$FINAL.odb
 
 finish

@@ -108,6 +108,7 @@ runs outside CI.
 | `make check-layout`, `check-layout-bad` | utilization, keep-out, pin sides, SRAM places and orientations, bump map, layers and chains |
 | `make clock-report`, `clock-report-bad` | clock skew and insertion delay at one corner |
 | `make vt-share`, `vt-share-bad` | SLVT share of instances |
+| `make eco-guard-bad` | breaks a routed database in seven ways the ECO may not (moved, resized, added or removed cell, a twin of another outline, a swap of a missing cell, a stripped net) and expects each guard to reject it |
 | `make scan-sim`, `scan-sim-bad` | the scan shift simulation through every chain |
 | `make four-state`, `four-state-bad` | the four-state reset simulation in Icarus |
 | `make signoff` | the whole build and every check, as above |

@@ -56,6 +56,57 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$swapped} break
 }
 
+report_corners "ECO setup and slew"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# HOLD
+# A hold miss at the fast corner is mended by swapping cells on its data path, the launching register included, to
+# their RVT twins, which are slower. A swap stands only where the cell's output keeps 20 ps of setup slack at both
+# corners after it; otherwise it is undone.
+proc hold_swaps {} {
+  set db [ord::get_db]
+  # The path objects don't outlive a change to the netlist, so each miss is first written down by name: its
+  # endpoint, and the output pins of its data path whose cells have a slower twin.
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    set outputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    lappend misses [list [get_full_name [get_property $path endpoint]] $outputs]
+  }
+  set swapped 0
+  foreach miss $misses {
+    lassign $miss endpoint outputs
+    foreach name $outputs {
+      if {[get_property [get_pins $endpoint] slack_min] >= 0} break
+      set pin [get_pins $name]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      lassign [eco_flavour [$master getName]] base vt
+      if {$vt ne "L" && $vt ne "SL"} continue
+      set twin [$db findMaster ${base}_ASAP7_75t_R]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      if {[get_property [get_pins $name] slack_max] < 20} {
+        $inst swapMaster $master
+      } else {
+        incr swapped
+      }
+    }
+  }
+  return [list [llength $misses] $swapped]
+}
+for {set round 0} {$round < 3} {incr round} {
+  lassign [hold_swaps] misses swapped
+  puts "ECO: hold round $round, $misses fast-corner hold misses, $swapped cells swapped to RVT"
+  if {!$swapped} break
+}
+
 # CHECK
 # Every cell keeps its place, orientation and outline, and no cell is added or removed.
 set swaps [eco_check_cells $block $before]
@@ -66,6 +117,7 @@ foreach swap $swaps {
 close $file
 puts "ECO: [llength $swaps] cells swapped to another threshold voltage, no cell moved, added or resized"
 
-report_corners "ECO"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# This session's timing after the hold swaps is not valid: on the routed database of the clean-clone run of f9fd705
+# it read -971.9 ps of slow-corner setup after 14 register swaps, where the final stage's extraction of the same
+# database read +5.4 ps. The cause is not known. The final stage and sign-off time the result.
 report_vt_share

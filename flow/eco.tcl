@@ -60,13 +60,23 @@ report_corners "ECO setup and slew"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # HOLD
-# A hold miss at the fast corner is mended by swapping cells on its data path, the launching register included, to
-# their RVT twins, which are slower. A swap stands only where the cell's output keeps 20 ps of setup slack at both
-# corners after it; otherwise it is undone.
+# A hold miss at the fast corner is mended by swapping cells to their RVT twins: those on its data path, the
+# launching register included, which are slower, and then the capturing register, whose RVT twin has a smaller
+# hold time at SI (-2.0 against +1.6 ps on the one path where this was measured). A swap stands only where the
+# endpoint's hold slack grows and both the cell's output and the endpoint keep 20 ps of setup slack; otherwise it
+# is undone.
+proc endpoint_object {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    return $port
+  }
+  return [get_pins $name]
+}
+
 proc hold_swaps {} {
   set db [ord::get_db]
   # The path objects don't outlive a change to the netlist, so each miss is first written down by name: its
-  # endpoint, and the output pins of its data path whose cells have a slower twin.
+  # endpoint, the output pins of its data path, and those of the capturing cell.
   set misses {}
   foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 \
                   -endpoint_path_count 1] {
@@ -77,13 +87,20 @@ proc hold_swaps {} {
         lappend outputs [get_full_name $pin]
       }
     }
-    lappend misses [list [get_full_name [get_property $path endpoint]] $outputs]
+    set endpoint [get_property $path endpoint]
+    if {![llength [get_ports -quiet [get_full_name $endpoint]]]} {
+      foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "direction==output"] {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    lappend misses [list [get_full_name $endpoint] $outputs]
   }
   set swapped 0
   foreach miss $misses {
     lassign $miss endpoint outputs
     foreach name $outputs {
-      if {[get_property [get_pins $endpoint] slack_min] >= 0} break
+      set hold [get_property [endpoint_object $endpoint] slack_min]
+      if {$hold >= 0} break
       set pin [get_pins $name]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [$inst getMaster]
@@ -92,7 +109,9 @@ proc hold_swaps {} {
       set twin [$db findMaster ${base}_ASAP7_75t_R]
       if {$twin eq "NULL"} continue
       $inst swapMaster $twin
-      if {[get_property [get_pins $name] slack_max] < 20} {
+      if {[get_property [endpoint_object $endpoint] slack_min] <= $hold
+          || [get_property [get_pins $name] slack_max] < 20
+          || [get_property [endpoint_object $endpoint] slack_max] < 20} {
         $inst swapMaster $master
       } else {
         incr swapped

@@ -145,7 +145,8 @@ register's clock gate and had no reset. ``list_last`` is now reset with
 all seven control outputs are known at every sample, ``hrdata`` is known and
 all 960 bits of ``list_data`` are unknown. The run takes about 15 seconds
 and runs in CI. On the final netlist of the first pass after the routed
-database's ECO (commit 11de8c5) the result is the same, and the bad input is
+database's ECO (commit 11de8c5), and on the final netlist of the clean-clone
+``make signoff`` run of f9fd705, the result is the same, and the bad input is
 rejected there too.
 
 ``make four-state-bad`` ties the two reset inputs of the cell in front of the
@@ -168,7 +169,7 @@ count, with the inversion that the chain's path gives. On the placed
 database of commit 0d70ebf all sixteen chains pass (666 to 668 flops on
 ``clk``, 631 on ``hclk``), in about 7.5 minutes, and so they do on the
 final database of the first pass after its ECO (11de8c5, 666 to 667 on
-``clk``). ``make scan-sim-bad``
+``clk``) and on that of the clean-clone ``make signoff`` run of f9fd705. ``make scan-sim-bad``
 exchanges the tails of chains 3 and 7 in a copy of the netlist and passes
 only when the check rejects exactly those two.
 

@@ -107,3 +107,33 @@ something. The records beside this file give the details.
      - not run
      - 13,924 (56%)
      - second_pass.rst
+   * - clean-clone ``make signoff`` through the fixes
+     - f9fd705
+     - sign-off
+     - +5.4 (SS, sign-off)
+     - 0
+     - -3.8 (FF, sign-off, 15 endpoints)
+     - 0
+     - 0 in the sampled windows
+     - 13,924 (56%)
+     - clean_signoff.rst
+   * - ``make signoff`` rerun with the ECO's hold step
+     - 578800d, on the clean-clone build of f9fd705
+     - sign-off
+     - +5.4 (SS, sign-off)
+     - 0
+     - -1.23 (FF, sign-off, one endpoint)
+     - 0
+     - 0 in the sampled windows
+     - 13,924 (56%)
+     - clean_signoff.rst
+   * - ECO with the capturing-register swap, development sign-off
+     - routed database of f9fd705, flow of 1ae19ba
+     - sign-off
+     - +5.4 (SS, sign-off)
+     - 0
+     - +0.08 (FF, sign-off)
+     - 0
+     - 0 in the sampled windows
+     - 13,924 (56%)
+     - clean_signoff.rst

@@ -10,72 +10,74 @@ grid.
 
 ![Routed layout: motion banks east, line buffers in the middle, collocated window on the west edge, keep-out at the north-west corner, power mesh above M7 hidden](doc/images/routed.png)
 
-The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the `make signoff` run of commit 58e0e2c).
+The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the clean-clone `make signoff` run of commit f9fd705; the later ECO only swaps threshold voltages, which change no shape drawn here).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +46.2 ps, TNS 0 | `make signoff` from a clean clone, commit 58e0e2c (runs/full_pass.rst) |
-| timing closed in `func` and `shift` at sign-off | no negative slack | first pass: func setup -20.9 ps at SS (142 endpoints, -0.848 ns in all), func hold -2.3 ps at FF (one scan input), shift hold -15.3 ps at SS (`rst_n` into the reset synchronizer), 21 pins over the slew limit. After the threshold-voltage ECO on that routed database: setup met (+5.9 ps at SS), the two hold misses unchanged, 10 pins over the slew limit (334.5 ps) | sign-off of the `make signoff` run of 58e0e2c, made in full at 6e5dda5 (runs/full_pass.rst); development sign-off of the ECO database at 11de8c5 (runs/routed_eco.rst) |
-| SLVT share of instances | at most 25% | 132 of 147,529 (0.1%), fill included (`make vt-share` on the final database); 162 after the ECO's swaps | `make signoff`, 58e0e2c; ECO stage at 11de8c5 |
-| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst with the strap pads: 1.50% VDD, 1.46% VSS; at 1.25 times it, 1.87% and 1.82% (static drop is linear in current). With the first pass's solid pads: 1.39% and 1.33% | sign-off `ir`, development run at 11de8c5 (runs/routed_eco.rst, doc/images/drop_map_signoff.png); first pass, 58e0e2c |
-| loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | bench workload run, `signoff run --only lock,design,bench,goals`, ddb52f4 |
-| instances | about 50,000 | 54,034 after synthesis at three lanes, 64,487 after the clock tree, taps included | `make signoff`, 58e0e2c |
-| utilization at floorplan | 50% | 50.0% | as above |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 100% lines, 99.3% branches; 29 of 30 and 17 of 20 | `signoff run --only lock,design,bench,mutants,coverage`, b32946d with the bench of ff5f25f |
-| control outputs known after reset | every bit 0 or 1 | all seven known on the final netlist (`make four-state`) | final netlist of the ECO database, 11de8c5 (runs/routed_eco.rst) |
-| scan chains | 16, balanced within 5%, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk` (5.4%); all sixteen shift (`make scan-sim`) | `make signoff`, 58e0e2c, and the ECO database at 11de8c5; balance open in signoff/pending |
-| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | first pass: 118.2 ps spread, 438.4 ps insertion, extracted parasitics. Tree stage with the SRAM trunks and gate delays on that placement: 73.6 ps spread, 434.1 ps insertion, SRAM pins -36.1 to -1.4 ps from the register mean, placement parasitics | `make clock-report`: final database of 58e0e2c; tree stage of 4ddfe7f (runs/clock_tree_balance.rst); spread open in signoff/pending |
-| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC | all built, one timing session a mode and corner (`list_valid` clock-to-output 462.7 ps at SS, 279.2 ps at FF) | `make views` on the ECO database, 11de8c5 (runs/routed_eco.rst) |
+| setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +46.2 ps, TNS 0 | clean-clone `make signoff`, f9fd705 (runs/clean_signoff.rst) |
+| timing closed in `func` and `shift` at sign-off | no negative slack | setup met at every corner in both modes (+5.4 ps at SS); hold at FF -1.23 ps on one endpoint, `scan_in[11]` into a scan flop SI, in both modes (15 endpoints and -3.8 ps before the ECO's hold step); no slew, capacitance or fanout violation. With the ECO of 1ae19ba on that routed database: hold +0.08 ps at FF, setup +5.4 ps, every check passed | sign-off of the rerun at 578800d on the clean-clone build of f9fd705; development sign-off of the 1ae19ba ECO database, not a clean build (runs/clean_signoff.rst) |
+| SLVT share of instances | at most 25% | 317 of 148,432 instances (0.2%), fill included | `make vt-share` on the final database, rerun at 578800d |
+| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% VDD (10.5 mV), 1.47% VSS (10.3 mV); at 1.25 times it, 1.87% and 1.84% (static drop is linear in current) | sign-off `ir`, clean-clone run of f9fd705 and its rerun at 578800d (doc/images/drop_map_signoff.png, from the rerun) |
+| loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | sign-off of the clean-clone run of f9fd705 |
+| instances | about 50,000 | 54,021 after synthesis at three lanes; 148,432 in the final database, fill and taps included | clean-clone run of f9fd705 |
+| utilization at floorplan | 50% | 50.0% | `make check-layout` on the final database, f9fd705 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | all runs pass; 100% lines, 99.3% branches; 29 of 30 and 17 of 20 | sign-off of the clean-clone run of f9fd705 |
+| control outputs known after reset | every bit 0 or 1 | all seven known on the final netlist (`make four-state`), bad input rejected | clean-clone run of f9fd705 |
+| scan chains | 16, balanced within 5%, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk` (5.4%); all sixteen shift (`make scan-sim`) | clean-clone run of f9fd705; balance open in signoff/pending |
+| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | 75.9 ps spread and 406.9 ps insertion at SS with the final SPEF (67.6 and 307.1 ps at TT, 64.7 and 252.5 ps at FF); sign-off's port skew 27.5 ps against 47.15 ps | `make clock-report` and sign-off `clocks`, clean-clone run of f9fd705 |
+| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC | all built, one timing session a mode and corner, in 9 min 41 s (`list_valid` clock-to-output 433.1 ps at SS and 260.8 ps at FF for the smallest load) | `make views -j3 NUM_CORES=2` on the final database of the rerun at 578800d (runs/clean_signoff.rst) |
 
 ## Status
 
 The block is not signed off. The RTL is proposed for freeze with the outline
-of doc/plan.rst (178.200 x 142.560 um). The first `make signoff` from a clean
-clone (commit 58e0e2c) built the block to GDS, and its sign-off run, made in
-full on those databases at commit 6e5dda5, passed 24 checks and failed on
-slack, electrical, drc, clocks and record (runs/full_pass.rst).
+of doc/plan.rst (178.200 x 142.560 um, die_area_um2 25,404.2).
 
-Closed, each with its figure and run in the table above: the drop limit, the
-SLVT share, the loop overhead, the bench, coverage and mutant bars, the
-four-state reset run, the scan shift through all chains and the hand-off
-views. The M9 width fault and the setup miss are cleared in a development
-sign-off, not yet in a clean build.
+`make signoff NUM_CORES=12` ran from a clean clone of commit f9fd705 to GDS,
+sign-off and the project's own checks in 3 h 53 min (runs/clean_signoff.rst).
+Sign-off passed every check except slack: setup was met at every corner
+(+5.4 ps at SS), and 15 endpoints missed hold at FF by up to 3.8 ps. Clocks,
+electrical and drc, which failed in the first pass (runs/full_pass.rst), now
+pass, and every own check passed with its bad input.
 
-Open, each in signoff/pending with its figure: hold on two input paths and
-the slew on one motion-store net (slack, electrical), two scan inputs with no
-buffer, the port skew of the clock check, the register spread on an extracted
-layout, the scan chain balance (5.4%), and the sign-off record. No
-`make signoff` has yet run from a clean clone through the fixes below.
+The ECO then got a hold step that swaps the cells of a missing path to their
+slower RVT twins, and `make signoff` ran again in that clone at commit 578800d,
+rebuilding the ECO, the final stage, sign-off and the own checks. Sign-off
+was SIGNOFF OPEN: 27 checks passed, and slack was open on one endpoint,
+`scan_in[11]` into `u_list_out/skid_data[13]` SI, at -1.23 ps at FF in both
+modes. Every own check and bad input passed again, and `make views` built
+every hand-off view from that final database. runs/signoff.csv holds that
+run's figures.
 
-- The bump pads are built from 1.5 um M9 straps (M9 allows 2 um at most).
-- The chain stitcher buffers every scan input, and the flow keeps the hold
-  check of the core reset into its synchronizer, which shift mode times.
-- Global route repairs with a 15 ps setup margin and a 10% slew margin. These
-  margins stand for the gap between global-route estimates and extraction
-  (10 ps of setup and 25 ps of slew in the first pass), which is not fixed.
-- Each SRAM clock has a trunk buffer beside its tree driver and a leaf buffer
-  beside the SRAM, and clock gates that run early get a delay buffer. At the
-  tree stage on the first pass's placement, the register spread was 122.2 ps
-  with the tree builder's clustering changed and 73.6 ps with these fixes
-  (runs/clock_tree_balance.rst).
-- An ECO after routing swaps threshold voltages only. On the first pass's
-  routed database it took SS setup from -20.9 to +6.0 ps (flow figures).
-  Incremental routing after new cells rerouted the whole block, so new cells
-  stay before routing (runs/routed_eco.rst).
+Commit 1ae19ba lets the hold step swap the capturing register too. On the
+same routed database its final stage read no hold miss (fast hold +0.1 ps,
+slow setup +5.4 ps, flow timing). A development sign-off of that database, not
+a clean build, passed every check, slack included (hold +0.08 ps at FF), and
+failed only on the slack row of signoff/pending, which had nothing left to
+cover and is now removed. A clean-clone `make signoff` of the landed flow has
+not run yet.
 
-The flow with all of these ran through global route, continuing from the
-stitched database of a clean-clone CI run of bf497f1: no overflow, +15.2 ps
-setup at SS and a 73.6 ps register spread there (runs/second_pass.rst). A
-development sign-off of the first pass's ECO database at 11de8c5, with the
-strap pads copied in, met setup at every corner and found no M9 width fault
-in the windows it sampled. The two input hold paths, 10 slew pins on one
-motion-store net, the two bare scan inputs and the port skew remain there,
-since their fixes sit before routing (runs/routed_eco.rst). The weaknesses
-that we know of are in doc/verification.rst (four surviving mutants with
-their reasons) and in runs/. The macro views are typical only, so every
-figure that rests on them is an estimate.
+Open: the clean-clone confirmation of the hold step above, and the scan
+chain balance (5.4%, in signoff/pending), which sixteen chains with exactly one on `hclk` cannot meet
+without mixing clocks.
+
+Known weaknesses, stated in runs/ and doc/verification.rst:
+
+- Global route repairs with a 15 ps setup margin and a 10% slew margin, which
+  stand for the gap between global-route estimates and extraction; that gap
+  is not fixed.
+- `-droute_end_iter 10` bounds detailed routing. The cause of its slow first
+  iterations (M2 end-of-line keep-outs at pin access) is not fixed.
+- The 20 ps clock-gate threshold and the 45 ps SRAM feed delay of the tree
+  stage are tuned constants.
+- The ECO session's own timing after its hold swaps is not valid (it read
+  -971.9 ps of setup where the final stage's extraction reads +5.4 ps), and
+  the cause is not known; the final stage and sign-off time the result.
+- Sign-off's drc deck checks 54 of the die's 270 windows.
+- Four surviving mutants, with their reasons, in doc/verification.rst. The
+  macro views are typical only, so every figure that rests on them is an
+  estimate.
 
 ## Use
 

@@ -202,9 +202,10 @@ final stage's extraction then read slow setup +5.4 ps (unchanged) and fast
 hold -0.8 ps on one endpoint, ``scan_in[11]``: that path has no LVT or SLVT
 cell left to swap. Within the ECO session itself, the timing after these swaps
 read -971.9 ps of slow setup, which the final stage's extraction of the same
-database does not show. The cause is not known; the ECO now reports its
-corners before the hold step, and the final stage and sign-off time the
-result.
+database does not show. A probe session that made one of these register
+swaps after the same extraction read the same setup slack as before it. The
+cause is not known; the ECO now reports its corners before the hold step, and
+the final stage and sign-off time the result.
 
 ``make signoff NUM_CORES=12`` in the same clone at commit 578800d rebuilt
 only the ECO (411 s), the final stage (451 s), sign-off and the own checks,
@@ -266,6 +267,28 @@ SS, hold +0.08 ps at FF and +5.8 ps at TT in both modes, record within its
 2% on all 22 figures. Its verdict was SIGNOFF FAIL only because the slack
 row of signoff/pending had nothing left to cover
 (``nothing fails under the pending row guttera_mrg:slack: remove the row``);
-that row is now removed. This is not a clean build: a clean-clone
+that row is now removed. From its log:
+
+::
+
+    FAIL  slack        36 of 37 items passed, 616 s
+            fail pending/*: nothing fails under the pending row guttera_mrg:slack: remove the row
+    PASS  clocks       16 of 16 items passed, 2603 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL guttera_mrg (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is not a clean build: a clean-clone
 ``make signoff`` of 1ae19ba or later has not run. The hold margin of 0.08 ps
 is thin.
+
+Weaknesses of this record
+-------------------------
+
+- The hold step mends after routing misses whose causes sit before it: fast
+  hold fell from +7.2 ps at global route (repaired with a 10 ps hold margin)
+  to -3.8 ps once routed and extracted, and the buffer of ``scan_in[11]``
+  stays at the port, 18 ps of wire from its flop. Neither cause is fixed.
+- The 20 ps of setup slack that a hold swap must leave is a chosen margin.
+- The ECO session's timing after its hold swaps is not valid (above).
+- The development sign-off used the record of 578800d and the scratch
+  folder's final database, not a build of the landed commit.

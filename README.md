@@ -36,10 +36,12 @@ of doc/plan.rst (178.200 x 142.560 um, die_area_um2 25,404.2).
 
 `make signoff NUM_CORES=12` ran from a clean clone of commit f9fd705 to GDS,
 sign-off and the project's own checks in 3 h 53 min (runs/clean_signoff.rst).
-Sign-off passed every check except slack: setup was met at every corner
+Sign-off passed 25 checks. Slack was open: setup was met at every corner
 (+5.4 ps at SS), and 15 endpoints missed hold at FF by up to 3.8 ps. Clocks,
-electrical and drc, which failed in the first pass (runs/full_pass.rst), now
-pass, and every own check passed with its bad input.
+electrical and record failed only because their pending rows had nothing
+left to cover; those rows are removed. Clocks, electrical and drc, which
+failed in the first pass (runs/full_pass.rst), now pass, and every own check
+passed with its bad input.
 
 The ECO then got a hold step that swaps the cells of a missing path to their
 slower RVT twins, and `make signoff` ran again in that clone at commit 578800d,
@@ -71,6 +73,12 @@ Known weaknesses, stated in runs/ and doc/verification.rst:
   iterations (M2 end-of-line keep-outs at pin access) is not fixed.
 - The 20 ps clock-gate threshold and the 45 ps SRAM feed delay of the tree
   stage are tuned constants.
+- The ECO's hold step mends after routing misses whose causes sit before
+  it. Fast hold went from +7.2 ps worst at global route, after repair with a
+  10 ps hold margin, to -3.8 ps once routed and extracted, and the buffer of
+  `scan_in[11]` stays at the port, 18 ps of wire from its flop. Neither cause
+  is fixed, and the 20 ps of setup slack that a hold swap must leave is a
+  chosen margin.
 - The ECO session's own timing after its hold swaps is not valid (it read
   -971.9 ps of setup where the final stage's extraction reads +5.4 ps), and
   the cause is not known; the final stage and sign-off time the result.

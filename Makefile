@@ -111,8 +111,10 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.
 # voltage swaps alone, so that no wire changes.
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_guard.tcl $(SETUP)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/eco_guard.tcl \
+		$(SETUP)
 	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+	$(call stage,5_3_eco_hold,$(OPENROAD) flow/eco_hold.tcl)
 	$(call stage,5_3_eco_apply,$(OPENROAD) flow/eco_apply.tcl)
 
 # The ECO's guards must reject each of seven broken edits of a routed database (scripts/eco_guard_bad.tcl).

@@ -239,17 +239,33 @@ Both trees are built by OpenROAD from BUFx12 cells, with clock wires
 estimated on M5. The SRAM clock pins are taken off the clock before the tree
 is built, because the tree builder would give the macros a tree of their own,
 balanced apart from the registers. Each SRAM then gets two BUFx12: a trunk
-buffer beside the driver of the tree net that clocks it about 20 ps ahead of
-the mean register arrival, and a leaf buffer beside its clock pins, so that
-the long wire between them loads neither the tree net nor the SRAM's pins. An
-SRAM still later than that has its trunk moved one tree level up, beside the
-new net's driver. Every fakeram input needs about 50 ps of hold at each
-corner, so an SRAM clocked after its registers costs a chain of hold buffers
-on each input.
+buffer beside the driver of the tree net that feeds it, and a leaf buffer
+beside its clock pins, so that the long wire between them loads neither the
+tree net nor the SRAM's pins.
 
-The tree builder clocks the registers behind the clock gates ahead of the
-ungated ones, so a gate whose registers arrive more than 20 ps ahead of the
-ungated mean gets a BUFx12 on its output.
+The SRAMs are clocked ahead of the registers, because every fakeram input has
+a hold time of 50 ps at every corner. The lead follows from the fast corner,
+where a register launching into an SRAM has a clock-to-QN of 28.7 ps and the
+check adds 10 ps of hold uncertainty. A lead of 50 + 10 - 28.7 = 31 ps at FF
+lets a short write path meet hold without buffers. The tree's insertion delay
+is 1.75 times larger at SS (360.9 ps) than at FF (206.0 ps), so the lead is
+55 ps at SS. The SRAMs can pay for it, because their inputs had 160 ps of
+set-up slack at SS and their outputs 450 ps. These figures come from the
+final database of the clean-clone build of f9fd705, whose lead was 20 ps.
+
+The delay of an SRAM's feed (trunk, long wire and leaf) is not a constant. On
+that build it was 74 to 123 ps at placement estimates, against the 45 ps that
+the flow then assumed. Each SRAM is therefore hooked first to the nearest tree
+net that arrives at the target, its feed delay is measured, and the feed is
+chosen again as the nearest net that arrives that much earlier. The step
+repeats until no SRAM moves or three rounds have passed.
+
+The tree builder clocks the registers behind the clock gates 26 to 30 ps
+ahead of the ungated ones. A gate whose registers arrive ahead of the ungated
+mean gets a BUFx12 on its output, and the buffer stays only where it brings
+the branch's mean arrival nearer the ungated mean. A branch ahead by less
+than half a buffer's delay therefore keeps none. This replaces the fixed
+20 ps threshold of the earlier builds.
 
 The chains are stitched by location before the tree exists. After the tree,
 each chain keeps its flops and ends and is regrouped by clock leaf, visiting
@@ -267,9 +283,19 @@ Test
 ----
 
 We use full scan with 16 chains, fifteen on ``core_clk`` and one on ``hclk``,
-balanced within 5%. Flops are swapped to SDFH and stitched by location with
+and no chain mixes clocks. The chains of one clock are balanced within 5% of
+each other, and no chain may be longer than the longest ``core_clk`` chain.
+The longest chain sets the shift time. The ``hclk`` chain holds every flop of
+its domain, which is fewer than a ``core_clk`` chain holds, so its shorter
+length costs nothing.
+
+Flops are swapped to SDFH and stitched by location with
 our own OpenDB script, because scan_replace fails on ASAP7. No chain ends on a
-synchronizer's first stage. Clock gates are ICGx1 cells behind
+synchronizer's first stage. The ``scan_in`` ports stand together on the north
+edge, up to 140 um from the first flops of their chains, so each port's buffer
+is placed beside its chain's first flop. The link into that flop's SI, a hold
+path at the fast corner, is then short, and the long wire lies on the port's
+side of the buffer. Clock gates are ICGx1 cells behind
 ``mrg_clock_gate``, with SE on ``scan_en`` so that capture still tests the
 enables.
 

@@ -97,9 +97,10 @@ set register_mean [expr {$total / $count}]
 puts [format "Register clock: mean arrival %.1f ps over %d flops on the ungated core tree" $register_mean $count]
 
 # GATED BRANCHES
-# The tree builder clocks the registers behind the clock gates about 45 ps ahead of the ungated ones, which spreads
-# the register arrivals over 120 ps. A core clock gate whose registers arrive more than 20 ps ahead of the ungated
-# mean gets a BUFx12 on its output, one a round, for up to three rounds.
+# The tree builder clocks the registers behind the clock gates about 30 ps ahead of the ungated ones. A core clock
+# gate whose registers arrive ahead of the ungated mean gets a BUFx12 on its output, one a round, for up to three
+# rounds. A buffer stays only where it brings the branch's mean arrival nearer the ungated mean, so a branch that
+# is ahead by less than half a buffer's delay keeps none.
 proc on_core_clock {gate} {
   set net [[$gate findITerm CLK] getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -115,6 +116,14 @@ proc on_core_clock {gate} {
   return 0
 }
 
+proc mean_arrival {registers} {
+  set total 0.0
+  foreach inst $registers {
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
 set core_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [on_core_clock $inst]} {
@@ -122,18 +131,15 @@ foreach inst [$block getInsts] {
   }
 }
 set delayed 0
+set serial 0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
-  set added 0
+  set trials {}
   foreach gate $core_gates {
     set registers [lindex [buffered_fanout [[$gate findITerm GCLK] getNet]] 1]
     if {![llength $registers]} continue
-    set total 0.0
-    foreach inst $registers {
-      set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-    }
-    set mean [expr {$total / [llength $registers]}]
-    if {$mean >= $register_mean - 20.0} continue
+    set mean [mean_arrival $registers]
+    if {$mean >= $register_mean} continue
     set output [[$gate findITerm GCLK] getNet]
     set loads {}
     foreach iterm [$output getITerms] {
@@ -142,8 +148,8 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     lassign [$gate getLocation] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_gate_delay_$delayed]
-    set delayed_net [odb::dbNet_create $block clknet_gate_delay_$delayed]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_gate_delay_$serial]
+    set delayed_net [odb::dbNet_create $block clknet_gate_delay_$serial]
     $delayed_net setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -154,23 +160,45 @@ for {set round 0} {$round < 3} {incr round} {
     [$buffer findITerm A] connect $output
     [$buffer findITerm Y] connect $delayed_net
     incr delayed
-    incr added
-    puts [format "Clock gate %s: %d registers at a mean of %.1f ps, one buffer added" [$gate getName] \
-      [llength $registers] $mean]
+    incr serial
+    lappend trials [list $gate $buffer $registers $mean $loads]
   }
-  if {!$added} break
+
+  estimate_parasitics -placement
+  set kept 0
+  foreach trial $trials {
+    lassign $trial gate buffer registers before loads
+    set after [mean_arrival $registers]
+    if {abs($after - $register_mean) < $register_mean - $before} {
+      incr kept
+      puts [format "Clock gate %s: %d registers from %.1f to %.1f ps, one buffer added" [$gate getName] \
+        [llength $registers] $before $after]
+      continue
+    }
+    set output [[$buffer findITerm A] getNet]
+    set delayed_net [[$buffer findITerm Y] getNet]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed_net
+    incr delayed -1
+    puts [format "Clock gate %s: %d registers at %.1f ps, a buffer would give %.1f ps, none added" [$gate getName] \
+      [llength $registers] $before $after]
+  }
+  if {!$kept} break
 }
 puts "Clock gates: [llength $core_gates] on the core clock, $delayed delay buffers added"
 
 # SRAM CLOCK
-# An SRAM clock pin loads as much as fifty flops. Each SRAM gets two BUFx12: a trunk buffer beside the tree buffer
-# that feeds it, so that the tree net carries no long wire, and a leaf buffer beside its clock pins, so that the long
-# wire carries one buffer input. The feed is the nearest tree net whose arrival lets it clock the SRAM 20 ps ahead
-# of the mean register arrival, at most two SRAMs a net. Each fakeram input wants about 50 ps of hold, so an SRAM
-# clocked after its registers costs a chain of hold buffers on every input. With one buffer beside the SRAM, the long
-# wires on the tree nets made the ungated registers 30 ps later than the gated ones.
-set target [expr {$register_mean - 20.0}]
-set feed_delay 45.0
+# An SRAM clock pin loads as much as fifty flops. Each SRAM gets two BUFx12: a trunk buffer beside the driver of the
+# tree net that feeds it, so that the tree net carries no long wire, and a leaf buffer beside its clock pins, so that
+# the long wire carries one buffer input. Every fakeram input wants 50 ps of hold, so the SRAMs are clocked 55 ps
+# ahead of the mean register arrival at SS, which their set-up slack pays for. Each feed's own delay is measured on
+# its trunk and leaf, and the feed is chosen again with it, until no SRAM moves or three rounds have passed.
+set target [expr {$register_mean - 55.0}]
+
 proc create_buffer {name input x y} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_$name]
   set output [odb::dbNet_create $::block clknet_$name]
@@ -182,10 +210,26 @@ proc create_buffer {name input x y} {
   return $buffer
 }
 
-set sources {}
-foreach inst $tree_buffers {
-  set output [get_pins [$inst getName]/Y]
-  lappend sources [list $inst [get_property $output arrival_max_rise] {*}[lrange [[$inst findITerm Y] getAvgXY] 1 2]]
+proc output_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+}
+
+# The nearest tree buffer whose output arrives within a widening window of the wanted time, at most two SRAMs a net
+proc choose_feed {x y wanted taken} {
+  set nearest ""
+  for {set window 30.0} {$nearest eq "" && $window <= 120.0} {set window [expr {$window + 30.0}]} {
+    foreach buffer $::tree_buffers {
+      if {abs([output_arrival $buffer] - $wanted) > $window} continue
+      if {[dict exists $taken $buffer] && [dict get $taken $buffer] >= 2} continue
+      lassign [[$buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$nearest eq "" || $distance < $least} {
+        set nearest $buffer
+        set least $distance
+      }
+    }
+  }
+  return $nearest
 }
 
 set trunks {}
@@ -198,62 +242,43 @@ foreach iterm $sram_clock_pins {
     continue
   }
   lassign [$iterm getAvgXY] found x y
-  set nearest ""
-  for {set window 30.0} {$nearest eq "" && $window <= 120.0} {set window [expr {$window + 30.0}]} {
-    foreach source $sources {
-      lassign $source buffer arrival buffer_x buffer_y
-      if {abs($arrival + $feed_delay - $target) > $window} continue
-      if {[dict exists $taken $buffer] && [dict get $taken $buffer] >= 2} continue
-      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-      if {$nearest eq "" || $distance < $least} {
-        set nearest $buffer
-        set least $distance
-        set chosen $arrival
-        set chosen_x $buffer_x
-        set chosen_y $buffer_y
-      }
-    }
-  }
-  if {$nearest eq ""} {
+  set feed [choose_feed $x $y $target $taken]
+  if {$feed eq ""} {
     error "no clock tree net can clock [$inst getName] near [format %.0f $target] ps"
   }
-  dict incr taken $nearest
-  set source [[$nearest findITerm Y] getNet]
+  dict incr taken $feed
   set index [dict size $trunks]
-  set trunk [create_buffer sram_trunk_$index $source $chosen_x $chosen_y]
+  set trunk [create_buffer sram_trunk_$index [[$feed findITerm Y] getNet] {*}[$feed getLocation]]
   set leaf [create_buffer sram_leaf_$index [[$trunk findITerm Y] getNet] $x $y]
-  dict set trunks [$inst getName] [list $trunk $leaf]
+  dict set trunks [$inst getName] [list $trunk $leaf $iterm]
   $iterm connect [[$leaf findITerm Y] getNet]
-  puts [format "SRAM clock: %s on %s, fed from %s at %.1f ps, %.1f um away" [$inst getName] \
-    [[[$leaf findITerm Y] getNet] getName] [$source getName] $chosen [expr {$least / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Each SRAM clocked later than the target has its trunk moved one tree level up, until none is or three rounds
-# have passed. The wire to a distant bank costs more than the estimate above allows for.
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set moved 0
-  foreach iterm $sram_clock_pins {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "rclk"} continue
-    set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    if {$arrival <= $target + 15.0} continue
-    set trunk [lindex [dict get $trunks [$inst getName]] 0]
-    set source [[$trunk findITerm A] getNet]
-    set driver [net_driver $source]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set upper [[$driver findITerm A] getNet]
-    [$trunk findITerm A] disconnect
-    [$trunk findITerm A] connect $upper
-
-    # The trunk goes beside the new net's driver, so that this net, too, carries no long wire.
-    set place [net_driver $upper]
-    if {$place eq ""} {
-      set place $driver
+  dict for {name trunk_leaf} $trunks {
+    lassign $trunk_leaf trunk leaf iterm
+    set feed [net_driver [[$trunk findITerm A] getNet]]
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set feed_delay [expr {[get_property $pin arrival_max_rise] - [output_arrival $feed]}]
+    lassign [$iterm getAvgXY] found x y
+    dict incr taken $feed -1
+    set chosen [choose_feed $x $y [expr {$target - $feed_delay}] $taken]
+    if {$chosen eq "" || $chosen eq $feed} {
+      dict incr taken $feed
+      puts [format "SRAM clock: %s at %.1f ps, fed from %s with %.1f ps of feed delay" $name \
+        [get_property $pin arrival_max_rise] [[[$feed findITerm Y] getNet] getName] $feed_delay]
+      continue
     }
-    $trunk setLocation {*}[$place getLocation]
+    dict incr taken $chosen
+    [$trunk findITerm A] disconnect
+    [$trunk findITerm A] connect [[$chosen findITerm Y] getNet]
+    $trunk setLocation {*}[$chosen getLocation]
     incr moved
-    puts [format "SRAM clock: %s at %.1f ps, moved up from %s to %s" [$inst getName] $arrival [$source getName] [$upper getName]]
+    puts [format "SRAM clock: %s at %.1f ps with %.1f ps of feed delay, moved from %s to %s" $name \
+      [get_property $pin arrival_max_rise] $feed_delay [[[$feed findITerm Y] getNet] getName] \
+      [[[$chosen findITerm Y] getNet] getName]]
   }
   if {!$moved} break
 }

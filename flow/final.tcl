@@ -56,11 +56,17 @@ foreach corner {slow fast} {
     > $build_dir/reports/6_final_paths_$corner.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
     > $build_dir/reports/6_final_hold_paths_$corner.rpt
-  set scene [sta::find_scene $corner]
-  foreach side {max min} {
-    puts [format "Final %s %s: worst %.1f ps, total %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
-      [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
-      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+}
+set worst [report_worst_paths "Final"]
+
+# The ECO's hold step kept or undid each swap on its own session's timing, which must agree with this extraction.
+set file [open $build_dir/5_3_eco_worst.txt]
+set eco_worst [read $file]
+close $file
+dict for {corner checks} $worst {
+  dict for {check slack} $checks {
+    puts [format "ECO session against final, %s %s: %.1f against %.1f ps" $corner $check \
+      [dict get $eco_worst $corner $check] $slack]
   }
 }
 report_clock_skew -setup -digits 1

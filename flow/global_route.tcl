@@ -6,6 +6,22 @@ read_corner_libraries
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# UNIT RC
+# Fitted to the routed extraction of 27,255 signal nets of the f9fd705 build. The platform's values read M2's
+# resistance 36% high, and M3 to M7 capacitance 7% to 31% low.
+set_layer_rc -layer M2 -resistance 2.9703E-02 -capacitance 1.8457E-01
+set_layer_rc -layer M3 -resistance 3.1282E-02 -capacitance 1.6577E-01
+set_layer_rc -layer M4 -resistance 1.8016E-02 -capacitance 2.0553E-01
+set_layer_rc -layer M5 -resistance 1.8987E-02 -capacitance 1.8381E-01
+set_layer_rc -layer M6 -resistance 1.1874E-02 -capacitance 1.9015E-01
+set_layer_rc -layer M7 -resistance 1.2497E-02 -capacitance 1.9274E-01
+set_layer_rc -via V1 -resistance 1.7603E-02
+set_layer_rc -via V2 -resistance 1.7742E-02
+set_layer_rc -via V3 -resistance 1.7725E-02
+set_layer_rc -via V4 -resistance 1.2250E-02
+set_layer_rc -via V5 -resistance 1.2187E-02
+set_layer_rc -via V6 -resistance 8.6952E-03
 set_flow_dont_use
 
 # CONSTRAINTS
@@ -25,15 +41,16 @@ estimate_parasitics -global_routing
 report_corners "Global route"
 
 # REPAIR
-# The routed layout read 10 ps worse in setup than its global route, and 25 ps over the slew limit, and the ECO after
-# routing only swaps threshold voltages. Repair here leaves margin for both.
+# With the fitted RC, the routed layout's setup slack still spread 20 ps about the estimate's, mostly from the clock
+# arrivals, and endpoints that failed once routed had up to 29 ps in the estimate. The setup margin covers that
+# spread, and the slew and capacitance margins the 25 ps by which routed slews exceeded the estimate's.
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement

@@ -154,6 +154,31 @@ proc port_load_net {port} {
   return $output
 }
 
+# The scan_in ports lie together on the north edge, up to 140 um from the first flops of their chains. The port's
+# buffer goes beside the first flop, so that the hold-critical link into SI is short and the long wire lies before
+# the buffer, on the port's side.
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc place_beside {inst anchor} {
+  set box [$anchor getBBox]
+  set core [$::block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set x [$box xMax]
+  if {$x + $width > [$core xMax]} {
+    set x [expr {[$box xMin] - $width}]
+  }
+  $inst setOrient [$anchor getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
 proc drive_port {port net} {
   set port_net [[$::block findBTerm $port] getNet]
   set loads {}
@@ -201,6 +226,7 @@ set report [open $build_dir/reports/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set members [lindex $chains $chain]
   set previous [port_load_net "scan_in\[$chain\]"]
+  place_beside [driver_of $previous] [lindex $members 0]
   foreach inst $members {
     set input [$inst findITerm SI]
     $input disconnect

@@ -235,6 +235,10 @@ proc time_extracted {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
+  time_spef $spef
+}
+
+proc time_spef {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -244,4 +248,32 @@ proc time_extracted {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+}
+
+# Reports the worst slack at each corner from the worst path of each path group. After cells are swapped in a
+# session that has run repair_timing with the incremental global router open, the timer's own worst-slack summary
+# went stale (-900.5 ps where every path read +5.4 ps), so the summary must agree with the paths.
+proc report_worst_paths {stage} {
+  set worst {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      set slack ""
+      foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        set value [get_property $path slack]
+        if {$slack eq "" || $value < $slack} {
+          set slack $value
+        }
+      }
+      set summary [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+      if {abs($summary - $slack) > 1.0} {
+        error [format "%s %s %s: the timer's summary reads %.1f ps, its worst path %.1f ps" $stage $corner $side \
+          $summary $slack]
+      }
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
+      puts [format "%s %s %s: worst path %.1f ps" $stage $corner $check $slack]
+      dict set worst $corner $check $slack
+    }
+  }
+  return $worst
 }

@@ -1,0 +1,113 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco_guard.tcl
+read_db $build_dir/5_route.odb
+
+# LIBRARIES
+read_corner_libraries
+source $platform_dir/setRC.tcl
+
+# SETUP AND SLEW SWAPS
+set block [ord::get_db_block]
+set before [eco_snapshot $block]
+set file [open $build_dir/5_3_eco_setup_swaps.txt]
+set lines [lsearch -all -inline -not -exact [split [read $file] "\n"] {}]
+close $file
+eco_apply_swaps $block $lines
+
+# TIMING
+time_spef $build_dir/5_3_eco_routed.spef
+report_worst_paths "ECO before hold"
+
+# HOLD
+# A hold miss at the fast corner is mended by swapping cells to their RVT twins: those on its data path, the
+# launching register included, which are slower, and then the capturing register, whose RVT twin has a smaller
+# hold time at SI (-2.0 against +1.6 ps on the one path where this was measured). A swap stands only where the
+# endpoint's hold slack grows and both the cell's output and the endpoint keep 1 ps of setup slack, the agreement
+# that this session must show with the final stage; otherwise it is undone.
+set setup_keep 1.0
+
+proc endpoint_object {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    return $port
+  }
+  return [get_pins $name]
+}
+
+proc hold_swaps {} {
+  set db [ord::get_db]
+  # The path objects don't outlive a change to the netlist, so each miss is first written down by name: its
+  # endpoint, the output pins of its data path, and those of the capturing cell.
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    set outputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    set endpoint [get_property $path endpoint]
+    if {![llength [get_ports -quiet [get_full_name $endpoint]]]} {
+      foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "direction==output"] {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    lappend misses [list [get_full_name $endpoint] $outputs]
+  }
+  set swapped 0
+  foreach miss $misses {
+    lassign $miss endpoint outputs
+    foreach name $outputs {
+      set hold [get_property [endpoint_object $endpoint] slack_min]
+      if {$hold >= 0} break
+      set pin [get_pins $name]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      lassign [eco_flavour [$master getName]] base vt
+      if {$vt ne "L" && $vt ne "SL"} continue
+      set twin [$db findMaster ${base}_ASAP7_75t_R]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      if {[get_property [endpoint_object $endpoint] slack_min] <= $hold
+          || [get_property [get_pins $name] slack_max] < $::setup_keep
+          || [get_property [endpoint_object $endpoint] slack_max] < $::setup_keep} {
+        $inst swapMaster $master
+      } else {
+        incr swapped
+      }
+    }
+  }
+  return [list [llength $misses] $swapped]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  lassign [hold_swaps] misses swapped
+  puts "ECO: hold round $round, $misses fast-corner hold misses, $swapped cells swapped to RVT"
+  if {!$swapped} break
+}
+
+# REPORTS
+hold_test_ports
+set worst [report_worst_paths "ECO"]
+set file [open $build_dir/5_3_eco_worst.txt w]
+puts $file $worst
+close $file
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+    > $build_dir/reports/5_3_eco_paths_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+    > $build_dir/reports/5_3_eco_hold_paths_$corner.rpt
+}
+
+# CHECK
+# Every cell keeps its place, orientation and outline, and no cell is added or removed.
+set swaps [eco_check_cells $block $before]
+set file [open $build_dir/5_3_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $file $swap
+}
+close $file
+puts "ECO: [llength $swaps] cells swapped to another threshold voltage, no cell moved, added or resized"
+report_vt_share

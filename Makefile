@@ -188,9 +188,10 @@ check-layout:
 	$(CHECK_LAYOUT) --layout $(LAYOUT) $(if $(filter 3_1_global_place.odb,$(LAYOUT)),--global-placement)
 
 # The check must reject a layout with one fault for each of its checks, and name each fault.
-check-layout-bad: | $(FLOW_BUILD)/3_1_global_place.odb
+check-layout-bad: | $(FLOW_BUILD)/3_2_scan_stitch.odb
+	@mkdir -p $(FLOW_BUILD)/logs
 	$(OPENROAD) scripts/bad_layout.tcl > $(FLOW_BUILD)/logs/check_layout_bad.log 2>&1
-	$(CHECK_LAYOUT) --layout check_layout_bad.odb --floorplan check_layout_bad_floorplan.odb --global-placement \
+	$(CHECK_LAYOUT) --layout check_layout_bad.odb --floorplan check_layout_bad_floorplan.odb \
 		> $(FLOW_BUILD)/logs/check_layout_bad.txt 2>&1; \
 	status=$$?; cat $(FLOW_BUILD)/logs/check_layout_bad.txt; \
 	test $$status -eq 1 && \
@@ -199,7 +200,9 @@ check-layout-bad: | $(FLOW_BUILD)/3_1_global_place.odb
 	grep -q 'has orientation R180' $(FLOW_BUILD)/logs/check_layout_bad.txt && \
 	grep -q 'bump (25, 25) has no VDD strap' $(FLOW_BUILD)/logs/check_layout_bad.txt && \
 	grep -q 'VDD M9 box .* is 4.00 um wide' $(FLOW_BUILD)/logs/check_layout_bad.txt && \
-	grep -q 'utilization .* at floorplan' $(FLOW_BUILD)/logs/check_layout_bad.txt
+	grep -q 'utilization .* at floorplan' $(FLOW_BUILD)/logs/check_layout_bad.txt && \
+	grep -q 'core_clk chains of .* differ by more than 5%' $(FLOW_BUILD)/logs/check_layout_bad.txt && \
+	grep -q 'chain 15 has .* more than the longest core_clk chain' $(FLOW_BUILD)/logs/check_layout_bad.txt
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -252,14 +255,16 @@ clock-report-bad: | $(DB)
 vt-share:
 	DB=$(DB) $(OPENROAD) scripts/vt_share.tcl
 
-# The count must reject a database in which cells are swapped to their SLVT twins until 30% of the instances are SLVT.
+# The count must reject a database in which cells are swapped to their SLVT twins until 30% of the cells without
+# fill, taps and decaps are SLVT.
 vt-share-bad: | $(DB)
 	@mkdir -p $(FLOW_BUILD)/logs
 	DB=$(DB) $(OPENROAD) scripts/swap_to_slvt.tcl > $(FLOW_BUILD)/logs/vt_share_bad.log 2>&1
 	DB=$(FLOW_BUILD)/vt_share_bad.odb $(OPENROAD) scripts/vt_share.tcl > $(FLOW_BUILD)/logs/vt_share_bad.txt 2>&1; \
 	status=$$?; cat $(FLOW_BUILD)/logs/vt_share_bad.txt; \
 	test $$status -eq 1 && test "$$(tail -n 1 $(FLOW_BUILD)/logs/vt_share_bad.txt)" = "VT FAIL" && \
-	grep -q '^FAIL SLVT share 30\.0%' $(FLOW_BUILD)/logs/vt_share_bad.txt
+	grep -q '^FAIL SLVT share 30\.00%' $(FLOW_BUILD)/logs/vt_share_bad.txt
+
 
 # FOUR-STATE RESET
 # Every control output must be 0 or 1 after reset in a four-state simulation of a gate-level netlist.

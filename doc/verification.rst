@@ -200,20 +200,23 @@ its input and passes only when the check rejects it for the planted reason.
        and places, the bump map (each bump's window covered by M9 straps of
        its own rail and by none of the other, each rail fed in sign-off only
        on its own pads' straps), no M8 or M9 power shape or pin wider than
-       2 um, signal layers M2 to M7, scan flops and chains
-     - a list pin on the west edge, a cell in the keep-out, the collocated
-       window turned to R180, the VDD straps of the pad at (25, 25) removed,
-       a 4 um wide VDD box on M9, and 3,000 decap cells added to the
-       floorplan
+       2 um, signal layers M2 to M7, scan flops, and chains balanced within
+       5% on each clock with none longer than the longest ``core_clk`` chain
+     - on the stitched database, a list pin on the west edge, a cell in the
+       keep-out, the collocated window turned to R180, the VDD straps of the
+       pad at (25, 25) removed, a 4 um wide VDD box on M9, 40 flops moved from
+       one ``core_clk`` chain to another, 78 ``core_clk`` flops moved into the
+       ``hclk`` chain and clocked by ``hclk``, and 3,000 decap cells added to
+       the floorplan
    * - ``make clock-report``
      - at one corner, the spread of register clock arrivals (100 ps), the
        latest register or SRAM clock pin (500 ps) and each SRAM clock pin
        against the mean register arrival (80 ps), for both clocks
      - one register's clock pin behind four delay buffers
    * - ``make vt-share``
-     - SLVT at most 25% of all instances, physical-only cells included, with
-       the share among logic cells alone reported beside it
-     - cells swapped to their SLVT twins until 30% of instances are SLVT
+     - SLVT at most 25% of the standard cells other than fill, taps and
+       decaps, with the share of all instances reported beside it
+     - cells swapped to their SLVT twins until 30% of those cells are SLVT
    * - ``make eco-guard-bad``
      - the routed-database ECO's own guards (``flow/eco_guard.tcl``): every
        cell keeps its place, orientation and base master, none is added or

@@ -22,7 +22,7 @@ STRAP_WIDTH = 1.5
 POWER_WIDTH = 2.0  # the deck's widest M9 (M9.W.5), held on M8 too
 CHAINS = 16
 FABRIC_CHAIN = 15
-CHAIN_SPREAD = 0.05  # among the core chains; the hclk chain holds every hclk flop
+CHAIN_SPREAD = 0.05  # among the chains of one clock
 SIGNAL_LAYERS = [f"M{index}" for index in range(2, 8)]
 PIN_SIDES = [
     (r"^(list_|wb_|cmd_)", "east"),
@@ -434,12 +434,23 @@ def check_scan(geometry, global_placement):
     in_chains = sum(lengths.values())
     if in_chains != len(flops):
         problems.append(f"{in_chains} of {len(flops)} flops are in chains")
-    core = [length for chain, length in lengths.items() if chain != FABRIC_CHAIN]
-    if core and (max(core) - min(core)) > CHAIN_SPREAD * max(core):
-        problems.append(f"core chain lengths {min(core)} to {max(core)} differ by more than {100 * CHAIN_SPREAD:.0f}%")
-    report("scan chains", problems, f"{len(core)} core chains of {min(core, default=0)} to {max(core, default=0)} "
-           f"flops, the hclk chain of {lengths.get(FABRIC_CHAIN, 0)}, each first synchronizer stage followed by its "
-           "second")
+
+    # The longest chain sets the shift time, so no chain may be longer than the longest core_clk chain.
+    groups = {}
+    for chain, length in lengths.items():
+        groups.setdefault("hclk" if chain == FABRIC_CHAIN else "core_clk", []).append(length)
+    for clock, group in sorted(groups.items()):
+        if max(group) - min(group) > CHAIN_SPREAD * max(group):
+            problems.append(f"{clock} chains of {min(group)} to {max(group)} flops differ by more than "
+                            f"{100 * CHAIN_SPREAD:.0f}%")
+    longest = max(groups.get("core_clk", []), default=0)
+    for chain, length in sorted(lengths.items()):
+        if length > longest:
+            problems.append(f"chain {chain} has {length} flops, more than the longest core_clk chain ({longest})")
+    core = groups.get("core_clk", [])
+    report("scan chains", problems, f"{len(core)} core_clk chains of {min(core, default=0)} to {longest} flops "
+           f"and the hclk chain of {lengths.get(FABRIC_CHAIN, 0)}, within {100 * CHAIN_SPREAD:.0f}% on each clock "
+           f"and none over {longest}, each first synchronizer stage followed by its second")
 
 
 def driver(net):

@@ -1,3 +1,12 @@
+proc physical_only {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 0
+    }
+  }
+  return 1
+}
+
 read_db $::env(DB)
 set block [ord::get_db_block]
 
@@ -6,18 +15,19 @@ set total 0
 set slvt 0
 set candidates {}
 foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavour]} continue
+  set master [$inst getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem flavour] || [physical_only $master]} continue
   incr total
   if {$flavour eq "SL"} {
     incr slvt
-  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+  } else {
     lappend candidates [list [$inst getName] ${stem}SL]
   }
 }
 
 # SWAP
-# Cells are taken in name order until 30% of the instances are SLVT, well over the 25% limit.
+# Cells are taken in name order until 30% of the cells without fill, taps and decaps are SLVT, well over the
+# 25% limit.
 set wanted [expr {int(ceil(0.30 * $total))}]
 foreach candidate [lsort -index 0 $candidates] {
   if {$slvt >= $wanted} break
@@ -28,8 +38,8 @@ foreach candidate [lsort -index 0 $candidates] {
   }
 }
 if {$slvt < $wanted} {
-  error "only $slvt of $total instances could be made SLVT"
+  error "only $slvt of $total cells could be made SLVT"
 }
-puts "$slvt of $total instances are SLVT"
+puts "$slvt of $total cells are SLVT"
 
 write_db $::env(FLOW_BUILD)/vt_share_bad.odb

@@ -63,13 +63,15 @@ try {
   puts ""
 
   # LIMIT
-  # The share is judged over all instances with a flavoured master, physical-only cells included.
+  # The limit holds over cells with a signal pin. Fill, taps and decaps are left out, since they would dilute it.
   set max_share 25.0
-  set share [expr {100.0 * [dict get $counts SL,all] / [dict get $counts total,all]}]
-  set logic_share [expr {100.0 * [dict get $counts SL,logic] / [dict get $counts total,logic]}]
+  set share [expr {100.0 * [dict get $counts SL,logic] / [dict get $counts total,logic]}]
+  set all_share [expr {100.0 * [dict get $counts SL,all] / [dict get $counts total,all]}]
   set verdict [expr {$share > $max_share ? "FAIL" : "PASS"}]
-  puts [format "%s SLVT share %.1f%% (%d of %d instances), limit %.0f%%, %.1f%% without physical-only cells" \
-    $verdict $share [dict get $counts SL,all] [dict get $counts total,all] $max_share $logic_share]
+  puts [format "%s SLVT share %.2f%% (%d of %d cells, fill, taps and decaps left out), limit %.0f%%" \
+    $verdict $share [dict get $counts SL,logic] [dict get $counts total,logic] $max_share]
+  puts [format "SLVT share of all instances %.2f%% (%d of %d, fill, taps and decaps included)" \
+    $all_share [dict get $counts SL,all] [dict get $counts total,all]]
   puts "VT $verdict"
   exit [expr {$verdict eq "FAIL"}]
 } on error {message} {

@@ -265,6 +265,44 @@ vt-share-bad: | $(DB)
 	test $$status -eq 1 && test "$$(tail -n 1 $(FLOW_BUILD)/logs/vt_share_bad.txt)" = "VT FAIL" && \
 	grep -q '^FAIL SLVT share 30\.00%' $(FLOW_BUILD)/logs/vt_share_bad.txt
 
+# GLOBAL-ROUTE GAP
+# The global-route estimate against the routed extraction on the same nets: lengths, unit RC, detours, coupling and
+# the worst endpoints. The correction it derives is applied to the estimate in a third session and compared again.
+# GAP_RC adds set_layer_rc lines of the flow's own to the estimate.
+GR_DB ?= $(FLOW_BUILD)/5_1_global_route.odb
+ROUTED_DB ?= $(FLOW_BUILD)/5_route.odb
+GAP_SPEF = $(or $(SPEF),$(FLOW_BUILD)/5_3_eco_routed.spef)
+GAP_DIR = $(FLOW_BUILD)/global_route_gap
+GAP_RC ?=
+GAP_VIEW = $(OPENROAD) scripts/global_route_gap.tcl
+GAP_REPORT = python3 scripts/global_route_gap.py --dir $(GAP_DIR) --setrc $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Runs one view into its log, and shows the log's end if it fails.
+define gap_view
+	$(1) $(GAP_VIEW) > $(GAP_DIR)/$(2).log 2>&1 || { tail -n 20 $(GAP_DIR)/$(2).log; echo "$(2) view failed"; exit 1; }
+endef
+
+.PHONY: global-route-gap global-route-gap-bad
+
+global-route-gap:
+	@mkdir -p $(GAP_DIR)
+	$(call gap_view,VIEW=routed DB=$(ROUTED_DB) SPEF=$(GAP_SPEF) OUT=$(GAP_DIR)/routed,routed)
+	$(call gap_view,VIEW=estimate DB=$(GR_DB) RC=$(GAP_RC) ENDPOINTS=$(GAP_DIR)/routed.endpoints \
+		OUT=$(GAP_DIR)/estimate,estimate)
+	$(GAP_REPORT) --spef $(GAP_SPEF) --correction $(GAP_DIR)/correction.tcl > $(GAP_DIR)/first.txt || \
+		{ cat $(GAP_DIR)/first.txt; exit 1; }
+	cat $(GAP_RC) $(GAP_DIR)/correction.tcl > $(GAP_DIR)/corrected_rc.tcl
+	$(call gap_view,VIEW=estimate DB=$(GR_DB) RC=$(GAP_DIR)/corrected_rc.tcl ENDPOINTS=$(GAP_DIR)/routed.endpoints \
+		OUT=$(GAP_DIR)/corrected,corrected)
+	$(GAP_REPORT) --spef $(GAP_SPEF) --correction $(GAP_DIR)/correction.tcl --corrected > $(GAP_DIR)/report.txt; \
+		status=$$?; cat $(GAP_DIR)/report.txt; exit $$status
+
+# The report must fail on an extraction that lacks all but the first thousand nets, and say so.
+global-route-gap-bad: | $(GAP_DIR)/routed.wires
+	awk '/^\*D_NET/ && ++nets > 1000 {exit} {print}' $(GAP_SPEF) > $(GAP_DIR)/bad.spef
+	$(GAP_REPORT) --spef $(GAP_DIR)/bad.spef > $(GAP_DIR)/bad.txt 2>&1; \
+	status=$$?; cat $(GAP_DIR)/bad.txt; \
+	test $$status -eq 1 && grep -q '^GLOBAL ROUTE GAP FAIL: [0-9]* routed nets have no extraction' $(GAP_DIR)/bad.txt
 
 # FOUR-STATE RESET
 # Every control output must be 0 or 1 after reset in a four-state simulation of a gate-level netlist.

@@ -135,22 +135,35 @@ $(FINAL_VIEWS) &: $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(SETUP)
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 # INTEGRATION VIEWS
-# Each view is written from the final database. Each timing model takes a session of its own, one mode at one
-# corner, so that any number of them run side by side.
+# Each view is written from the final database into one folder. Each timing model takes a session of its own, one
+# mode at one corner, so that any number of them run side by side.
 VIEWS_DIR = $(FLOW_BUILD)/views
 VIEW_MODES = func shift
 VIEW_CORNERS = SS TT FF
 VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/guttera_mrg_$(mode)_%.lib))
 VIEW_SDCS = $(VIEW_MODES:%=$(VIEWS_DIR)/guttera_mrg_%.sdc)
+VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/guttera_mrg_%.spef)
+VIEW_IR = $(VIEWS_DIR)/guttera_mrg_drop_map.png $(VIEWS_DIR)/guttera_mrg_drop.txt
 VIEW_SETUP = flow/views.tcl flow/setup.tcl
 
-.PHONY: views views-lef views-liberty views-netlist views-spef views-sdc
+# The outline is fixed. check-views holds the bump map to the final DEF, which catches a database of another size.
+DIE_SIZE = 178.2 142.56
 
-views: views-lef views-liberty views-netlist views-spef views-sdc
+# The drop map is drawn from the voltages of sign-off's ir check, which are written to its own output folder.
+SIGNOFF_IR ?= build/signoff/guttera_mrg/ir
+DROP_TITLE = Static IR drop at the workload's burst from sign-off ir, an estimate: specified macro power, typical \
+	macro views
+
+.PHONY: views views-gds views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-ir check-views \
+	check-views-bad liberty-arcs
+
+views: views-gds views-lef views-liberty views-netlist views-spef views-sdc views-bumps views-ir
+
+views-gds: $(VIEWS_DIR)/guttera_mrg.gds
 
 views-lef: $(VIEWS_DIR)/guttera_mrg.lef
 
-views-spef: $(VIEWS_DIR)/guttera_mrg.spef
+views-spef: $(VIEW_SPEFS)
 
 views-liberty: $(VIEW_LIBS)
 
@@ -158,22 +171,74 @@ views-netlist: $(VIEWS_DIR)/guttera_mrg.v
 
 views-sdc: $(VIEW_SDCS)
 
-$(VIEWS_DIR)/guttera_mrg.lef: $(FLOW_BUILD)/6_final.odb $(VIEW_SETUP)
-	$(call stage,views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
+views-bumps: $(VIEWS_DIR)/guttera_mrg_bumps.txt
 
-$(VIEWS_DIR)/guttera_mrg.spef: $(FLOW_BUILD)/6_final.odb $(VIEW_SETUP)
-	$(call stage,views_spef,VIEW=spef $(OPENROAD) flow/views.tcl)
+views-ir: $(VIEW_IR)
+
+# The final stage streams the GDS with the platform's layer map. The SRAMs have no layout in the kit and stay empty
+# cells.
+$(VIEWS_DIR)/guttera_mrg.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS_DIR)/guttera_mrg.v: $(FLOW_BUILD)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The SPEF view is read by the timing models and the SDC, so that all views share one extraction.
-$(VIEW_LIBS): $(VIEWS_DIR)/guttera_mrg_%.lib: $(VIEWS_DIR)/guttera_mrg.spef $(VIEW_SETUP) constraints/func.sdc constraints/shift.sdc
+$(VIEWS_DIR)/guttera_mrg.lef: $(FLOW_BUILD)/6_final.odb $(VIEW_SETUP)
+	$(call stage,views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
+
+$(VIEW_SPEFS) &: $(FLOW_BUILD)/6_final.odb $(VIEW_SETUP)
+	$(call stage,views_spef,VIEW=spef $(OPENROAD) flow/views.tcl)
+
+# The SPEF views are read by the timing models and the SDC, so that all views share one extraction.
+$(VIEW_LIBS): $(VIEWS_DIR)/guttera_mrg_%.lib: $(VIEW_SPEFS) $(VIEW_SETUP) constraints/func.sdc constraints/shift.sdc
 	$(call stage,views_$*,VIEW=liberty MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/views.tcl)
 
-$(VIEW_SDCS): $(VIEWS_DIR)/guttera_mrg_%.sdc: $(VIEWS_DIR)/guttera_mrg.spef $(VIEW_SETUP) constraints/%.sdc
+$(VIEW_SDCS): $(VIEWS_DIR)/guttera_mrg_%.sdc: $(VIEW_SPEFS) $(VIEW_SETUP) constraints/%.sdc
 	$(call stage,views_$*_sdc,VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/guttera_mrg_bumps.txt: flow/bumps.py
+	@mkdir -p $(@D)
+	python3 flow/bumps.py $(DIE_SIZE) --format table > $@.part && mv $@.part $@
+
+$(VIEW_IR) &: $(SIGNOFF_IR)/VDD.voltage.csv $(SIGNOFF_IR)/VSS.voltage.csv $(FLOW_BUILD)/6_final_ir_summary.txt \
+		flow/drop_map.py
+	@mkdir -p $(@D)
+	python3 flow/drop_map.py $(SIGNOFF_IR) --summary $(FLOW_BUILD)/6_final_ir_summary.txt --voltages $(SIGNOFF_IR) \
+		--out $(VIEWS_DIR)/guttera_mrg_drop_map.png --report $(VIEWS_DIR)/guttera_mrg_drop.txt --title "$(DROP_TITLE)"
+
+# The abstract's pins must match the final DEF in side, layer and box, and the bump map its M9 supply pins.
+CHECK_VIEWS = python3 scripts/check_views.py --def $(FLOW_BUILD)/6_final.def --lef $(VIEWS_DIR)/guttera_mrg.lef \
+	--bumps $(VIEWS_DIR)/guttera_mrg_bumps.txt
+
+check-views: $(VIEWS_DIR)/guttera_mrg.lef $(VIEWS_DIR)/guttera_mrg_bumps.txt
+	$(CHECK_VIEWS)
+
+# The check must reject copies with list_valid on the west edge, cmd_valid on M5, no M3 obstruction, bump B2 on
+# VSS and bump C1 missing, and name each fault.
+check-views-bad: $(VIEWS_DIR)/guttera_mrg.lef $(VIEWS_DIR)/guttera_mrg_bumps.txt
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(CHECK_VIEWS) --break $(FLOW_BUILD)/check_views_bad > $(FLOW_BUILD)/logs/check_views_bad.txt 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/logs/check_views_bad.txt; \
+	test $$status -eq 1 && \
+	test "$$(tail -n 1 $(FLOW_BUILD)/logs/check_views_bad.txt)" = "VIEWS CHECK FAILED: 3 of 5 checks" && \
+	grep -q '^     list_valid: LEF west edge, M6' $(FLOW_BUILD)/logs/check_views_bad.txt && \
+	grep -q '^     cmd_valid: LEF east edge, M5' $(FLOW_BUILD)/logs/check_views_bad.txt && \
+	grep -q '^     the M3 obstruction covers 0.0% of the outline' $(FLOW_BUILD)/logs/check_views_bad.txt && \
+	grep -q '^     bump B2 (VSS at 75.000, 75.000) has no VSS pin box' $(FLOW_BUILD)/logs/check_views_bad.txt && \
+	grep -q '^     7 DEF VDD pin boxes spanning (16.750, 116.750) to (33.250, 133.250) lie in the pad of no VDD bump' \
+		$(FLOW_BUILD)/logs/check_views_bad.txt
+
+# Times a few arcs of each timing model against the block's own timing in the same mode and corner, and prints
+# the tables. It judges nothing.
+liberty-arcs: $(VIEW_LIBS) $(VIEWS_DIR)/guttera_mrg.lef
+	@mkdir -p $(FLOW_BUILD)/logs
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		log=$(FLOW_BUILD)/logs/liberty_arcs_$${mode}_$$corner.log; \
+		MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/liberty_arcs.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+		sed -n '/^Liberty model against/,$$p' $$log; \
+	done; done
 
 # POWER GRID ESTIMATE
 ir-estimate: $(FLOW_BUILD)/3_3_place.odb flow/ir_estimate.tcl flow/drop_map.py

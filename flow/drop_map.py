@@ -10,6 +10,7 @@ TILE = 2.0
 GAP = 25.0
 TEXT = 5.0
 GATE_RADIUS = 6.0
+SCALES = (1.0, 1.25)  # static drop is linear in current, so a higher power scales the burst's drop
 PALETTE = ["#30123b", "#4145ab", "#4675ed", "#39a2fc", "#1bcfd4", "#24eca6", "#61fc6c", "#a4fc3b", "#d1e834",
            "#f3c63a", "#fe9b2d", "#f36315", "#d93806", "#b11901", "#7a0403"]
 
@@ -66,6 +67,21 @@ def voltage_file(folder, net):
     sys.exit(f"{folder}: no voltages of {net}")
 
 
+# The worst drop of each rail, at the burst's power and scaled, with the supply pin where it occurs
+def write_report(path, points, volts, title):
+    lines = [f"# {title}"] if title else []
+    lines.append(f"{'rail':<4} {'scale':>5} {'supply_V':>8} {'worst_mV':>8} {'worst_pct':>9} {'x':>9} {'y':>9} "
+                 "instance")
+    for rail, rail_points in points.items():
+        level = volts if rail == "VDD" else 0.0
+        name, x, y, value = max(rail_points, key=lambda point: abs(point[3] - level))
+        for scale in SCALES:
+            drop = scale * abs(value - level)
+            lines.append(f"{rail:<4} {scale:5.2f} {volts:8.3f} {1e3 * drop:8.2f} {100 * drop / volts:9.2f} {x:9.3f} "
+                         f"{y:9.3f} {name}")
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("ir_dir", type=pathlib.Path)
@@ -73,14 +89,15 @@ def main():
     parser.add_argument("--voltages", type=pathlib.Path)
     parser.add_argument("--title")
     parser.add_argument("--out", type=pathlib.Path)
+    parser.add_argument("--report", type=pathlib.Path, help="table of the worst drop of each rail and its place")
     args = parser.parse_args()
     ir_dir = args.ir_dir
     summary = read_summary(args.summary or ir_dir / "summary.txt")
     voltages = args.voltages or ir_dir
     width, height = summary["die"]
     volts = summary["power"]["volts"]
-    maps = {"VDD": tiles(read_voltages(voltage_file(voltages, "VDD")), volts),
-            "VSS": tiles(read_voltages(voltage_file(voltages, "VSS")), 0.0)}
+    points = {rail: read_voltages(voltage_file(voltages, rail)) for rail in ("VDD", "VSS")}
+    maps = {"VDD": tiles(points["VDD"], volts), "VSS": tiles(points["VSS"], 0.0)}
     peak = max(elsewhere for worst, elsewhere in maps.values())
 
     layout = kdb.Layout()
@@ -113,8 +130,8 @@ def main():
                 top.shapes(bump_layers[rail]).insert(kdb.DBox(left + max(0.0, x - 8.0), max(0.0, y - 8.0),
                                                               left + min(width, x + 8.0), min(height, y + 8.0)))
         worst_mv = 1e3 * max(worst.values())
-        text(f"{rail}: {1e3 * elsewhere:.1f} mV ({100 * elsewhere / volts:.2f}%), at a clock gate {worst_mv:.1f} mV "
-             f"({100 * worst_mv / 1e3 / volts:.2f}%)", left, height + 4.0)
+        text(f"{rail}: worst {worst_mv:.1f} mV ({100 * worst_mv / 1e3 / volts:.2f}%), {1e3 * elsewhere:.1f} mV off clock "
+             "gates", left, height + 4.0)
 
     legend_y = -22.0
     step = (2 * width + GAP) / len(PALETTE)
@@ -154,6 +171,9 @@ def main():
     for rail, (worst, elsewhere) in maps.items():
         print(f"{rail}: worst {1e3 * max(worst.values()):.1f} mV, away from clock gates {1e3 * elsewhere:.1f} mV")
     print(f"{image} written")
+    if args.report:
+        write_report(args.report, points, volts, args.title)
+        print(f"{args.report} written")
 
 
 if __name__ == "__main__":

@@ -4,18 +4,117 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "6_final.odb"}]
 read_db $build_dir/$database
-set spef $views_dir/guttera_mrg.spef
+
+proc read_file {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc write_file {path text} {
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
+proc um {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
 
 switch $view {
   lef {
     # ABSTRACT
-    # Each layer that holds a shape is obstructed over the whole block, so that the top level routes around it.
-    write_abstract_lef -bloat_occupied_layers $views_dir/guttera_mrg.lef
+    set lef $views_dir/guttera_mrg.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # OBSTRUCTIONS
+    # The writer's own obstructions leave a strip along the south edge open, add the implant layers, and cover the
+    # supply pins on M9. They are replaced: M1 to M8 are obstructed over the whole outline, the monitor keep-out
+    # included, and M9 everywhere except on the supply pins' own boxes, so the top level reaches the pads and
+    # nothing else.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set holes {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} continue
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne "M9"} {
+            error "supply pin [$bterm getName] has a box on [[$box getTechLayer] getName]"
+          }
+          lappend holes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {![llength $holes]} {
+      error "$database has no supply pins on M9"
+    }
+
+    # M9 is cut into bands at every pin edge in y. Each band is obstructed between the pins that cross it, and
+    # equal bands that follow each other are merged.
+    set edges [list [$die yMin] [$die yMax]]
+    foreach hole $holes {
+      lappend edges [lindex $hole 1] [lindex $hole 3]
+    }
+    set edges [lsort -integer -unique $edges]
+    set bands {}
+    foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+      set cuts {}
+      foreach hole $holes {
+        lassign $hole x1 y1 x2 y2
+        if {$y1 < $top && $y2 > $bottom} {
+          lappend cuts [list $x1 $x2]
+        }
+      }
+      set spans {}
+      set x [$die xMin]
+      foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut x1 x2
+        if {$x1 > $x} {
+          lappend spans [list $x $x1]
+        }
+        set x [expr {max($x, $x2)}]
+      }
+      if {$x < [$die xMax]} {
+        lappend spans [list $x [$die xMax]]
+      }
+      if {[llength $bands] && [lindex $bands end 2] eq $spans && [lindex $bands end 1] == $bottom} {
+        lset bands end 1 $top
+      } else {
+        lappend bands [list $bottom $top $spans]
+      }
+    }
+
+    set outline "[um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
+    set obstructions "  OBS\n"
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+      append obstructions "    LAYER $layer ;\n      RECT $outline ;\n"
+    }
+    append obstructions "    LAYER M9 ;\n"
+    set count 0
+    foreach band $bands {
+      lassign $band bottom top spans
+      foreach span $spans {
+        append obstructions "      RECT [um [lindex $span 0]] [um $bottom] [um [lindex $span 1]] [um $top] ;\n"
+        incr count
+      }
+    }
+    append obstructions "  END\n"
+
+    set text [read_file $lef]
+    if {![regsub {\n  OBS\n.*?\n  END\n(END guttera_mrg\n)} $text "\n$obstructions\\1" text]} {
+      error "$lef has no obstruction section to replace"
+    }
+    write_file $lef $text
+    puts "Abstract: M1 to M8 obstructed over $outline um, M9 in $count boxes around [llength $holes] supply pin boxes"
   }
 
   spef {
     # PARASITICS
     # A database from before routing, read for early views, gets placement estimates in place of extraction.
+    set spef $views_dir/guttera_mrg_SS.spef
     if {[design_is_routed]} {
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -26,6 +125,12 @@ switch $view {
       source $platform_dir/setRC.tcl
       set_wire_rc -clock -layer M5
       estimate_parasitics -placement -spef_file $spef
+    }
+
+    # ASAP7 has one extraction rule set, so sign-off extracts the slow, typical and fast corners alike. Each corner
+    # gets a copy under its own name.
+    foreach corner {TT FF} {
+      file copy -force $spef $views_dir/guttera_mrg_$corner.spef
     }
   }
 
@@ -38,7 +143,8 @@ switch $view {
     read_libraries $corner
 
     # CONSTRAINTS
-    # The SDC leaves the clock ports undriven for a timing model.
+    # The SDC leaves the ports undriven for a timing model, clocks included, since a driving cell on the clock port
+    # would be counted into every arc.
     set ::clock_tree_built 1
     set ::timing_model 1
     read_constraints $project_dir/constraints/$mode.sdc
@@ -53,7 +159,7 @@ switch $view {
 
     # The SPEF follows the SDC. Read ahead of it, the output nets keep the SDC's loads in their reduced parasitics,
     # and the model counts those loads once more in its tables (10 ps more clock-to-output at 3 fF).
-    read_spef $spef
+    read_spef $views_dir/guttera_mrg_$corner.spef
 
     # TIMING MODEL
     set lib $views_dir/guttera_mrg_${mode}_$corner.lib
@@ -62,9 +168,7 @@ switch $view {
     # SUPPLY PINS AND AREA
     # The model gives the supply ports as signal inputs, and as area the cells' sum with no closing semicolon. The
     # supplies are rewritten as power pins at the library's voltage and the area as the die's.
-    set file [open $lib]
-    set text [read $file]
-    close $file
+    set text [read_file $lib]
     set die [[ord::get_db_block] getDieArea]
     set microns [[ord::get_db_block] getDbUnitsPerMicron]
     set area [expr {double([$die dx]) * [$die dy] / $microns / $microns}]
@@ -78,17 +182,15 @@ switch $view {
     if {$edits != 4} {
       error "$lib: $edits of the 4 edits to its supply pins and area were made"
     }
-    set file [open $lib w]
-    puts -nonewline $file $text
-    close $file
+    write_file $lib $text
   }
 
   sdc {
     # LIBRARIES
     set mode $::env(MODE)
     read_corner_libraries
-    foreach corner {slow fast} {
-      read_spef -corner $corner $spef
+    foreach corner {slow fast} spef_corner {SS FF} {
+      read_spef -corner $corner $views_dir/guttera_mrg_$spef_corner.spef
     }
 
     # CONSTRAINTS

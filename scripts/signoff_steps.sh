@@ -25,6 +25,7 @@ for corner in SS TT FF; do
 done
 step scan-shift make scan-sim SCAN_DB=$FINAL.odb
 step four-state make four-state NETLIST=$FINAL.v
+step views-check make check-views
 
 # BAD INPUTS
 step layout-check-rejects-bad-pin make check-layout-bad
@@ -33,5 +34,6 @@ step clock-tree-rejects-bad make clock-report-bad
 step scan-shift-rejects-bad make scan-sim-bad SCAN_DB=$FINAL.odb
 step four-state-rejects-bad make four-state-bad NETLIST=$FINAL.v
 step eco-guard-rejects-bad make eco-guard-bad DB=$FINAL.odb
+step views-check-rejects-bad make check-views-bad
 
 finish

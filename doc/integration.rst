@@ -1,0 +1,696 @@
+Guttera-MRG integration notes
+=============================
+
+Guttera-MRG is handed to the chip as a routed hard macro of 178.200 x 142.560
+um in ASAP7. It has two clocks (``clk`` at 943 ps for the core, ``hclk`` at
+2.0 ns for the AHB-Lite register port), 1,701 signal pins on the east, west
+and north edges, 13 SRAM macros inside, and its own power mesh on M8 and M9,
+fed by twelve flip-chip bumps that land on pads of M9 straps inside the
+outline. These notes are for the engineers who place, feed, clock and time it
+at the chip level.
+
+Unless a table says otherwise, the figures come from one database: the final
+database of the clean-clone ``make signoff`` of commit f9fd705, with the ECO
+and final stage rebuilt at commit 578800d (``6_final.odb``, sha256
+814034b7...2a02). Sign-off figures are from that rerun's ``signoff run``
+(verdict SIGNOFF OPEN, see the last section). View and model figures are from
+``make views``, ``make check-views`` and ``make liberty-arcs`` run on that
+database with the views flow of this change on commit 964f4f6, in a build
+folder of its own. The block is not signed off yet, so every figure here is to
+be taken again from the release build.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die (the LEF's size)
+     - 178.200 x 142.560 um, 25,404.2 um2, origin at the lower-left corner
+   * - core
+     - 176.040 x 140.400 um, 1.080 um inside the die on every side
+   * - orientation
+     - R0 only. The LEF declares no symmetry.
+   * - place
+     - the origin 25 um west and 25 um south of a VDD bump of the chip's
+       50 um grid
+
+The block must not be mirrored or rotated. The pads would then leave the
+chip's bump grid, and the pin edges would face other neighbours than planned.
+
+Pins
+----
+
+Every signal pin is a rectangle 0.200 um deep from the die edge, 0.024 um wide
+on M4 and M5 and 0.032 um on M6, centred on a track of its layer. Neighbouring
+pins on one layer stand at least two tracks apart: 0.096 um on M4 and M5 and
+0.128 um on M6. No pin is on the south edge. Spans are pin centres in um.
+
+.. list-table:: Pins of the final DEF, as ``make check-views`` counts them
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - pins
+     - span
+     - signals
+   * - east
+     - M4, M6
+     - 960
+     - y 2.220 to 140.460
+     - ``list_data`` in lane order with lane 0 to the north
+   * - east
+     - M6
+     - 3
+     - y 94.096 to 94.480
+     - ``list_ready``, ``list_last``, ``list_valid``, in the middle of the
+       list bus
+   * - east
+     - M4
+     - 536
+     - y 36.108 to 113.964
+     - ``wb_*`` and ``cmd_*``, over the rows of motion banks
+   * - west
+     - M4 (56), M6 (22)
+     - 78
+     - y 67.856 to 75.536
+     - ``col_*``, beside the collocated window
+   * - north
+     - M5
+     - 122
+     - x 24.012 to 38.604
+     - ``hclk``, ``hresetn``, the other AHB-Lite pins, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+   * - north
+     - M5
+     - 2
+     - x 88.620 and 89.100
+     - ``clk``, ``rst_n``
+
+The east edge holds 1,499 pins in all, 849 on M4 and 650 on M6.
+
+Obstructions and the monitor keep-out
+-------------------------------------
+
+Inside the block, signals use M2 to M7, and M8 and M9 carry only the power
+mesh. The abstract therefore obstructs M1 to M8 over the whole outline, and M9
+everywhere except on the 75 boxes of the supply pins. The chip routes nothing
+over the block.
+
+The north-west corner, x 0 to 20 um and y 122.560 to 142.560 um, is kept out
+for the core's process and voltage monitor. Inside the block it holds a hard
+placement blockage and routing blockages on M1 to M7, and no cell, no M1 to
+M7 shape and no via (``make check-layout`` on the final database). The rule
+for M8 and M9 is that the block's mesh crosses the keep-out on both layers
+with no via down into it. The M9 pad of bump C1 also reaches 3.25 um into it
+(x 16.75 to 20.00 um). Nothing in the keep-out can therefore take supply or a
+route from the block's M8 and M9, and the monitor has to be reached on M1 to
+M7 across the north or west edge.
+
+The abstract obstructs M1 to M7 over the keep-out too. Placing the monitor
+needs an abstract with that corner open on M1 to M7, which ``make views`` does
+not write (open items, below).
+
+Bumps and power feed
+--------------------
+
+Bumps sit on a 50 um grid offset 25 um from the origin, VDD and VSS in a
+checkerboard with VDD at A1. Rows are lettered from the south and columns
+numbered from the west. Each pad is a window of 1.5 um M9 straps of its own
+rail on a 2.5 um pitch, seven to a pad. The three pads at x = 175 um keep only
+the four straps that fit inside the die, so they are 9.0 um wide and no longer
+centred on their bumps. The table is ``guttera_mrg_bumps.txt`` of the views.
+
+.. list-table:: Bump map (um)
+   :header-rows: 1
+
+   * - bump
+     - net
+     - centre
+     - pad, lower-left to upper-right
+     - pad size
+   * - A1
+     - VDD
+     - 25, 25
+     - 16.75, 16.75 to 33.25, 33.25
+     - 16.5 x 16.5
+   * - A2
+     - VSS
+     - 75, 25
+     - 66.75, 16.75 to 83.25, 33.25
+     - 16.5 x 16.5
+   * - A3
+     - VDD
+     - 125, 25
+     - 116.75, 16.75 to 133.25, 33.25
+     - 16.5 x 16.5
+   * - A4
+     - VSS
+     - 175, 25
+     - 166.75, 16.75 to 175.75, 33.25
+     - 9.0 x 16.5
+   * - B1
+     - VSS
+     - 25, 75
+     - 16.75, 66.75 to 33.25, 83.25
+     - 16.5 x 16.5
+   * - B2
+     - VDD
+     - 75, 75
+     - 66.75, 66.75 to 83.25, 83.25
+     - 16.5 x 16.5
+   * - B3
+     - VSS
+     - 125, 75
+     - 116.75, 66.75 to 133.25, 83.25
+     - 16.5 x 16.5
+   * - B4
+     - VDD
+     - 175, 75
+     - 166.75, 66.75 to 175.75, 83.25
+     - 9.0 x 16.5
+   * - C1
+     - VDD
+     - 25, 125
+     - 16.75, 116.75 to 33.25, 133.25
+     - 16.5 x 16.5
+   * - C2
+     - VSS
+     - 75, 125
+     - 66.75, 116.75 to 83.25, 133.25
+     - 16.5 x 16.5
+   * - C3
+     - VDD
+     - 125, 125
+     - 116.75, 116.75 to 133.25, 133.25
+     - 16.5 x 16.5
+   * - C4
+     - VSS
+     - 175, 125
+     - 166.75, 116.75 to 175.75, 133.25
+     - 9.0 x 16.5
+
+Every pad is on M9. The LEF gives VDD 39 pin boxes and VSS 36, one on each
+strap of a pad. Sign-off feeds each rail at nine points on the strap centres
+of each of its own pads (x offsets of -5, 0 and +5 um and y offsets of -6, 0
+and +6 um from the bump, fewer where a pad is cut), at 0.70 V, and holds those
+points at the supply. Drop ahead of the pads, in the bumps, the package and
+the chip, is not in these figures.
+
+At the workload's burst, with the lanes issuing every cycle, sign-off read
+48.3 mW at TT, 28.3 mW of it the macros' specified power. The limit is 3% of
+static drop per rail at 1.25 times that power. Static drop is linear in
+current, so the 1.25 times figures are the burst's drop scaled.
+
+.. list-table:: Static drop from sign-off ir, an estimate (macro power as
+   specified, macro views typical only)
+   :header-rows: 1
+
+   * - rail
+     - at the burst
+     - at 1.25 times the burst
+     - share of the 3%
+     - worst place (um)
+   * - VDD
+     - 10.47 mV, 1.50%
+     - 13.08 mV, 1.87%
+     - 62%
+     - 104.706, 61.830, ``clkbuf_sram_leaf_9``
+   * - VSS
+     - 10.29 mV, 1.47%
+     - 12.86 mV, 1.84%
+     - 61%
+     - 104.706, 111.780, ``clkbuf_sram_leaf_5``
+
+Both worst places are SRAM clock leaf buffers beside the westernmost motion
+banks, one in each row of banks. The drop map of the views
+(``guttera_mrg_drop_map.png``) shows both rails with the pads outlined.
+
+Clocks
+------
+
+``core_clk`` enters at ``clk`` and ``hclk`` at ``hclk``. Both trees are BUFx12
+trees built inside the block, with the SRAM clock pins hung on the register
+tree. Set-up uncertainty is 25 ps and hold uncertainty 10 ps in both modes. In
+``shift`` both clocks run at 10 ns.
+
+The port budgets count from the clock edge at the mean arrival over the
+block's registers. So that they hold at the chip level, a neighbour's
+registers must see the clock edge when the block's registers see it on
+average. The chip's tree must therefore reach the block's ``clk`` pin earlier
+than the neighbours' registers by the block's mean latency from its pin
+(285.8 ps at SS, 175.4 ps at FF), and likewise for ``hclk``. The registers on
+port paths lie within the port skew below of that mean.
+
+.. list-table:: Clock latency and port skew (ps). The figures are the same in
+   ``func`` and ``shift`` except where two are given.
+   :header-rows: 1
+
+   * - clock, corner
+     - mean register arrival, sign-off
+     - port register skew, sign-off, func / shift
+     - from the pin, earliest, mean, latest
+   * - ``core_clk``, SS
+     - 336.8
+     - 23.1 / 27.5
+     - 247.2, 285.8, 327.6
+   * - ``core_clk``, TT
+     - 244.5
+     - 20.6
+     - 187.4, 215.7, 257.3
+   * - ``core_clk``, FF
+     - 192.8
+     - 20.7
+     - 152.8, 175.4, 218.4
+   * - ``hclk``, SS
+     - 195.9
+     - 8.7
+     - 145.0, 161.3, 169.6
+   * - ``hclk``, TT
+     - 141.4
+     - 6.7
+     - 108.6, 120.4, 127.4
+   * - ``hclk``, FF
+     - 110.7
+     - 5.7
+     - 87.9, 97.2, 103.4
+
+Sign-off times the clock ports through the SDC's BUFx2 driving cell and takes
+the midpoint of the early and late derates, so its mean arrival is about 51 ps
+later at SS than the block's own latency from the pin. The port skew limit is
+5% of the period (47.15 ps for ``core_clk`` in ``func``). The figures from the
+pin come from ``make liberty-arcs``, with no driving cell, derate or
+uncertainty. Earliest and latest include the SRAM clock pins, and the mean
+counts the 10,004 ``core_clk`` and 631 ``hclk`` registers.
+
+The Liberty models carry the earliest and the latest arrival of each clock as
+its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and they agree
+with the block to 0.1 ps. They do not carry the mean or the skew. Every
+clock-to-output, setup and hold arc of a model counts from the edge at its
+clock pin, so the block's latency is inside those arcs, and a top that times
+the block through its models needs no latency of its own for it.
+
+Port budgets
+------------
+
+The block was closed to these budgets in ``func``. Delays count from the
+clock edge at the block's mean register arrival (the reference register that
+the SDC view names). Sign-off met them everywhere but on the hold of
+``scan_in[11]`` at FF (open items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input delay, max / min (ps)
+     - output delay, max / min (ps)
+     - load, driver
+   * - east, mode-decision engine
+     - ``cmd_*``, ``wb_*``, ``list_*``
+     - ``core_clk``
+     - 377 / 0
+     - 424 / 0
+     - 3 fF, BUFx2 RVT
+   * - west, collocated fill from the motion DMA
+     - ``col_*``
+     - ``core_clk``
+     - 519 / 0
+     - 519 / 0
+     - 10 fF, BUFx2 RVT
+   * - north, AHB-Lite
+     - ``h*``, ``hresetn``
+     - ``hclk``
+     - 1,000 / 0
+     - 1,000 / 0
+     - 5 fF, BUFx2 RVT
+   * - scan, chains 0 to 14
+     - ``scan_in[0:14]``, ``scan_out[0:14]``
+     - ``core_clk``
+     - 377.2 / 0 (40%)
+     - 377.2 / 0 (40%)
+     - 5 fF, BUFx2 RVT
+   * - scan, chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 800 / 0 (40%)
+     - 800 / 0 (40%)
+     - 5 fF, BUFx2 RVT
+   * - core reset
+     - ``rst_n``
+     - ``core_clk``
+     - at most 943 ps to the synchronizer, ignoring clock latency, no hold
+       check
+     -
+     - BUFx2 RVT
+   * - test controls
+     - ``scan_en``, ``test_mode``
+     -
+     - held at 0
+     -
+     - BUFx2 RVT
+
+In ``shift`` every port has 40% of the 10 ns period on each side against its
+own clock, ``scan_en`` and ``test_mode`` are held at 1, and ``rst_n`` is timed
+as a synchronous input.
+
+What the neighbours must meet:
+
+- The mode-decision engine must bring each east input to its pin at most
+  377 ps after the shared clock edge, and change it no earlier than that edge.
+  It keeps 424 ps of the cycle after each east output for its wire and
+  set-up.
+- The motion DMA has 519 ps for each west input, and 519 ps of the cycle
+  after ``col_ready``.
+- The AHB-Lite manager has 1,000 ps of the 2,000 ps ``hclk`` period on each
+  side.
+- No neighbour may need hold time after the shared edge on a block output.
+  Sign-off's output hold slack was at least 36.7 ps at FF
+  (``list_data[715]``), and its least output set-up slack 167.3 ps at SS
+  (``cmd_ready``).
+
+Resets
+------
+
+The resets act on clock edges only, since no flip-flop has an asynchronous
+reset, so each clock must run while its reset is low. The interface document
+(Guttera-MRG interface, section Reset) defines each reset on its own and sets
+no order between them. The
+bench's reset run applies each alone, the core reset with a commit open and
+with a region's last beat held, and an access in the first cycle after each.
+At power-up both resets are applied, and after their release software writes
+every shadow register and commits before the first slice-start command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted
+     - released
+     - first cycle after
+   * - ``rst_n``, core, active low
+     - asynchronously. With k the first ``clk`` edge that sees it low,
+       ``cmd_ready``, ``wb_ready``, ``col_ready``, ``list_valid`` and
+       ``list_last`` are low after edge k+2 and the core is in reset at edge
+       k+3
+     - through a two-stage synchronizer. With m the first edge that sees it
+       high, the ports may rise after edge m+2 and the core leaves reset at
+       edge m+3
+     - a transfer at edge m+3 is served. The mode-decision engine and the DMA
+       start again as after power-up, with a slice-start command
+   * - ``hresetn``, fabric, active low
+     - AHB transfers are ignored with ``hreadyout`` high, and the commit
+       request and sticky status bits are cleared. The shadow registers keep
+       their values
+     - on an ``hclk`` edge, since it is timed as an AHB input
+     - a transfer in the first ``hclk`` cycle after release is served
+
+- A commit request that is open when ``rst_n`` falls stays open and is served
+  after the core reset, and STATUS.CORE_RESET is set.
+- If ``hresetn`` cuts a commit before the acknowledge has risen, the core
+  finishes its computation without acknowledging, and the next request is
+  served from a new copy.
+- ``test_mode`` high bypasses the core reset synchronizer, so ``rst_n`` then
+  acts on the next edge.
+- On the final netlist all seven control outputs are 0 or 1 after both resets
+  with idle inputs (``make four-state``, ``rst_n`` held for 16 ``clk`` cycles
+  and ``hresetn`` for 8 ``hclk`` cycles).
+
+Test
+----
+
+Every flip-flop is a scan flop (10,635 SDFH cells), in 16 chains that never
+mix clocks.
+
+.. list-table:: Chains of the final database, from ``scan_in[i]`` to
+   ``scan_out[i]``
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk``
+     - 666
+     - true
+   * - 1 to 14
+     - ``clk``
+     - 667
+     - inverted
+   * - 15
+     - ``hclk``
+     - 631
+     - inverted
+
+- Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns
+  (100 MHz). No faster shift rate is timed.
+- Capture runs with ``scan_en`` at 0. No capture mode is timed apart from
+  ``func``, which holds ``test_mode`` at 0.
+- Clock gates are ICGx1 cells whose SE pin is driven by ``scan_en``. They pass
+  the clock through the whole shift, and in capture they follow their own
+  enables, so the enables are tested.
+- No chain ends on the first stage of a synchronizer.
+- All sixteen chains shift a pattern through the final netlist, with the
+  lengths and polarities above (the scan shift simulation of ``make
+  scan-sim``, run on this database for these notes, and at 578800d).
+- The chains are balanced within 0.2% among the ``clk`` chains, and 5.4%
+  over all sixteen, against the plan's 5% (open items).
+
+Register commit across the clocks
+---------------------------------
+
+The register set is written on ``hclk`` and used on ``clk``. Software sees
+this as a commit:
+
+- Write every shadow register before the first commit, since they are not
+  reset.
+- Write COMMIT[0] = 1, then wait until STATUS.COMMIT_OPEN reads 0. While it is
+  high, a shadow or COMMIT write gets ERROR and changes nothing. A write
+  directly behind the COMMIT write counts as one made while it is open.
+- Commit the set of a slice only after the command that starts the previous
+  slice has been accepted, because ``next`` holds one set.
+- After a core reset, write 1 to STATUS.CORE_RESET and commit again before the
+  next slice-start command.
+
+For the chip's crossing checks, every port of the block belongs to one clock:
+``clk`` for ``cmd_*``, ``wb_*``, ``list_*``, ``col_*`` and chains 0 to 14,
+``hclk`` for the AHB-Lite pins, ``hresetn`` and chain 15. ``rst_n`` may be
+asynchronous, and ``scan_en`` and ``test_mode`` are static in functional
+operation. The crossings are all inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - scheme
+   * - commit request, acknowledge, core reset state, write-back error
+     - ``u_regs.commit_req``, ``u_config.commit_ack``,
+       ``u_config.core_in_reset``, ``u_sequencer.wb_error``
+     - level signals through two-stage synchronizers
+   * - shadow registers into the core's ``next`` set
+     - ``u_regs.picture_q``, ``u_regs.slice_q``, ``u_regs.poc_q``,
+       ``u_regs.g_table[*].word_q``
+     - qualified: read only between the synchronized request and the
+       acknowledge, while the fabric holds them still
+   * - core reset
+     - ``rst_n``
+     - asynchronous assertion, released through ``u_reset_sync``
+
+Each path between the clocks is bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period (943 ps) and has no hold check.
+Sign-off's crossings check found 1 reset, 4 synchronizer and 2,382 qualified
+crossings in ``func`` and none unlisted. The Liberty models have no arc
+between ``clk`` and ``hclk``, so a check that sees the block through them
+sees no crossing. A flat check through the netlist meets these crossings and
+needs the table above.
+
+Hand-off views
+--------------
+
+``make views`` writes every view into ``views`` of the build folder, from the
+final database and committed files. Nothing built is committed. Its runs for
+these notes took 15 to 18 minutes on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - built by
+     - checked by
+   * - GDS
+     - ``guttera_mrg.gds``
+     - the final stage: the routed DEF with filler and decap cells, merged
+       with the kit's cell GDS by KLayout with the platform's layer map, and
+       copied
+     - sign-off's drc, which found no wire, via or pin of the database
+       missing from it and no cell differing, and ran the deck on 54 of the
+       die's 270 windows. Read back in KLayout, it has one top cell, the die
+       as its extent, and the three SRAM cells empty
+   * - LEF abstract
+     - ``guttera_mrg.lef``
+     - ``write_abstract_lef``, with its obstructions replaced as described
+       above
+     - ``make check-views``: outline, every signal pin's side, layer and box,
+       the supply pins and the obstructions against the final DEF. Read by
+       OpenROAD in ``make liberty-arcs``
+   * - Liberty
+     - ``guttera_mrg_MODE_CORNER.lib``, ``func`` and ``shift`` at SS, TT and
+       FF
+     - ``write_timing_model``, one mode and corner a session, from the mode's
+       SDC without any driving cell, then supply pins and die area written in
+     - ``make liberty-arcs``, below
+   * - netlist
+     - ``guttera_mrg.v``
+     - the final stage's ``write_verilog``, without physical-only cells, the
+       SRAMs as instances
+     - ``make four-state`` on it at 578800d. Timed flat with the SDC and SPEF
+       views (below)
+   * - SPEF
+     - ``guttera_mrg_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - one extraction of the routed layout with the kit's only rule set,
+       written once for each corner that sign-off times
+     - equal to sign-off's own extraction, line for line, once the hierarchy
+       divider is written alike
+   * - SDC
+     - ``guttera_mrg_func.sdc``, ``guttera_mrg_shift.sdc``
+     - ``write_sdc`` after the committed SDC of the mode, with the port
+       budgets' reference registers written out by name and the driving cells
+       kept
+     - read with the netlist and SPEF views, no warning. See the limits below
+   * - bump map
+     - ``guttera_mrg_bumps.txt``
+     - ``flow/bumps.py`` for the fixed outline
+     - ``make check-views``: every bump's pad against the M9 supply pins of
+       the final DEF
+   * - IR map
+     - ``guttera_mrg_drop_map.png``, ``guttera_mrg_drop.txt``
+     - ``flow/drop_map.py`` from the voltages of sign-off's ir
+     - the worst drops equal sign-off's ir figures
+
+ASAP7 has one extraction rule set, so sign-off extracts the same parasitics
+for its SS, TT and FF corners, and the three SPEF views are one extraction
+under three names.
+
+``make check-views`` is the project's own check, not a sign-off check. On the
+views above it passed all five of its checks. ``make check-views-bad`` plants
+five faults in copies (``list_valid`` on the west edge, ``cmd_valid`` on M5,
+no M3 obstruction, bump B2 on VSS and bump C1 missing), and the check failed
+and named each of them.
+
+Timed flat from the netlist, SPEF and ``func`` SDC views, the block read +5.36
+ps of set-up and +7.08 ps of hold at SS and -0.76 ps of hold at FF. Sign-off
+reads +5.36, +7.03 and -1.23 ps.
+
+Liberty models against the block
+--------------------------------
+
+``make liberty-arcs`` times a few arcs of each model against the block itself
+in the same mode and corner. The block is timed flat from the final database
+with the corner's SPEF view and cell libraries, and the model inside a netlist
+that holds it alone. Both get the same constraints: the mode's clocks,
+propagated, the load on each measured output, zero delays at the measured
+ports against the edge at the port, and no driving cell, derate or
+uncertainty. Set-up and hold are the window that the worst paths from the
+input leave around the clock edge at the pin.
+
+.. list-table:: Block and model in ``func`` (ps). Where the model differs by
+   0.1 ps or more, its figure follows the block's.
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - ``clk`` to ``list_valid``, 3 fF
+     - 488.2, model 486.4
+     - 359.3, model 357.6
+     - 287.1, model 285.1
+   * - ``clk`` to ``col_ready``, 10 fF
+     - 430.2, model 429.2
+     - 313.2, model 312.2
+     - 247.3, model 246.4
+   * - ``hclk`` to ``hrdata[0]``, 5 fF
+     - 276.5, model 276.3
+     - 200.1, model 199.8
+     - 157.2, model 157.0
+   * - ``clk`` to ``scan_out[0]``, 5 fF
+     - 453.8, model 453.5
+     - 331.4, model 331.2
+     - 263.2, model 263.0
+   * - ``list_ready`` set-up, hold
+     - 116.7, 211.9
+     - 79.3, 163.6
+     - 61.0, 138.0
+   * - ``wb_data[0]`` set-up, hold
+     - -5.5, 160.4
+     - -25.7, 126.2
+     - -36.8, 109.4
+   * - ``hwdata[0]`` set-up, hold
+     - 218.2, 88.4
+     - 149.2, 67.7
+     - 113.8, 59.7
+   * - ``scan_in[0]`` set-up, hold
+     - -150.8, 187.8
+     - -122.7 (model -122.8), 151.4
+     - -105.4, 129.5
+   * - ``core_clk`` latency, earliest and latest
+     - 247.2, 327.6
+     - 187.4, 257.3
+     - 152.8, 218.4
+   * - ``hclk`` latency, earliest and latest
+     - 145.0, 169.6
+     - 108.6 (model 108.5), 127.4 (model 127.3)
+     - 87.9, 103.4 (model 103.3)
+
+The ``shift`` models gave the same figures on every arc. The models' set-up,
+hold and latency agree with the block to 0.1 ps, and their clock-to-output is
+0.2 to 1.9 ps early.
+
+Things a top-level timer must know about the models:
+
+- They carry no derate. In a probe session at SS, a ``func`` model written
+  with the SDC's derates and one written without them differed only in the
+  library's name, so the chip applies its own derates to the models' arcs.
+- They carry no driving cell, so the chip's clock and data drivers are timed
+  once, by the chip.
+- An output pin's capacitance in the models is the block's own wire from its
+  last buffer to the pin, as ``list_valid`` shows (18.95 fF, its buffer sits
+  60 um from the edge), and the clock-to-output tables are indexed by the
+  total net capacitance. OpenSTA adds the pin's capacitance to the load, which gives
+  the figures above. A timer that leaves it out would read ``list_valid``
+  50 ps early at SS (437.7 ps at 3 fF from the table alone).
+- Each model holds one mode at one corner, and the SRAMs inside are typical
+  only, so every arc through an SRAM is an estimate.
+
+Known limits, estimates and open items
+--------------------------------------
+
+- The block is not signed off. Sign-off of this database was SIGNOFF OPEN on
+  hold at FF, -1.23 ps from ``scan_in[11]`` into
+  ``u_list_out/skid_data[13]`` SI in both modes. The ECO of commit 1ae19ba
+  closed it in a development sign-off (+0.08 ps), and a clean-clone ``make
+  signoff`` of it has not run. The views and every figure here are to be
+  rebuilt from that build.
+- The abstract obstructs the monitor keep-out on M1 to M7, so the monitor
+  cannot be placed on it as written.
+- The SDC views fix one reference register for both corners, so flat timing
+  from them reads -0.76 ps of hold at FF where sign-off, which picks the
+  register at each corner, reads -1.23 ps. In ``shift``, OpenSTA passes no
+  clock edge through a clock gate whose SE is held at 1, so the ``shift`` SDC
+  view leaves the registers behind the gates untimed in OpenSTA (3.60 ps of
+  hold at FF against sign-off's -1.23 ps).
+- The models were checked on 16 figures a mode and corner, in OpenSTA only.
+- Power, drop and every path through an SRAM rest on the specified macro power
+  and the typical-only macro views, and are estimates.
+- The GDS holds the SRAMs as empty cells, since the kit has no layout for
+  them. The chip must merge their layout from their own source.
+- Sign-off's drc ran on 54 of the die's 270 windows.
+- The scan chains are 5.4% apart, against the plan's 5%. Sixteen chains with
+  exactly one on ``hclk`` cannot meet it without mixing clocks.
+- No chip-level timing, drop or crossing check has been run with these views.

@@ -9,11 +9,14 @@ source scripts/steps.sh
 step model-checks python3 model/test_merge.py
 step cases-current bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# FUNCTION
-step signoff-function signoff run signoff/guttera_mrg.toml --only lock,design,bench,mutants,coverage,goals -j 8 --out build/signoff_function
-
-# FLOW THROUGH GLOBAL PLACEMENT AND CHAIN STITCHING, FOUR-STATE RESET ON THE SYNTHESIZED NETLIST
+# FLOW THROUGH PLACEMENT, FOUR-STATE RESET ON THE SYNTHESIZED NETLIST
 step flow make ci-flow NUM_CORES=8
+step place make place NUM_CORES=8
+
+# FUNCTION AND GOALS
+# The outline goal is measured by the placement check, so it runs on the placed database.
+step signoff-function signoff run signoff/guttera_mrg.toml --only lock,design,bench,mutants,coverage,placement,goals \
+  -D layout=build/flow/3_3_place.odb -j 8 --out build/signoff_function
 step layout-check-rejects-bad-pin make check-layout-bad NUM_CORES=8
 step four-state make four-state
 step four-state-rejects-bad-reset make four-state-bad

@@ -2,9 +2,13 @@ include = "signoff/guttera_mrg.limits.toml"
 design = "design.json"
 patience = 4
 
+# CI judges placement, and with it the outline goal, on the placed database (-D layout=...).
+[vars]
+layout = "build/flow/6_final.odb"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "$layout"
 gds = "build/flow/6_final.gds"
 
 # MODES

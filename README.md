@@ -93,7 +93,7 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the model, runs `signoff run --only lock,design,bench,mutants,coverage,goals`,
+It checks the model, runs `signoff run --only lock,design,bench,mutants,coverage,placement,goals` on the placed database,
 takes the design through synthesis, floorplan, power grid, scan flop swap,
 global placement and chain stitching, runs the four-state reset simulation on
 the synthesized netlist, runs `signoff run --early` on the stitched database,

@@ -317,6 +317,11 @@ clock-report-bad: | $(DB)
 	grep '^FAIL core_clk global skew' $(FLOW_BUILD)/logs/clock_report_bad.txt | \
 	grep -qF "latest $$(cat $(FLOW_BUILD)/clock_report_bad.txt) at"
 
+# Counts the hold buffers of a database by the source and the pins that each buffer chain serves. It judges nothing.
+.PHONY: hold-buffers
+hold-buffers:
+	$(OPENROAD) -python scripts/hold_buffers.py $(DB)
+
 vt-share:
 	DB=$(DB) $(OPENROAD) scripts/vt_share.tcl
 

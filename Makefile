@@ -126,6 +126,18 @@ eco-guard-bad: | $(DB)
 	test $$status -eq 0 && test "$$(grep -c '^REJECTED ' $(FLOW_BUILD)/logs/eco_guard_bad.txt)" -eq 7 && \
 	test "$$(tail -n 1 $(FLOW_BUILD)/logs/eco_guard_bad.txt)" = "ECO GUARD PASS: all 7 cases rejected"
 
+# The hold step in the setup step's session, as the ECO ran before it had a session of its own: report_worst_paths
+# must find the timer's summary stale and stop (scripts/eco_summary_bad.tcl).
+.PHONY: eco-summary-bad
+eco-summary-bad: | $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_3_eco_routed.spef
+	@mkdir -p $(FLOW_BUILD)/logs
+	DB=$(FLOW_BUILD)/5_route.odb SPEF=$(FLOW_BUILD)/5_3_eco_routed.spef $(OPENROAD) scripts/eco_summary_bad.tcl \
+		> $(FLOW_BUILD)/logs/eco_summary_bad.txt 2>&1; \
+	status=$$?; tail -n 5 $(FLOW_BUILD)/logs/eco_summary_bad.txt; \
+	test $$status -ne 0 && \
+	grep -q "One-session ECO slow max: the timer's summary reads .* ps, its worst path .* ps" \
+		$(FLOW_BUILD)/logs/eco_summary_bad.txt
+
 # HAND-OFF VIEWS
 FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final.,odb def v gds)
 

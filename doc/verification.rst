@@ -182,9 +182,8 @@ tell which clock a chain runs on; that comes from the chain report.
 Layout, clock and threshold checks
 ----------------------------------
 
-Sign-off does not measure every target of the plan, so three short scripts
-of our own cover the rest, and a fourth holds the routed-database ECO to its
-rules. Each has a ``-bad`` target that damages a copy of
+Sign-off does not measure every target of the plan, so short scripts of our
+own cover the rest, and one more holds the routed-database ECO to its rules. Each has a ``-bad`` target that damages a copy of
 its input and passes only when the check rejects it for the planted reason.
 
 .. list-table::
@@ -226,6 +225,22 @@ its input and passes only when the check rejects it for the planted reason.
        resized, an added and a removed cell, a swap to a twin of another
        outline, a swap of a cell that is not there, and a net stripped of its
        wires
+   * - ``report_worst_paths`` in the ECO and final stages
+     - the timer's worst-slack summary within 1 ps of the worst path of each
+       path group, at each corner
+     - ``make eco-summary-bad``: the ECO's setup and hold steps in one
+       session, where the summary goes stale
+   * - ``make check-views``
+     - every signal pin of the LEF abstract on the side, layer and box of the
+       final DEF, the obstructions, and every bump of the bump map on the M9
+       supply boxes of its own net in the DEF
+     - copies with ``list_valid`` on the west edge, ``cmd_valid`` on M5, no M3
+       obstruction, bump B2 on VSS and bump C1 missing
+   * - ``make global-route-gap``
+     - the global-route estimate against the routed extraction on the same
+       nets (lengths, unit RC, vias, detours, coupling) and the worst
+       endpoints' slack; it fails when a table can't be made
+     - an extraction cut to its first 1,000 nets
 
 ``scripts/clock_tree.tcl`` times the database in one OpenROAD session a
 corner, with the functional constraints and propagated clocks, and reads a

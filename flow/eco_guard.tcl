@@ -88,3 +88,62 @@ proc eco_apply_swaps {block lines} {
   }
   return $count
 }
+
+# HOLD SWAPS
+# One round of the hold step of flow/eco_hold.tcl: each fast-corner hold miss, by swaps to RVT twins that keep
+# $::setup_keep of setup slack. Returns the count of misses and of swaps that stood.
+proc endpoint_object {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    return $port
+  }
+  return [get_pins $name]
+}
+
+proc eco_hold_swaps {} {
+  set db [ord::get_db]
+  # The path objects don't outlive a change to the netlist, so each miss is first written down by name: its
+  # endpoint, the output pins of its data path, and those of the capturing cell.
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    set outputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    set endpoint [get_property $path endpoint]
+    if {![llength [get_ports -quiet [get_full_name $endpoint]]]} {
+      foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "direction==output"] {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    lappend misses [list [get_full_name $endpoint] $outputs]
+  }
+  set swapped 0
+  foreach miss $misses {
+    lassign $miss endpoint outputs
+    foreach name $outputs {
+      set hold [get_property [endpoint_object $endpoint] slack_min]
+      if {$hold >= 0} break
+      set pin [get_pins $name]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      lassign [eco_flavour [$master getName]] base vt
+      if {$vt ne "L" && $vt ne "SL"} continue
+      set twin [$db findMaster ${base}_ASAP7_75t_R]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      if {[get_property [endpoint_object $endpoint] slack_min] <= $hold
+          || [get_property [get_pins $name] slack_max] < $::setup_keep
+          || [get_property [endpoint_object $endpoint] slack_max] < $::setup_keep} {
+        $inst swapMaster $master
+      } else {
+        incr swapped
+      }
+    }
+  }
+  return [list [llength $misses] $swapped]
+}

@@ -35,11 +35,14 @@ SPEF in a fresh session and swapped two registers and one hold buffer to RVT
 and back, once through OpenDB (``swapMaster``) and once through the timer
 (``replace_cell``). The summary stayed right in all of them, and reading the
 SPEF again just before the hold step of the full ECO did not prevent the
-fault. The summary goes stale only in a session that has run
-``repair_timing`` with the incremental global router open, which the setup
-step needs. The slacks of individual pins, on which the hold step decides,
-were not affected: the hold step made the same 15 swaps in the stale session
-and in the fresh one below.
+fault. Nor did making the hold step's 15 swaps directly after
+``repair_timing`` (``scripts/eco_summary_bad.tcl`` in its first form): the
+summary stayed right. It goes stale only when the hold step itself, with its
+trial swaps and the undoing of those that do not stand, runs in a session
+that has run ``repair_timing`` with the incremental global router open,
+which the setup step needs. The slacks of individual pins, on which the hold
+step decides, were not affected: the hold step made the same 15 swaps in the
+stale session and in the fresh one below.
 
 Fix
 ---
@@ -51,6 +54,15 @@ reads the routed database, makes the setup and slew swaps that
 worst path of each group and stops the stage if the timer's summary differs
 from it by more than 1 ps. The final stage prints the ECO session's worst
 paths beside its own.
+
+``make eco-summary-bad`` runs the setup step and the hold step in one session
+on a routed database and its extraction, as the ECO did before, and passes
+only when ``report_worst_paths`` stops there. On the f9fd705 routed database:
+
+.. code-block:: text
+
+   One-session ECO: hold round 0, 15 fast-corner hold misses, 15 cells swapped to RVT
+   Error: eco_summary_bad.tcl, 24 One-session ECO slow max: the timer's summary reads -900.4 ps, its worst path 5.4 ps
 
 Result on the same routed database (4 threads, working tree after 964f4f6):
 

@@ -34,6 +34,7 @@ step clock-tree-rejects-bad make clock-report-bad
 step scan-shift-rejects-bad make scan-sim-bad SCAN_DB=$FINAL.odb
 step four-state-rejects-bad make four-state-bad NETLIST=$FINAL.v
 step eco-guard-rejects-bad make eco-guard-bad DB=$FINAL.odb
+step eco-summary-rejects-stale make eco-summary-bad
 step views-check-rejects-bad make check-views-bad
 
 finish

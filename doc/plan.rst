@@ -385,3 +385,29 @@ the figure that sign-off checks. Macro power at the peak rate is 2.5 mW per
 line buffer, 2.0 mW per bank and 2.2 mW for the collocated window, 28.2 mW in
 all. Results that rest on these figures, or on the typical-only macro views,
 are estimates.
+
+Repair margins before routing
+-----------------------------
+
+Global route times the block with the global router's wires, and the margins
+of its repair stand for the difference between that estimate and the routed
+extraction. We measured it on the f9fd705 build, net by net and on the worst
+endpoints (``make global-route-gap``, runs/global_route_gap.rst).
+
+- The unit resistance and capacitance of each layer and the via resistances
+  are fitted to the extracted nets. The platform's values read M2's
+  resistance 36% high and the capacitance of M3 to M7 7% to 31% low.
+- With the fitted values, routed setup slack still spread 20 ps about the
+  estimate, mostly because the routed clock nets are 17% lighter than
+  estimated and speed up unevenly by branch. Endpoints that failed once
+  routed had up to 29 ps in the corrected estimate, so setup is repaired to
+  30 ps.
+- On the worst hold endpoints, routed slack was 11.3 ps below the estimate
+  (deviation 2.7 ps), again from the clock arrivals, which the layer values
+  cannot correct. A flat hold margin of 20 ps would put 10,674 endpoints under
+  it, against 17 at 10 ps, so hold is repaired to 10 ps. The causes that made
+  the routed hold misses (SRAM write data and the scan inputs) are removed
+  before routing instead (runs/hold_buffers.rst), and the ECO's hold step
+  mends what is left on the routed database.
+- Slew and capacitance are repaired with a 10% margin, because routed slews
+  exceeded the estimate by up to 25 ps.

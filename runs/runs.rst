@@ -137,3 +137,33 @@ something. The records beside this file give the details.
      - 0 in the sampled windows
      - 13,924 (56%)
      - clean_signoff.rst
+   * - ECO with the hold step in its own session, on the routed database of f9fd705
+     - working tree after 964f4f6 (08da573)
+     - final
+     - +5.4 (SS, final stage)
+     - 0
+     - +0.1 (FF, final stage)
+     - 0
+     - not run
+     - 13,924 (56%)
+     - eco_timing.rst
+   * - clock and scan fixes, development build dev1
+     - working tree after 964f4f6 (08da573 without the fitted RC)
+     - global route
+     - +15.0 (SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 13,723 (56%)
+     - clock_constants.rst, hold_buffers.rst
+   * - fitted global-route RC and 30 ps setup margin, dev2 from dev1's clock tree
+     - 08da573
+     - global route
+     - +30.2 (SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 13,723 (56%)
+     - global_route_gap.rst

@@ -371,3 +371,16 @@ Not checked
 - ``set_wire_rc -clock`` was not tried in the corrected view. That it sets
   only the placement estimate was also read from the source.
 - Only the functional mode and the SS and FF corners were compared.
+
+Routing the corrected build
+---------------------------
+
+The development build dev2 (08da573), whose global route used the fitted RC
+and the 30 ps setup margin, ended global route at +30.2 ps SS setup and
++10.0 ps FF hold with no overflow. Its detailed routing on five threads left
+26,239 violations after iteration 0, against 26,621 on the f9fd705 build,
+and was stopped in iteration 1 to free memory for another run. An earlier
+detailed routing of dev1 beside it had been killed by the kernel for want of
+memory (22 GB each, on a 48 GB machine), so only one detailed route now runs
+at a time. The table of global-route against routed slack for the corrected
+estimate is therefore still to be made, on the next routed build.

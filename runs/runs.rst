@@ -167,3 +167,23 @@ something. The records beside this file give the details.
      - not run
      - 13,723 (56%)
      - global_route_gap.rst
+   * - detailed routing of dev2, five threads
+     - 08da573
+     - detailed route, stopped in iteration 1
+     -
+     -
+     -
+     - 0
+     - 26,239 after iteration 0 (f9fd705: 26,621)
+     - 13,723 (56%)
+     - global_route_gap.rst
+   * - detailed routing of dev1, six threads
+     - working tree after 964f4f6
+     - detailed route, killed in iteration 1 (out of memory)
+     -
+     -
+     -
+     - 0
+     - 26,048 after iteration 0
+     - 13,723 (56%)
+     - clock_constants.rst

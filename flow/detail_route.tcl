@@ -4,9 +4,9 @@ read_guides $build_dir/5_1_global_route.guide
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-# The clean-clone pass reached zero violations in eight iterations (3 hours 15 minutes on eight threads), the
-# last two on two stubborn violations. The router stops after ten iterations, and anything left goes to an ECO on
-# the routed database.
+# The f9fd705 build reached zero violations in six iterations. -droute_end_iter 10 allows eleven (0 to 10), so it only
+# stops a run that does not converge. Iteration 0 leaves about 26,000 violations, mostly pin-access clashes inside
+# AO221, AO222, OA222, AO32 and SDFH cells (runs/detail_route_markers.rst).
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 10 -verbose 1
 check_antennas
 if {![design_is_routed]} {

@@ -69,8 +69,12 @@ Known weaknesses, stated in runs/ and doc/verification.rst:
   the hold gap (11 ps on the worst hold endpoints) follows clock arrivals
   that the estimate cannot correct. The 10 ps hold margin at global route is
   not derived, and the ECO's hold step stays as the last repair.
-- Detailed routing's first iteration leaves about 26,000 violations, and
-  `-droute_end_iter 10` still bounds it. The cause is not fixed.
+- Detailed routing's first iteration leaves about 26,000 violations. Their
+  cause is pin access inside five AO and OA masters and the scan flop
+  (runs/detail_route_markers.rst); cell padding did not help (26,621 to
+  26,179), and keeping those masters out of synthesis is proposed but not
+  yet routed. `-droute_end_iter 10` (eleven iterations) only stops a run
+  that does not converge.
 - The ECO session's stale worst-slack summary after `repair_timing` is avoided
   by a second session, and its cause inside the timer is not known.
 - About 1,150 hold buffers remain on scan links, and the SRAM clock pins still

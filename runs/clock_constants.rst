@@ -48,14 +48,25 @@ Results
 -------
 
 ``make clock-report`` on the clock tree database (SS, placement estimates),
-and the hold buffers that repair inserted:
+and the hold buffers that repair inserted. From the dev1 clock-tree log and
+report:
+
+.. code-block:: text
+
+   Clock gate u_crossbar/u_slot_gate/u_icg: 980 registers from 355.1 to 378.6 ps, one buffer added
+   Clock gate u_config/u_gate_scale/u_icg: 416 registers at 377.5 ps, a buffer would give 400.9 ps, none added
+   SRAM clock: u_motion_store/g_bank\[6\].u_bank/u_macro at 310.3 ps with 137.8 ps of feed delay, moved from clknet_3_0_0_clk_regs to clknet_leaf_2_clk
+   [INFO RSZ-0032] Inserted 2431 hold buffers.
+   core_clk  registers   10004    363.6    424.2    383.4     60.6
+   core_clk SRAM clock pins from the mean register arrival: -77.8 to -29.2 ps
+
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - f9fd705 build
-     - new rules (dev1, working tree after 964f4f6)
+     - new rules (dev1, scan stitch and clock tree of 08da573)
    * - register clock spread, core_clk
      - 74.0 ps
      - 60.6 ps

@@ -64,7 +64,9 @@ only when ``report_worst_paths`` stops there. On the f9fd705 routed database:
    One-session ECO: hold round 0, 15 fast-corner hold misses, 15 cells swapped to RVT
    Error: eco_summary_bad.tcl, 24 One-session ECO slow max: the timer's summary reads -900.4 ps, its worst path 5.4 ps
 
-Result on the same routed database (4 threads, working tree after 964f4f6):
+Result on the same routed database (4 threads, the ECO of 08da573; the hold
+step alone was run again with the flow of 3376478 and made the same 37
+swaps):
 
 .. code-block:: text
 

@@ -377,9 +377,19 @@ Routing the corrected build
 
 The development build dev2 (08da573), whose global route used the fitted RC
 and the 30 ps setup margin, ended global route at +30.2 ps SS setup and
-+10.0 ps FF hold with no overflow. Its detailed routing on five threads left
-26,239 violations after iteration 0, against 26,621 on the f9fd705 build,
-and was stopped in iteration 1 to free memory for another run. An earlier
++10.0 ps FF hold with no overflow:
+
+.. code-block:: text
+
+   Global route slow setup: worst -31.9 ps, total -6951.7 ps
+   Global route fast hold: worst -20.2 ps, total -87.1 ps
+   [INFO RSZ-0051] Resized 343 instances: 11 up, 0 up match, 0 down, 332 VT
+   [INFO RSZ-0032] Inserted 239 hold buffers.
+   Repaired global route slow setup: worst 30.2 ps, total 0.0 ps
+   Repaired global route fast hold: worst 10.0 ps, total 0.0 ps
+
+Its detailed routing on five threads left 26,239 violations after
+iteration 0, against 26,621 on the f9fd705 build, and was stopped in iteration 1 to free memory for another run. An earlier
 detailed routing of dev1 beside it had been killed by the kernel for want of
 memory (22 GB each, on a 48 GB machine), so only one detailed route now runs
 at a time. The table of global-route against routed slack for the corrected

@@ -47,8 +47,9 @@ all repairs:
      - 1,540
      - 1,550
 
-dev1 and dev2 are development builds of the working tree after 964f4f6 in
-build folders of their own, dev2 from dev1's clock tree database.
+dev1 is a development build with the scan stitch and clock tree of 08da573,
+and dev2 routes dev1's clock tree database globally with the global route of
+08da573, each in a build folder of its own.
 
 Causes and fixes
 ----------------

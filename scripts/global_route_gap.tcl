@@ -121,17 +121,7 @@ if {$view eq "estimate"} {
   read_flow_constraints
   set_propagated_clock [all_clocks]
 } else {
-  set spef [setting SPEF]
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  set ::clock_tree_built 1
-  read_flow_constraints
-  set_propagated_clock [all_clocks]
-  # The SPEF is read again after the constraints, as in the flow's own extraction, or the output loads are wrong.
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  time_spef [setting SPEF]
 }
 
 # Both views are timed in the functional mode, as the flow reports global route.

@@ -18,7 +18,7 @@ The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DE
 |---|---|---|---|
 | setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +46.2 ps, TNS 0 | clean-clone `make signoff`, f9fd705 (runs/clean_signoff.rst) |
 | timing closed in `func` and `shift` at sign-off | no negative slack | setup met at every corner in both modes (+5.4 ps at SS); hold at FF -1.23 ps on one endpoint, `scan_in[11]` into a scan flop SI, in both modes; no slew, capacitance or fanout violation | sign-off of the rerun at 578800d on the clean-clone build of f9fd705 (runs/clean_signoff.rst) |
-| die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404 um2 | sign-off `placement`, CI dry run of 9897cc1 on the placed database |
+| die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404 um2 | sign-off `placement` on the placed database, CI dry run of 3376478 |
 | SLVT share of standard cells other than fill, taps and decaps | at most 25% | 0.24% (150 of 61,959); 0.21% of all instances (317 of 148,432) | `make vt-share` on the final database of the rerun at 578800d |
 | static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% VDD (10.5 mV), 1.47% VSS (10.3 mV); at 1.25 times it, 1.87% and 1.84% (static drop is linear in current) | sign-off `ir`, clean-clone run of f9fd705 and its rerun at 578800d (doc/images/drop_map_signoff.png, from the rerun) |
 | loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | sign-off of the clean-clone run of f9fd705 |
@@ -34,8 +34,8 @@ The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DE
 
 The block is not signed off, and release 1.0 has not been made. The RTL is
 frozen with the outline of doc/plan.rst (178.200 x 142.560 um, die_area_um2
-25,404.2), which the locked limits now carry as a goal. signoff/pending is
-empty.
+25,404.2), which the locked limits now carry as a goal. signoff/pending holds
+one row, the slack miss of the last clean build below.
 
 The last clean build is the clean-clone `make signoff` of f9fd705 with its
 rerun at 578800d (runs/clean_signoff.rst): SIGNOFF OPEN, every check passed
@@ -49,19 +49,27 @@ run yet.
 - Clock tree (runs/clock_constants.rst): the SRAMs lead the registers by a
   derived 55 ps, each SRAM feed's delay is measured, and a clock gate's delay
   buffer stays only where it brings its branch nearer the mean. Register
-  spread at SS fell from 74.0 to 60.6 ps at placement estimates.
+  spread at SS fell from 74.0 to 60.6 ps at placement estimates (f9fd705
+  build against dev1, the clock tree of 08da573).
 - Hold before routing (runs/hold_buffers.rst): each scan input's buffer sits
   beside its chain's first flop. Hold buffers after the tree fell from 4,551
   to 2,431, and the SRAM write-data buffers, whose paths held 14 of the 15
-  routed hold misses, from 305 to none.
+  routed hold misses, from 305 to none (f9fd705 build against dev1).
 - Global route against extraction (runs/global_route_gap.rst): the gap was
   measured net by net on the f9fd705 build. Unit RC per layer is now fitted
   to the extraction, and the 30 ps setup margin comes from the measured
   spread, which mostly follows the clock arrivals. With it, global route
-  ended at +30.2 ps SS setup and +10.0 ps FF hold.
+  ended at +30.2 ps SS setup and +10.0 ps FF hold (dev2, the global route of
+  08da573 on dev1's clock tree).
 - ECO timing (runs/eco_timing.rst): the hold step runs in a session of its
   own, whose worst paths agree with the final stage's to 0.0 ps on the f9fd705
-  routed database. A hold swap must keep 1 ps of setup slack, that agreement.
+  routed database (ECO of 08da573). A hold swap must keep 1 ps of setup slack, that agreement.
+
+Closed: the ECO's timing fault, the clock-tree constants, the scan chain rule
+and the SLVT count. Open: the slack miss in signoff/pending; a routed run
+showing that the fitted RC and the hold fixes close timing before the ECO;
+the routing fix (pin access inside five cell masters, proposed, not routed);
+and release 1.0, whose views must come from a clean build.
 
 Known weaknesses, stated in runs/ and doc/verification.rst:
 

@@ -7,9 +7,11 @@ source scripts/steps.sh
 FINAL=build/flow/6_final
 
 # SIGN-OFF
-# With no figures on record yet, the run records its own, to be committed in runs/signoff.csv.
+# The run records its figures in runs/signoff.csv, to be committed, when none are on record yet or when
+# SIGNOFF_RECORD=1 is given (a clean run after a change that moves the figures). Otherwise sign-off holds the run to
+# the committed figures.
 record=()
-if [ ! -f runs/signoff.csv ]; then
+if [ ! -f runs/signoff.csv ] || [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     record=(--record)
 fi
 step signoff signoff run signoff/guttera_mrg.toml -j 8 "${record[@]}"

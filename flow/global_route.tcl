@@ -73,5 +73,12 @@ foreach corner {slow fast} {
 }
 report_corners "Repaired global route"
 report_design_area
+
+# PLATFORM RC
+# set_layer_rc writes into the database's technology, and extraction takes each via's resistance from there, since
+# the technology LEF gives none. The fitted values above serve the global-route estimate only. Left in the database,
+# they gave the final stage's extraction 1.8% more resistance than the ECO's and sign-off's, and 1.6 ps less setup
+# slack at SS (runs/closure.rst), so the platform's values are put back before the database is written.
+source $platform_dir/setRC.tcl
 write_guides $build_dir/5_1_global_route.guide
 write_db $build_dir/5_1_global_route.odb

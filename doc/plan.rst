@@ -410,4 +410,13 @@ endpoints (``make global-route-gap``, runs/global_route_gap.rst).
   before routing instead (runs/hold_buffers.rst), and the ECO's hold step
   mends what is left on the routed database.
 - Slew and capacitance are repaired with a 10% margin, because routed slews
-  exceeded the estimate by up to 25 ps.
+  exceeded the estimate by up to 25 ps on the f9fd705 build. On the clean
+  build of 7b5017b one scan-enable net, 53 SE pins on a BUFx5, exceeded it
+  by 74 ps and broke the 320 ps limit (runs/closure.rst). The placement
+  stage therefore splits every net whose loads are all SE pins into parts of
+  at most 32 loads by location, each behind a buffer of its own. The bound
+  is chosen, about half of that net's load, and not derived.
+- The fitted unit RC is for the global-route estimate only. ``set_layer_rc``
+  writes into the database's technology, where extraction takes its via
+  resistances, so the stage puts the platform's values back before it
+  writes the database.

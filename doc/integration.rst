@@ -17,7 +17,10 @@ and final stage rebuilt at commit 578800d (``6_final.odb``, sha256
 ``make views``, ``make check-views`` and ``make liberty-arcs`` run on that
 database with the views flow of this change on commit 964f4f6, in a build
 folder of its own. The block is not signed off yet, so every figure here is to
-be taken again from the release build.
+be taken again from the release build. A later clean build, of 7b5017b, has
+its views, their sums and its sign-off in the release notes (Guttera-MRG
+release 1.0 notes, draft); the figures of these notes have not been taken
+again from it.
 
 Outline and placement
 ---------------------

@@ -3,53 +3,58 @@ Guttera-MRG release 1.0 notes (draft)
 
 Release 1.0 hands Guttera-MRG to chip integration as a routed hard macro in
 ASAP7, with the views that the integration notes (Guttera-MRG integration
-notes) describe. This is a first draft. The release build has not been made,
-so every section below carries the figures of the current database, the
-clean-clone ``make signoff`` of commit f9fd705 with its rerun at commit
-578800d, and says so. Each of them is to be replaced by the release build's.
+notes) describe. This is a draft: release 1.0 has not been made, and the
+block is not signed off. The latest clean build, the clean-clone ``make
+signoff`` of 7b5017b, failed sign-off on one check (scan-enable slew, below).
+Every figure and sum below is from that build and says so. They are to be
+replaced by those of the build that release 1.0 is made from.
 
 Release commit
 --------------
 
 Not fixed yet. It will be the commit whose clean-clone ``make signoff``
-passes, and it must carry the ECO's hold step as landed in commit 1ae19ba or
-later.
+passes or, if the remaining miss resists three attempts, the commit of the
+best routed database, with this document and the README saying plainly that
+it is not signed off and why.
 
-The current database was built as follows.
+The latest clean build was made as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - current database
+     - latest clean build
    * - build
-     - ``make signoff NUM_CORES=12`` in a fresh clone of f9fd705 with an empty
-       build folder, 3 h 53 min. Then ``make signoff`` again in that clone at
-       578800d, which rebuilt the ECO, the final stage, sign-off and the own
-       checks
+     - ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` in a fresh clone of
+       750888b with an empty build folder, fast-forwarded to 7b5017b (which
+       changes only ``signoff/pending``) during the final stage, before
+       sign-off; the run record "Closure by class and the clean run of
+       7b5017b"
    * - ``6_final.odb``
-     - sha256 814034b70b6e3fb7b1d809b46887ff55deae1ab423074c3abc6b4f308b1d2a02
+     - sha256 524a5a110340c9ee7597dc4e93d35dab0c894ad4c4da7dcddb504c8728e5a803
    * - ``6_final.gds``
-     - sha256 168bdccd974b5792cef3516f755e22e8ec8eaec4a05f1382743298c144ea95c5
+     - sha256 4619d48e225d89a90b88b31ef97b04c884a0f3effd658f5536fe01cf39bf443f
    * - ``1_synth.v``
-     - sha256 fd1443fbbe76055fabe1e302e5194dab20f60af5b9f7b2fff039b6783c512a96
+     - sha256 af2621d0c5190f949b034115e1a8a6916bea14e0815416d7e8bc0f24b8bfe164
 
 Sign-off run
 ------------
 
-The current database's ``make signoff`` (the rerun at 578800d) ran
-``signoff run signoff/guttera_mrg.toml -j 8 --record`` in 2,585 s, with this
-verdict:
+``signoff run signoff/guttera_mrg.toml -j 8 --record`` on that build, 1,732 s:
 
 ::
 
-    SIGNOFF OPEN guttera_mrg (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  electrical   7 of 13 items passed, 280 s
+            fail slew/func/SS: 53 pins over; worst g_lane[0].u_lane/s1_orig[126]$_DFF_P_/SE 0.3487 ns (at most 0.32), ...
+    PASS  slack        36 of 36 items passed, 284 s
+    SIGNOFF FAIL guttera_mrg (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The open item is hold at FF, -1.23 ps on one endpoint in both modes,
-``scan_in[11]`` into ``u_list_out/skid_data[13]`` SI. The project's own checks
-that follow in ``make signoff``, each with its bad input, ended ``15 passed, 0
-failed``. The view check and its bad input were added to that list after this
-run.
+The one failing check is the slew at the scan-enable pins of 53 registers
+of ``g_lane[0]``, all on one net (``net7454``), at every corner and in both
+modes: 348.7 ps against 320 ps at SS. It is listed in the pending list. The
+project's own checks that follow in ``make signoff``, each with its bad
+input, all passed; the step list ended ``17 passed, 1 failed``, the failure
+being sign-off's verdict.
 
 .. list-table:: Figures of that sign-off run
    :header-rows: 1
@@ -58,19 +63,22 @@ run.
      - value
      - limit
    * - set-up slack, ``func``, SS
-     - +5.36 ps
+     - +12.07 ps
      - 0
    * - hold slack, FF, both modes
-     - -1.23 ps (one endpoint)
+     - +0.82 ps
      - 0
+   * - slew, SS, both modes
+     - 348.7 ps at 53 scan-enable pins
+     - 320 ps
    * - port register skew, ``core_clk``, ``func``, SS
-     - 23.1 ps
+     - 21.3 ps
      - 47.15 ps
    * - static drop at the workload's burst, VDD and VSS (estimate)
-     - 1.50%, 1.47%
+     - 1.50%, 1.46%
      - 2.4%
    * - power at the workload's burst, TT (estimate)
-     - 48.3 mW, 28.3 mW of it the macros'
+     - 48.1 mW
      -
    * - loop overhead beyond the list beats
      - 7 cycles
@@ -82,83 +90,93 @@ run.
      - 0
      - 0
 
-After that run, the ECO of commit 1ae19ba mended the hold miss on the same
-routed database, and a development sign-off of the result (not a clean build)
-passed every check, with +0.08 ps of hold at FF. Its verdict was SIGNOFF FAIL
-only because the slack row of the pending list had nothing left to cover,
-and that row is removed. The run record "Clean-clone make signoff through the
-fixes" gives both runs, in its sections "ECO hold step and the second
-sign-off" and "Capturing-register swap".
-
 Release sign-off
 ----------------
 
-``signoff run signoff/guttera_mrg.toml --release`` has not been run. It allows
-nothing open, so it is to be run on the release build, and its verdict line
-goes here.
+``signoff run signoff/guttera_mrg.toml --release -j 6 --out
+build/signoff_release`` on the same build, in the same clone at 7b5017b:
+
+::
+
+    FAIL  electrical   7 of 13 items passed, 605 s
+            fail slew/func/SS: 53 pins over; worst g_lane[0].u_lane/s1_orig[126]$_DFF_P_/SE 0.3487 ns (at most 0.32), ...
+    PASS  slack        36 of 36 items passed, 607 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL guttera_mrg (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars gave the same result as the plain run, 38 min 36 s, with
+the record checked against the figures that the plain run had just
+written (22 of 22 within their 2%). Release 1.0 cannot go out of this build
+as signed off.
 
 Views
 -----
 
-The views below were built by ``make views`` on the current database, in a
-build folder of its own, with the views flow of this change. They are not the
-release views, and their sums will change with the release build. ``make
-check-views`` passed on them, and ``make check-views-bad`` saw the check fail
-on each of its five planted faults.
+``make views -j2 NUM_CORES=2`` built the views below from the final database
+of that build (two calls, and a third for the drop map once sign-off had
+written its drop figures; runs/closure.rst). ``make check-views`` passed on
+them in ``make signoff``, and ``make check-views-bad`` saw the check fail on
+each of its five planted faults.
 
-.. list-table:: sha256 of the views of the current database
+.. list-table:: sha256 of the views of the latest clean build (``sha256sum``
+   in ``build/flow/views``)
    :header-rows: 1
 
    * - file
      - sha256
    * - ``guttera_mrg.gds``
-     - 168bdccd974b5792cef3516f755e22e8ec8eaec4a05f1382743298c144ea95c5
+     - 4619d48e225d89a90b88b31ef97b04c884a0f3effd658f5536fe01cf39bf443f
    * - ``guttera_mrg.lef``
      - b1a8e5234d40f3e0896ce6cdd44db084c28a5ed795e55cdb4d29f9802e558491
    * - ``guttera_mrg.v``
-     - 65819fb3195ba8057487d9c907133c7616bf7d529746b8ab4b2000410849dfd7
+     - 28cd3de2e26d6f160da5967d50a0d9b108a5f932df8c6d4b9d5988f871d390b9
    * - ``guttera_mrg_SS.spef``, ``guttera_mrg_TT.spef``,
        ``guttera_mrg_FF.spef``
-     - 48619402a2f8bbbb4437d51cb64b042fca2e2fe6ceec967d9fcf06c57d023621
+     - bbac692e642fdaa125812368eca4332b47dd91b1c523dee088a0d2c88da6915e
        (one extraction under three names)
    * - ``guttera_mrg_func_SS.lib``
-     - 1f984a970aa86dfcefaaa74db057cf08ca643d97b8140b5599e9657c6d7779c7
+     - 43f65cd98e5c4e609130250afd7d9fae2fb3bac8dde098343f5b68e561b9074d
    * - ``guttera_mrg_func_TT.lib``
-     - 90a20d47dbae9b237e35f369ab3ee5cc993dacf5408431d283355bc01a80745f
+     - baf4e9b29ed1caf51ca1564eb2cc01579125ea86b8c1dcd7787c8b9f775d86c7
    * - ``guttera_mrg_func_FF.lib``
-     - fef5a6ebc8e4de6f4a4dc184320e881f2b0f6988247e2645f5ac773b405edaf8
+     - 418bd755f6b48448dfbe5dd27cceb0cb1af03c625bd66d9737e46316174bef89
    * - ``guttera_mrg_shift_SS.lib``
-     - b1dcd22d97cfe4c7ad0dd60c1d9a95b5718b48c604dfcc92d88351fdbfcf7b9b
+     - 09360351c658a0bbefadd26c99a03ad38f62fb79660cae184e95ab38de21608c
    * - ``guttera_mrg_shift_TT.lib``
-     - 9d1faec41f97d768c09876bdb5960b814722427597906a9834cf863f9b5aeae5
+     - 0091fb5757d5436e37f303ddff5a39790be9c6ef52befaf4b411c61ca80d5a39
    * - ``guttera_mrg_shift_FF.lib``
-     - 14cd8435c6f402ee85bfe98f8d4a81a0d5a50875f025187c3a77a9b4f607786b
+     - dfb01f1ecd72914df23eaaf843aef1081d14ee40e86c7daaf865ab9d96659784
    * - ``guttera_mrg_func.sdc``
-     - a6c05b9f55e68ac6760bb251d7fe38e5a5da62d90a34091ed28313554e7b2f16
+     - b07528a221252d883f3e9b9f59061f65a80727eb9878135fdfa60747c34d6dc3
    * - ``guttera_mrg_shift.sdc``
-     - ddde36e8e4c990170815f6fcfa8686fb3cf8c0f15e20c593a401c9cfc5f3c7c6
+     - 102e832b497b126bf7182cf26aa920bba408c7e7dfad93bb3ae71fb1b6afca4c
    * - ``guttera_mrg_bumps.txt``
      - 45a98ed30bb8ad69facb527ea386f74dba6d4d9c259211eeb1a95b7753cd11f0
    * - ``guttera_mrg_drop.txt``
-     - 86be6a66c6f5b04af1da2e67bdc50ecee7e3fef15bf5d52c04e6ca6fe9b6f6b0
+     - 8129930e84da8c1e70be9e5a13952c2f2a30d50b70975e1d61b8ed917a7921d6
    * - ``guttera_mrg_drop_map.png``
-     - c55f82bc27e1653530d3f1995dceee70aed7d1a6d58bd7939ab966cdadf15e16
+     - 75ecc14884aa51d1f86bbfd3a14c2c43b01a337f6aed46fabc01bbc5469c1356
 
-The sums of the SPEF files and of ``guttera_mrg_shift_FF.lib`` are not
-repeatable, though their content is. The SPEF files carry the date of their
-writing, and two builds of ``guttera_mrg_shift_FF.lib`` from the same database
-wrote the timing groups of ``scan_en`` in a different order. The GDS is the
-final stage's stream, copied, so its sum is the database's GDS sum above.
+On the 578800d build, the sums of the SPEF files and of
+``guttera_mrg_shift_FF.lib`` were not repeatable, though their content was:
+the SPEF files carry the date of their writing, and two builds of
+``guttera_mrg_shift_FF.lib`` from the same database wrote the timing groups
+of ``scan_en`` in a different order. The GDS is the final stage's stream,
+copied, so its sum is the database's GDS sum above.
+
+The SPEF views of this build carry 3% more via resistance than sign-off's
+extraction (about 1.8% more resistance per net), because the global route's
+fitted via values stayed in the database. The Liberty models, timed on
+these SPEFs, are up to that much slow. Commit 7a59084 puts the
+platform's values back before the global-route database is written; no
+build has it yet.
 
 Open items
 ----------
 
-- A clean-clone ``make signoff`` of the release commit, with the hold step of
-  1ae19ba, and then ``make views`` and the sums above from its database.
-- ``signoff run --release`` on that build.
-- The scan chains are 5.4% apart against the plan's 5%, which sixteen chains
-  with exactly one on ``hclk`` cannot meet without mixing clocks. The row
-  stands in the pending list.
+- The scan-enable slew miss, listed in the pending list: a fix before
+  routing, then a clean-clone ``make signoff``, ``make views`` and
+  ``signoff run --release`` of the release commit.
 - The abstract obstructs the monitor keep-out on M1 to M7. An abstract with
   that corner open is needed to place the monitor.
 - The SRAMs have no layout in the kit and are empty cells in the GDS.
@@ -168,31 +186,23 @@ Known weaknesses
 
 From the run records and the verification document:
 
-- Global route repairs with a 15 ps set-up margin and a 10% slew margin,
-  which stand for the gap between global-route estimates and extraction. The
-  gap is not fixed.
-- Detailed routing is bounded to ten iterations. The cause of its slow first
-  iterations, M2 end-of-line keep-outs at pin access, is not fixed.
-- The 20 ps clock-gate threshold and the 45 ps SRAM feed delay of the tree
-  stage are tuned constants.
-- The ECO's hold step mends after routing the misses whose causes sit before
-  it. Fast hold fell from +7.2 ps at global route to -3.8 ps once routed and
-  extracted, and the buffer of ``scan_in[11]`` stays at the port, 18 ps of
-  wire from its flop. The 20 ps of set-up slack that a hold swap must leave
-  is a chosen margin.
-- The ECO session's own timing after its hold swaps is not valid (-971.9 ps
-  of set-up where the final stage's extraction reads +5.4 ps), and the cause
-  is not known. The final stage and sign-off time the result.
+- The global-route estimate misses the routed clock arrivals by branch (the
+  routed clock nets are 19% lighter), so the 30 ps setup margin stands for
+  them, the 10 ps hold margin is not derived, and the ECO's hold step stays
+  as the last repair (one swap in the latest build).
+- Detailed routing's first iteration leaves about 26,000 violations, from
+  pin access inside five AO and OA masters and the scan flop. It converges
+  in five iterations, and ``-droute_end_iter 10`` only stops a run that
+  does not.
+- The ECO session's stale worst-slack summary after ``repair_timing`` is
+  avoided by a second session, and its cause inside the timer is not known.
 - Sign-off's drc deck checks 54 of the die's 270 windows.
 - Four mutants survive, each with its reason in the verification document.
 - The macro views are typical only, so every figure that rests on them
   (power, drop, paths through an SRAM) is an estimate.
 - The SDC views name one reference register, chosen over both corners, where
-  sign-off chooses one at each corner. Timed flat from the views, hold at FF
-  reads -0.76 ps where sign-off reads -1.23 ps.
-  OpenSTA leaves the registers behind the clock gates untimed with the
-  ``shift`` SDC view.
+  sign-off chooses one at each corner. OpenSTA leaves the registers behind
+  the clock gates untimed with the ``shift`` SDC view.
 - The Liberty models hold each output's internal wire as the pin's
-  capacitance. They match the block within 2 ps in OpenSTA, which counts that
-  capacitance, and a timer that does not would read clock-to-output up to
-  50 ps early.
+  capacitance. They match the block in OpenSTA, which counts that
+  capacitance, and a timer that does not would read clock-to-output early.

@@ -392,5 +392,86 @@ Its detailed routing on five threads left 26,239 violations after
 iteration 0, against 26,621 on the f9fd705 build, and was stopped in iteration 1 to free memory for another run. An earlier
 detailed routing of dev1 beside it had been killed by the kernel for want of
 memory (22 GB each, on a 48 GB machine), so only one detailed route now runs
-at a time. The table of global-route against routed slack for the corrected
-estimate is therefore still to be made, on the next routed build.
+at a time.
+
+After the correction: the clean build
+-------------------------------------
+
+The clean-clone ``make signoff`` of 750888b (runs/closure.rst) is the first
+routed build whose global route used the fitted RC and the 30 ps setup
+margin. ``make global-route-gap NUM_CORES=3`` ran on its databases, with
+``GAP_RC`` set to the twelve ``set_layer_rc`` lines of
+``flow/global_route.tcl``, so that its estimate view times the block as the
+flow's global route does. The view reproduces the flow's figures: +30.2 ps
+setup at SS and +10.0 ps hold at FF in the estimate, +12.1 ps and -7.6 ps
+routed.
+
+.. list-table:: Global-route estimate against routed slack, before and after
+   the correction (ps; difference is routed minus estimate)
+   :header-rows: 1
+
+   * - figure
+     - f9fd705 build (platform RC, 15 ps setup margin)
+     - clean build of 750888b (fitted RC, 30 ps setup margin)
+   * - worst setup at SS, estimate and routed
+     - +15.2, -24.6
+     - +30.2, +12.1
+   * - setup, 100 worst routed endpoints: mean, deviation, range
+     - -25.6, 7.4, -53.5 to -8.5
+     - -12.8, 5.8, -26.1 to -0.7
+   * - the same, launch, data and required parts (means)
+     - +12.0, -13.3, -24.3
+     - +26.8, -8.4, -31.2
+   * - setup under 50 ps in the estimate: endpoints, mean, deviation, 1st
+       percentile
+     - 799, -6.5, 20.2, -34.5
+     - 527, +7.5, 22.2, -22.3
+   * - setup endpoints failing when routed
+     - 21
+     - 0
+   * - worst hold at FF, estimate and routed
+     - +7.2, -3.8
+     - +10.0, -7.6
+   * - hold, 100 worst routed endpoints: mean, deviation, range
+     - -11.3, 2.7, -17.8 to -5.1
+     - -5.5, 2.6, -18.6 to -2.6
+   * - the same, launch, data and required parts (means)
+     - -11.5, -1.5, +1.7
+     - -18.9, -1.9, +15.4
+   * - hold under 50 ps in the estimate: endpoints, mean, deviation, 1st
+       percentile
+     - 18,286, -0.6, 2.3, -8.3
+     - 18,278, -0.9, 1.8, -6.3
+   * - hold endpoints failing when routed
+     - 15
+     - 1
+   * - clock nets, extracted over estimated capacitance
+     - 0.85
+     - 0.81
+
+The unit RC fitted again on this build's nets is within 1% of the committed
+values on every layer (the ``Proposed correction`` lines of the report), so
+the fit carries from one build to the next. The gap on the worst setup
+endpoints halved, and the 30 ps margin held it: the worst routed endpoint
+kept 12.1 ps, and its difference (-26.1 ps at most) stayed inside the margin.
+The clock part did not change. The routed clock nets carry 19% less
+capacitance than the estimate's, the launch and capture clocks both arrive
+earlier, and by amounts that vary by branch (launch part deviation 19.8 ps).
+
+Hold gained on average (the worst 100 lost 5.5 ps instead of 11.3), but its
+one routed miss lost 18.6 ps: ``scan_in`` chain link from
+``u_config/core_in_reset`` to ``u_temporal/product_sum[26]`` SI, a one-net
+path whose launch clock arrives 33.3 ps earlier routed than estimated, with
+20.0 ps of it returned by the capture clock. That is the clock-estimate error
+again, on a register whose branch the estimate places late. The ECO's hold
+step mended it with one swap (the launching register to RVT), and no other
+endpoint needed one.
+
+What limits the estimate now is the clock nets. The global-route estimate
+takes every net's RC from its layers, with unit values fitted on signal nets,
+while the clock nets see less coupling when routed (46% of their capacitance
+against 58% on signal nets, above) and the estimate gives each of their many
+leaf pins a wire of its own. A correction for the clock nets alone (a scale on their capacitance
+after ``estimate_parasitics -global_routing``, or a routed clock before the
+data repair) has not been tried.
+

@@ -187,3 +187,33 @@ something. The records beside this file give the details.
      - 26,048 after iteration 0
      - 13,723 (56%)
      - clock_constants.rst
+   * - clean-clone ``make signoff`` (fitted global-route RC, clock and scan fixes, ECO hold step in its own session), twelve threads
+     - 750888b, sign-off and own checks at 7b5017b (only signoff/pending differs)
+     - sign-off: SIGNOFF FAIL, electrical (scan-enable slew, 53 pins at SS)
+     - +12.07 (SS, sign-off); +30.2 at global route
+     - 0
+     - +0.82 (FF, sign-off); -7.6 routed before the ECO, one endpoint
+     - 0
+     - 0 after five iterations (26,239 after iteration 0)
+     - 13,723 (56%)
+     - closure.rst
+   * - dev3: the five pin-dense AO/OA masters kept out of synthesis, outline fixed, three threads
+     - working tree of 750888b with ``DONT_USE_CELLS`` extended and the outline fixed in flow/floorplan.tcl
+     - global route; detailed route iteration 0
+     - +13.1 (SS) at global route
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 21,390 after iteration 0 (clean run of 750888b: 26,239)
+     - 14,012 (57%)
+     - closure.rst
+   * - dev4: scan-enable nets split to at most 32 loads at placement, platform RC put back after global route, eight threads
+     - f61d89b, from the clean run's stitched database
+     - global route
+     - +26.6 (SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 13,762 (56%)
+     - closure.rst

@@ -10,83 +10,81 @@ grid.
 
 ![Routed layout: line buffers and motion banks outlined and named, cell density shaded, keep-out and bumps marked](doc/images/routed.png)
 
-The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the clean-clone `make signoff` run of commit f9fd705 with the ECO of 578800d; routing and the power mesh are not drawn).
+The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the clean-clone `make signoff` run of 7b5017b; routing and the power mesh are not drawn).
 
 ## Targets
 
+Figures are from the clean-clone `make signoff` of 7b5017b (runs/closure.rst, runs/signoff.csv) unless the row names another run.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +46.2 ps, TNS 0 | clean-clone `make signoff`, f9fd705 (runs/clean_signoff.rst) |
-| timing closed in `func` and `shift` at sign-off | no negative slack | setup met at every corner in both modes (+5.4 ps at SS); hold at FF -1.23 ps on one endpoint, `scan_in[11]` into a scan flop SI, in both modes; no slew, capacitance or fanout violation | sign-off of the rerun at 578800d on the clean-clone build of f9fd705 (runs/clean_signoff.rst) |
-| die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404 um2 | sign-off `placement` on the placed database, CI dry run of 3376478 |
-| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 0.24% (150 of 61,959); 0.21% of all instances (317 of 148,432) | `make vt-share` on the final database of the rerun at 578800d |
-| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% VDD (10.5 mV), 1.47% VSS (10.3 mV); at 1.25 times it, 1.87% and 1.84% (static drop is linear in current) | sign-off `ir`, clean-clone run of f9fd705 and its rerun at 578800d (doc/images/drop_map_signoff.png, from the rerun) |
-| loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | sign-off of the clean-clone run of f9fd705 |
-| instances | about 50,000 | 54,021 after synthesis at three lanes; 148,432 in the final database, fill and taps included | clean-clone run of f9fd705 |
-| utilization at floorplan | 50% | 50.0% | `make check-layout` on the final database, f9fd705 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | all runs pass; 100% lines, 99.3% branches; 29 of 30 and 17 of 20 | sign-off of the clean-clone run of f9fd705 |
-| control outputs known after reset | every bit 0 or 1 | all seven known on the final netlist (`make four-state`), bad input rejected | clean-clone run of f9fd705 |
-| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk`; all sixteen shift (`make scan-sim`) | `make check-layout` on the final database of f9fd705; scan-sim of the rerun at 578800d |
-| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | 75.9 ps spread and 406.9 ps insertion at SS with the final SPEF (67.6 and 307.1 ps at TT, 64.7 and 252.5 ps at FF); sign-off's port skew 27.5 ps against 47.15 ps | `make clock-report` and sign-off `clocks`, clean-clone run of f9fd705 |
-| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all built by `make views`; `make check-views` passes (LEF pins and bump map against the DEF); each Liberty model within 2 ps of the block's own timing on the arcs of `make liberty-arcs` | `make views` on the final database of the rerun at 578800d with the views flow of 1a4592d (doc/integration.rst) |
+| setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +46.2 ps, TNS 0 | clean run of 7b5017b |
+| timing closed in `func` and `shift` at sign-off | no negative slack; slew, capacitance and fanout within limits | **not met**: setup +12.07 ps at SS and hold +0.82 ps at FF, met at every corner in both modes; slew over 320 ps at 53 scan-enable pins at SS (348.7 ps worst), 20 at TT, 23 at FF | sign-off of the clean run of 7b5017b |
+| die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement`, clean run of 7b5017b |
+| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 0.57% (336 of 59,181); 0.53% of all instances (779 of 146,412) | `make vt-share`, clean run of 7b5017b |
+| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% VDD (10.5 mV), 1.46% VSS (10.2 mV); at 1.25 times it, 1.87% and 1.83% (static drop is linear in current) | sign-off `ir`, clean run of 7b5017b |
+| loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | sign-off `bench`, clean run of 7b5017b |
+| instances | about 50,000 | 54,021 after synthesis at three lanes; 146,412 in the final database, fill and taps included | clean run of 7b5017b |
+| utilization at floorplan | 50% | 50.0% | `make check-layout`, clean run of 7b5017b |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass; 100% lines, 99.3% branches; 29 of 30 and 17 of 20 | sign-off, clean run of 7b5017b |
+| control outputs known after reset | every bit 0 or 1 | all seven known on the final netlist, bad input rejected | `make four-state` on the final netlist, clean run of 7b5017b |
+| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk`; all sixteen shift | `make check-layout` and `make scan-sim`, clean run of 7b5017b |
+| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | 55.7 ps spread and 397.8 ps insertion at SS with the final SPEF (53.0 and 300.6 ps at TT, 52.7 and 247.5 ps at FF); sign-off's port skew 21.3 ps against 47.15 ps | `make clock-report` and sign-off `clocks`, clean run of 7b5017b |
+| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all built by `make views`; `make check-views` passes (LEF pins and bump map against the DEF) and rejects its five planted faults; each Liberty model within 1.4 ps of the block on the arcs of `make liberty-arcs`. Release 1.0 is not made | `make views` on the final database of the clean run of 7b5017b (doc/release_notes.rst) |
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made. The RTL is
-frozen with the outline of doc/plan.rst (178.200 x 142.560 um, die_area_um2
-25,404.2), which the locked limits now carry as a goal. signoff/pending holds
-one row, the slack miss of the last clean build below.
+The block is not signed off, and release 1.0 has not been made. The
+clean-clone `make signoff` of 7b5017b (runs/closure.rst) ended SIGNOFF FAIL
+on one check, electrical: the scan-enable net `net7454` of `g_lane[0]`, one
+BUFx5 driving 53 SE pins, breaks the 320 ps slew limit at SS (348.7 ps),
+TT and FF. Every other sign-off check passed, timing included: setup
++12.07 ps at SS and hold +0.82 ps at FF in both modes, with no exception
+added. signoff/pending lists the slew miss. A first fix, which splits
+every scan-enable net to at most 32 SE loads at placement (f61d89b), was
+judged at global route on a development build (+26.6 ps SS setup, no
+overflow) but has not been routed.
 
-The last clean build is the clean-clone `make signoff` of f9fd705 with its
-rerun at 578800d (runs/clean_signoff.rst): SIGNOFF OPEN, every check passed
-but slack, which missed hold at FF by 1.23 ps on one endpoint.
+Closure by class (runs/closure.rst):
 
-Since then the margins before routing have been reworked, and each fix was
-judged at global route on development builds. A routed development run of
-these fixes and the clean-clone `make signoff` of the landed head have not
-run yet.
-
-- Clock tree (runs/clock_constants.rst): the SRAMs lead the registers by a
-  derived 55 ps, each SRAM feed's delay is measured, and a clock gate's delay
-  buffer stays only where it brings its branch nearer the mean. Register
-  spread at SS fell from 74.0 to 60.6 ps at placement estimates (f9fd705
-  build against dev1, the clock tree of 08da573).
-- Hold before routing (runs/hold_buffers.rst): each scan input's buffer sits
-  beside its chain's first flop. Hold buffers after the tree fell from 4,551
-  to 2,431, and the SRAM write-data buffers, whose paths held 14 of the 15
-  routed hold misses, from 305 to none (f9fd705 build against dev1).
-- Global route against extraction (runs/global_route_gap.rst): the gap was
-  measured net by net on the f9fd705 build. Unit RC per layer is now fitted
-  to the extraction, and the 30 ps setup margin comes from the measured
-  spread, which mostly follows the clock arrivals. With it, global route
-  ended at +30.2 ps SS setup and +10.0 ps FF hold (dev2, the global route of
-  08da573 on dev1's clock tree).
-- ECO timing (runs/eco_timing.rst): the hold step runs in a session of its
-  own, whose worst paths agree with the final stage's to 0.0 ps on the f9fd705
-  routed database (ECO of 08da573). A hold swap must keep 1 ps of setup slack, that agreement.
-
-Closed: the ECO's timing fault, the clock-tree constants, the scan chain rule
-and the SLVT count. Open: the slack miss in signoff/pending; a routed run
-showing that the fitted RC and the hold fixes close timing before the ECO;
-the routing fix (pin access inside five cell masters, proposed, not routed);
-and release 1.0, whose views must come from a clean build.
+- Global route against extraction: with the fitted unit RC and the derived
+  30 ps margin, global route's +30.2 ps setup became +12.1 ps routed, and
+  no setup endpoint failed (f9fd705: +15.2 and -24.6 ps). The worst 100
+  setup endpoints lose 12.8 ps when routed, against 25.6 ps before
+  (runs/global_route_gap.rst).
+- Hold before routing: 2,660 hold buffers before routing (5,384 before the
+  fixes), and one routed hold miss, which the ECO mended with one swap.
+- ECO timing: the ECO session agrees with sign-off within 0.01 ps on SS
+  setup (12.07 ps) and FF hold (0.81 ps). The final stage's own extraction
+  read 1.6 ps less setup, because the global route's fitted via
+  resistances stayed in the database. 7a59084 puts the platform's values
+  back; a probe on the final database then read sign-off's figures, but no
+  build has the change yet.
+- Clock tree constants, the scan chain rule, the SLVT count and the layout
+  picture are closed.
+- Detailed routing converged in five iterations (26,239 violations after
+  the first). Its pin-access cause is not fixed: keeping five pin-dense
+  masters out of synthesis took 18% off the first iteration's violations
+  but cost 2.3% of cell area and 17 ps of setup at global route (dev3), so
+  it is not adopted, and `-droute_end_iter 10` stays as a bound on a run
+  that does not converge.
 
 Known weaknesses, stated in runs/ and doc/verification.rst:
 
-- The fitted RC and the 30 ps setup margin rest on one build's extraction, and
-  the hold gap (11 ps on the worst hold endpoints) follows clock arrivals
-  that the estimate cannot correct. The 10 ps hold margin at global route is
-  not derived, and the ECO's hold step stays as the last repair.
-- Detailed routing's first iteration leaves about 26,000 violations. Their
-  cause is pin access inside five AO and OA masters and the scan flop
-  (runs/detail_route_markers.rst); cell padding did not help (26,621 to
-  26,179), and keeping those masters out of synthesis is proposed but not
-  yet routed. `-droute_end_iter 10` (eleven iterations) only stops a run
-  that does not converge.
-- The ECO session's stale worst-slack summary after `repair_timing` is avoided
-  by a second session, and its cause inside the timer is not known.
-- About 1,150 hold buffers remain on scan links, and the SRAM clock pins still
-  spread over 49 ps about their target.
+- The scan-enable slew miss (above). Global route's slew repair, with a 10%
+  margin, left a 53-load net on a BUFx5; routed, its wire adds 211 ps of
+  slew to the far pins. The split's bound of 32 loads is chosen, not
+  derived.
+- In the build of 7b5017b, the final stage, the clock report and the SPEF
+  views extracted with the fitted via resistances of global route, 3% above
+  the platform's values, which sign-off and the ECO use (fixed in 7a59084,
+  not yet built).
+- The global-route estimate still misses the clock arrivals by branch: the
+  routed clock nets are 19% lighter. The 10 ps hold margin at global route
+  is not derived, and the ECO's hold step stays as the last repair.
+- The ECO session's stale worst-slack summary after `repair_timing` is
+  avoided by a second session, and its cause inside the timer is not known.
+- About 1,150 hold buffers remain on scan links.
 - The LEF abstract obstructs M1 to M7 over the monitor keep-out too
   (doc/integration.rst, open items).
 - Sign-off's drc deck checks 54 of the die's 270 windows.
@@ -109,12 +107,16 @@ project's own layout check on a database with one fault for each of its
 checks, which it must reject, the four-state reset simulation on the
 synthesized netlist, and `signoff run --early` on the stitched database. It
 closes with a line `N passed, N failed`. A dry run on a clean clone of
-9897cc1 took 26 minutes beside other runs (9 passed, 0 failed).
+f61d89b, with an empty environment, took 20 minutes beside other runs (9
+passed, 0 failed).
 
 `make signoff` builds the block from the checkout to GDS, runs
 `signoff run signoff/guttera_mrg.toml` in full, and then the project's own
-checks on the final database, each with its bad input. It takes hours and
-runs outside CI.
+checks on the final database, each with its bad input. It takes about four
+hours on twelve threads (`NUM_CORES=12`) and runs outside CI. With
+`SIGNOFF_RECORD=1`, or when runs/signoff.csv is missing, sign-off writes its
+figures to runs/signoff.csv, to be committed; otherwise it holds the run to
+them.
 
 | target | what it does |
 |---|---|

@@ -185,9 +185,19 @@ The net carries 13.5 fF of wire and 42 to 56 fF of pins, yet the wire adds
 109.5 ps of delay and 211 ps of slew to its far pin. Routed, it is 72 um
 long, mostly on M3 (M2 28 um, M3 36 um, M4 8 um) with 132 V2 vias; the
 global route had 70 um, mostly on M2, with 38 V2 vias. The global-route
-repair, with its 10% slew margin, left the net whole, so its estimate of the
-far pins' slew was under 288 ps (the limit less 10%), where the routed net
-gave 364.6 ps before the ECO and 348.7 ps after it (``5_3_eco.log``). How
+repair, with its 10% slew margin, left the net whole. A probe that timed the
+global-route database as the flow does (fitted unit RC, global-route
+parasitics) found no slew violator, and gave the same pin 251.2 ps of slew
+on the falling edge, with 74.2 ps of wire delay, against 334.6 and 109.5 ps
+routed:
+
+.. code-block:: text
+
+   53   75.0  157.3   58.4  667.5 v place7455/Y (BUFx5_ASAP7_75t_L)
+                 251.2   74.2  741.7 v g_lane[0].u_lane/s1_orig[126]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+
+The estimate was 25% low at that pin, against the 10% margin; routed, the
+net gave 364.6 ps before the ECO and 348.7 ps after it (``5_3_eco.log``). How
 the routed tree orders the pins was not looked at. The ECO can only swap
 thresholds, and the driver is SLVT already, so nothing after routing can
 mend it. The fix belongs before routing: split the scan-enable loads, or
@@ -351,7 +361,7 @@ adjustments, routing_layers.rst; and this one), and the bound
 ``-droute_end_iter 10`` stays only to stop a run that does not converge.
 
 The scan-enable split at global route (dev4)
--------------------------------------------
+--------------------------------------------
 
 The first attempt at the slew miss splits, at placement, every net whose
 loads are all SE pins into parts of at most 32 loads (f61d89b,

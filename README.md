@@ -43,7 +43,10 @@ TT and FF. Every other sign-off check passed, timing included: setup
 added. signoff/pending lists the slew miss. A first fix, which splits
 every scan-enable net to at most 32 SE loads at placement (f61d89b), was
 judged at global route on a development build (+26.6 ps SS setup, no
-overflow) but has not been routed.
+overflow) but has not been routed. The flow of the head therefore differs
+from that of the last clean run in `flow/place.tcl` (f61d89b) and
+`flow/global_route.tcl` (7a59084); the next clean-clone `make signoff`
+builds both.
 
 Closure by class (runs/closure.rst):
 

@@ -112,9 +112,12 @@ as signed off.
 Views
 -----
 
-``make views -j2 NUM_CORES=2`` built the views below from the final database
-of that build (two calls, and a third for the drop map once sign-off had
-written its drop figures; runs/closure.rst). ``make check-views`` passed on
+``make views`` built the views below from the final database of that build,
+in the clone, in four calls (``-j2 NUM_CORES=2``): the first stopped because
+sign-off had not yet written the drop figures that the IR map reads, the
+second built the GDS, LEF, netlist, bump map and SPEF views and stopped
+there without an error, the third built the Liberty and SDC views, and the
+fourth, after sign-off, the drop map. A fifth call had nothing to do. ``make check-views`` passed on
 them in ``make signoff``, and ``make check-views-bad`` saw the check fail on
 each of its five planted faults.
 

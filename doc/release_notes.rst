@@ -169,8 +169,9 @@ copied, so its sum is the database's GDS sum above.
 
 The SPEF views of this build carry 3% more via resistance than sign-off's
 extraction (about 1.8% more resistance per net), because the global route's
-fitted via values stayed in the database. The Liberty models, timed on
-these SPEFs, are up to that much slow. Commit 7a59084 puts the
+fitted via values stayed in the database. The Liberty models are timed on
+these SPEFs; how far that moves their arcs was not measured (on the same
+extraction, the final stage's worst SS setup moved by 1.6 ps). Commit 7a59084 puts the
 platform's values back before the global-route database is written; no
 build has it yet.
 

@@ -18,8 +18,9 @@ changes only ``signoff/pending`` (the slack row removed, after the ECO's
 figures below). No input of any flow stage differs between the two commits,
 so the build is that of 7b5017b, and the sign-off step and the own checks
 ran at 7b5017b. Beside it ran, at lower priority, the development build
-dev3 (below), the gap measurement and two probe sessions, so the stage times
-are those of a shared machine.
+dev3 (below), the gap measurement, the views, the release sign-off, dev4
+(below) and several probe sessions, so the stage times are those of a
+shared machine.
 
 .. list-table:: Stage times, twelve threads
    :header-rows: 1
@@ -249,7 +250,10 @@ By class
        buffer 18 ps of wire from its flop
      - 2,421 + 239 hold buffers; one routed miss (-7.6 ps, a scan link whose
        launch clock the estimate put 33 ps late), mended by one swap; every
-       ``scan_in`` buffer beside its first flop
+       ``scan_in`` buffer beside its first flop. ``make hold-buffers`` on
+       the global-route database: 1,550 left, none on SRAM write data, 50
+       from logic to register D, 1,153 on scan links, 333 at input ports,
+       14 at ``scan_in``, the same as dev2 (hold_buffers.rst)
      - closed: the ECO mends one endpoint
    * - 3 the ECO's timing
      - ECO session -971.9 ps where the final stage read +5.4 ps

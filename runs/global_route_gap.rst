@@ -397,7 +397,7 @@ at a time.
 After the correction: the clean build
 -------------------------------------
 
-The clean-clone ``make signoff`` of 750888b (runs/closure.rst) is the first
+The clean-clone ``make signoff`` of 7b5017b (runs/closure.rst) is the first
 routed build whose global route used the fitted RC and the 30 ps setup
 margin. ``make global-route-gap NUM_CORES=3`` ran on its databases, with
 ``GAP_RC`` set to the twelve ``set_layer_rc`` lines of
@@ -412,7 +412,7 @@ routed.
 
    * - figure
      - f9fd705 build (platform RC, 15 ps setup margin)
-     - clean build of 750888b (fitted RC, 30 ps setup margin)
+     - clean build of 7b5017b (fitted RC, 30 ps setup margin)
    * - worst setup at SS, estimate and routed
      - +15.2, -24.6
      - +30.2, +12.1
@@ -459,7 +459,7 @@ capacitance than the estimate's, the launch and capture clocks both arrive
 earlier, and by amounts that vary by branch (launch part deviation 19.8 ps).
 
 Hold gained on average (the worst 100 lost 5.5 ps instead of 11.3), but its
-one routed miss lost 18.6 ps: ``scan_in`` chain link from
+one routed miss lost 18.6 ps: the scan chain link from
 ``u_config/core_in_reset`` to ``u_temporal/product_sum[26]`` SI, a one-net
 path whose launch clock arrives 33.3 ps earlier routed than estimated, with
 20.0 ps of it returned by the capture clock. That is the clock-estimate error
@@ -471,7 +471,7 @@ What limits the estimate now is the clock nets. The global-route estimate
 takes every net's RC from its layers, with unit values fitted on signal nets,
 while the clock nets see less coupling when routed (46% of their capacitance
 against 58% on signal nets, above) and the estimate gives each of their many
-leaf pins a wire of its own. A correction for the clock nets alone (a scale on their capacitance
-after ``estimate_parasitics -global_routing``, or a routed clock before the
-data repair) has not been tried.
+leaf pins a wire of its own. A correction for the clock nets alone (a scale
+on their capacitance after ``estimate_parasitics -global_routing``, or a
+routed clock before the data repair) has not been tried.
 

@@ -204,7 +204,7 @@ something. The records beside this file give the details.
      - 0
      - +10.0 (FF)
      - 0
-     - 21,390 after iteration 0 (clean run of 750888b: 26,239)
+     - 21,390 after iteration 0 (clean run of 7b5017b: 26,239)
      - 14,012 (57%)
      - closure.rst
    * - dev4: scan-enable nets split to at most 32 loads at placement, platform RC put back after global route, eight threads

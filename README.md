@@ -50,13 +50,15 @@ builds both.
 
 Closure by class (runs/closure.rst):
 
-- Global route against extraction: with the fitted unit RC and the derived
-  30 ps margin, global route's +30.2 ps setup became +12.1 ps routed, and
-  no setup endpoint failed (f9fd705: +15.2 and -24.6 ps). The worst 100
-  setup endpoints lose 12.8 ps when routed, against 25.6 ps before
-  (runs/global_route_gap.rst).
-- Hold before routing: 2,660 hold buffers before routing (5,384 before the
-  fixes), and one routed hold miss, which the ECO mended with one swap.
+- Global route against extraction, closed for setup: with the fitted unit
+  RC and the derived 30 ps margin, global route's +30.2 ps setup became
+  +12.1 ps routed, and no setup endpoint failed (f9fd705: +15.2 and
+  -24.6 ps). The worst 100 setup endpoints lose 12.8 ps when routed,
+  against 25.6 ps before (runs/global_route_gap.rst). Open: the estimate of
+  the clock nets, which sets the remaining spread.
+- Hold before routing, closed: 2,660 hold buffers before routing (5,384
+  before the fixes), and one routed hold miss, which the ECO mended with
+  one swap.
 - ECO timing: the ECO session agrees with sign-off within 0.01 ps on SS
   setup (12.07 ps) and FF hold (0.81 ps). The final stage's own extraction
   read 1.6 ps less setup, because the global route's fitted via

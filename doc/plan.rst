@@ -415,7 +415,13 @@ endpoints (``make global-route-gap``, runs/global_route_gap.rst).
   by 74 ps and broke the 320 ps limit (runs/closure.rst). The placement
   stage therefore splits every net whose loads are all SE pins into parts of
   at most 32 loads by location, each behind a buffer of its own. The bound
-  is chosen, about half of that net's load, and not derived.
+  is chosen, about half of that net's load, and not derived. The split
+  leaves a net alone that also feeds a buffer of the scan-enable tree, so
+  such nets keep up to 76 SE loads. On the 7b5017b build, routed scan-enable
+  slews came to 0.95 of global route's estimate at the median and up to
+  1.42 times it on long nets with many loads (runs/closure.rst, "Scan-enable
+  slew, estimate against routed"), so a margin that covered every net would
+  be 30% where the stage uses 10%.
 - The fitted unit RC is for the global-route estimate only. ``set_layer_rc``
   writes into the database's technology, where extraction takes its via
   resistances, so the stage puts the platform's values back before it

@@ -413,7 +413,10 @@ f61d89b, with the platform RC put back at the end of global route
      - 295 nets, up to 78 loads
      - 339 nets, up to 32 loads
 
-Every scan-enable net now has at most 32 loads. Global route stopped 3.4 ps
+Every net whose loads are all SE pins now has at most 32 of them. The split
+leaves alone a net that also feeds a buffer of the scan-enable tree or an
+ICG's SE pin, and 57 such nets keep 33 to 76 SE loads in dev4.
+Global route stopped 3.4 ps
 short of its setup margin, at ``g_lane[0].u_lane/s1_orig[65]``, a register
 among those whose SE net was split; the 253 new buffers sit in the lane's
 register rows. By the gap measured above (worst setup endpoints 12.8 ps
@@ -421,6 +424,43 @@ worse routed, at most 26.1 ps), timing is nearly met for routing, but not
 with the full margin. dev4 was not routed, so whether the split clears the
 routed slews is not shown; the nets that keep 32 loads on a BUFx3 are the
 ones to watch.
+
+Scan-enable slew, estimate against routed
+-----------------------------------------
+
+``scripts/scan_enable_slew.tcl`` writes the SS slew at every scan flop's SE
+pin, either from global route's estimate (the stage's unit RC) or from a
+routed database and its SPEF, and ``scripts/scan_enable_slew.py`` compares
+the two net by net. On the clean run of 7b5017b, global route's database
+against the final database with sign-off's SS extraction:
+
+.. code-block:: text
+
+   net                  driver                 loads  estimate   routed  ratio
+   net7454              BUFx5_ASAP7_75t_SL        53     284.3    348.7   1.23
+   net7544              BUFx10_ASAP7_75t_L        58     201.1    254.3   1.26
+   net7630              BUFx2_ASAP7_75t_L         23     263.4    254.2   0.97
+   net7571              BUFx6f_ASAP7_75t_L        49     231.7    241.1   1.04
+   net7482              BUFx5_ASAP7_75t_L         39     218.6    240.4   1.10
+   net7526              BUFx10_ASAP7_75t_L        69     156.0    221.3   1.42
+   nets with an estimate of 100 ps or more: 287, routed/estimate median 0.95, 90th percentile 1.08, 95th 1.12, largest 1.42
+   routed: worst 348.7 ps, 1 nets over 320 ps, largest estimate 284.3 ps
+
+The routed figure of net7454 is sign-off's. The estimate here is the worst
+pin over both edges (284.3 ps), where the path above gave one pin on one
+edge (251.2 ps). Most scan-enable nets route faster than estimated; the ones
+that route slower are the long nets with many loads, and the error reaches
+42%. A slew margin that covers it at global route would be 30%, three times
+the stage's 10%, on every net.
+
+Taken over dev4's global-route database with the same script, the worst
+estimated scan-enable slew is 263.4 ps, on net7630 (BUFx2, 23 loads), a net
+the split does not touch and which routed at 254.2 ps in the clean run.
+Scaled by its own ratio where the clean run has the same net with the same
+loads, and by the largest ratio (1.42) where it has not, the worst dev4 net
+comes to 259.0 ps (net7544, 58 loads on a BUFx10, 204.8 ps estimated), 61 ps
+under the limit. This is a prediction from one build's ratios, not a routed
+figure; the next clean run decides it.
 
 Own checks, end of the run
 --------------------------

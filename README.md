@@ -41,7 +41,8 @@ BUFx5 driving 53 SE pins, breaks the 320 ps slew limit at SS (348.7 ps),
 TT and FF. Every other sign-off check passed, timing included: setup
 +12.07 ps at SS and hold +0.82 ps at FF in both modes, with no exception
 added. signoff/pending lists the slew miss. A first fix, which splits
-every scan-enable net to at most 32 SE loads at placement (f61d89b), was
+every net whose loads are all SE pins to at most 32 of them at placement
+(f61d89b), was
 judged at global route on a development build (+26.6 ps SS setup, no
 overflow) but has not been routed. The flow of the head therefore differs
 from that of the last clean run in `flow/place.tcl` (f61d89b) and

@@ -9,18 +9,15 @@ fed by twelve flip-chip bumps that land on pads of M9 straps inside the
 outline. These notes are for the engineers who place, feed, clock and time it
 at the chip level.
 
-Unless a table says otherwise, the figures come from one database: the final
-database of the clean-clone ``make signoff`` of commit f9fd705, with the ECO
-and final stage rebuilt at commit 578800d (``6_final.odb``, sha256
-814034b7...2a02). Sign-off figures are from that rerun's ``signoff run``
-(verdict SIGNOFF OPEN, see the last section). View and model figures are from
-``make views``, ``make check-views`` and ``make liberty-arcs`` run on that
-database with the views flow of this change on commit 964f4f6, in a build
-folder of its own. The block is not signed off yet, so every figure here is to
-be taken again from the release build. A later clean build, of 7b5017b, has
-its views, their sums and its sign-off in the release notes (Guttera-MRG
-release 1.0 notes, draft); the figures of these notes have not been taken
-again from it.
+Unless a table says otherwise, the figures come from one build: the
+clean-clone ``make signoff`` of commit 7b5017b (``6_final.odb``, sha256
+524a5a11...a803). Sign-off figures are from that build's ``signoff run``
+(verdict SIGNOFF FAIL, see the last section). View and model figures are from
+``make views``, ``make check-views`` and ``make liberty-arcs``, run in the same
+clone on that database. The flat timing of the views, their comparison with
+sign-off's extraction and the read-back of the GDS were run on the views of
+that build in a scratch folder. The block is not signed off yet, so every
+figure here is to be taken again from the release build.
 
 Outline and placement
 ---------------------
@@ -203,7 +200,7 @@ points at the supply. Drop ahead of the pads, in the bumps, the package and
 the chip, is not in these figures.
 
 At the workload's burst, with the lanes issuing every cycle, sign-off read
-48.3 mW at TT, 28.3 mW of it the macros' specified power. The limit is 3% of
+48.1 mW at TT, 28.3 mW of it the macros' specified power. The limit is 3% of
 static drop per rail at 1.25 times that power. Static drop is linear in
 current, so the 1.25 times figures are the burst's drop scaled.
 
@@ -218,12 +215,12 @@ current, so the 1.25 times figures are the burst's drop scaled.
      - worst place (um)
    * - VDD
      - 10.47 mV, 1.50%
-     - 13.08 mV, 1.87%
+     - 13.09 mV, 1.87%
      - 62%
      - 104.706, 61.830, ``clkbuf_sram_leaf_9``
    * - VSS
-     - 10.29 mV, 1.47%
-     - 12.86 mV, 1.84%
+     - 10.24 mV, 1.46%
+     - 12.80 mV, 1.83%
      - 61%
      - 104.706, 111.780, ``clkbuf_sram_leaf_5``
 
@@ -244,7 +241,7 @@ block's registers. So that they hold at the chip level, a neighbour's
 registers must see the clock edge when the block's registers see it on
 average. The chip's tree must therefore reach the block's ``clk`` pin earlier
 than the neighbours' registers by the block's mean latency from its pin
-(285.8 ps at SS, 175.4 ps at FF), and likewise for ``hclk``. The registers on
+(291.4 ps at SS, 179.1 ps at FF), and likewise for ``hclk``. The registers on
 port paths lie within the port skew below of that mean.
 
 .. list-table:: Clock latency and port skew (ps). The figures are the same in
@@ -256,32 +253,32 @@ port paths lie within the port skew below of that mean.
      - port register skew, sign-off, func / shift
      - from the pin, earliest, mean, latest
    * - ``core_clk``, SS
-     - 336.8
-     - 23.1 / 27.5
-     - 247.2, 285.8, 327.6
+     - 341.9
+     - 21.3 / 26.1
+     - 214.0, 291.4, 319.3
    * - ``core_clk``, TT
-     - 244.5
-     - 20.6
-     - 187.4, 215.7, 257.3
+     - 248.5
+     - 16.5 / 24.8
+     - 162.9, 220.1, 251.4
    * - ``core_clk``, FF
-     - 192.8
-     - 20.7
-     - 152.8, 175.4, 218.4
+     - 196.2
+     - 17.5 / 24.1
+     - 133.3, 179.1, 213.7
    * - ``hclk``, SS
-     - 195.9
-     - 8.7
-     - 145.0, 161.3, 169.6
+     - 195.3
+     - 8.4
+     - 145.1, 161.4, 169.3
    * - ``hclk``, TT
-     - 141.4
-     - 6.7
-     - 108.6, 120.4, 127.4
+     - 141.0
+     - 6.4
+     - 108.8, 120.5, 126.9
    * - ``hclk``, FF
-     - 110.7
-     - 5.7
-     - 87.9, 97.2, 103.4
+     - 110.5
+     - 5.4
+     - 88.2, 97.3, 102.9
 
 Sign-off times the clock ports through the SDC's BUFx2 driving cell and takes
-the midpoint of the early and late derates, so its mean arrival is about 51 ps
+the midpoint of the early and late derates, so its mean arrival is about 50 ps
 later at SS than the block's own latency from the pin. The port skew limit is
 5% of the period (47.15 ps for ``core_clk`` in ``func``). The figures from the
 pin come from ``make liberty-arcs``, with no driving cell, derate or
@@ -300,8 +297,7 @@ Port budgets
 
 The block was closed to these budgets in ``func``. Delays count from the
 clock edge at the block's mean register arrival (the reference register that
-the SDC view names). Sign-off met them everywhere but on the hold of
-``scan_in[11]`` at FF (open items).
+the SDC view names). Sign-off met them everywhere.
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +367,8 @@ What the neighbours must meet:
 - The AHB-Lite manager has 1,000 ps of the 2,000 ps ``hclk`` period on each
   side.
 - No neighbour may need hold time after the shared edge on a block output.
-  Sign-off's output hold slack was at least 36.7 ps at FF
-  (``list_data[715]``), and its least output set-up slack 167.3 ps at SS
+  Sign-off's output hold slack was at least 33.1 ps at FF
+  (``list_data[173]``), and its least output set-up slack 197.8 ps at SS
   (``cmd_ready``).
 
 Resets
@@ -459,7 +455,7 @@ mix clocks.
 - No chain ends on the first stage of a synchronizer.
 - All sixteen chains shift a pattern through the final netlist, with the
   lengths and polarities above (the scan shift simulation of ``make
-  scan-sim``, run on this database for these notes, and at 578800d).
+  scan-sim``, run on this database by ``make signoff``).
 - The chains are balanced within 0.2% among the ``clk`` chains, and 5.4%
   over all sixteen, against the plan's 5% (open items).
 
@@ -516,8 +512,9 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``views`` of the build folder, from the
-final database and committed files. Nothing built is committed. Its runs for
-these notes took 15 to 18 minutes on four threads.
+final database and committed files. Nothing built is committed. In the
+7b5017b build each of its Liberty and SDC sessions took 127 to 215 s on two
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -552,14 +549,15 @@ these notes took 15 to 18 minutes on four threads.
      - ``guttera_mrg.v``
      - the final stage's ``write_verilog``, without physical-only cells, the
        SRAMs as instances
-     - ``make four-state`` on it at 578800d. Timed flat with the SDC and SPEF
-       views (below)
+     - ``make four-state`` on it in ``make signoff``. Timed flat with the SDC
+       and SPEF views (below)
    * - SPEF
      - ``guttera_mrg_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - one extraction of the routed layout with the kit's only rule set,
        written once for each corner that sign-off times
-     - equal to sign-off's own extraction, line for line, once the hierarchy
-       divider is written alike
+     - compared net by net with sign-off's own extraction. It has the same
+       capacitance on all but 7 of 60,689 nets and 1.9% more resistance on
+       the median net (below)
    * - SDC
      - ``guttera_mrg_func.sdc``, ``guttera_mrg_shift.sdc``
      - ``write_sdc`` after the committed SDC of the mode, with the port
@@ -578,7 +576,11 @@ these notes took 15 to 18 minutes on four threads.
 
 ASAP7 has one extraction rule set, so sign-off extracts the same parasitics
 for its SS, TT and FF corners, and the three SPEF views are one extraction
-under three names.
+under three names. The database of the 7b5017b build keeps the fitted via
+resistances of its global route (V2 17.742 against the platform's 17.2 ohm),
+and the SPEF views are extracted with them, while sign-off sets the
+platform's values before it extracts. Commit 7a59084 puts the platform's
+values back at global route, and no build has it yet.
 
 ``make check-views`` is the project's own check, not a sign-off check. On the
 views above it passed all five of its checks. ``make check-views-bad`` plants
@@ -586,9 +588,12 @@ five faults in copies (``list_valid`` on the west edge, ``cmd_valid`` on M5,
 no M3 obstruction, bump B2 on VSS and bump C1 missing), and the check failed
 and named each of them.
 
-Timed flat from the netlist, SPEF and ``func`` SDC views, the block read +5.36
-ps of set-up and +7.08 ps of hold at SS and -0.76 ps of hold at FF. Sign-off
-reads +5.36, +7.03 and -1.23 ps.
+Timed flat from the netlist, SPEF and ``func`` SDC views, the block read
++10.46 ps of set-up and +17.37 ps of hold at SS and +0.66 ps of hold at FF,
+on the same paths as sign-off. Sign-off reads +12.07, +17.33 and +0.82 ps.
+The set-up and the fast hold are lower by the via resistance of the SPEF
+views, as in the final stage's own timing (run record "Closure by class and
+the clean run of 7b5017b", section "The final stage's extraction").
 
 Liberty models against the block
 --------------------------------
@@ -611,83 +616,109 @@ input leave around the clock edge at the pin.
      - TT
      - FF
    * - ``clk`` to ``list_valid``, 3 fF
-     - 488.2, model 486.4
-     - 359.3, model 357.6
-     - 287.1, model 285.1
+     - 445.6, model 444.5
+     - 325.2, model 324.4
+     - 257.3, model 256.4
    * - ``clk`` to ``col_ready``, 10 fF
-     - 430.2, model 429.2
-     - 313.2, model 312.2
-     - 247.3, model 246.4
+     - 433.0, model 431.6
+     - 315.5, model 314.2
+     - 249.0, model 247.7
    * - ``hclk`` to ``hrdata[0]``, 5 fF
-     - 276.5, model 276.3
-     - 200.1, model 199.8
-     - 157.2, model 157.0
+     - 277.4, model 277.2
+     - 200.8, model 200.5
+     - 157.8, model 157.6
    * - ``clk`` to ``scan_out[0]``, 5 fF
-     - 453.8, model 453.5
-     - 331.4, model 331.2
-     - 263.2, model 263.0
+     - 449.6, model 449.3
+     - 328.1, model 327.8
+     - 260.4, model 260.1
    * - ``list_ready`` set-up, hold
-     - 116.7, 211.9
-     - 79.3, 163.6
-     - 61.0, 138.0
+     - 117.8, 219.2
+     - 77.7, 163.6 (model 163.7)
+     - 55.4, 134.6
    * - ``wb_data[0]`` set-up, hold
-     - -5.5, 160.4
-     - -25.7, 126.2
-     - -36.8, 109.4
+     - -15.0, 165.6
+     - -33.4, 130.3
+     - -43.7, 114.1
    * - ``hwdata[0]`` set-up, hold
-     - 218.2, 88.4
-     - 149.2, 67.7
-     - 113.8, 59.7
+     - 220.7, 89.9
+     - 151.0, 69.3
+     - 115.2, 61.2
    * - ``scan_in[0]`` set-up, hold
-     - -150.8, 187.8
-     - -122.7 (model -122.8), 151.4
-     - -105.4, 129.5
+     - -179.1, 216.9
+     - -144.4, 173.9
+     - -123.7, 146.6
    * - ``core_clk`` latency, earliest and latest
-     - 247.2, 327.6
-     - 187.4, 257.3
-     - 152.8, 218.4
+     - 214.0, 319.3
+     - 162.9, 251.4 (model 251.3)
+     - 133.3, 213.7
    * - ``hclk`` latency, earliest and latest
-     - 145.0, 169.6
-     - 108.6 (model 108.5), 127.4 (model 127.3)
-     - 87.9, 103.4 (model 103.3)
+     - 145.1, 169.3
+     - 108.8, 126.9
+     - 88.2, 102.9
 
 The ``shift`` models gave the same figures on every arc. The models' set-up,
 hold and latency agree with the block to 0.1 ps, and their clock-to-output is
-0.2 to 1.9 ps early.
+0.2 to 1.4 ps early.
 
 Things a top-level timer must know about the models:
 
-- They carry no derate. In a probe session at SS, a ``func`` model written
-  with the SDC's derates and one written without them differed only in the
-  library's name, so the chip applies its own derates to the models' arcs.
+- They carry no derate. In a probe session at SS on the earlier database of
+  578800d, not repeated on 7b5017b, a ``func`` model written with the SDC's
+  derates and one written without them differed only in the library's name,
+  so the chip applies its own derates to the models' arcs.
 - They carry no driving cell, so the chip's clock and data drivers are timed
   once, by the chip.
 - An output pin's capacitance in the models is the block's own wire from its
-  last buffer to the pin, as ``list_valid`` shows (18.95 fF, its buffer sits
+  last buffer to the pin, as ``list_valid`` shows (12.59 fF, its buffer sits
   60 um from the edge), and the clock-to-output tables are indexed by the
   total net capacitance. OpenSTA adds the pin's capacitance to the load, which gives
   the figures above. A timer that leaves it out would read ``list_valid``
-  50 ps early at SS (437.7 ps at 3 fF from the table alone).
+  33 ps early at SS (412.0 ps at 3 fF from the table alone).
 - Each model holds one mode at one corner, and the SRAMs inside are typical
   only, so every arc through an SRAM is an estimate.
 
 Known limits, estimates and open items
 --------------------------------------
 
-- The block is not signed off. Sign-off of this database was SIGNOFF OPEN on
-  hold at FF, -1.23 ps from ``scan_in[11]`` into
-  ``u_list_out/skid_data[13]`` SI in both modes. The ECO of commit 1ae19ba
-  closed it in a development sign-off (+0.08 ps), and a clean-clone ``make
-  signoff`` of it has not run. The views and every figure here are to be
-  rebuilt from that build.
+- The block is not signed off. Sign-off of this build was SIGNOFF FAIL on
+  electrical alone, because pins were over the specification's slew limit of
+  320 ps, alike in both modes (table below). Every other check passed, timing
+  included (+12.07 ps of set-up at SS and +0.82 ps of hold at FF). The views
+  and every figure here are to be rebuilt from the release build.
+
+  .. list-table:: Pins over the slew limit in sign-off's electrical check
+     :header-rows: 1
+
+     * - corner
+       - pins over
+       - scan-enable pins of ``g_lane[0]``, one net
+       - B1 pins of ``u_motion_store``, one net
+     * - SS
+       - 53
+       - 38, up to 348.7 ps
+       - 15, up to 327.8 ps
+     * - TT
+       - 20
+       - 20, up to 334.9 ps
+       - none
+     * - FF
+       - 23
+       - 21, up to 340.5 ps
+       - 2, up to 321.5 ps
+
 - The abstract obstructs the monitor keep-out on M1 to M7, so the monitor
   cannot be placed on it as written.
-- The SDC views fix one reference register for both corners, so flat timing
-  from them reads -0.76 ps of hold at FF where sign-off, which picks the
-  register at each corner, reads -1.23 ps. In ``shift``, OpenSTA passes no
-  clock edge through a clock gate whose SE is held at 1, so the ``shift`` SDC
-  view leaves the registers behind the gates untimed in OpenSTA (3.60 ps of
-  hold at FF against sign-off's -1.23 ps).
+- The SDC views fix one reference register for both corners, where sign-off
+  picks the register at each corner, so port paths timed flat from them can
+  differ from sign-off's. In the 7b5017b build the worst paths are between
+  registers, so the flat figures above do not show it. In ``shift``,
+  OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
+  the ``shift`` SDC view leaves the registers behind the gates untimed in
+  OpenSTA (+3.51 ps of hold at FF against sign-off's +0.82 ps).
+- The SPEF views carry the fitted via resistances of global route, so timing
+  from them, and from the Liberty models made with them, reads slightly
+  slower than sign-off (above). How far that moves the models' arcs was not
+  measured.
 - The models were checked on 16 figures a mode and corner, in OpenSTA only.
 - Power, drop and every path through an SRAM rest on the specified macro power
   and the typical-only macro views, and are estimates.

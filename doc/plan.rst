@@ -409,19 +409,21 @@ endpoints (``make global-route-gap``, runs/global_route_gap.rst).
   the routed hold misses (SRAM write data and the scan inputs) are removed
   before routing instead (runs/hold_buffers.rst), and the ECO's hold step
   mends what is left on the routed database.
-- Slew and capacitance are repaired with a 10% margin, because routed slews
-  exceeded the estimate by up to 25 ps on the f9fd705 build. On the clean
-  build of 7b5017b one scan-enable net, 53 SE pins on a BUFx5, exceeded it
-  by 74 ps and broke the 320 ps limit (runs/closure.rst). The placement
-  stage therefore splits every net whose loads are all SE pins into parts of
-  at most 32 loads by location, each behind a buffer of its own. The bound
-  is chosen, about half of that net's load, and not derived. The split
-  leaves a net alone that also feeds a buffer of the scan-enable tree, so
-  such nets keep up to 76 SE loads. On the 7b5017b build, routed scan-enable
-  slews came to 0.95 of global route's estimate at the median and up to
-  1.42 times it on long nets with many loads (runs/closure.rst, "Scan-enable
-  slew, estimate against routed"), so a margin that covered every net would
-  be 30% where the stage uses 10%.
+- Slew is repaired at global route with an 18% margin and no net keeps
+  more than 24 loads. On the clean build of 7b5017b two nets broke the
+  320 ps limit once routed, under the former 10% margin: a scan-enable net
+  of 53 SE pins on a BUFx5 at 348.7 ps, and a functional net of
+  ``u_motion_store``, 45 loads on a BUFx6f, at 327.8 ps. Over every net of 8
+  loads or more, routed slew exceeded the estimate by up to 48.3 ps on nets
+  of at most 24 loads, or 1.21 times where the estimate was 150 ps or more,
+  and by up to 95.4 ps or 1.63 times on larger nets (runs/closure.rst,
+  "Slew, estimate against routed"). The estimate is not to be trusted on
+  the larger nets, so the placement and global-route repairs hold every net
+  to 24 loads. On the smaller nets, an estimate held to 320 ps less 18%
+  (262.4 ps) stays under the limit by either measure: 310.7 ps with the
+  largest excess and 317.5 ps with the largest ratio. The capacitance margin
+  stays at 10%. The bound of 24 loads is the class edge of one build's
+  measurement, where the largest ratio rose from 1.32 to 1.43.
 - The fitted unit RC is for the global-route estimate only. ``set_layer_rc``
   writes into the database's technology, where extraction takes its via
   resistances, so the stage puts the platform's values back before it

@@ -49,9 +49,9 @@ Sign-off run
     PASS  slack        36 of 36 items passed, 284 s
     SIGNOFF FAIL guttera_mrg (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The one failing check is the slew at the scan-enable pins of 53 registers
-of ``g_lane[0]``, all on one net (``net7454``), at every corner and in both
-modes: 348.7 ps against 320 ps at SS. It is listed in the pending list. The
+The one failing check is slew over the 320 ps limit on two nets, in both
+modes. At SS, 38 scan-enable pins of ``g_lane[0]`` on ``net7454`` reach
+348.7 ps, and 15 B1 pins on ``u_motion_store/net5674`` reach 327.8 ps. It is listed in the pending list. The
 project's own checks that follow in ``make signoff``, each with its bad
 input, all passed; the step list ended ``17 passed, 1 failed``, the failure
 being sign-off's verdict.
@@ -69,7 +69,7 @@ being sign-off's verdict.
      - +0.82 ps
      - 0
    * - slew, SS, both modes
-     - 348.7 ps at 53 scan-enable pins
+     - 53 pins over: 38 scan-enable pins up to 348.7 ps, 15 B1 pins of ``u_motion_store`` up to 327.8 ps
      - 320 ps
    * - port register skew, ``core_clk``, ``func``, SS
      - 21.3 ps

@@ -169,6 +169,14 @@ runs/signoff.csv is this run's record: setup +12.07 ps, hold +0.82 ps, power
 The slew miss
 ~~~~~~~~~~~~~
 
+Sign-off's 53 pins over the limit at SS are on two nets: 38 SE pins of
+``net7454`` in ``g_lane[0]`` (up to 348.7 ps) and 15 B1 pins of AO32 cells
+on ``u_motion_store/net5674`` (BUFx6f, SLVT, 45 loads, up to 327.8 ps).
+At TT all 20 are SE pins; at FF 21 are SE pins and 2 are B1 pins, up to
+321.5 ps (``timing/*/max_slew.rpt`` of sign-off). This record first counted
+all 53 as SE pins, and so did the README and the pending list; the
+scan-enable split does not touch the second net.
+
 All the failing SE pins hang on one net, ``net7454``, driven by
 ``place7455`` (BUFx5, swapped to SLVT by the ECO) with 53 SE loads in a
 cluster of about 15 x 6 um. A probe session on the final database with the
@@ -293,7 +301,7 @@ By class
      - closed
    * - new: slew at scan enable
      - none at f9fd705
-     - 53 SE pins over 320 ps at SS (348.7 ps worst)
+     - 53 pins over 320 ps at SS: 38 SE pins (348.7 ps worst) and 15 B1 pins of ``u_motion_store`` (327.8 ps)
      - open, in signoff/pending
 
 The final stage's extraction
@@ -425,33 +433,44 @@ with the full margin. dev4 was not routed, so whether the split clears the
 routed slews is not shown; the nets that keep 32 loads on a BUFx3 are the
 ones to watch.
 
-Scan-enable slew, estimate against routed
------------------------------------------
+Slew, estimate against routed
+-----------------------------
 
-``scripts/scan_enable_slew.tcl`` writes the SS slew at every scan flop's SE
-pin, either from global route's estimate (the stage's unit RC) or from a
-routed database and its SPEF, and ``scripts/scan_enable_slew.py`` compares
-the two net by net. On the clean run of 7b5017b, global route's database
-against the final database with sign-off's SS extraction:
+``scripts/net_slew.tcl`` writes the SS slew at load pins, either the scan
+flops' SE pins (``PINS=scan_enable``) or every load of each net with at least
+8 loads (``PINS=fanout``), from global route's estimate with the stage's unit
+RC or from a routed database and its SPEF. ``scripts/net_slew.py`` compares
+the two net by net, on the nets that have the same loads in both. On the
+clean run of 7b5017b, global route's database against the final database
+with sign-off's SS extraction, every net of 8 loads or more:
 
 .. code-block:: text
 
-   net                  driver                 loads  estimate   routed  ratio
-   net7454              BUFx5_ASAP7_75t_SL        53     284.3    348.7   1.23
-   net7544              BUFx10_ASAP7_75t_L        58     201.1    254.3   1.26
-   net7630              BUFx2_ASAP7_75t_L         23     263.4    254.2   0.97
-   net7571              BUFx6f_ASAP7_75t_L        49     231.7    241.1   1.04
-   net7482              BUFx5_ASAP7_75t_L         39     218.6    240.4   1.10
-   net7526              BUFx10_ASAP7_75t_L        69     156.0    221.3   1.42
-   nets with an estimate of 100 ps or more: 287, routed/estimate median 0.95, 90th percentile 1.08, 95th 1.12, largest 1.42
-   routed: worst 348.7 ps, 1 nets over 320 ps, largest estimate 284.3 ps
+   net                          driver                 loads  estimate   routed  ratio
+   net7454                      BUFx5_ASAP7_75t_SL        53     284.3    348.7   1.23
+   u_motion_store/net5674       BUFx6f_ASAP7_75t_SL       45     236.3    327.8   1.39
+   u_motion_store/net5675       BUFx6f_ASAP7_75t_SL       34     232.2    318.3   1.37
+   u_temporal/net5568           BUFx10_ASAP7_75t_L        76     237.3    299.6   1.26
+   g_lane[1].u_lane/_0383_      SDFHx1_ASAP7_75t_L         8     271.6    296.9   1.09
+   u_motion_store/net5679       BUFx5_ASAP7_75t_L         44     212.0    288.2   1.36
+   net7573                      BUFx10_ASAP7_75t_L        12     231.2    279.5   1.21
+   loads 1 to 16: 492 nets, routed/estimate median 0.97, 95th percentile 1.09, largest 1.26
+   loads 17 to 24: 229 nets, routed/estimate median 1.01, 95th percentile 1.16, largest 1.32
+   loads 25 to 32: 257 nets, routed/estimate median 1.06, 95th percentile 1.25, largest 1.43
+   loads 33 to 48: 296 nets, routed/estimate median 1.02, 95th percentile 1.27, largest 1.60
+   loads 49 or more: 186 nets, routed/estimate median 1.10, 95th percentile 1.36, largest 1.63
+   routed: worst 348.7 ps on net7454, 2 nets over 320 ps, largest estimate 284.3 ps
 
-The routed figure of net7454 is sign-off's. The estimate here is the worst
-pin over both edges (284.3 ps), where the path above gave one pin on one
-edge (251.2 ps). Most scan-enable nets route faster than estimated; the ones
-that route slower are the long nets with many loads, and the error reaches
-42%. A slew margin that covers it at global route would be 30%, three times
-the stage's 10%, on every net.
+The routed figures of the two failing nets are sign-off's. Here the
+estimate is the worst pin over both edges (284.3 ps on net7454), where the
+path above gave one pin on one edge (251.2 ps). The estimate's error grows
+with the load count. On nets of at most 24 loads, routed slew exceeded the
+estimate by at most 48.3 ps, and by at most 1.21 times where the estimate
+was 150 ps or more (net7573, 231 to 280 ps); above 24 loads, by up to 95.4
+ps and 1.63 times. The scan-enable nets alone (``PINS=scan_enable``) give
+the same picture, with a largest ratio of 1.42 on a net of 69 loads. A
+margin that covered every net at global route would be 39%, four times the
+stage's 10%.
 
 Taken over dev4's global-route database with the same script, the worst
 estimated scan-enable slew is 263.4 ps, on net7630 (BUFx2, 23 loads), a net

@@ -189,7 +189,7 @@ something. The records beside this file give the details.
      - clock_constants.rst
    * - clean-clone ``make signoff`` (fitted global-route RC, clock and scan fixes, ECO hold step in its own session), twelve threads
      - 750888b, sign-off and own checks at 7b5017b (only signoff/pending differs)
-     - sign-off: SIGNOFF FAIL, electrical (scan-enable slew, 53 pins at SS)
+     - sign-off: SIGNOFF FAIL, electrical (slew, 53 pins at SS: 38 scan-enable, 15 in ``u_motion_store``)
      - +12.07 (SS, sign-off); +30.2 at global route
      - 0
      - +0.82 (FF, sign-off); -7.6 routed before the ECO, one endpoint

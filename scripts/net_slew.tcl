@@ -26,17 +26,34 @@ if {$::env(PARASITICS) eq "global_route"} {
   read_spef $::env(PARASITICS)
 }
 
-# SE PIN SLEWS
-set pins [get_pins -of_objects [get_cells * -filter "ref_name =~ SDF*"] -filter "name == SE"]
+# LOAD PIN SLEWS
+# PINS=scan_enable takes the scan flops' SE pins, PINS=fanout every load pin of a net with at least 8 loads.
+switch $::env(PINS) {
+  scan_enable {
+    set pins [get_pins -of_objects [get_cells * -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  }
+  fanout {
+    set pins {}
+    foreach net [get_nets -hierarchical *] {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] >= 8} {
+        lappend pins {*}$loads
+      }
+    }
+  }
+  default {
+    error "PINS is $::env(PINS), not scan_enable or fanout"
+  }
+}
 if {![llength $pins]} {
-  error "no SE pins of scan flops in $::env(DATABASE)"
+  error "no pins of kind $::env(PINS) in $::env(DATABASE)"
 }
 set table [open $::env(OUTPUT) w]
 foreach pin $pins {
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction == output"]
-  puts $table [format "%.1f %s %s %s" [get_property $pin slew_max] [get_full_name $net] \
-    [get_property [get_cells -of_objects $driver] ref_name] [get_full_name $pin]]
+  set cell [expr {[llength $driver] ? [get_property [get_cells -of_objects $driver] ref_name] : "port"}]
+  puts $table [format "%.1f %s %s %s" [get_property $pin slew_max] [get_full_name $net] $cell [get_full_name $pin]]
 }
 close $table
-puts "Scan enable: [llength $pins] SE pins written to $::env(OUTPUT)"
+puts "Load pins: [llength $pins] pins of kind $::env(PINS) written to $::env(OUTPUT)"

@@ -19,7 +19,7 @@ Figures are from the clean-clone `make signoff` of 7b5017b (runs/closure.rst, ru
 | target | limit | measured | run |
 |---|---|---|---|
 | setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +46.2 ps, TNS 0 | clean run of 7b5017b |
-| timing closed in `func` and `shift` at sign-off | no negative slack; slew, capacitance and fanout within limits | **not met**: setup +12.07 ps at SS and hold +0.82 ps at FF, met at every corner in both modes; slew over 320 ps at 53 scan-enable pins at SS (348.7 ps worst), 20 at TT, 23 at FF | sign-off of the clean run of 7b5017b |
+| timing closed in `func` and `shift` at sign-off | no negative slack; slew, capacitance and fanout within limits | **not met**: setup +12.07 ps at SS and hold +0.82 ps at FF, met at every corner in both modes; slew over 320 ps at 53 pins at SS, 38 scan-enable pins of one net (348.7 ps worst) and 15 B1 pins of one `u_motion_store` net (327.8 ps); 20 at TT, 23 at FF | sign-off of the clean run of 7b5017b |
 | die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement`, clean run of 7b5017b |
 | SLVT share of standard cells other than fill, taps and decaps | at most 25% | 0.57% (336 of 59,181); 0.53% of all instances (779 of 146,412) | `make vt-share`, clean run of 7b5017b |
 | static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% VDD (10.5 mV), 1.46% VSS (10.2 mV); at 1.25 times it, 1.87% and 1.83% (static drop is linear in current) | sign-off `ir`, clean run of 7b5017b |
@@ -36,18 +36,17 @@ Figures are from the clean-clone `make signoff` of 7b5017b (runs/closure.rst, ru
 
 The block is not signed off, and release 1.0 has not been made. The
 clean-clone `make signoff` of 7b5017b (runs/closure.rst) ended SIGNOFF FAIL
-on one check, electrical: the scan-enable net `net7454` of `g_lane[0]`, one
-BUFx5 driving 53 SE pins, breaks the 320 ps slew limit at SS (348.7 ps),
-TT and FF. Every other sign-off check passed, timing included: setup
+on one check, electrical: two nets break the 320 ps slew limit. The
+scan-enable net `net7454` of `g_lane[0]`, one BUFx5 driving 53 SE pins,
+reaches 348.7 ps at SS (38 pins over), and fails at TT and FF too. The
+functional net `u_motion_store/net5674`, one BUFx6f driving 45 pins,
+reaches 327.8 ps at SS (15 B1 pins over) and fails at FF. Every other sign-off check passed, timing included: setup
 +12.07 ps at SS and hold +0.82 ps at FF in both modes, with no exception
-added. signoff/pending lists the slew miss. A first fix, which splits
-every net whose loads are all SE pins to at most 32 of them at placement
-(f61d89b), was
-judged at global route on a development build (+26.6 ps SS setup, no
-overflow) but has not been routed. The flow of the head therefore differs
-from that of the last clean run in `flow/place.tcl` (f61d89b) and
-`flow/global_route.tcl` (7a59084); the next clean-clone `make signoff`
-builds both.
+added. signoff/pending lists the slew miss. A first fix split the nets
+whose loads are all SE pins (f61d89b) and left the functional net alone.
+The flow now holds every net to 24 loads and repairs slew at global route
+with an 18% margin, both derived from the routed slews of the 7b5017b build
+(doc/plan.rst). Neither change has been routed yet.
 
 Closure by class (runs/closure.rst):
 
@@ -77,10 +76,9 @@ Closure by class (runs/closure.rst):
 
 Known weaknesses, stated in runs/ and doc/verification.rst:
 
-- The scan-enable slew miss (above). Global route's slew repair, with a 10%
-  margin, left a 53-load net on a BUFx5; routed, its wire adds 211 ps of
-  slew to the far pins. The split's bound of 32 loads is chosen, not
-  derived.
+- The slew miss (above). Global route's estimate of slew is poor on nets
+  of more than 24 loads (up to 1.63 times low), and the bound of 24 loads
+  comes from one build's measurement.
 - In the build of 7b5017b, the final stage, the clock report and the SPEF
   views extracted with the fitted via resistances of global route, 3% above
   the platform's values, which sign-off and the ECO use (fixed in 7a59084,

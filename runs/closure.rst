@@ -481,6 +481,90 @@ comes to 259.0 ps (net7544, 58 loads on a BUFx10, 204.8 ps estimated), 61 ps
 under the limit. This is a prediction from one build's ratios, not a routed
 figure; the next clean run decides it.
 
+The split did not reach the second net. Global route of 953c420, whose
+flow equals dev4's, gave ``u_motion_store/net5674`` and ``net5675`` the same
+45 and 34 loads on BUFx6f drivers as in the 7b5017b build, estimated at
+226.0 and 236.6 ps, against the 236.3 and 232.2 ps that routed to 327.8 and
+318.3 ps there. The clean-clone ``make signoff`` of 953c420 was therefore
+stopped in detailed routing, 30 minutes in.
+
+Fanout bound and derived slew margin (dev5)
+-------------------------------------------
+
+The second attempt holds every net to 24 loads (``set_max_fanout 24``
+before ``repair_design`` at placement and global route) and repairs slew at
+global route with an 18% margin in place of 10% (doc/plan.rst, "Repair
+margins before routing"). The scan-enable split is removed, since under
+the fanout bound it has nothing left to split. The development build dev5
+ran placement, the tree and global route of 378e7da, on three threads, from
+the stitched database of 953c420, which is that of 7b5017b:
+
+.. code-block:: text
+
+   [INFO RSZ-0035] Found 776 fanout violations.
+   [INFO RSZ-0038] Inserted 1368 buffers in 780 nets.
+   [INFO RSZ-0032] Inserted 2553 hold buffers.
+   Repaired clock tree slow setup: worst 11.9 ps, total 0.0 ps
+   Global route slow setup: worst -171.4 ps, total -27861.4 ps
+   [INFO RSZ-0034] Found 33 slew violations.
+   [INFO RSZ-0035] Found 11 fanout violations.
+   [INFO RSZ-0032] Inserted 300 hold buffers.
+   Repaired global route slow setup: worst 20.8 ps, total 0.0 ps
+   Repaired global route fast hold: worst 10.0 ps, total 0.0 ps
+
+.. list-table:: dev5 against dev4 (and the killed clean run of 953c420, equal to dev4 through global route)
+   :header-rows: 1
+
+   * - figure
+     - dev4 (f61d89b)
+     - dev5 (378e7da)
+   * - placement WNS, ideal clocks
+     - +46.2 ps
+     - +29.4 ps
+   * - design area after placement
+     - 13,237 um2
+     - 13,307 um2
+   * - hold buffers, tree and global route
+     - 2,466 + 300
+     - 2,553 + 300
+   * - SS setup after the tree's repair
+     - +13.6 ps
+     - +11.9 ps
+   * - SS setup after global-route repair (margin 30 ps)
+     - +26.6 ps
+     - +20.8 ps
+   * - FF hold after global-route repair (margin 10 ps)
+     - +10.0 ps
+     - +10.0 ps
+   * - overflow
+     - 0
+     - 0
+   * - design area after global route
+     - 13,762 um2
+     - 13,849 um2
+   * - largest load count of a net
+     - 130 (``u_motion_store/net6523``, global route of 953c420)
+     - 24
+   * - worst estimated slew at global route
+     - 265.6 ps (net7630, BUFx2, 24 loads)
+     - 265.8 ps (net8874, BUFx2, 24 loads)
+
+The bound cost 17 ps of setup at placement and 6 ps after global-route
+repair, which stopped 9.2 ps short of its 30 ps margin. Setup is nearly met
+for routing: on the 7b5017b build the worst 100 setup endpoints lost 12.8
+ps once routed, and the ECO's threshold swaps stand behind it.
+
+The worst estimated slews of dev5 are on the BUFx2 drivers that the
+fanout repair put in, each with 24 loads. The five worst are 265.8, 258.3,
+250.9, 250.9 and 247.3 ps, a little over the repair's 262.4 ps target for
+the first, since hold buffers and legalization came after the slew repair.
+With the largest ratio of the nets of up to 24 loads (1.21) the first comes
+to 321.6 ps, and with the largest excess (48.3 ps) to 314.1 ps. A net of
+the same kind in the 7b5017b build (net7630, BUFx2, 24 loads) routed 2%
+under its estimate, since its slew is the driver's, not the wire's, and
+the ECO can swap such a driver to SLVT. This is a prediction, and the clean
+run of 378e7da decides it.
+
 Own checks, end of the run
 --------------------------
 

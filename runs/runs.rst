@@ -217,3 +217,23 @@ something. The records beside this file give the details.
      - not run
      - 13,762 (56%)
      - closure.rst
+   * - clean-clone ``make signoff`` of 953c420 (scan-enable split, platform RC put back), twelve threads
+     - 953c420
+     - detailed route, stopped 30 minutes in: its global route gave the ``u_motion_store`` nets that failed in the 7b5017b build the same loads and estimates
+     - +26.6 (SS) at global route
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not reached
+     - 13,762 (56%)
+     - closure.rst
+   * - dev5: every net held to 24 loads, 18% slew margin at global route, three threads
+     - 378e7da, from the stitched database of 953c420
+     - global route
+     - +20.8 (SS)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 13,849 (56%)
+     - closure.rst

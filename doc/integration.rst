@@ -10,14 +10,14 @@ outline. These notes are for the engineers who place, feed, clock and time it
 at the chip level.
 
 Unless a table says otherwise, the figures come from one build: the
-clean-clone ``make signoff`` of commit 7b5017b (``6_final.odb``, sha256
-524a5a11...a803). Sign-off figures are from that build's ``signoff run``
-(verdict SIGNOFF FAIL, see the last section). View and model figures are from
-``make views``, ``make check-views`` and ``make liberty-arcs``, run in the same
-clone on that database. The flat timing of the views, their comparison with
-sign-off's extraction and the read-back of the GDS were run on the views of
-that build in a scratch folder. The block is not signed off yet, so every
-figure here is to be taken again from the release build.
+clean-clone ``make signoff`` of commit d45fe39, the release build
+(``6_final.odb``, sha256 ce16f29b...f456). Sign-off figures are from that
+build's ``signoff run``, whose verdict was SIGNOFF PASS with 28 checks passed.
+View and model figures are from ``make views`` and ``make liberty-arcs``, run
+in the same clone on that database, and from the own checks that close ``make
+signoff`` (``make check-views`` among them). The flat timing of the views,
+their comparison with sign-off's extraction and the read-back of the GDS were
+run on the views of that build in a scratch folder.
 
 Outline and placement
 ---------------------
@@ -200,7 +200,7 @@ points at the supply. Drop ahead of the pads, in the bumps, the package and
 the chip, is not in these figures.
 
 At the workload's burst, with the lanes issuing every cycle, sign-off read
-48.1 mW at TT, 28.3 mW of it the macros' specified power. The limit is 3% of
+48.3 mW at TT, 28.3 mW of it the macros' specified power. The limit is 3% of
 static drop per rail at 1.25 times that power. Static drop is linear in
 current, so the 1.25 times figures are the burst's drop scaled.
 
@@ -214,14 +214,14 @@ current, so the 1.25 times figures are the burst's drop scaled.
      - share of the 3%
      - worst place (um)
    * - VDD
-     - 10.47 mV, 1.50%
-     - 13.09 mV, 1.87%
+     - 10.50 mV, 1.50%
+     - 13.12 mV, 1.87%
      - 62%
      - 104.706, 61.830, ``clkbuf_sram_leaf_9``
    * - VSS
-     - 10.24 mV, 1.46%
-     - 12.80 mV, 1.83%
-     - 61%
+     - 10.46 mV, 1.49%
+     - 13.07 mV, 1.87%
+     - 62%
      - 104.706, 111.780, ``clkbuf_sram_leaf_5``
 
 Both worst places are SRAM clock leaf buffers beside the westernmost motion
@@ -241,7 +241,7 @@ block's registers. So that they hold at the chip level, a neighbour's
 registers must see the clock edge when the block's registers see it on
 average. The chip's tree must therefore reach the block's ``clk`` pin earlier
 than the neighbours' registers by the block's mean latency from its pin
-(291.4 ps at SS, 179.1 ps at FF), and likewise for ``hclk``. The registers on
+(291.9 ps at SS, 179.6 ps at FF), and likewise for ``hclk``. The registers on
 port paths lie within the port skew below of that mean.
 
 .. list-table:: Clock latency and port skew (ps). The figures are the same in
@@ -253,32 +253,32 @@ port paths lie within the port skew below of that mean.
      - port register skew, sign-off, func / shift
      - from the pin, earliest, mean, latest
    * - ``core_clk``, SS
-     - 341.9
-     - 21.3 / 26.1
-     - 214.0, 291.4, 319.3
+     - 343.6
+     - 20.9 / 25.4
+     - 213.9, 291.9, 318.7
    * - ``core_clk``, TT
-     - 248.5
-     - 16.5 / 24.8
-     - 162.9, 220.1, 251.4
+     - 249.9
+     - 15.9 / 19.8
+     - 161.9, 220.6, 251.1
    * - ``core_clk``, FF
-     - 196.2
-     - 17.5 / 24.1
-     - 133.3, 179.1, 213.7
+     - 197.3
+     - 15.8 / 17.2
+     - 131.4, 179.6, 213.7
    * - ``hclk``, SS
-     - 195.3
-     - 8.4
-     - 145.1, 161.4, 169.3
+     - 196.7
+     - 8.7
+     - 145.2, 161.6, 170.0
    * - ``hclk``, TT
-     - 141.0
-     - 6.4
-     - 108.8, 120.5, 126.9
+     - 141.9
+     - 6.7
+     - 108.8, 120.7, 127.3
    * - ``hclk``, FF
-     - 110.5
-     - 5.4
-     - 88.2, 97.3, 102.9
+     - 111.1
+     - 5.5
+     - 88.2, 97.5, 103.2
 
 Sign-off times the clock ports through the SDC's BUFx2 driving cell and takes
-the midpoint of the early and late derates, so its mean arrival is about 50 ps
+the midpoint of the early and late derates, so its mean arrival is about 52 ps
 later at SS than the block's own latency from the pin. The port skew limit is
 5% of the period (47.15 ps for ``core_clk`` in ``func``). The figures from the
 pin come from ``make liberty-arcs``, with no driving cell, derate or
@@ -367,8 +367,8 @@ What the neighbours must meet:
 - The AHB-Lite manager has 1,000 ps of the 2,000 ps ``hclk`` period on each
   side.
 - No neighbour may need hold time after the shared edge on a block output.
-  Sign-off's output hold slack was at least 33.1 ps at FF
-  (``list_data[173]``), and its least output set-up slack 197.8 ps at SS
+  Sign-off's output hold slack was at least 34.8 ps at FF
+  (``list_data[715]``), and its least output set-up slack 195.6 ps at SS
   (``cmd_ready``).
 
 Resets
@@ -513,7 +513,7 @@ Hand-off views
 
 ``make views`` writes every view into ``views`` of the build folder, from the
 final database and committed files. Nothing built is committed. In the
-7b5017b build each of its Liberty and SDC sessions took 127 to 215 s on two
+d45fe39 build each of its Liberty and SDC sessions took 103 to 160 s on two
 threads.
 
 .. list-table::
@@ -556,8 +556,7 @@ threads.
      - one extraction of the routed layout with the kit's only rule set,
        written once for each corner that sign-off times
      - compared net by net with sign-off's own extraction. It has the same
-       capacitance on all but 7 of 60,689 nets and 1.9% more resistance on
-       the median net (below)
+       capacitance on all 62,299 nets and the same resistance on every net
    * - SDC
      - ``guttera_mrg_func.sdc``, ``guttera_mrg_shift.sdc``
      - ``write_sdc`` after the committed SDC of the mode, with the port
@@ -576,11 +575,10 @@ threads.
 
 ASAP7 has one extraction rule set, so sign-off extracts the same parasitics
 for its SS, TT and FF corners, and the three SPEF views are one extraction
-under three names. The database of the 7b5017b build keeps the fitted via
-resistances of its global route (V2 17.742 against the platform's 17.2 ohm),
-and the SPEF views are extracted with them, while sign-off sets the
-platform's values before it extracts. Commit 7a59084 puts the platform's
-values back at global route, and no build has it yet.
+under three names. Global route puts the platform's RC back before it writes
+its database, so the final database holds the platform's via resistances (V2
+17.2 ohm), and the final stage, the SPEF views and sign-off extract with the
+same values.
 
 ``make check-views`` is the project's own check, not a sign-off check. On the
 views above it passed all five of its checks. ``make check-views-bad`` plants
@@ -589,11 +587,8 @@ no M3 obstruction, bump B2 on VSS and bump C1 missing), and the check failed
 and named each of them.
 
 Timed flat from the netlist, SPEF and ``func`` SDC views, the block read
-+10.46 ps of set-up and +17.37 ps of hold at SS and +0.66 ps of hold at FF,
-on the same paths as sign-off. Sign-off reads +12.07, +17.33 and +0.82 ps.
-The set-up and the fast hold are lower by the via resistance of the SPEF
-views, as in the final stage's own timing (run record "Closure by class and
-the clean run of 7b5017b", section "The final stage's extraction").
++10.58 ps of set-up and +16.78 ps of hold at SS and +0.33 ps of hold at FF,
+on the same paths as sign-off. Sign-off reads +10.59, +16.78 and +0.33 ps.
 
 Liberty models against the block
 --------------------------------
@@ -616,109 +611,84 @@ input leave around the clock edge at the pin.
      - TT
      - FF
    * - ``clk`` to ``list_valid``, 3 fF
-     - 445.6, model 444.5
-     - 325.2, model 324.4
-     - 257.3, model 256.4
+     - 457.0, model 455.4
+     - 333.8, model 332.4
+     - 264.6, model 263.1
    * - ``clk`` to ``col_ready``, 10 fF
-     - 433.0, model 431.6
-     - 315.5, model 314.2
-     - 249.0, model 247.7
+     - 426.8, model 425.6
+     - 310.5, model 309.4
+     - 245.1, model 243.9
    * - ``hclk`` to ``hrdata[0]``, 5 fF
-     - 277.4, model 277.2
-     - 200.8, model 200.5
-     - 157.8, model 157.6
+     - 277.3, model 277.0
+     - 200.5, model 200.2
+     - 157.5, model 157.2
    * - ``clk`` to ``scan_out[0]``, 5 fF
-     - 449.6, model 449.3
-     - 328.1, model 327.8
-     - 260.4, model 260.1
+     - 450.1, model 449.8
+     - 329.7, model 329.4
+     - 262.6, model 262.4
    * - ``list_ready`` set-up, hold
-     - 117.8, 219.2
-     - 77.7, 163.6 (model 163.7)
-     - 55.4, 134.6
+     - 109.8, 228.2
+     - 71.2, 170.8
+     - 54.3, 139.9
    * - ``wb_data[0]`` set-up, hold
-     - -15.0, 165.6
-     - -33.4, 130.3
-     - -43.7, 114.1
+     - -20.0, 168.0 (model 167.9)
+     - -37.1 (model -37.0), 132.0
+     - -46.6 (model -46.5), 113.7
    * - ``hwdata[0]`` set-up, hold
-     - 220.7, 89.9
-     - 151.0, 69.3
-     - 115.2, 61.2
+     - 214.7, 91.4
+     - 146.9, 70.2
+     - 112.1, 61.8
    * - ``scan_in[0]`` set-up, hold
-     - -179.1, 216.9
-     - -144.4, 173.9
-     - -123.7, 146.6
+     - -176.1, 213.9
+     - -141.7, 171.0
+     - -121.0, 143.9
    * - ``core_clk`` latency, earliest and latest
-     - 214.0, 319.3
-     - 162.9, 251.4 (model 251.3)
-     - 133.3, 213.7
+     - 213.9, 318.7
+     - 161.9, 251.1
+     - 131.4, 213.7
    * - ``hclk`` latency, earliest and latest
-     - 145.1, 169.3
-     - 108.8, 126.9
-     - 88.2, 102.9
+     - 145.2, 170.0
+     - 108.8, 127.3
+     - 88.2, 103.2
 
 The ``shift`` models gave the same figures on every arc. The models' set-up,
 hold and latency agree with the block to 0.1 ps, and their clock-to-output is
-0.2 to 1.4 ps early.
+0.2 to 1.6 ps early.
 
 Things a top-level timer must know about the models:
 
 - They carry no derate. In a probe session at SS on the earlier database of
-  578800d, not repeated on 7b5017b, a ``func`` model written with the SDC's
+  578800d, not repeated on d45fe39, a ``func`` model written with the SDC's
   derates and one written without them differed only in the library's name,
   so the chip applies its own derates to the models' arcs.
 - They carry no driving cell, so the chip's clock and data drivers are timed
   once, by the chip.
 - An output pin's capacitance in the models is the block's own wire from its
-  last buffer to the pin, as ``list_valid`` shows (12.59 fF, its buffer sits
+  last buffer to the pin, as ``list_valid`` shows (15.22 fF, its buffer sits
   60 um from the edge), and the clock-to-output tables are indexed by the
   total net capacitance. OpenSTA adds the pin's capacitance to the load, which gives
   the figures above. A timer that leaves it out would read ``list_valid``
-  33 ps early at SS (412.0 ps at 3 fF from the table alone).
+  39 ps early at SS (416.2 ps at 3 fF from the table alone).
 - Each model holds one mode at one corner, and the SRAMs inside are typical
   only, so every arc through an SRAM is an estimate.
 
 Known limits, estimates and open items
 --------------------------------------
 
-- The block is not signed off. Sign-off of this build was SIGNOFF FAIL on
-  electrical alone, because pins were over the specification's slew limit of
-  320 ps, alike in both modes (table below). Every other check passed, timing
-  included (+12.07 ps of set-up at SS and +0.82 ps of hold at FF). The views
-  and every figure here are to be rebuilt from the release build.
-
-  .. list-table:: Pins over the slew limit in sign-off's electrical check
-     :header-rows: 1
-
-     * - corner
-       - pins over
-       - scan-enable pins of ``g_lane[0]``, one net
-       - B1 pins of ``u_motion_store``, one net
-     * - SS
-       - 53
-       - 38, up to 348.7 ps
-       - 15, up to 327.8 ps
-     * - TT
-       - 20
-       - 20, up to 334.9 ps
-       - none
-     * - FF
-       - 23
-       - 21, up to 340.5 ps
-       - 2, up to 321.5 ps
-
+- Sign-off of this build was SIGNOFF PASS. Timing was met at every corner in
+  both modes, at +10.59 ps of set-up at SS and +0.33 ps of hold at FF, so the
+  fast hold margin is thin. No pin was over the
+  specification's slew limit of 320 ps, and the worst read 297.2 ps at SS, on
+  ``net7573``.
 - The abstract obstructs the monitor keep-out on M1 to M7, so the monitor
   cannot be placed on it as written.
 - The SDC views fix one reference register for both corners, where sign-off
   picks the register at each corner, so port paths timed flat from them can
-  differ from sign-off's. In the 7b5017b build the worst paths are between
+  differ from sign-off's. In the d45fe39 build the worst paths are between
   registers, so the flat figures above do not show it. In ``shift``,
   OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
   the ``shift`` SDC view leaves the registers behind the gates untimed in
-  OpenSTA (+3.51 ps of hold at FF against sign-off's +0.82 ps).
-- The SPEF views carry the fitted via resistances of global route, so timing
-  from them, and from the Liberty models made with them, reads slightly
-  slower than sign-off (above). How far that moves the models' arcs was not
-  measured.
+  OpenSTA (+5.52 ps of hold at FF against sign-off's +0.33 ps).
 - The models were checked on 16 figures a mode and corner, in OpenSTA only.
 - Power, drop and every path through an SRAM rest on the specified macro power
   and the typical-only macro views, and are estimates.

@@ -5,17 +5,17 @@ guttera_mrg,bench_burst_to_ns,4628.72
 guttera_mrg,bench_cycles,4985
 guttera_mrg,bench_list_beats,14
 guttera_mrg,bench_loop_cycles,21
-guttera_mrg,cell_area_um2,8642.91
+guttera_mrg,cell_area_um2,8768.79
 guttera_mrg,core_area_um2,24716
 guttera_mrg,die_area_um2,25404.2
 guttera_mrg,excepted_endpoints,660
 guttera_mrg,exceptions,14
-guttera_mrg,hold_slack_ns,0.000815
+guttera_mrg,hold_slack_ns,0.000331
 guttera_mrg,loop_overhead_cycles,7
 guttera_mrg,max_delays_ns,10.943
 guttera_mrg,period_ns,0.943
-guttera_mrg,power_mw,48.1335
-guttera_mrg,setup_slack_ns,0.012067
+guttera_mrg,power_mw,48.2946
+guttera_mrg,setup_slack_ns,0.010585
 guttera_mrg,synth_cells,54021
 guttera_mrg,timed_endpoints,46647
-guttera_mrg,wire_length_um,556283
+guttera_mrg,wire_length_um,569370

@@ -10,79 +10,70 @@ grid.
 
 ![Routed layout: line buffers and motion banks outlined and named, cell density shaded, keep-out and bumps marked](doc/images/routed.png)
 
-The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the clean-clone `make signoff` run of 7b5017b; routing and the power mesh are not drawn).
+The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release build, the clean-clone `make signoff` of d45fe39; routing and the power mesh are not drawn).
 
 ## Targets
 
-Figures are from the clean-clone `make signoff` of 7b5017b (runs/closure.rst, runs/signoff.csv) unless the row names another run.
+Figures are from the release build, the clean-clone `make signoff` of d45fe39 (runs/release_build.rst, runs/signoff.csv), unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +46.2 ps, TNS 0 | clean run of 7b5017b |
-| timing closed in `func` and `shift` at sign-off | no negative slack; slew, capacitance and fanout within limits | **not met**: setup +12.07 ps at SS and hold +0.82 ps at FF, met at every corner in both modes; slew over 320 ps at 53 pins at SS, 38 scan-enable pins of one net (348.7 ps worst) and 15 B1 pins of one `u_motion_store` net (327.8 ps); 20 at TT, 23 at FF | sign-off of the clean run of 7b5017b |
-| die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement`, clean run of 7b5017b |
-| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 0.57% (336 of 59,181); 0.53% of all instances (779 of 146,412) | `make vt-share`, clean run of 7b5017b |
-| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% VDD (10.5 mV), 1.46% VSS (10.2 mV); at 1.25 times it, 1.87% and 1.83% (static drop is linear in current) | sign-off `ir`, clean run of 7b5017b |
-| loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | sign-off `bench`, clean run of 7b5017b |
-| instances | about 50,000 | 54,021 after synthesis at three lanes; 146,412 in the final database, fill and taps included | clean run of 7b5017b |
-| utilization at floorplan | 50% | 50.0% | `make check-layout`, clean run of 7b5017b |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass; 100% lines, 99.3% branches; 29 of 30 and 17 of 20 | sign-off, clean run of 7b5017b |
-| control outputs known after reset | every bit 0 or 1 | all seven known on the final netlist, bad input rejected | `make four-state` on the final netlist, clean run of 7b5017b |
-| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk`; all sixteen shift | `make check-layout` and `make scan-sim`, clean run of 7b5017b |
-| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | 55.7 ps spread and 397.8 ps insertion at SS with the final SPEF (53.0 and 300.6 ps at TT, 52.7 and 247.5 ps at FF); sign-off's port skew 21.3 ps against 47.15 ps | `make clock-report` and sign-off `clocks`, clean run of 7b5017b |
-| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all built by `make views`; `make check-views` passes (LEF pins and bump map against the DEF) and rejects its five planted faults; each Liberty model within 1.4 ps of the block on the arcs of `make liberty-arcs`. Release 1.0 is not made | `make views` on the final database of the clean run of 7b5017b (doc/release_notes.rst) |
+| setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +29.4 ps, TNS 0 | release build |
+| timing closed in `func` and `shift` at sign-off | no negative slack; slew, capacitance and fanout within limits | met: setup +10.59 ps at SS, hold +0.33 ps at FF, at every corner in both modes with no exception added; worst slew 297.2 ps against 320 ps | sign-off of the release build |
+| die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement` and `goals`, release build |
+| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 1.17% (711 of 60,791); 1.08% of all instances (1,604 of 148,155) | `make vt-share`, release build |
+| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% VDD (10.50 mV), 1.49% VSS (10.46 mV); at 1.25 times it, 1.87% on both (static drop is linear in current) | sign-off `ir` and the drop map, release build |
+| loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | sign-off `bench`, release build |
+| instances | about 50,000 | 54,021 after synthesis at three lanes; 49,953 logic cells at sign-off; 148,155 in the final database, fill and taps included | release build |
+| utilization at floorplan | 50% | 50.0% | `make check-layout`, release build |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass; 100% lines, 99.3% branches; 29 of 30 and 17 of 20 | sign-off, release build |
+| control outputs known after reset | every bit 0 or 1 | all seven known on the final netlist, bad input rejected | `make four-state` on the final netlist, release build |
+| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk`; all sixteen shift | `make check-layout` and `make scan-sim`, release build |
+| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | 57.5 ps spread and 398.3 ps insertion at SS with the final SPEF (55.0 and 301.1 ps at TT, 55.6 and 247.9 ps at FF); sign-off's port skew 25.4 ps against 47.15 ps | `make clock-report` and sign-off `clocks`, release build |
+| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all 17 files built by `make views`; `make check-views` passes (LEF pins and bump map against the DEF) and rejects its five planted faults; each Liberty model within 1.6 ps of the block on the arcs of `make liberty-arcs` | `make views` on the final database of the release build (doc/release_notes.rst) |
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made. The
-clean-clone `make signoff` of 7b5017b (runs/closure.rst) ended SIGNOFF FAIL
-on one check, electrical: two nets break the 320 ps slew limit. The
-scan-enable net `net7454` of `g_lane[0]`, one BUFx5 driving 53 SE pins,
-reaches 348.7 ps at SS (38 pins over), and fails at TT and FF too. The
-functional net `u_motion_store/net5674`, one BUFx6f driving 45 pins,
-reaches 327.8 ps at SS (15 B1 pins over) and fails at FF. Every other sign-off check passed, timing included: setup
-+12.07 ps at SS and hold +0.82 ps at FF in both modes, with no exception
-added. signoff/pending lists the slew miss. A first fix split the nets
-whose loads are all SE pins (f61d89b) and left the functional net alone.
-The flow now holds every net to 24 loads and repairs slew at global route
-with an 18% margin, both derived from the routed slews of the 7b5017b build
-(doc/plan.rst). Neither change has been routed yet.
+Guttera-MRG is signed off, and this is release 1.0 (doc/release_notes.rst).
+The clean-clone `make signoff` of d45fe39 ended `SIGNOFF PASS guttera_mrg:
+28 passed`, and every own check passed with its bad input rejected.
+`signoff run --release` on the same build gave `SIGNOFF PASS guttera_mrg: 29 passed`, with the record
+check passing 22 of 22.
+signoff/pending is empty.
 
-Closure by class (runs/closure.rst):
+The last miss, slew over the 320 ps limit on two nets of the 7b5017b build
+(a scan-enable net of 53 loads at 348.7 ps and a functional net of 45 loads
+at 327.8 ps), took two attempts. Splitting the scan-enable nets (f61d89b)
+left the functional net alone. Holding every net to 24 loads and repairing
+slew at global route with an 18% margin, both derived from that build's
+routed slews, closed it: the worst routed slew is now 297.2 ps.
 
-- Global route against extraction, closed for setup: with the fitted unit
-  RC and the derived 30 ps margin, global route's +30.2 ps setup became
-  +12.1 ps routed, and no setup endpoint failed (f9fd705: +15.2 and
-  -24.6 ps). The worst 100 setup endpoints lose 12.8 ps when routed,
+Closure by class (runs/release_build.rst, runs/closure.rst):
+
+- Global route against extraction: with the fitted unit RC, global route's
+  +20.8 ps setup became -4.8 ps on one endpoint once routed, and the ECO's
+  19 threshold swaps gave +10.59 ps (f9fd705: +15.2 and -24.6 ps). The
+  worst 100 setup endpoints lost 12.8 ps when routed on the 7b5017b build,
   against 25.6 ps before (runs/global_route_gap.rst). Open: the estimate of
   the clock nets, which sets the remaining spread.
-- Hold before routing, closed: 2,660 hold buffers before routing (5,384
-  before the fixes), and one routed hold miss, which the ECO mended with
-  one swap.
-- ECO timing: the ECO session agrees with sign-off within 0.01 ps on SS
-  setup (12.07 ps) and FF hold (0.81 ps). The final stage's own extraction
-  read 1.6 ps less setup, because the global route's fitted via
-  resistances stayed in the database. 7a59084 puts the platform's values
-  back; a probe on the final database then read sign-off's figures, but no
-  build has the change yet.
+- Hold before routing: 2,853 hold buffers before routing (5,384 before the
+  fixes), and one routed hold miss, which the ECO mended with one swap.
+- ECO timing: the ECO session, the final stage and sign-off agree to
+  0.1 ps (setup +10.6 ps, hold +0.3 ps).
 - Clock tree constants, the scan chain rule, the SLVT count and the layout
   picture are closed.
-- Detailed routing converged in five iterations (26,239 violations after
-  the first). Its pin-access cause is not fixed: keeping five pin-dense
-  masters out of synthesis took 18% off the first iteration's violations
-  but cost 2.3% of cell area and 17 ps of setup at global route (dev3), so
-  it is not adopted, and `-droute_end_iter 10` stays as a bound on a run
-  that does not converge.
+- Detailed routing converged in six iterations (19,497 violations after
+  the first, 1 h 21 min). Its pin-access cause is not fixed, and
+  `-droute_end_iter 10` stays as a bound on a run that does not converge.
 
 Known weaknesses, stated in runs/ and doc/verification.rst:
 
-- The slew miss (above). Global route's estimate of slew is poor on nets
-  of more than 24 loads (up to 1.63 times low), and the bound of 24 loads
-  comes from one build's measurement.
-- In the build of 7b5017b, the final stage, the clock report and the SPEF
-  views extracted with the fitted via resistances of global route, 3% above
-  the platform's values, which sign-off and the ECO use (fixed in 7a59084,
-  not yet built).
+- Margins after routing are thin: FF hold +0.33 ps, and routed setup
+  needed the ECO's swaps.
+- The fanout bound of 24 loads and the 18% slew margin rest on the ratios
+  of one build. In the release build one net came out 1.25 times its
+  estimate, above the 1.21 the margin was derived from, and stayed 22.8 ps
+  under the limit.
 - The global-route estimate still misses the clock arrivals by branch: the
   routed clock nets are 19% lighter. The 10 ps hold margin at global route
   is not derived, and the ECO's hold step stays as the last repair.
@@ -156,6 +147,6 @@ what Debian packages.
 - doc/interface.rst: ports, registers and list derivation, enough to verify from
 - doc/design_review.rst: the review findings and the test or run for each
 - doc/integration.rst: the notes for chip integration and top-level timing
-- doc/release_notes.rst: the draft notes of release 1.0
+- doc/release_notes.rst: the notes of release 1.0
 - doc/verification.rst: the testbench, coverage, mutants and the project's own checks
 - runs/: the run table and the records of the runs that decided something

@@ -19,6 +19,16 @@ signoff`` (``make check-views`` among them). The flat timing of the views,
 their comparison with sign-off's extraction and the read-back of the GDS were
 run on the views of that build in a scratch folder.
 
+The views delivered with release 1.0 come from a rebuild of 6e5682f (no flow
+or sign-off input changed after d45fe39) in a clean clone on a replaced
+machine, since the first build's folder was lost. Its sign-off wrote the same
+20 figures, its release sign-off passed, its LEF abstract and bump map have
+the same sums as those of the earlier 7b5017b build, and ``make liberty-arcs``
+held its models within 1.6 ps of the block, the same largest difference as on
+the first build's models (Guttera-MRG release 1.0 notes,
+"Views"). The flat timing, SPEF comparison and GDS read-back were not run
+again on the rebuild's views.
+
 Outline and placement
 ---------------------
 
@@ -677,7 +687,11 @@ Known limits, estimates and open items
 
 - Sign-off of this build was SIGNOFF PASS. Timing was met at every corner in
   both modes, at +10.59 ps of set-up at SS and +0.33 ps of hold at FF, so the
-  fast hold margin is thin. No pin was over the
+  fast hold margin is thin. The sign-off command's help on closing
+  (``signoff help closing``, section "asap7, at 20,000 cells and more")
+  reports hold inside a block 4 to 6 ps worse in flat timing at a top than in
+  the block alone. The block keeps no such margin: time it flat at FF, with
+  its netlist and SPEF, before the chip's sign-off. No pin was over the
   specification's slew limit of 320 ps, and the worst read 297.2 ps at SS, on
   ``net7573``.
 - The abstract obstructs the monitor keep-out on M1 to M7, so the monitor

@@ -1,85 +1,118 @@
-Guttera-MRG release 1.0 notes (draft)
-=====================================
+Guttera-MRG release 1.0 notes
+=============================
 
 Release 1.0 hands Guttera-MRG to chip integration as a routed hard macro in
-ASAP7, with the views that the integration notes (Guttera-MRG integration
-notes) describe. This is a draft: release 1.0 has not been made, and the
-block is not signed off. The latest clean build, the clean-clone ``make
-signoff`` of 7b5017b, failed sign-off on one check (scan-enable slew, below).
-Every figure and sum below is from that build and says so. They are to be
-replaced by those of the build that release 1.0 is made from.
+ASAP7, signed off, with the views that the integration notes (Guttera-MRG
+integration notes) describe.
 
 Release commit
 --------------
 
-Not fixed yet. It will be the commit whose clean-clone ``make signoff``
-passes or, if the remaining miss resists three attempts, the commit of the
-best routed database, with this document and the README saying plainly that
-it is not signed off and why.
+Release 1.0 is the commit whose README and these notes name release 1.0.
+No input of the flow or of sign-off changed after 378e7da: the commits
+since then change only the README, doc/, runs/ and ``signoff/pending``
+(emptied in d45fe39, after the ECO's figures).
 
-The latest clean build was made as follows.
-
-.. list-table::
+.. list-table:: The builds behind the release
    :header-rows: 1
 
    * - item
-     - latest clean build
+     - release build
+     - rebuild
    * - build
      - ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` in a fresh clone of
-       750888b with an empty build folder, fast-forwarded to 7b5017b (which
-       changes only ``signoff/pending``) during the final stage, before
-       sign-off; the run record "Closure by class and the clean run of
-       7b5017b"
+       378e7da with an empty build folder and an empty environment,
+       fast-forwarded to d45fe39 during the final stage (run record "The
+       release build: clean run of d45fe39")
+     - ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` in a fresh clone of
+       6e5682f with an empty build folder and an empty environment, on a
+       replaced machine, alone on it (run record "The release build", section
+       "Rebuild of 6e5682f")
    * - ``6_final.odb``
-     - sha256 524a5a110340c9ee7597dc4e93d35dab0c894ad4c4da7dcddb504c8728e5a803
+     - sha256 ce16f29bc9c72e72eecf0b9ee9711d2bad7a569028e449eff3e895f0ebecf456
+     - sha256 907c42abb9b4c7726e4a904ab0721a1186b9c0dd741084df0606059ba52a2b41
    * - ``6_final.gds``
-     - sha256 4619d48e225d89a90b88b31ef97b04c884a0f3effd658f5536fe01cf39bf443f
+     - sha256 38eeb9457af7d0875e4c4015fb7e5cc63670308562c22857eed9f808b51a95c9
+     - sha256 faf9c0b383136e64b57552614a721341eeb8fd3365afda51f7fdcf6df6df37ac
    * - ``1_synth.v``
-     - sha256 af2621d0c5190f949b034115e1a8a6916bea14e0815416d7e8bc0f24b8bfe164
+     - sha256 1b7a8059ea469cb636dfbbdd01cc165a5ed63738c279d8b6693db44d68beca23
+     - sha256 2c98e740ed0311398868480b075b31697bcbc0facda87be44757dc7cbb281821;
+       with the clone's folder name put back to the release build's, the
+       release build's sum
+   * - sign-off
+     - ``SIGNOFF PASS guttera_mrg: 28 passed``, 2,722 s
+     - ``SIGNOFF PASS guttera_mrg: 27 passed``, 827 s; ``lock`` not
+       applicable, since the clone had no lock beside it; all 20 figures
+       written equal to the release build's runs/signoff.csv
+   * - release sign-off
+     - ``SIGNOFF PASS guttera_mrg: 29 passed``, record 22 of 22, 34 min 22 s
+     - ``SIGNOFF PASS guttera_mrg: 29 passed``, ``lock`` passing with the
+       lock beside the clone, record 22 of 22, 15 min 49 s
+
+The two builds are the same design, floorplan and flow. The rebuild ran on
+a replaced machine, after the build folder of the release build was lost
+with the old one, to build the views again from committed files. Every
+figure that sign-off wrote is the same in both (runs/signoff.csv did not
+change), as are the ECO's 19 setup swaps and one hold swap and the final
+stage's slack. The files' sums differ. The synthesized netlist carries the
+clone's folder in its source attributes, and is the same text once that is
+put back. Detailed routing reported other violation counts on the way
+(25,438 after iteration 0 against 19,497) and converged to 0 in the same
+six iterations, so the routed databases are not the same byte for byte,
+and their equality was judged only on the figures above. The views below
+are those of the rebuild.
 
 Sign-off run
 ------------
 
-``signoff run signoff/guttera_mrg.toml -j 8 --record`` on that build, 1,732 s:
+``signoff run signoff/guttera_mrg.toml -j 8 --record``, run by ``make
+signoff`` on the release build at d45fe39:
 
 ::
 
-    FAIL  electrical   7 of 13 items passed, 280 s
-            fail slew/func/SS: 53 pins over; worst g_lane[0].u_lane/s1_orig[126]$_DFF_P_/SE 0.3487 ns (at most 0.32), ...
-    PASS  slack        36 of 36 items passed, 284 s
-    SIGNOFF FAIL guttera_mrg (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  electrical   13 of 13 items passed, 306 s
+    PASS  slack        36 of 36 items passed, 310 s
+    PASS  drc          3 of 3 items passed, 1354 s
+    PASS  ir           2 of 2 items passed, 1355 s
+    PASS  mutants      2 of 2 items passed, 1506 s
+    PASS  clocks       16 of 16 items passed, 2710 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS guttera_mrg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The one failing check is slew over the 320 ps limit on two nets, in both
-modes. At SS, 38 scan-enable pins of ``g_lane[0]`` on ``net7454`` reach
-348.7 ps, and 15 B1 pins on ``u_motion_store/net5674`` reach 327.8 ps. It is listed in the pending list. The
-project's own checks that follow in ``make signoff``, each with its bad
-input, all passed; the step list ended ``17 passed, 1 failed``, the failure
-being sign-off's verdict.
+The checks not applicable to this block are those of an ECO (``frozen``,
+``rebuilt``), of a kit with antenna rules in the deck (``antenna``), of a
+hierarchy of partitions (``levels``) and of a fault list (``faults``). The
+project's own checks that follow in ``make signoff`` each passed and each
+rejected its bad input; the step list ended ``18 passed, 0 failed``.
 
-.. list-table:: Figures of that sign-off run
+.. list-table:: Figures of that sign-off run (``report.json``)
    :header-rows: 1
 
    * - figure
      - value
      - limit
-   * - set-up slack, ``func``, SS
-     - +12.07 ps
+   * - set-up slack, ``func``, SS / TT / FF
+     - +10.59 / +137.8 / +202.7 ps
      - 0
-   * - hold slack, FF, both modes
-     - +0.82 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +16.78 / +10.57 / +0.33 ps
      - 0
-   * - slew, SS, both modes
-     - 53 pins over: 38 scan-enable pins up to 348.7 ps, 15 B1 pins of ``u_motion_store`` up to 327.8 ps
+   * - worst slew, SS, both modes
+     - 297.2 ps on ``net7573`` (the project's slew probe on the final database)
      - 320 ps
-   * - port register skew, ``core_clk``, ``func``, SS
-     - 21.3 ps
-     - 47.15 ps
+   * - clock skew, port register skew (``core_clk``, ``func``, SS)
+     - 52.7 ps, 25.4 ps
+     - port skew 47.15 ps
    * - static drop at the workload's burst, VDD and VSS (estimate)
-     - 1.50%, 1.46%
-     - 2.4%
+     - 1.50%, 1.49% (1.87% on both at 1.25 times the power)
+     - 2.4% (3% at 1.25 times)
    * - power at the workload's burst, TT (estimate)
-     - 48.1 mW
+     - 48.3 mW, 28.3 mW of it the macros'
      -
+   * - SLVT share of the standard cells other than fill, taps and decaps
+     - 1.17% (711 of 60,791)
+     - 25%
    * - loop overhead beyond the list beats
      - 7 cycles
      - 8 cycles
@@ -94,110 +127,115 @@ Release sign-off
 ----------------
 
 ``signoff run signoff/guttera_mrg.toml --release -j 6 --out
-build/signoff_release`` on the same build, in the same clone at 7b5017b:
+build/signoff_release`` on the release build, in the same clone at d45fe39,
+34 min 22 s beside the project's own checks:
 
 ::
 
-    FAIL  electrical   7 of 13 items passed, 605 s
-            fail slew/func/SS: 53 pins over; worst g_lane[0].u_lane/s1_orig[126]$_DFF_P_/SE 0.3487 ns (at most 0.32), ...
-    PASS  slack        36 of 36 items passed, 607 s
     PASS  record       22 of 22 items passed, 0 s
-    SIGNOFF FAIL guttera_mrg (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS guttera_mrg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release bars gave the same result as the plain run, 38 min 36 s, with
-the record checked against the figures that the plain run had just
-written (22 of 22 within their 2%). Release 1.0 cannot go out of this build
-as signed off.
+The record check held the release run to the 22 figures that the plain run
+had just written, each within its 2%.
 
 Views
 -----
 
-``make views`` built the views below from the final database of that build,
-in the clone, in four calls (``-j2 NUM_CORES=2``): the first stopped because
-sign-off had not yet written the drop figures that the IR map reads, the
-second built the GDS, LEF, netlist, bump map and SPEF views and stopped
-there without an error, the third built the Liberty and SDC views, and the
-fourth, after sign-off, the drop map. A fifth call had nothing to do. ``make check-views`` passed on
-them in ``make signoff``, and ``make check-views-bad`` saw the check fail on
-each of its five planted faults.
+``make views -j2 NUM_CORES=2`` built the 17 files below from the final
+database of the rebuild, in the clone, after its sign-off, in one call of
+4 min 15 s. ``make check-views`` passed on them in ``make signoff``, and
+``make check-views-bad`` saw the check fail on each of its five planted
+faults. ``make liberty-arcs NUM_CORES=2`` then held every model to the
+block: the largest difference on the 16 figures of each of the six mode and
+corner pairs is 1.6 ps (``core_clk`` to ``list_valid`` at 3 fF, 455.4 ps in
+the ``func`` SS model against 457.0 ps in the block).
 
-.. list-table:: sha256 of the views of the latest clean build (``sha256sum``
-   in ``build/flow/views``)
+.. list-table:: sha256 of the views (``sha256sum`` in ``build/flow/views``) 
+   of the rebuild of 6e5682f
    :header-rows: 1
 
    * - file
      - sha256
    * - ``guttera_mrg.gds``
-     - 4619d48e225d89a90b88b31ef97b04c884a0f3effd658f5536fe01cf39bf443f
+     - faf9c0b383136e64b57552614a721341eeb8fd3365afda51f7fdcf6df6df37ac
    * - ``guttera_mrg.lef``
      - b1a8e5234d40f3e0896ce6cdd44db084c28a5ed795e55cdb4d29f9802e558491
    * - ``guttera_mrg.v``
-     - 28cd3de2e26d6f160da5967d50a0d9b108a5f932df8c6d4b9d5988f871d390b9
+     - c69e41f26be137080b90365a0dced0e61c648e18a25d6d0baca7c619d44d9887
    * - ``guttera_mrg_SS.spef``, ``guttera_mrg_TT.spef``,
        ``guttera_mrg_FF.spef``
-     - bbac692e642fdaa125812368eca4332b47dd91b1c523dee088a0d2c88da6915e
+     - d798d463926c8615d733dbcf92c1fadcf09235cb47420682a265a74a5a526cfc
        (one extraction under three names)
-   * - ``guttera_mrg_func_SS.lib``
-     - 43f65cd98e5c4e609130250afd7d9fae2fb3bac8dde098343f5b68e561b9074d
-   * - ``guttera_mrg_func_TT.lib``
-     - baf4e9b29ed1caf51ca1564eb2cc01579125ea86b8c1dcd7787c8b9f775d86c7
-   * - ``guttera_mrg_func_FF.lib``
-     - 418bd755f6b48448dfbe5dd27cceb0cb1af03c625bd66d9737e46316174bef89
-   * - ``guttera_mrg_shift_SS.lib``
-     - 09360351c658a0bbefadd26c99a03ad38f62fb79660cae184e95ab38de21608c
-   * - ``guttera_mrg_shift_TT.lib``
-     - 0091fb5757d5436e37f303ddff5a39790be9c6ef52befaf4b411c61ca80d5a39
-   * - ``guttera_mrg_shift_FF.lib``
-     - dfb01f1ecd72914df23eaaf843aef1081d14ee40e86c7daaf865ab9d96659784
-   * - ``guttera_mrg_func.sdc``
-     - b07528a221252d883f3e9b9f59061f65a80727eb9878135fdfa60747c34d6dc3
-   * - ``guttera_mrg_shift.sdc``
-     - 102e832b497b126bf7182cf26aa920bba408c7e7dfad93bb3ae71fb1b6afca4c
    * - ``guttera_mrg_bumps.txt``
      - 45a98ed30bb8ad69facb527ea386f74dba6d4d9c259211eeb1a95b7753cd11f0
    * - ``guttera_mrg_drop.txt``
-     - 8129930e84da8c1e70be9e5a13952c2f2a30d50b70975e1d61b8ed917a7921d6
+     - 097f9971c3da411bc94c70d9591d16c80b6ca68289f5e63f97364d7a2d85ad7d
    * - ``guttera_mrg_drop_map.png``
-     - 75ecc14884aa51d1f86bbfd3a14c2c43b01a337f6aed46fabc01bbc5469c1356
+     - 3257e574a4d2882495803759cd1938f65c4cb9aa267ba8e66adfaf60b6116880
+   * - ``guttera_mrg_func.sdc``
+     - d8041fb242f00a39c264972b8d72ed306f541ee658a9a0ae476a46a3333f1e71
+   * - ``guttera_mrg_func_FF.lib``
+     - aeda6e366f1bb7f80bdd027a652acf2426490c7a8a1dff95497c7fd31293074c
+   * - ``guttera_mrg_func_SS.lib``
+     - 05906681929dfa520f2e44a1fa15bde38ca2551bb3a121c33a4662d9ee7f8716
+   * - ``guttera_mrg_func_TT.lib``
+     - d1fe94b5665c32cd684489bb616707ee3c3ed04819cc3cdd05a2a3c0dcf21ac6
+   * - ``guttera_mrg_shift.sdc``
+     - fb0dc37673bb59967a355b47b5ab0417367ba851ecc83be8e37a93939f718db2
+   * - ``guttera_mrg_shift_FF.lib``
+     - e49ee039f68a5f0116f4dd3e88e3225d9b4dded3d3f50a0ada22fc11c2c48734
+   * - ``guttera_mrg_shift_SS.lib``
+     - 72a941ea3a1f0aecba0a91a20e7dff0451902c88b67cb543c0b53087c13fbc9a
+   * - ``guttera_mrg_shift_TT.lib``
+     - 3c3e72a2d1e216408ff9916a946bc85c19757b5edb29308e5661318230e3a3bb
 
-On the 578800d build, the sums of the SPEF files and of
-``guttera_mrg_shift_FF.lib`` were not repeatable, though their content was:
-the SPEF files carry the date of their writing, and two builds of
-``guttera_mrg_shift_FF.lib`` from the same database wrote the timing groups
-of ``scan_en`` in a different order. The GDS is the final stage's stream,
-copied, so its sum is the database's GDS sum above.
+The GDS view is the final stage's stream, copied, so its sum is the
+database GDS sum above. The SPEF files carry the date of their writing, so
+their sums differ between builds while their content does not; the same
+was seen once for ``guttera_mrg_shift_FF.lib``, which wrote the timing
+groups of ``scan_en`` in another order from the same database (578800d
+build). The three SPEF views are one extraction under three names, since
+ASAP7 has one extraction rule set and sign-off extracts its corners alike.
 
-The SPEF views of this build carry 3% more via resistance than sign-off's
-extraction (about 1.8% more resistance per net), because the global route's
-fitted via values stayed in the database. The Liberty models are timed on
-these SPEFs; how far that moves their arcs was not measured (on the same
-extraction, the final stage's worst SS setup moved by 1.6 ps). Commit 7a59084 puts the
-platform's values back before the global-route database is written; no
-build has it yet.
+Each Liberty model was written in an OpenROAD session that held only its
+own corner, from an SDC without a driving cell, on the SPEF views. ``make
+liberty-arcs`` held each model to the block's own timing in that mode and
+corner (integration notes, "Timing models"), and ``make check-views`` held
+the abstract's pins and the bump map to the final DEF; both ran on the
+views listed.
 
 Open items
 ----------
 
-- The scan-enable slew miss, listed in the pending list: a fix before
-  routing, then a clean-clone ``make signoff``, ``make views`` and
-  ``signoff run --release`` of the release commit.
 - The abstract obstructs the monitor keep-out on M1 to M7. An abstract with
   that corner open is needed to place the monitor.
-- The SRAMs have no layout in the kit and are empty cells in the GDS.
+- The SRAMs have no layout in the kit and are empty cells in the GDS. The
+  chip merges their layout from their own source.
+- No chip-level timing, drop or crossing check has been run with these
+  views.
 
 Known weaknesses
 ----------------
 
 From the run records and the verification document:
 
+- Hold at FF is +0.33 ps at sign-off, after one hold swap in the ECO, and
+  set-up after routing needed the ECO's 19 threshold swaps (routed -4.8 ps
+  on one endpoint before them). The sign-off command's help on closing
+  (``signoff help closing``, section "asap7, at 20,000 cells and more")
+  reports hold inside a block 4 to 6 ps worse in flat timing at a top than
+  in the block alone; this block keeps no such margin, so the chip should time it
+  flat at FF before tape-out.
+- The fanout bound of 24 loads and the 18% slew margin at global route rest
+  on the routed slews of one build (7b5017b). In the release build one net
+  came out 1.25 times its estimate, above the 1.21 the margin was derived
+  from, and stayed 22.8 ps under the limit.
 - The global-route estimate misses the routed clock arrivals by branch (the
-  routed clock nets are 19% lighter), so the 30 ps setup margin stands for
-  them, the 10 ps hold margin is not derived, and the ECO's hold step stays
-  as the last repair (one swap in the latest build).
-- Detailed routing's first iteration leaves about 26,000 violations, from
-  pin access inside five AO and OA masters and the scan flop. It converges
-  in five iterations, and ``-droute_end_iter 10`` only stops a run that
-  does not.
+  routed clock nets are 19% lighter), so the 10 ps hold margin at global
+  route is not derived, and the ECO's hold step stays as the last repair.
+- Detailed routing's first iteration leaves 19,497 violations, from pin
+  access inside pin-dense masters. It converges in six iterations, and
+  ``-droute_end_iter 10`` only stops a run that does not.
 - The ECO session's stale worst-slack summary after ``repair_timing`` is
   avoided by a second session, and its cause inside the timer is not known.
 - Sign-off's drc deck checks 54 of the die's 270 windows.
@@ -210,3 +248,6 @@ From the run records and the verification document:
 - The Liberty models hold each output's internal wire as the pin's
   capacitance. They match the block in OpenSTA, which counts that
   capacitance, and a timer that does not would read clock-to-output early.
+- The scan chains are 5.4% apart over both clocks: the fifteen ``core_clk``
+  chains are within 0.2% of each other, and the ``hclk`` chain, which holds
+  that whole domain, is shorter, as the plan's chain rule allows.

@@ -273,3 +273,77 @@ What failed or went unchecked
 - The run shared the machine with the development build dev5, probes, the
   views and the release sign-off, so its sign-off time is not a clean
   measure.
+
+Rebuild of 6e5682f
+------------------
+
+The build folder of the run above was lost with its machine, and with it
+the views. ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` ran again in a
+fresh clone of 6e5682f (the commits since d45fe39 change only the README,
+doc/ and runs/) with an empty build folder and an empty environment, on the
+replaced machine, with nothing else running but one CI dry run during
+synthesis and placement. It took 98 min 31 s of wall time (``time``).
+
+.. list-table:: Stage times of the rebuild, twelve threads
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+   * - synthesis
+     - 76
+   * - floorplan, power grid, scan flop swap
+     - 38
+   * - global placement
+     - 206
+   * - chain stitching and detailed placement
+     - 57
+   * - clock tree with its repair
+     - 363
+   * - global route with its repair
+     - 664
+   * - detailed route with fill
+     - 2,335
+   * - ECO (choice, hold step, apply)
+     - 296
+   * - final stage
+     - 156
+   * - sign-off (``signoff run -j 8 --record``)
+     - 827
+
+Global-route repair gave the same figures as the run above (+20.8 ps SS
+setup, +10.0 ps FF hold, 300 hold buffers). Detailed routing reported
+25,438 violations after iteration 0, then 4,869, 4,080, 166, 6 and 0, where
+the run above had 19,497, 4,329, 3,771, 160, 6 and 0, so the two routings
+are not the same byte for byte. The ECO swapped the same counts (19 cells
+for setup, then one to RVT for hold), and the final stage read:
+
+.. code-block:: text
+
+   ECO session against final, slow setup: 10.6 against 10.6 ps
+   ECO session against final, fast hold: 0.3 against 0.3 ps
+
+Sign-off ended ``SIGNOFF PASS guttera_mrg: 27 passed``, with ``lock`` not
+applicable, because the clone had no lock beside it. The 20 figures it
+wrote to runs/signoff.csv are those of the run above, digit for digit
+(setup 0.010585 ns, hold 0.000331 ns, wire 5.6937e+05 um, power 48.295 mW),
+so the file did not change. The project's own checks ended ``18 passed, 0
+failed``.
+
+The synthesized netlist's sum differs from the run above's
+(2c98e740... against 1b7a8059...), because its source attributes carry the
+clone's folder. With the folder's name put back, its sum is the run
+above's.
+
+With the lock placed beside the clone, ``signoff run
+signoff/guttera_mrg.toml --release -j 6 --out build/signoff_release`` took
+15 min 49 s:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS guttera_mrg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views -j2 NUM_CORES=2`` then built all 17 views in one call of
+4 min 15 s, and ``make liberty-arcs NUM_CORES=2`` held every model within
+1.6 ps of the block, the same largest difference as before. The views'
+sums are in the release notes.

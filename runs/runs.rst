@@ -237,3 +237,23 @@ something. The records beside this file give the details.
      - not run
      - 13,849 (56%)
      - closure.rst
+   * - release build: clean-clone ``make signoff`` of 378e7da, fast-forwarded to d45fe39 during the final stage, twelve threads
+     - 378e7da and d45fe39 (only runs/ and ``signoff/pending`` differ)
+     - sign-off: SIGNOFF PASS, 28 passed; release sign-off SIGNOFF PASS, 29 passed
+     - +10.59 (SS)
+     - 0
+     - +0.33 (FF)
+     - 0
+     - 0 after six iterations (19,497 after iteration 0)
+     - 13,849 (56%)
+     - release_build.rst
+   * - rebuild: clean-clone ``make signoff`` of 6e5682f on the replaced machine, twelve threads, then ``make views`` and the release sign-off
+     - 6e5682f (no flow or sign-off input changed after 378e7da)
+     - sign-off: SIGNOFF PASS, 27 passed (lock not applicable in the clone); release sign-off SIGNOFF PASS, 29 passed; views built
+     - +10.59 (SS)
+     - 0
+     - +0.33 (FF)
+     - 0
+     - 0 after six iterations (25,438 after iteration 0)
+     - 13,849 (56%)
+     - release_build.rst

@@ -30,7 +30,7 @@ Figures are from the release build, the clean-clone `make signoff` of d45fe39 (r
 | control outputs known after reset | every bit 0 or 1 | all seven known on the final netlist, bad input rejected | `make four-state` on the final netlist, release build |
 | scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk`; all sixteen shift | `make check-layout` and `make scan-sim`, release build |
 | clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | 57.5 ps spread and 398.3 ps insertion at SS with the final SPEF (55.0 and 301.1 ps at TT, 55.6 and 247.9 ps at FF); sign-off's port skew 25.4 ps against 47.15 ps | `make clock-report` and sign-off `clocks`, release build |
-| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all 17 files built by `make views`; `make check-views` passes (LEF pins and bump map against the DEF) and rejects its five planted faults; each Liberty model within 1.6 ps of the block on the arcs of `make liberty-arcs` | `make views` on the final database of the release build (doc/release_notes.rst) |
+| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all 17 files built by `make views`; `make check-views` passes (LEF pins and bump map against the DEF) and rejects its five planted faults; each Liberty model within 1.6 ps of the block on the arcs of `make liberty-arcs` | `make views` and `make liberty-arcs` on the final database of the rebuild of 6e5682f (doc/release_notes.rst) |
 
 ## Status
 
@@ -39,7 +39,11 @@ The clean-clone `make signoff` of d45fe39 ended `SIGNOFF PASS guttera_mrg:
 28 passed`, and every own check passed with its bad input rejected.
 `signoff run --release` on the same build gave `SIGNOFF PASS guttera_mrg: 29 passed`, with the record
 check passing 22 of 22.
-signoff/pending is empty.
+signoff/pending is empty. A rebuild of 6e5682f from a clean clone on a
+replaced machine wrote the same 20 sign-off figures (runs/signoff.csv
+unchanged), passed the release sign-off again (`29 passed`), and is the
+build that the views of release 1.0 and their sums come from
+(runs/release_build.rst, section "Rebuild of 6e5682f").
 
 The last miss, slew over the 320 ps limit on two nets of the 7b5017b build
 (a scan-enable net of 53 loads at 348.7 ps and a functional net of 45 loads
@@ -102,13 +106,14 @@ project's own layout check on a database with one fault for each of its
 checks, which it must reject, the four-state reset simulation on the
 synthesized netlist, and `signoff run --early` on the stitched database. It
 closes with a line `N passed, N failed`. A dry run on a clean clone of
-f61d89b, with an empty environment, took 20 minutes beside other runs (9
-passed, 0 failed).
+6e5682f, with an empty environment, took 10 min 11 s beside the rebuild
+(9 passed, 0 failed).
 
 `make signoff` builds the block from the checkout to GDS, runs
 `signoff run signoff/guttera_mrg.toml` in full, and then the project's own
-checks on the final database, each with its bad input. It takes about four
-hours on twelve threads (`NUM_CORES=12`) and runs outside CI. With
+checks on the final database, each with its bad input. It took 98 minutes
+on twelve threads (`NUM_CORES=12`) on an otherwise quiet machine, and 211
+minutes beside other runs, and runs outside CI. With
 `SIGNOFF_RECORD=1`, or when runs/signoff.csv is missing, sign-off writes its
 figures to runs/signoff.csv, to be committed; otherwise it holds the run to
 them.

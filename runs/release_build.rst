@@ -1,8 +1,9 @@
 The release build: clean run of d45fe39
 =======================================
 
-This is the clean-clone ``make signoff`` that release 1.0 is made from. It is
-the first clean run of the slew fix (every net held to 24 loads, an 18% slew
+This is the clean-clone ``make signoff`` whose sign-off release 1.0 rests
+on; the views of release 1.0 come from its rebuild (last section), whose
+sign-off figures are the same. It is the first clean run of the slew fix (every net held to 24 loads, an 18% slew
 margin at global route) and of the platform RC put back at the end of global
 route. Sign-off passed.
 
@@ -323,7 +324,47 @@ for setup, then one to RVT for hold), and the final stage read:
    ECO session against final, fast hold: 0.3 against 0.3 ps
 
 Sign-off ended ``SIGNOFF PASS guttera_mrg: 27 passed``, with ``lock`` not
-applicable, because the clone had no lock beside it. The 20 figures it
+applicable, because the clone had no lock beside it:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 20 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  grid         7 of 7 items passed, 35 s
+   PASS  design       14 of 14 items passed, 59 s
+   PASS  crossings    5 of 5 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 93 s
+   PASS  parasitics   3 of 3 items passed, 122 s
+   PASS  electrical   13 of 13 items passed, 122 s
+   PASS  corners      11 of 11 items passed, 123 s
+   PASS  slack        36 of 36 items passed, 123 s
+   PASS  lvs          7 of 7 items passed, 136 s
+   PASS  bench        16 of 16 items passed, 323 s
+   PASS  coverage     3 of 3 items passed, 336 s
+   PASS  macros       15 of 15 items passed, 344 s
+   PASS  rtl          7 of 7 items passed, 382 s
+   PASS  power        4 of 4 items passed, 496 s
+   PASS  routing      5 of 5 items passed, 569 s
+   PASS  gatesim      24 of 24 items passed, 612 s
+   PASS  drc          3 of 3 items passed, 617 s
+   PASS  ir           2 of 2 items passed, 623 s
+   PASS  mutants      2 of 2 items passed, 696 s
+   PASS  clocks       16 of 16 items passed, 820 s
+   PASS  constrained  19 of 19 items passed, 820 s
+   PASS  exceptions   3 of 3 items passed, 820 s
+   PASS  sdc          21 of 21 items passed, 821 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS guttera_mrg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock line, left out above, said that no lock was found beside the
+clone. The 20 figures it
 wrote to runs/signoff.csv are those of the run above, digit for digit
 (setup 0.010585 ns, hold 0.000331 ns, wire 5.6937e+05 um, power 48.295 mW),
 so the file did not change. The project's own checks ended ``18 passed, 0
@@ -346,4 +387,7 @@ signoff/guttera_mrg.toml --release -j 6 --out build/signoff_release`` took
 ``make views -j2 NUM_CORES=2`` then built all 17 views in one call of
 4 min 15 s, and ``make liberty-arcs NUM_CORES=2`` held every model within
 1.6 ps of the block, the same largest difference as before. The views'
-sums are in the release notes.
+sums are in the release notes. Drawn from the rebuild's final DEF,
+``scripts/layout_picture.py`` wrote doc/images/routed.png byte for byte as
+drawn from the release build's DEF, since it draws the placement and not the
+routing.

@@ -10,7 +10,7 @@ grid.
 
 ![Routed layout: line buffers and motion banks outlined and named, cell density shaded, keep-out and bumps marked](doc/images/routed.png)
 
-The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release build, the clean-clone `make signoff` of d45fe39; routing and the power mesh are not drawn).
+The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release build, the clean-clone `make signoff` of d45fe39; drawn again from the final DEF of the rebuild of 6e5682f, it gives the same file; routing and the power mesh are not drawn).
 
 ## Targets
 
@@ -67,13 +67,16 @@ Closure by class (runs/release_build.rst, runs/closure.rst):
 - Clock tree constants, the scan chain rule, the SLVT count and the layout
   picture are closed.
 - Detailed routing converged in six iterations (19,497 violations after
-  the first, 1 h 21 min). Its pin-access cause is not fixed, and
+  the first in the release build, 25,438 in the rebuild). Its pin-access cause is not fixed, and
   `-droute_end_iter 10` stays as a bound on a run that does not converge.
 
 Known weaknesses, stated in runs/ and doc/verification.rst:
 
 - Margins after routing are thin: FF hold +0.33 ps, and routed setup
-  needed the ECO's swaps.
+  needed the ECO's swaps. `signoff help closing` (section "asap7, at
+  20,000 cells and more") reports hold inside a block 4 to 6 ps worse in
+  flat timing at a top than alone; the block keeps no such margin, and
+  doc/integration.rst asks for flat timing at FF at the chip.
 - The fanout bound of 24 loads and the 18% slew margin rest on the ratios
   of one build. In the release build one net came out 1.25 times its
   estimate, above the 1.21 the margin was derived from, and stayed 22.8 ps
@@ -106,14 +109,15 @@ project's own layout check on a database with one fault for each of its
 checks, which it must reject, the four-state reset simulation on the
 synthesized netlist, and `signoff run --early` on the stitched database. It
 closes with a line `N passed, N failed`. A dry run on a clean clone of
-6e5682f, with an empty environment, took 10 min 11 s beside the rebuild
-(9 passed, 0 failed).
+35930c7, with an empty environment and nothing else running, took 11 min
+11 s (9 passed, 0 failed).
 
 `make signoff` builds the block from the checkout to GDS, runs
 `signoff run signoff/guttera_mrg.toml` in full, and then the project's own
-checks on the final database, each with its bad input. It took 98 minutes
-on twelve threads (`NUM_CORES=12`) on an otherwise quiet machine, and 211
-minutes beside other runs, and runs outside CI. With
+checks on the final database, each with its bad input. On twelve threads
+(`NUM_CORES=12`) it took 98 min 31 s for the rebuild of 6e5682f, beside
+one CI dry run during its first stages, and 211 min 2 s for the release
+build of d45fe39, beside development runs; it runs outside CI. With
 `SIGNOFF_RECORD=1`, or when runs/signoff.csv is missing, sign-off writes its
 figures to runs/signoff.csv, to be committed; otherwise it holds the run to
 them.

@@ -108,9 +108,9 @@ as the layout, so that the outline goal is judged. It then runs the
 project's own layout check on a database with one fault for each of its
 checks, which it must reject, the four-state reset simulation on the
 synthesized netlist, and `signoff run --early` on the stitched database. It
-closes with a line `N passed, N failed`. A dry run on a clean clone of
-35930c7, with an empty environment and nothing else running, took 11 min
-11 s (9 passed, 0 failed).
+closes with a line `N passed, N failed`. Dry runs on clean clones with
+an empty environment and nothing else running took 11 min 11 s for
+35930c7 and 11 min 9 s for b225f3f (9 passed, 0 failed, each).
 
 `make signoff` builds the block from the checkout to GDS, runs
 `signoff run signoff/guttera_mrg.toml` in full, and then the project's own

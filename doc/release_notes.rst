@@ -135,15 +135,17 @@ build/signoff_release`` on the release build, in the same clone at d45fe39,
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS guttera_mrg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The record check held the release run to the 22 figures that the plain run
-had just written, each within its 2%.
+The record check passed its 22 items against the 20 figures that the plain
+run had just written to runs/signoff.csv; the check holds the main figures
+within 2% of that file.
 
 Views
 -----
 
-``make views -j2 NUM_CORES=2`` built the 17 files below from the final
+``make views -j2 NUM_CORES=2`` completed the 17 files below from the final
 database of the rebuild, in the clone, after its sign-off, in one call of
-4 min 15 s. ``make check-views`` passed on them in ``make signoff``, and
+4 min 15 s; the abstract and the bump map had already been built by ``make
+check-views`` within ``make signoff``, which passed on them, and
 ``make check-views-bad`` saw the check fail on each of its five planted
 faults. ``make liberty-arcs NUM_CORES=2`` then held every model to the
 block: the largest difference on the 16 figures of each of the six mode and
@@ -191,7 +193,7 @@ the ``func`` SS model against 457.0 ps in the block).
 
 The GDS view is the final stage's stream, copied, so its sum is the
 database GDS sum above. The SPEF files carry the date of their writing, so
-their sums differ between builds while their content does not; the same
+their sums differ between any two writings; the same
 was seen once for ``guttera_mrg_shift_FF.lib``, which wrote the timing
 groups of ``scan_en`` in another order from the same database (578800d
 build). The three SPEF views are one extraction under three names, since
@@ -213,6 +215,9 @@ Open items
   chip merges their layout from their own source.
 - No chip-level timing, drop or crossing check has been run with these
   views.
+- The flat timing of the views, their SPEF comparison with sign-off's
+  extraction and the GDS read-back were run on the release build's views
+  and not again on the rebuild's, which these notes list.
 
 Known weaknesses
 ----------------
@@ -233,8 +238,9 @@ From the run records and the verification document:
 - The global-route estimate misses the routed clock arrivals by branch (the
   routed clock nets are 19% lighter), so the 10 ps hold margin at global
   route is not derived, and the ECO's hold step stays as the last repair.
-- Detailed routing's first iteration leaves 19,497 violations, from pin
-  access inside pin-dense masters. It converges in six iterations, and
+- Detailed routing's first iteration leaves 19,497 violations in the
+  release build and 25,438 in the rebuild, from pin access inside pin-dense
+  masters. It converges in six iterations, and
   ``-droute_end_iter 10`` only stops a run that does not.
 - The ECO session's stale worst-slack summary after ``repair_timing`` is
   avoided by a second session, and its cause inside the timer is not known.

@@ -260,8 +260,9 @@ build/signoff_release`` on the same build, in the same clone at d45fe39,
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS guttera_mrg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The record check held the release run to the 22 figures that the plain run
-had just written, each within its 2%.
+The record check passed its 22 items against the 20 figures that the plain
+run had just written to runs/signoff.csv; the check holds the main figures
+within 2% of that file.
 
 What failed or went unchecked
 -----------------------------
@@ -364,7 +365,7 @@ applicable, because the clone had no lock beside it:
    SIGNOFF PASS guttera_mrg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The lock line, left out above, said that no lock was found beside the
-clone. The 20 figures it
+clone. The 20 figures that sign-off
 wrote to runs/signoff.csv are those of the run above, digit for digit
 (setup 0.010585 ns, hold 0.000331 ns, wire 5.6937e+05 um, power 48.295 mW),
 so the file did not change. The project's own checks ended ``18 passed, 0
@@ -384,8 +385,9 @@ signoff/guttera_mrg.toml --release -j 6 --out build/signoff_release`` took
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS guttera_mrg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``make views -j2 NUM_CORES=2`` then built all 17 views in one call of
-4 min 15 s, and ``make liberty-arcs NUM_CORES=2`` held every model within
+``make views -j2 NUM_CORES=2`` then completed the 17 views in one call of
+4 min 15 s (the abstract and the bump map had been built by ``make
+check-views`` within ``make signoff``), and ``make liberty-arcs NUM_CORES=2`` held every model within
 1.6 ps of the block, the same largest difference as before. The views'
 sums are in the release notes. Drawn from the rebuild's final DEF,
 ``scripts/layout_picture.py`` wrote doc/images/routed.png byte for byte as

@@ -67,8 +67,9 @@ Closure by class (runs/release_build.rst, runs/closure.rst):
 - Clock tree constants, the scan chain rule, the SLVT count and the layout
   picture are closed.
 - Detailed routing converged in six iterations (19,497 violations after
-  the first in the release build, 25,438 in the rebuild). Its pin-access cause is not fixed, and
-  `-droute_end_iter 10` stays as a bound on a run that does not converge.
+  the first in the release build, 25,438 in the rebuild). Its pin-access
+  cause is not fixed, so class 5 stays open, and `-droute_end_iter 10`
+  stays to stop a run that would not converge.
 
 Known weaknesses, stated in runs/ and doc/verification.rst:
 
@@ -86,7 +87,13 @@ Known weaknesses, stated in runs/ and doc/verification.rst:
   is not derived, and the ECO's hold step stays as the last repair.
 - The ECO session's stale worst-slack summary after `repair_timing` is
   avoided by a second session, and its cause inside the timer is not known.
-- About 1,150 hold buffers remain on scan links.
+- About 1,150 hold buffers remain on scan links (1,153 in the global-route
+  database of dev2, 08da573, runs/hold_buffers.rst); the release build's
+  hold buffers were counted (2,853) but not classed by source.
+- The flat timing of the views, their SPEF comparison with sign-off's
+  extraction and the GDS read-back were run on the release build's views,
+  not again on the rebuild's, which release 1.0 delivers
+  (doc/integration.rst).
 - The LEF abstract obstructs M1 to M7 over the monitor keep-out too
   (doc/integration.rst, open items).
 - Sign-off's drc deck checks 54 of the die's 270 windows.

@@ -146,6 +146,36 @@ final: $(FINAL_VIEWS)
 $(FINAL_VIEWS) &: $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(SETUP)
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
+# HOLD ECO
+# Release 1.1 leaves the release 1.0 database as built and adds hold buffers on it: placed between the locked start
+# cells, routed incrementally, and written out again as the final views of the ECO.
+HOLD_ECO_VIEWS = $(addprefix $(FLOW_BUILD)/7_final.,odb def v gds spef)
+
+.PHONY: hold-eco hold-eco-final hold-endpoints
+
+hold-eco: $(FLOW_BUILD)/7_1_hold_eco.odb
+
+$(FLOW_BUILD)/7_1_hold_eco.odb: $(FINAL_VIEWS) eco/hold.tcl flow/eco_guard.tcl $(SETUP)
+	$(call stage,7_1_hold_eco,$(OPENROAD) eco/hold.tcl)
+
+hold-eco-final: $(HOLD_ECO_VIEWS)
+
+$(HOLD_ECO_VIEWS) &: $(FLOW_BUILD)/7_1_hold_eco.odb eco/final.tcl $(SETUP)
+	$(call stage,7_final,$(OPENROAD) eco/final.tcl)
+
+# Lists every endpoint under BELOW_PS of fast-corner hold in one mode, timed as sign-off times it, by class and with
+# the slow-corner setup slack on its path. It judges nothing.
+HOLD_DB ?= $(FLOW_BUILD)/7_final
+BELOW_PS ?= 6
+hold-endpoints:
+	@mkdir -p $(FLOW_BUILD)/logs
+	for mode in func shift; do \
+		log=$(FLOW_BUILD)/logs/hold_endpoints_$$(basename $(HOLD_DB))_$$mode.log; \
+		DB=$(HOLD_DB).odb SPEF=$(HOLD_DB).spef MODE=$$mode BELOW_PS=$(BELOW_PS) $(OPENROAD) scripts/hold_endpoints.tcl \
+			> $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+		sed -n '/^HOLD ENDPOINTS/,$$p' $$log; \
+	done
+
 # INTEGRATION VIEWS
 # Each view is written from the final database into one folder. Each timing model takes a session of its own, one
 # mode at one corner, so that any number of them run side by side.
@@ -158,11 +188,15 @@ VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/guttera_mrg_%.spef)
 VIEW_IR = $(VIEWS_DIR)/guttera_mrg_drop_map.png $(VIEWS_DIR)/guttera_mrg_drop.txt
 VIEW_SETUP = flow/views.tcl flow/setup.tcl
 
+# Release 1.1 delivers the views of the hold ECO's final database. Release 1.0's come from its own commit.
+FINAL ?= 7_final
+export DATABASE = $(FINAL).odb
+
 # The outline is fixed. check-views holds the bump map to the final DEF, which catches a database of another size.
 DIE_SIZE = 178.2 142.56
 
 # The drop map is drawn from the voltages of sign-off's ir check, which are written to its own output folder.
-SIGNOFF_IR ?= build/signoff/guttera_mrg/ir
+SIGNOFF_IR ?= build/signoff/guttera_mrg_hold_eco/ir
 DROP_TITLE = Static IR drop at the workload's burst from sign-off ir, an estimate: specified macro power, typical \
 	macro views
 
@@ -189,18 +223,18 @@ views-ir: $(VIEW_IR)
 
 # The final stage streams the GDS with the platform's layer map. The SRAMs have no layout in the kit and stay empty
 # cells.
-$(VIEWS_DIR)/guttera_mrg.gds: $(FLOW_BUILD)/6_final.gds
+$(VIEWS_DIR)/guttera_mrg.gds: $(FLOW_BUILD)/$(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/guttera_mrg.v: $(FLOW_BUILD)/6_final.v
+$(VIEWS_DIR)/guttera_mrg.v: $(FLOW_BUILD)/$(FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/guttera_mrg.lef: $(FLOW_BUILD)/6_final.odb $(VIEW_SETUP)
+$(VIEWS_DIR)/guttera_mrg.lef: $(FLOW_BUILD)/$(FINAL).odb $(VIEW_SETUP)
 	$(call stage,views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
 
-$(VIEW_SPEFS) &: $(FLOW_BUILD)/6_final.odb $(VIEW_SETUP)
+$(VIEW_SPEFS) &: $(FLOW_BUILD)/$(FINAL).odb $(VIEW_SETUP)
 	$(call stage,views_spef,VIEW=spef $(OPENROAD) flow/views.tcl)
 
 # The SPEF views are read by the timing models and the SDC, so that all views share one extraction.
@@ -214,30 +248,34 @@ $(VIEWS_DIR)/guttera_mrg_bumps.txt: flow/bumps.py
 	@mkdir -p $(@D)
 	python3 flow/bumps.py $(DIE_SIZE) --format table > $@.part && mv $@.part $@
 
-$(VIEW_IR) &: $(SIGNOFF_IR)/VDD.voltage.csv $(SIGNOFF_IR)/VSS.voltage.csv $(FLOW_BUILD)/6_final_ir_summary.txt \
+$(VIEW_IR) &: $(SIGNOFF_IR)/VDD.voltage.csv $(SIGNOFF_IR)/VSS.voltage.csv $(FLOW_BUILD)/$(FINAL)_ir_summary.txt \
 		flow/drop_map.py
 	@mkdir -p $(@D)
-	python3 flow/drop_map.py $(SIGNOFF_IR) --summary $(FLOW_BUILD)/6_final_ir_summary.txt --voltages $(SIGNOFF_IR) \
+	python3 flow/drop_map.py $(SIGNOFF_IR) --summary $(FLOW_BUILD)/$(FINAL)_ir_summary.txt --voltages $(SIGNOFF_IR) \
 		--out $(VIEWS_DIR)/guttera_mrg_drop_map.png --report $(VIEWS_DIR)/guttera_mrg_drop.txt --title "$(DROP_TITLE)"
 
-# The abstract's pins must match the final DEF in side, layer and box, and the bump map its M9 supply pins.
-CHECK_VIEWS = python3 scripts/check_views.py --def $(FLOW_BUILD)/6_final.def --lef $(VIEWS_DIR)/guttera_mrg.lef \
+# The abstract's pins must match the final DEF in side, layer and box, its obstructions must leave the DEF's monitor
+# keep-out open on M1 to M7, and the bump map must match its M9 supply pins.
+CHECK_VIEWS = python3 scripts/check_views.py --def $(FLOW_BUILD)/$(FINAL).def --lef $(VIEWS_DIR)/guttera_mrg.lef \
 	--bumps $(VIEWS_DIR)/guttera_mrg_bumps.txt
 
 check-views: $(VIEWS_DIR)/guttera_mrg.lef $(VIEWS_DIR)/guttera_mrg_bumps.txt
 	$(CHECK_VIEWS)
 
-# The check must reject copies with list_valid on the west edge, cmd_valid on M5, no M3 obstruction, bump B2 on
-# VSS and bump C1 missing, and name each fault.
+# The check must reject copies with list_valid on the west edge, cmd_valid on M5, M1 to M7 obstructed over the
+# monitor keep-out as in release 1.0, no M3 obstruction, bump B2 on VSS and bump C1 missing, and name each fault.
 check-views-bad: $(VIEWS_DIR)/guttera_mrg.lef $(VIEWS_DIR)/guttera_mrg_bumps.txt
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(CHECK_VIEWS) --break $(FLOW_BUILD)/check_views_bad > $(FLOW_BUILD)/logs/check_views_bad.txt 2>&1; \
 	status=$$?; cat $(FLOW_BUILD)/logs/check_views_bad.txt; \
 	test $$status -eq 1 && \
-	test "$$(tail -n 1 $(FLOW_BUILD)/logs/check_views_bad.txt)" = "VIEWS CHECK FAILED: 3 of 5 checks" && \
+	test "$$(tail -n 1 $(FLOW_BUILD)/logs/check_views_bad.txt)" = "VIEWS CHECK FAILED: 4 of 6 checks" && \
 	grep -q '^     list_valid: LEF west edge, M6' $(FLOW_BUILD)/logs/check_views_bad.txt && \
 	grep -q '^     cmd_valid: LEF east edge, M5' $(FLOW_BUILD)/logs/check_views_bad.txt && \
-	grep -q '^     the M3 obstruction covers 0.0% of the outline' $(FLOW_BUILD)/logs/check_views_bad.txt && \
+	grep -q '^     the M3 obstruction covers 0.0% of the outline outside the keep-out$$' \
+		$(FLOW_BUILD)/logs/check_views_bad.txt && \
+	test "$$(grep -c '^     the M[1-7] obstruction covers 100.0% of the keep-out (0.000, 122.560) to (20.000, 142.560)' \
+		$(FLOW_BUILD)/logs/check_views_bad.txt)" -eq 6 && \
 	grep -q '^     bump B2 (VSS at 75.000, 75.000) has no VSS pin box' $(FLOW_BUILD)/logs/check_views_bad.txt && \
 	grep -q '^     7 DEF VDD pin boxes spanning (16.750, 116.750) to (33.250, 133.250) lie in the pad of no VDD bump' \
 		$(FLOW_BUILD)/logs/check_views_bad.txt
@@ -251,6 +289,90 @@ liberty-arcs: $(VIEW_LIBS) $(VIEWS_DIR)/guttera_mrg.lef
 		MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/liberty_arcs.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 		sed -n '/^Liberty model against/,$$p' $$log; \
 	done; done
+
+# VIEW CHECKS
+# The netlist, SPEF and SDC views timed flat in OpenSTA, one mode at one corner a session. A session fails on a
+# missing file, a warning of the SDC, a loaded net without parasitics, an unconstrained endpoint or a negative slack,
+# and counts the hold endpoints under HOLD_BELOW_PS.
+STA = sta -no_init -threads $(NUM_CORES) -exit
+HOLD_BELOW_PS ?= 6
+FLAT_TIMING = HOLD_BELOW_PS=$(HOLD_BELOW_PS) $(STA) scripts/flat_timing.tcl
+FLAT_VIEWS = $(VIEWS_DIR)/guttera_mrg.v $(VIEW_SPEFS) $(VIEW_SDCS)
+FLAT_BAD = $(FLOW_BUILD)/flat_timing_bad
+
+# The SS SPEF view against sign-off's own extraction of the same layout
+SIGNOFF_SPEF ?= build/signoff/guttera_mrg_hold_eco/parasitics/SS.spef
+SPEF_COMPARE = python3 scripts/spef_compare.py $(VIEWS_DIR)/guttera_mrg_SS.spef $(SIGNOFF_SPEF)
+
+# The GDS view read back in KLayout against the final DEF
+gds_readback = klayout -zz -rd options="--gds $(VIEWS_DIR)/guttera_mrg.gds --def $(FLOW_BUILD)/$(FINAL).def $(1)" \
+	-r scripts/gds_readback.py
+
+.PHONY: flat-timing flat-timing-bad spef-compare spef-compare-bad gds-readback gds-readback-bad
+
+flat-timing: $(FLAT_VIEWS)
+	@mkdir -p $(FLOW_BUILD)/logs
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		log=$(FLOW_BUILD)/logs/flat_timing_$${mode}_$$corner.log; \
+		VIEWS=$(VIEWS_DIR) MODE=$$mode CORNER=$$corner $(FLAT_TIMING) > $$log 2>&1 || status=1; \
+		if grep -q '^Flat timing of' $$log; then sed -n '/^Flat timing of/,$$p' $$log; else tail -n 20 $$log; fi; \
+	done; done; \
+	exit $$status
+
+# The check must reject an FF SPEF view cut to its first thousand nets, on its unannotated nets alone.
+flat-timing-bad: $(FLAT_VIEWS)
+	@mkdir -p $(FLAT_BAD) $(FLOW_BUILD)/logs
+	ln -sf $(VIEWS_DIR)/guttera_mrg.v $(VIEWS_DIR)/guttera_mrg_func.sdc $(FLAT_BAD)/
+	awk '/^\*D_NET/ && ++nets > 1000 {exit} {print}' $(VIEWS_DIR)/guttera_mrg_FF.spef > $(FLAT_BAD)/guttera_mrg_FF.spef
+	VIEWS=$(FLAT_BAD) MODE=func CORNER=FF $(FLAT_TIMING) > $(FLOW_BUILD)/logs/flat_timing_bad.txt 2>&1; \
+	status=$$?; sed -n '/^Flat timing of/,$$p' $(FLOW_BUILD)/logs/flat_timing_bad.txt; \
+	test $$status -eq 1 && \
+	grep -q '^PASS netlist ' $(FLOW_BUILD)/logs/flat_timing_bad.txt && \
+	grep -q '^PASS SDC ' $(FLOW_BUILD)/logs/flat_timing_bad.txt && \
+	grep -q '^FAIL parasitics: [0-9]* drivers of loaded nets have no or partial parasitics' \
+		$(FLOW_BUILD)/logs/flat_timing_bad.txt && \
+	test "$$(tail -n 1 $(FLOW_BUILD)/logs/flat_timing_bad.txt)" = \
+		"FLAT TIMING FAIL func FF: faulty inputs, no slack read"
+
+spef-compare: $(VIEWS_DIR)/guttera_mrg_SS.spef
+	$(SPEF_COMPARE)
+
+# The comparison must reject a copy of sign-off's extraction with one net's capacitance scaled by 1.1 and another
+# net left out, and name both nets.
+spef-compare-bad: $(VIEWS_DIR)/guttera_mrg_SS.spef
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(SPEF_COMPARE) --plant $(FLOW_BUILD)/spef_compare_bad > $(FLOW_BUILD)/logs/spef_compare_bad.txt 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/logs/spef_compare_bad.txt; \
+	set -- $$(sed -n 's/^Planted in .*: capacitance of \(.*\) times 1\.1, \(.*\) left out$$/\1 \2/p' \
+		$(FLOW_BUILD)/logs/spef_compare_bad.txt); \
+	verdict=$$(tail -n 1 $(FLOW_BUILD)/logs/spef_compare_bad.txt); \
+	test $$status -eq 1 && test $$# -eq 2 && \
+	echo "$$verdict" | grep -q '^SPEF COMPARE FAIL: C of 1 net and R of 0 nets beyond ' && \
+	echo "$$verdict" | grep -qF ', 1 net only in guttera_mrg_SS.spef, 0 nets only in ' && \
+	echo "$$verdict" | grep -qF "C of $$1 differs" && \
+	echo "$$verdict" | grep -qF "$$2 only in guttera_mrg_SS.spef"
+
+gds-readback: $(VIEWS_DIR)/guttera_mrg.gds
+	$(call gds_readback)
+
+# The check must reject a copy with one logic cell instance deleted, naming the instance and its master, and a copy
+# with the top cell renamed.
+gds-readback-bad: $(VIEWS_DIR)/guttera_mrg.gds
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(call gds_readback,--plant $(FLOW_BUILD)/gds_readback_bad --fault instance) \
+		> $(FLOW_BUILD)/logs/gds_readback_bad_instance.txt 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/logs/gds_readback_bad_instance.txt; \
+	set -- $$(sed -n 's/^Planted in .*: instance \(.*\) of \(.*\) at .* deleted$$/\1 \2/p' \
+		$(FLOW_BUILD)/logs/gds_readback_bad_instance.txt); \
+	test $$status -eq 1 && test $$# -eq 2 && \
+	tail -n 1 $(FLOW_BUILD)/logs/gds_readback_bad_instance.txt | \
+		grep -qF "GDS READBACK FAIL: instances: $$2: " && \
+	tail -n 1 $(FLOW_BUILD)/logs/gds_readback_bad_instance.txt | grep -qF ", $$1 not in the GDS"
+	$(call gds_readback,--plant $(FLOW_BUILD)/gds_readback_bad --fault top) \
+		> $(FLOW_BUILD)/logs/gds_readback_bad_top.txt 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/logs/gds_readback_bad_top.txt; \
+	test $$status -eq 1 && test "$$(tail -n 1 $(FLOW_BUILD)/logs/gds_readback_bad_top.txt)" = \
+		"GDS READBACK FAIL: top cell: the top cell is guttera_mrg_renamed, not guttera_mrg"
 
 # POWER GRID ESTIMATE
 ir-estimate: $(FLOW_BUILD)/3_3_place.odb flow/ir_estimate.tcl flow/drop_map.py
@@ -304,7 +426,7 @@ scan-sim-bad:
 # CLOCK TREE AND THRESHOLD FLAVOURS
 # The limits hold at SS: the spread of register clock arrivals, the latest clock pin, and the SRAM clock pins'
 # distance from the mean register arrival.
-DB ?= $(FLOW_BUILD)/6_final.odb
+DB ?= $(FLOW_BUILD)/$(FINAL).odb
 SPEF ?=
 CORNER ?= SS
 MAX_SKEW_PS ?= 100
@@ -421,5 +543,5 @@ bench:
 # Builds the block to GDS from the checkout, then runs the sign-off command in full and the project's own checks on
 # the final database. Every check runs, and the target fails if any of them failed.
 .PHONY: signoff
-signoff: final
+signoff: final hold-eco-final
 	bash scripts/signoff_steps.sh

@@ -30,12 +30,63 @@ switch $view {
 
     # OBSTRUCTIONS
     # The writer's own obstructions leave a strip along the south edge open, add the implant layers, and cover the
-    # supply pins on M9. They are replaced: M1 to M8 are obstructed over the whole outline, the monitor keep-out
-    # included, and M9 everywhere except on the supply pins' own boxes, so the top level reaches the pads and
-    # nothing else.
+    # supply pins on M9. They are replaced: M1 to M7 are obstructed over the outline but the monitor keep-out, M8
+    # over the whole outline, and M9 everywhere except on the supply pins' own boxes, so the top level reaches the
+    # pads and the keep-out and nothing else. M8 and M9 stay closed over the keep-out, as the block's mesh crosses it
+    # on both.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
+
+    # MONITOR KEEP-OUT
+    # The keep-out is the hard placement blockage with a routing blockage of the same box on each of M1 to M7.
+    set kept_out {M1 M2 M3 M4 M5 M6 M7}
+    set keepouts {}
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft] || [$blockage getMaxDensity] > 0 || [$blockage getInstance] ne "NULL"} continue
+      set box [$blockage getBBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set layers {}
+      foreach obstruction [$block getObstructions] {
+        set shape [$obstruction getBBox]
+        if {[$obstruction getInstance] eq "NULL"
+            && [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $corners} {
+          lappend layers [[$shape getTechLayer] getName]
+        }
+      }
+      set complete 1
+      foreach layer $kept_out {
+        if {$layer ni $layers} {
+          set complete 0
+        }
+      }
+      if {$complete} {
+        lappend keepouts $corners
+      }
+    }
+    if {[llength $keepouts] != 1} {
+      error "$database has [llength $keepouts] hard placement blockages with routing blockages of the same box on\
+        M1 to M7, not the one of the monitor keep-out"
+    }
+    lassign [lindex $keepouts 0] keep_x1 keep_y1 keep_x2 keep_y2
+    if {$keep_x1 < [$die xMin] || $keep_y1 < [$die yMin] || $keep_x2 > [$die xMax] || $keep_y2 > [$die yMax]} {
+      error "the monitor keep-out [um $keep_x1] [um $keep_y1] [um $keep_x2] [um $keep_y2] is not inside the die"
+    }
+    set keepout "[um $keep_x1] [um $keep_y1] [um $keep_x2] [um $keep_y2]"
+
+    # The outline but the keep-out: the bands south and north of it, and the pieces west and east of it
+    set around_keepout ""
+    foreach {x1 y1 x2 y2} [list \
+        [$die xMin] [$die yMin] [$die xMax] $keep_y1 \
+        [$die xMin] $keep_y2 [$die xMax] [$die yMax] \
+        [$die xMin] $keep_y1 $keep_x1 $keep_y2 \
+        $keep_x2 $keep_y1 [$die xMax] $keep_y2] {
+      if {$x1 < $x2 && $y1 < $y2} {
+        append around_keepout "      RECT [um $x1] [um $y1] [um $x2] [um $y2] ;\n"
+      }
+    }
+
+    # SUPPLY PINS
     set holes {}
     foreach bterm [$block getBTerms] {
       if {[$bterm getSigType] ni {POWER GROUND}} continue
@@ -89,9 +140,10 @@ switch $view {
 
     set outline "[um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
     set obstructions "  OBS\n"
-    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
-      append obstructions "    LAYER $layer ;\n      RECT $outline ;\n"
+    foreach layer $kept_out {
+      append obstructions "    LAYER $layer ;\n$around_keepout"
     }
+    append obstructions "    LAYER M8 ;\n      RECT $outline ;\n"
     append obstructions "    LAYER M9 ;\n"
     set count 0
     foreach band $bands {
@@ -108,7 +160,9 @@ switch $view {
       error "$lef has no obstruction section to replace"
     }
     write_file $lef $text
-    puts "Abstract: M1 to M8 obstructed over $outline um, M9 in $count boxes around [llength $holes] supply pin boxes"
+    puts "Abstract: M1 to M7 obstructed over $outline um but the keep-out $keepout um, in\
+      [regexp -all {RECT} $around_keepout] boxes each, M8 over the outline, M9 in $count boxes around [llength $holes]\
+      supply pin boxes"
   }
 
   spef {

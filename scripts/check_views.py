@@ -6,7 +6,8 @@ import sys
 import traceback
 
 SUPPLIES = ("VDD", "VSS")
-OBSTRUCTED = [f"M{index}" for index in range(1, 9)]
+KEPT_OUT = [f"M{index}" for index in range(1, 8)]
+MESH_LAYER = "M8"
 PAD_LAYER = "M9"
 TOLERANCE = 0.0005  # um, half the database unit
 
@@ -39,6 +40,14 @@ def inside(box, outer):
 
 def overlaps(a, b):
     return a[0] < b[2] - TOLERANCE and a[2] > b[0] + TOLERANCE and a[1] < b[3] - TOLERANCE and a[3] > b[1] + TOLERANCE
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def clip(box, outer):
+    return (max(box[0], outer[0]), max(box[1], outer[1]), min(box[2], outer[2]), min(box[3], outer[3]))
 
 
 def text(box):
@@ -74,14 +83,16 @@ def union_area(boxes):
 
 
 # DEF
-# The die area and the pins, each with its direction and its boxes in um. Only unrotated pins are read, as the flow
-# writes them, and anything else stops the check.
+# The die area, the pins, each with its direction and its boxes in um, and the monitor keep-out. Only unrotated pins
+# and rectangular blockages are read, as the flow writes them, and anything else stops the check. Blockages come
+# ahead of the nets in a DEF, so reading stops at the nets.
 def read_def(path):
     outline = None
     units = None
     pins = {}
+    blockages = []
     statement = []
-    in_pins = False
+    section = None
     with open(path) as stream:
         for line in stream:
             words = line.split()
@@ -92,19 +103,24 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 values = [float(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
                 outline = (values[0], values[1], values[2], values[3])
-            elif words[0] == "PINS":
-                in_pins = True
-            elif in_pins and words[:2] == ["END", "PINS"]:
+            elif words[0] in ("PINS", "BLOCKAGES"):
+                section = words[0]
+            elif words[0] in ("SPECIALNETS", "NETS"):
                 break
-            elif in_pins:
+            elif section and words[:2] == ["END", section]:
+                section = None
+            elif section:
                 statement += words
                 if statement[-1] == ";":
-                    name, pin = def_pin(statement, units)
-                    pins[name] = pin
+                    if section == "PINS":
+                        name, pin = def_pin(statement, units)
+                        pins[name] = pin
+                    else:
+                        blockages += def_blockage(statement, units)
                     statement = []
     if outline is None or not pins:
         raise ValueError(f"{path}: no DIEAREA or no PINS section")
-    return outline, pins
+    return outline, pins, find_keepout(path, outline, blockages)
 
 
 def def_pin(words, units):
@@ -129,6 +145,38 @@ def def_pin(words, units):
     if not boxes:
         raise ValueError(f"pin {name} has no placed box")
     return name, {"direction": direction, "boxes": boxes}
+
+
+# Each rectangle of a blockage statement as its kind, its layer, its options and its box in um
+def def_blockage(words, units):
+    if "POLYGON" in words or "RECT" not in words:
+        raise ValueError(f"blockage {' '.join(words)}: only rectangles are read")
+    kind = words[1]
+    layer = words[2] if kind == "LAYER" else None
+    first = words.index("RECT")
+    options = frozenset(words[index + 1] for index in range(first) if words[index] == "+")
+    rectangles = []
+    for index, word in enumerate(words):
+        if word == "RECT":
+            box = tuple(float(words[index + offset]) / units for offset in (2, 3, 6, 7))
+            rectangles.append((kind, layer, options, box))
+    return rectangles
+
+
+# The keep-out is the hard placement blockage with a routing blockage of the same box on each of M1 to M7.
+def find_keepout(path, outline, blockages):
+    placement = {box for kind, layer, options, box in blockages if kind == "PLACEMENT" and not options}
+    routing = {}
+    for kind, layer, options, box in blockages:
+        if kind == "LAYER" and not options:
+            routing.setdefault(layer, set()).add(box)
+    found = sorted(box for box in placement if all(box in routing.get(layer, ()) for layer in KEPT_OUT))
+    if len(found) != 1:
+        raise ValueError(f"{path}: {len(found)} hard placement blockages with routing blockages of the same box on M1 "
+                         "to M7, not the one of the monitor keep-out")
+    if not inside(found[0], outline):
+        raise ValueError(f"{path}: the monitor keep-out {text(found[0])} is not inside the die")
+    return found[0]
 
 
 # LEF
@@ -252,15 +300,22 @@ def check_supply_pins(def_pins, lef_pins):
     report("supply pins", problems, f"{count} M9 boxes of VDD and VSS as in the DEF")
 
 
-# M1 to M8 are obstructed over the whole outline, the keep-out included, and M9 everywhere but on the supply pins.
-def check_obstructions(outline, lef_pins, obstructions):
+# M1 to M7 are obstructed over the whole outline but the keep-out, M8 over the whole outline, and M9 everywhere but on
+# the supply pins. The keep-out itself has a check of its own.
+def check_obstructions(outline, keepout, lef_pins, obstructions):
     problems = []
-    whole = (outline[2] - outline[0]) * (outline[3] - outline[1])
-    for layer in OBSTRUCTED:
+    whole = area(outline)
+    outside = whole - area(keepout)
+    for layer in KEPT_OUT:
         boxes = [box for box in obstructions.get(layer, []) if inside(box, outline)]
-        covered = union_area(boxes)
-        if covered < whole - TOLERANCE:
-            problems.append(f"the {layer} obstruction covers {100 * covered / whole:.1f}% of the outline")
+        covered = union_area(boxes + [keepout]) - area(keepout)
+        if covered < outside - TOLERANCE:
+            problems.append(f"the {layer} obstruction covers {100 * covered / outside:.1f}% of the outline outside the "
+                            "keep-out")
+    boxes = [box for box in obstructions.get(MESH_LAYER, []) if inside(box, outline)]
+    covered = union_area(boxes)
+    if covered < whole - TOLERANCE:
+        problems.append(f"the {MESH_LAYER} obstruction covers {100 * covered / whole:.1f}% of the outline")
     pads = [box for net in SUPPLIES for layer, box in lef_pins.get(net, {"boxes": []})["boxes"] if layer == PAD_LAYER]
     boxes = obstructions.get(PAD_LAYER, [])
     for box in boxes:
@@ -270,8 +325,39 @@ def check_obstructions(outline, lef_pins, obstructions):
     covered = union_area(boxes + pads)
     if covered < whole - TOLERANCE:
         problems.append(f"{PAD_LAYER} obstructions and supply pins cover {100 * covered / whole:.1f}% of the outline")
-    report("obstructions", problems, f"M1 to M8 over the whole outline, {PAD_LAYER} all but the {len(pads)} supply "
-           "pin boxes")
+    report("obstructions", problems, f"M1 to M7 over the outline outside the keep-out, {MESH_LAYER} over the whole "
+           f"outline, {PAD_LAYER} all but the {len(pads)} supply pin boxes")
+
+
+# The monitor is placed and routed on M1 to M7 inside the keep-out, so no obstruction of those layers may enter it.
+# The block's mesh crosses the keep-out on M8 and M9, which stay obstructed over it but on the supply pins.
+def check_keepout(keepout, lef_pins, obstructions):
+    problems = []
+    whole = area(keepout)
+    for layer in KEPT_OUT:
+        entering = [clip(box, keepout) for box in obstructions.get(layer, []) if overlaps(box, keepout)]
+        if entering:
+            problems.append(f"the {layer} obstruction covers {100 * union_area(entering) / whole:.1f}% of the keep-out "
+                            f"{text(keepout)}")
+    boxes = [clip(box, keepout) for box in obstructions.get(MESH_LAYER, []) if overlaps(box, keepout)]
+    covered = union_area(boxes)
+    if covered < whole - TOLERANCE:
+        problems.append(f"the {MESH_LAYER} obstruction covers {100 * covered / whole:.1f}% of the keep-out "
+                        f"{text(keepout)}")
+    pads = [clip(box, keepout) for net in SUPPLIES for layer, box in lef_pins.get(net, {"boxes": []})["boxes"]
+            if layer == PAD_LAYER and overlaps(box, keepout)]
+    boxes = [clip(box, keepout) for box in obstructions.get(PAD_LAYER, []) if overlaps(box, keepout)]
+    for box in boxes:
+        for pad in pads:
+            if overlaps(box, pad):
+                problems.append(f"the {PAD_LAYER} obstruction {text(box)} covers the supply pin box {text(pad)} in the "
+                                "keep-out")
+    covered = union_area(boxes + pads)
+    if covered < whole - TOLERANCE:
+        problems.append(f"{PAD_LAYER} obstructions and supply pins cover {100 * covered / whole:.1f}% of the keep-out "
+                        f"{text(keepout)}")
+    report("keep-out", problems, f"{text(keepout)} open on M1 to M7, obstructed on {MESH_LAYER}, and on {PAD_LAYER} "
+           f"but for {len(pads)} supply pin boxes")
 
 
 # Each bump's pad is the bounding box of its net's M9 pin boxes inside it, a strap of them runs through the bump,
@@ -334,7 +420,8 @@ def check_bumps(outline, def_pins, bumps):
 
 # BAD INPUTS
 # Copies of the LEF and the bump map with one fault for each check: list_valid moved to the west edge, cmd_valid
-# put on M5, the M3 obstruction left out, bump B2 given to VSS and bump C1 left out.
+# put on M5, M1 to M7 obstructed over the keep-out as in release 1.0, the M3 obstruction left out, bump B2 given to
+# VSS and bump C1 left out.
 def break_views(lef, bumps, folder):
     folder.mkdir(parents=True, exist_ok=True)
     content = lef.read_text()
@@ -347,6 +434,20 @@ def break_views(lef, bumps, folder):
         faults += 1
     content, count = re.subn(r"(  PIN cmd_valid\n.*?LAYER )M4", r"\1M5", content, count=1, flags=re.S)
     faults += count
+    # M1 to M7 take the M8 obstruction before M3 is left out, as the fault needs all seven layers. Only the
+    # obstruction section is edited, since M5 also names the north pins' layer.
+    section = re.search(r"\n  OBS\n.*", content, re.S)
+    mesh = section and re.search(rf"\n +LAYER {MESH_LAYER} ;\n((?: +RECT [^\n]*\n)+)", section.group(0))
+    closed = 0
+    if mesh:
+        obstructions = section.group(0)
+        for layer in KEPT_OUT:
+            obstructions, count = re.subn(rf"(\n +LAYER {layer} ;\n)(?: +RECT [^\n]*\n)+",
+                                          lambda match: match.group(1) + mesh.group(1), obstructions, count=1)
+            closed += count
+        content = content[:section.start()] + obstructions
+    if closed == len(KEPT_OUT):
+        faults += 1
     content, count = re.subn(r"\n +LAYER M3 ;\n( +RECT [^\n]*\n)+", "\n", content, count=1)
     faults += count
     (folder / lef.name).write_text(content)
@@ -362,9 +463,9 @@ def break_views(lef, bumps, folder):
             continue
         lines.append(line)
     (folder / bumps.name).write_text("\n".join(lines) + "\n")
-    if faults != 5:
-        raise ValueError(f"{faults} of the 5 faults were planted")
-    print(f"Planted 5 faults in {folder / lef.name} and {folder / bumps.name}")
+    if faults != 6:
+        raise ValueError(f"{faults} of the 6 faults were planted")
+    print(f"Planted 6 faults in {folder / lef.name} and {folder / bumps.name}")
     return folder / lef.name, folder / bumps.name
 
 
@@ -381,7 +482,7 @@ def main():
     lef, bumps = args.lef, args.bumps
     if args.bad_folder:
         lef, bumps = break_views(lef, bumps, args.bad_folder)
-    outline, def_pins = read_def(args.def_path)
+    outline, def_pins, keepout = read_def(args.def_path)
     size, lef_pins, obstructions = read_lef(lef, args.macro)
     bump_rows = read_bumps(bumps)
     print(f"Views {lef} and {bumps} against {args.def_path}")
@@ -389,7 +490,8 @@ def main():
     check_outline(outline, size)
     check_signal_pins(outline, def_pins, lef_pins)
     check_supply_pins(def_pins, lef_pins)
-    check_obstructions(outline, lef_pins, obstructions)
+    check_obstructions(outline, keepout, lef_pins, obstructions)
+    check_keepout(keepout, lef_pins, obstructions)
     check_bumps(outline, def_pins, bump_rows)
 
     if failures:

@@ -20,6 +20,7 @@ step signoff-function signoff run signoff/guttera_mrg.toml --only lock,design,be
 step layout-check-rejects-bad-pin make check-layout-bad NUM_CORES=8
 step four-state make four-state
 step four-state-rejects-bad-reset make four-state-bad
+step hold-eco-config signoff validate signoff/guttera_mrg_hold_eco.toml
 step signoff-early signoff run signoff/guttera_mrg.toml --early build/flow/3_2_scan_stitch.odb -j 8 --out build/signoff_early
 
 finish

@@ -147,20 +147,42 @@ $(FINAL_VIEWS) &: $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(SETUP)
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 # HOLD ECO
-# Release 1.1 leaves the release 1.0 database as built and adds hold buffers on it: placed between the locked start
-# cells, routed incrementally, and written out again as the final views of the ECO.
+# Release 1.1 leaves the release 1.0 database as built and mends hold on it: threshold swaps first, then hold buffers
+# placed between the locked start cells and routed incrementally, and the ECO's own final views.
 HOLD_ECO_VIEWS = $(addprefix $(FLOW_BUILD)/7_final.,odb def v gds spef)
 
-.PHONY: hold-eco hold-eco-final hold-endpoints
+.PHONY: hold-eco hold-eco-route hold-eco-final hold-endpoints
 
 hold-eco: $(FLOW_BUILD)/7_1_hold_eco.odb
 
-$(FLOW_BUILD)/7_1_hold_eco.odb: $(FINAL_VIEWS) eco/hold.tcl flow/eco_guard.tcl $(SETUP)
+# The swaps are chosen in a session of their own and made on the routed database in the next, because trial swaps
+# leave the timer's worst-slack summary stale, as in the release's ECO.
+$(FLOW_BUILD)/7_1_hold_eco.odb: $(FINAL_VIEWS) eco/hold_swaps.tcl eco/hold.tcl flow/eco_guard.tcl $(SETUP)
+	$(call stage,7_1_hold_swaps,$(OPENROAD) eco/hold_swaps.tcl)
 	$(call stage,7_1_hold_eco,$(OPENROAD) eco/hold.tcl)
+
+# The nets of the pins in eco/access_pins.txt lose their wires first. A run that stops on other pins without access
+# points (DRT-1231) names them, and the next run unroutes their nets too.
+hold-eco-route: $(FLOW_BUILD)/7_2_hold_route.odb
+
+$(FLOW_BUILD)/7_2_hold_route.odb: $(FLOW_BUILD)/7_1_hold_eco.odb eco/route.tcl eco/access_pins.txt flow/setup.tcl
+	@grep -v '^#' eco/access_pins.txt > $(FLOW_BUILD)/7_2_access_pins.txt
+	@for attempt in 1 2 3 4; do \
+		log=$(FLOW_BUILD)/logs/7_2_hold_route_$$attempt.log; \
+		echo "7_2_hold_route attempt $$attempt started"; \
+		start=$$(date +%s); $(OPENROAD) eco/route.tcl > $$log 2>&1; status=$$?; \
+		echo "7_2_hold_route attempt $$attempt: $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/times.txt; \
+		test $$status -eq 0 && exit 0; \
+		tail -n 20 $$log; \
+		pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+		test -n "$$pins" || { echo "7_2_hold_route failed"; exit 1; }; \
+		echo "$$pins" >> $(FLOW_BUILD)/7_2_access_pins.txt; \
+	done; \
+	echo "7_2_hold_route: pins without access points after four runs"; exit 1
 
 hold-eco-final: $(HOLD_ECO_VIEWS)
 
-$(HOLD_ECO_VIEWS) &: $(FLOW_BUILD)/7_1_hold_eco.odb eco/final.tcl $(SETUP)
+$(HOLD_ECO_VIEWS) &: $(FLOW_BUILD)/7_2_hold_route.odb eco/final.tcl $(SETUP)
 	$(call stage,7_final,$(OPENROAD) eco/final.tcl)
 
 # Lists every endpoint under BELOW_PS of fast-corner hold in one mode, timed as sign-off times it, by class and with

@@ -1,5 +1,5 @@
-source [file dirname [info script]]/setup.tcl
-read_db $build_dir/7_1_hold_eco.odb
+source [file dirname [info script]]/../flow/setup.tcl
+read_db $build_dir/7_2_hold_route.odb
 
 # LIBRARIES
 read_corner_libraries

@@ -8,10 +8,18 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_flow_dont_use
 
+# SWAPS
+set block [ord::get_db_block]
+set routed [eco_routed_nets $block]
+set file [open $build_dir/7_1_hold_swaps.txt]
+set count [eco_apply_swaps $block [lsearch -all -inline -not -exact [split [read $file] "\n"] {}]]
+close $file
+eco_check_wires $routed
+puts "Hold ECO: $count cells swapped to RVT, [llength $routed] routed nets keep their wires"
+
 # FILL
 # The start cells are locked, so that legalization moves only the new buffers. Edits to the database come ahead of
 # the parasitics, which the estimator would otherwise find stale.
-set block [ord::get_db_block]
 remove_fillers
 set before [eco_snapshot $block]
 set unlocked {}
@@ -28,12 +36,12 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 time_spef $build_dir/6_final.spef
-report_worst_paths "Release"
+report_worst_paths "Hold swaps"
 
-# HOLD
-# The flow's constraints time shift and capture together, so one repair covers both modes. The margin is the
-# chip's flat-timing allowance of 6 ps plus 2 ps for the routing of the new nets, and the setup margin keeps the
-# slow corner above its 8 ps goal with the same 2 ps.
+# HOLD BUFFERS
+# What the swaps left under the target gets buffers. The flow's constraints time shift and capture together, so one
+# repair covers both modes. The margin is the chip's flat-timing allowance of 6 ps plus 2 ps for the routing of the
+# new nets, and the setup margin keeps the slow corner above its 8 ps goal with the same 2 ps.
 set hold_margin 8.0
 set setup_margin 10.0
 global_route -start_incremental
@@ -47,7 +55,7 @@ check_placement -verbose
 report_worst_paths "Hold repair"
 
 # CHECK
-# Start cells keep their master, place and orientation; only buffers are added.
+# Start cells keep their master, place and orientation, and only buffers are added.
 set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -91,16 +99,6 @@ dict for {name net} $rerouted {
 }
 puts "Hold ECO: [dict size $rerouted] nets to route"
 
-# DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/7_1_route_drc.rpt -droute_end_iter 10 -verbose 1
-check_antennas
-if {![design_is_routed]} {
-  error "unrouted nets remain after the hold ECO's detailed routing"
-}
-
-# FILL
-place_fillers
-check_placement -verbose
-check_supplies
-report_design_area
+# GUIDES
+write_guides $build_dir/7_1_hold_eco.guide
 write_db $build_dir/7_1_hold_eco.odb

@@ -428,3 +428,29 @@ endpoints (``make global-route-gap``, runs/global_route_gap.rst).
   writes into the database's technology, where extraction takes its via
   resistances, so the stage puts the platform's values back before it
   writes the database.
+
+Hold margin for the chip
+------------------------
+
+The chip times the block flat, and the sign-off command's notes on closing
+(``signoff help closing``, section "asap7, at 20,000 cells and more") report
+hold inside a block of this size 4 to 6 ps worse there than in the block
+alone. From release 1.1 the block keeps at least 6 ps of FF hold at every
+endpoint of both modes at sign-off, on top of the 10 ps hold uncertainty and
+the 5% derates, and at least 8 ps of SS setup.
+
+The release database had ten endpoints under 6 ps in each mode, so the margin
+is put in by an ECO on the routed database (runs/hold_eco.rst), not by larger
+repair margins before routing, which would move every stage from global
+route on.
+
+- The ECO's session agreed with the final stage and sign-off to 0.1 ps on
+  the release database, on nets that keep their wires. Its new nets are
+  estimated from placement until they are routed, so hold is mended to 8 ps
+  in that session and every touched pin keeps 10 ps of setup: 2 ps above
+  each goal for the routing of the new nets. The clean run of release 1.1
+  shows what those 2 ps covered (runs/hold_eco.rst, "Result").
+- Threshold swaps go first. An LVT launching register swapped to RVT adds
+  7 to 10 ps of clock-to-output at FF and moves no wire. Buffers mend only
+  what the swaps cannot reach, such as a scan input port with no LVT cell on
+  its path.

@@ -9,12 +9,11 @@ gds = "build/flow/7_final.gds"
 
 # FROZEN
 # The hold ECO starts from the release's final database. It swaps cells to their RVT twins in place and adds hold
-# buffers, for which the filler and decap cells are taken out and put back around them.
+# buffers, with the filler and decap cells taken out and put back around them.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["pins", "outline", "clock_tree", "placement", "logic"]
-except = ["FILLER_*"]
-reason = "release 1.1 is a hold ECO on the routed release 1.0 database; the filler and decap cells (FILLER_*) are placed again after the hold buffers"
+reason = "release 1.1 is a hold ECO on the routed release 1.0 database"
 
 # HOLD MARGIN
 # The chip times the block flat, where hold inside a block of this size reads up to 6 ps worse than alone.

@@ -17,8 +17,17 @@ if ! grep -q '^guttera_mrg_hold_eco,' runs/signoff.csv || [ "${SIGNOFF_RECORD:-0
 fi
 signoff run signoff/guttera_mrg.toml -j 6 > build/signoff_release.log 2>&1 &
 release=$!
+
+# The release run is a child of this shell, so only this shell can wait for it.
+release_signoff() {
+    wait "$release"
+    local status=$?
+    tail -n 40 build/signoff_release.log
+    return $status
+}
+
 step signoff-hold-eco signoff run signoff/guttera_mrg_hold_eco.toml -j 8 "${record[@]}"
-step signoff-release bash -c "wait $release; status=\$?; tail -n 40 build/signoff_release.log; exit \$status"
+step signoff-release release_signoff
 step drop-map python3 flow/drop_map.py build/signoff --summary ${FINAL}_ir_summary.txt \
     --voltages build/signoff/guttera_mrg_hold_eco/ir --out build/signoff/drop_map.png \
     --title "Static IR drop at the workload's burst, sign-off ir on the final layout, macro power as specified (estimate)"

@@ -9,25 +9,24 @@ fed by twelve flip-chip bumps that land on pads of M9 straps inside the
 outline. These notes are for the engineers who place, feed, clock and time it
 at the chip level.
 
-Unless a table says otherwise, the figures come from one build: the
-clean-clone ``make signoff`` of commit d45fe39, the release build
-(``6_final.odb``, sha256 ce16f29b...f456). Sign-off figures are from that
-build's ``signoff run``, whose verdict was SIGNOFF PASS with 28 checks passed.
-View and model figures are from ``make views`` and ``make liberty-arcs``, run
-in the same clone on that database, and from the own checks that close ``make
-signoff`` (``make check-views`` among them). The flat timing of the views,
-their comparison with sign-off's extraction and the read-back of the GDS were
-run on the views of that build in a scratch folder.
+This edition covers release 1.1 (Guttera-MRG release notes, "Release
+1.1"), a hold ECO on the routed database of release 1.0. It swaps 46
+cells to their RVT twins in place and adds two hold buffers, and leaves the
+pins, outline, clock tree and the placement of every other cell unchanged
+(sign-off's ``frozen`` check). Its views come from the
+clean-clone ``make signoff`` of release 1.1, whose stages ran at fb78003
+and whose sign-off steps ran at 5610a4e (run record "The hold ECO of release
+1.1"), and the timing
+figures in these notes from that run's sign-off and view checks.
 
-The views delivered with release 1.0 come from a rebuild of 6e5682f (no flow
-or sign-off input changed after d45fe39) in a clean clone on a replaced
-machine, since the first build's folder was lost. Its sign-off wrote the same
-20 figures, its release sign-off passed, its LEF abstract and bump map have
-the same sums as those of the earlier 7b5017b build, and ``make liberty-arcs``
-held its models within 1.6 ps of the block, the same largest difference as on
-the first build's models (Guttera-MRG release 1.0 notes,
-"Views"). The flat timing, SPEF comparison and GDS read-back were not run
-again on the rebuild's views.
+The outline, pins, bumps, clocks, port budgets and models' arcs were
+measured on release 1.0's build (the clean-clone ``make signoff`` of d45fe39)
+and are given as measured there. The ECO moved none of them beyond what the
+tables say: sign-off's mean register arrivals of release 1.1 are within
+0.4 ps of release 1.0's, and ``make liberty-arcs`` on the release 1.1 models
+holds every arc within 1.6 ps of the block, as before. Of the arcs that it
+measures, only those of ``scan_in[0]`` moved by more than 1 ps, since that
+input gained a hold buffer (Liberty models against the block).
 
 Outline and placement
 ---------------------
@@ -105,23 +104,28 @@ Obstructions and the monitor keep-out
 -------------------------------------
 
 Inside the block, signals use M2 to M7, and M8 and M9 carry only the power
-mesh. The abstract therefore obstructs M1 to M8 over the whole outline, and M9
-everywhere except on the 75 boxes of the supply pins. The chip routes nothing
-over the block.
+mesh. The abstract therefore obstructs M1 to M7 over the whole outline but
+the monitor keep-out, M8 over the whole outline, and M9 everywhere except on
+the 75 boxes of the supply pins. The chip routes nothing over the block.
 
 The north-west corner, x 0 to 20 um and y 122.560 to 142.560 um, is kept out
 for the core's process and voltage monitor. Inside the block it holds a hard
 placement blockage and routing blockages on M1 to M7, and no cell, no M1 to
-M7 shape and no via (``make check-layout`` on the final database). The rule
-for M8 and M9 is that the block's mesh crosses the keep-out on both layers
-with no via down into it. The M9 pad of bump C1 also reaches 3.25 um into it
-(x 16.75 to 20.00 um). Nothing in the keep-out can therefore take supply or a
-route from the block's M8 and M9, and the monitor has to be reached on M1 to
-M7 across the north or west edge.
+M7 shape and no via (``make check-layout`` on the final database). The
+abstract leaves it open on M1 to M7, so the monitor can be placed there and
+wired on those layers across the north or west edge. Only the monitor and
+its own wiring belong there: the chip must not route other nets through the
+corner. The block's mesh crosses the keep-out on M8 and M9 with no via down
+into it, and the M9 pad of bump C1 reaches 3.25 um into it (x 16.75 to
+20.00 um), so the abstract obstructs it on M8, and on M9 everywhere but that
+pad. Nothing in the keep-out can take supply or a route from the block's M8
+and M9.
 
-The abstract obstructs M1 to M7 over the keep-out too. Placing the monitor
-needs an abstract with that corner open on M1 to M7, which ``make views`` does
-not write (open items, below).
+``make check-views`` takes the keep-out from the blockages of the final DEF
+and fails unless the abstract leaves it open on each of M1 to M7, covers it
+on M8, and covers it on M9 but for the supply pin boxes. Release 1.0's
+abstract, which obstructed M1 to M7 there too, is one of the faults that
+``make check-views-bad`` plants.
 
 Bumps and power feed
 --------------------
@@ -540,15 +544,16 @@ threads.
        copied
      - sign-off's drc, which found no wire, via or pin of the database
        missing from it and no cell differing, and ran the deck on 54 of the
-       die's 270 windows. Read back in KLayout, it has one top cell, the die
-       as its extent, and the three SRAM cells empty
+       die's 270 windows. ``make gds-readback``: one top cell, the die as its
+       extent, the three SRAM cells empty, every other cell drawn, and as
+       many instances of each cell as the final DEF places
    * - LEF abstract
      - ``guttera_mrg.lef``
      - ``write_abstract_lef``, with its obstructions replaced as described
        above
      - ``make check-views``: outline, every signal pin's side, layer and box,
-       the supply pins and the obstructions against the final DEF. Read by
-       OpenROAD in ``make liberty-arcs``
+       the supply pins, the obstructions and the open monitor keep-out
+       against the final DEF. Read by OpenROAD in ``make liberty-arcs``
    * - Liberty
      - ``guttera_mrg_MODE_CORNER.lib``, ``func`` and ``shift`` at SS, TT and
        FF
@@ -560,13 +565,13 @@ threads.
      - the final stage's ``write_verilog``, without physical-only cells, the
        SRAMs as instances
      - ``make four-state`` on it in ``make signoff``. Timed flat with the SDC
-       and SPEF views (below)
+       and SPEF views by ``make flat-timing`` (below)
    * - SPEF
      - ``guttera_mrg_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - one extraction of the routed layout with the kit's only rule set,
        written once for each corner that sign-off times
-     - compared net by net with sign-off's own extraction. It has the same
-       capacitance on all 62,299 nets and the same resistance on every net
+     - ``make spef-compare``: net by net against sign-off's own extraction,
+       total capacitance and resistance within 0.1%
    * - SDC
      - ``guttera_mrg_func.sdc``, ``guttera_mrg_shift.sdc``
      - ``write_sdc`` after the committed SDC of the mode, with the port
@@ -590,15 +595,25 @@ its database, so the final database holds the platform's via resistances (V2
 17.2 ohm), and the final stage, the SPEF views and sign-off extract with the
 same values.
 
-``make check-views`` is the project's own check, not a sign-off check. On the
-views above it passed all five of its checks. ``make check-views-bad`` plants
-five faults in copies (``list_valid`` on the west edge, ``cmd_valid`` on M5,
-no M3 obstruction, bump B2 on VSS and bump C1 missing), and the check failed
-and named each of them.
+``make check-views``, ``make flat-timing``, ``make spef-compare`` and ``make
+gds-readback`` are the project's own checks, not sign-off checks, and ``make
+signoff`` runs each on the views and then on a bad input. ``make
+check-views-bad`` plants six faults in copies (``list_valid`` on the west
+edge, ``cmd_valid`` on M5, M1 to M7 closed over the monitor keep-out, no M3
+obstruction, bump B2 on VSS and bump C1 missing). ``make flat-timing-bad``
+cuts the FF SPEF view to its first thousand nets, ``make spef-compare-bad``
+scales one net's capacitance by 1.1 and drops another, and ``make
+gds-readback-bad`` deletes one cell instance and, in a second copy, renames
+the top cell. Each check must fail and name its fault.
 
-Timed flat from the netlist, SPEF and ``func`` SDC views, the block read
-+10.58 ps of set-up and +16.78 ps of hold at SS and +0.33 ps of hold at FF,
-on the same paths as sign-off. Sign-off reads +10.59, +16.78 and +0.33 ps.
+Timed flat from the netlist, SPEF and SDC views (``make flat-timing``, one
+mode at one corner a session), the block reads the same worst slack as
+sign-off in both modes: +10.79 ps of set-up at SS and +7.20 ps of hold at
+FF, with no endpoint under 6 ps of hold at any corner. In ``shift`` the
+script moves the case analysis from ``scan_en`` to the scan flops' SE pins,
+since OpenSTA passes no clock edge through a clock gate whose SE is held at
+1; a timer that keeps the SDC view's case analysis on the port leaves the
+registers behind the clock gates untimed.
 
 Liberty models against the block
 --------------------------------
@@ -661,6 +676,12 @@ input leave around the clock edge at the pin.
      - 108.8, 127.3
      - 88.2, 103.2
 
+The table is release 1.0's. On the release 1.1 models, ``scan_in[0]``
+reads -142.8 ps of set-up and 180.8 ps of hold at SS (-120.5 and 150.2 at
+TT, -106.7 and 129.8 at FF), since the ECO put a hold buffer on it, as on
+``scan_in[10]``; every other arc of the table moved by less than 1 ps, and
+every model is within 1.6 ps of the block.
+
 The ``shift`` models gave the same figures on every arc. The models' set-up,
 hold and latency agree with the block to 0.1 ps, and their clock-to-output is
 0.2 to 1.6 ps early.
@@ -685,24 +706,21 @@ Things a top-level timer must know about the models:
 Known limits, estimates and open items
 --------------------------------------
 
-- Sign-off of this build was SIGNOFF PASS. Timing was met at every corner in
-  both modes, at +10.59 ps of set-up at SS and +0.33 ps of hold at FF, so the
-  fast hold margin is thin. The sign-off command's help on closing
-  (``signoff help closing``, section "asap7, at 20,000 cells and more")
-  reports hold inside a block 4 to 6 ps worse in flat timing at a top than in
-  the block alone. The block keeps no such margin: time it flat at FF, with
-  its netlist and SPEF, before the chip's sign-off. No pin was over the
-  specification's slew limit of 320 ps, and the worst read 297.2 ps at SS, on
-  ``net7573``.
-- The abstract obstructs the monitor keep-out on M1 to M7, so the monitor
-  cannot be placed on it as written.
+- Sign-off of release 1.1 was SIGNOFF PASS, with +10.79 ps of set-up at SS
+  and +7.20 ps of hold at FF in both modes. The sign-off command's help on
+  closing (``signoff help closing``, section "asap7, at 20,000 cells and
+  more") reports hold inside a block 4 to 6 ps worse in flat timing at a top
+  than in the block alone, and the block now keeps at least 6 ps for that.
+  The chip should still time the block flat at FF with its netlist and SPEF
+  before its own sign-off, since the 4 to 6 ps were seen on another design.
+  No pin was over the specification's slew limit of 320 ps.
 - The SDC views fix one reference register for both corners, where sign-off
   picks the register at each corner, so port paths timed flat from them can
-  differ from sign-off's. In the d45fe39 build the worst paths are between
-  registers, so the flat figures above do not show it. In ``shift``,
-  OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
-  the ``shift`` SDC view leaves the registers behind the gates untimed in
-  OpenSTA (+5.52 ps of hold at FF against sign-off's +0.33 ps).
+  differ from sign-off's. In this build the worst paths are between
+  registers, so the flat figures above do not show it. The ``shift`` SDC
+  view holds ``scan_en`` at 1 on the port, which in OpenSTA leaves the
+  registers behind the clock gates untimed; ``make flat-timing`` moves the
+  case analysis to the scan flops' SE pins, as the timing models do.
 - The models were checked on 16 figures a mode and corner, in OpenSTA only.
 - Power, drop and every path through an SRAM rest on the specified macro power
   and the typical-only macro views, and are estimates.

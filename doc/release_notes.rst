@@ -1,12 +1,208 @@
-Guttera-MRG release 1.0 notes
-=============================
+Guttera-MRG release notes
+=========================
 
-Release 1.0 hands Guttera-MRG to chip integration as a routed hard macro in
-ASAP7, signed off, with the views that the integration notes (Guttera-MRG
-integration notes) describe.
+Guttera-MRG goes to chip integration as a routed hard macro in ASAP7, signed
+off, with the views that the integration notes (Guttera-MRG integration
+notes) describe. Each release below is the commit whose README and these
+notes name it, and each stays buildable from its own commit.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps a hold margin in the block for the chip's flat timing,
+and opens the monitor keep-out in the abstract. It is an ECO on the routed
+database of release 1.0: the RTL, constraints and flow scripts of release
+1.0 are unchanged, ``make`` rebuilds that database first, and the ECO is a
+scripted stage on it (runs/hold_eco.rst).
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - FF hold at sign-off, both modes
+     - +0.33 ps
+     - +7.20 ps, so at least +6 ps at every endpoint
+   * - SS setup at sign-off
+     - +10.59 ps
+     - +10.79 ps
+   * - cells changed by the ECO
+     - none
+     - 46 cells swapped to their RVT twins in place, two hold
+       buffers added on the scan inputs ``scan_in[0]`` and ``scan_in[10]``
+   * - abstract over the monitor keep-out
+     - M1 to M9 obstructed
+     - M1 to M7 open, M8 and M9 obstructed
+   * - views checked
+     - abstract and bump map (``make check-views``), Liberty arcs
+     - those, and the flat timing of the views, their SPEF against sign-off's
+       extraction and the GDS read back, each by a committed script
+
+The ECO
+~~~~~~~
+
+``eco/hold_swaps.tcl`` chooses threshold swaps on the release database,
+``eco/hold.tcl`` makes them, takes the fill out, locks every start cell and
+adds hold buffers for what the swaps left, ``eco/route.tcl`` routes the new
+nets incrementally and puts the fill back, and ``eco/final.tcl`` writes the
+final database, DEF, netlist, GDS and SPEF as ``7_final``. The ECO times the
+database in the flow's own session with ``scan_en`` and ``test_mode`` live,
+mends hold to 8 ps and keeps 10 ps of SS setup on every pin that it touches
+(Guttera-MRG plan, "Hold margin for the chip").
+
+Its own sign-off configuration, ``signoff/guttera_mrg_hold_eco.toml``,
+includes the same locked limits, judges the ECO's final database, and holds
+it to the release database by a ``[frozen]`` table (pins, outline, clock
+tree, placement of the start cells and logic) and to this release's goals
+(``hold_slack_ns`` at least 0.006 and ``setup_slack_ns`` at least 0.008).
+The configuration of release 1.0 still judges the rebuilt release database.
+
+The release 1.1 build
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is the commit whose README and these notes name release 1.1.
+Its build is a clean-clone ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1``
+with an empty build folder and an empty environment: its stages ran at
+fb78003, and its sign-off steps at 5610a4e, after a fault of the steps
+script had stopped their first pass (run record "The hold ECO of release
+1.1", section "The release 1.1 build"). The commits after 5610a4e change only
+the README, doc/ and runs/.
+
+::
+
+    SIGNOFF PASS guttera_mrg_hold_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS guttera_mrg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    28 passed, 0 failed
+
+The ECO's configuration wrote its 20 figures to runs/signoff.csv; release
+1.0's configuration held its rebuilt database to release 1.0's rows and
+passed its record check.
+
+.. list-table:: Figures of the ECO's sign-off (``report.json``)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit or goal
+   * - set-up slack, SS, ``func`` and ``shift``
+     - +10.79 ps (``func``), +5,071 ps (``shift``)
+     - at least +8 ps
+   * - hold slack, FF, ``func`` and ``shift``
+     - +7.20 ps in both
+     - at least +6 ps
+   * - ``frozen``
+     - pins, outline, clock tree, placement and logic kept; 2 cells added,
+       46 resized, 0 moved, 0 removed, 235 nets rerouted
+     - 
+   * - clock skew, port register skew (``core_clk``, SS)
+     - 53.1 ps, 25.4 ps
+     - port skew 47.15 ps
+   * - static drop at the workload's burst (estimate)
+     - 1.50% VDD, 1.49% VSS (1.87% at 1.25 times the power)
+     - 2.4% (3% at 1.25 times)
+   * - power at the workload's burst, TT (estimate)
+     - 48.3 mW
+     -
+   * - loop overhead beyond the list beats
+     - 7 cycles
+     - 8 cycles
+   * - die area
+     - 25,404.2 um2
+     - 25,404.2 um2
+
+.. list-table:: sha256 of the release 1.1 views (``build/flow/views`` of the
+   release 1.1 build)
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``guttera_mrg.gds``
+     - edf4cac240b70048e39be6d541fd15cc66d638f12a5b177c63593c66f734ff8b
+   * - ``guttera_mrg.lef``
+     - c77d87d230bb9d807e95e8ec30ed5f6bb65b6d7890621cfcfa82cab3979de1a2
+   * - ``guttera_mrg.v``
+     - ccbba3e09e9c24e4e59241600af1ce24d1fc9bab739739e102ff533823f8f8b5
+   * - ``guttera_mrg_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - a9e29f4226d85a89dc7b0bf253d9e15f390f69e539c5e2fb91f5d19286a04f1c
+       (one extraction under three names)
+   * - ``guttera_mrg_bumps.txt``
+     - 45a98ed30bb8ad69facb527ea386f74dba6d4d9c259211eeb1a95b7753cd11f0
+   * - ``guttera_mrg_drop.txt``
+     - 097f9971c3da411bc94c70d9591d16c80b6ca68289f5e63f97364d7a2d85ad7d
+   * - ``guttera_mrg_drop_map.png``
+     - 7ae15ade73d36ba8e7db33c9382818e4ac9f8b732cdd911618f54554f2d11402
+   * - ``guttera_mrg_func.sdc``
+     - 3a8890ae902254bd97ac2da98d46492fa95b779596b66d0b5b35bb3e3111b25a
+   * - ``guttera_mrg_func_FF.lib``
+     - 6a550e8918ebc2ba090fcc2a49cde23ebe436651f28fbc4c3858f496cc17665c
+   * - ``guttera_mrg_func_SS.lib``
+     - 05e6e9ca79c28ced549435bb8fbb78460a946d707becafc3a9eecfc647133b2c
+   * - ``guttera_mrg_func_TT.lib``
+     - f477191ebdeb3a3af4f1a67e970faa2d02dda352588b269d8ee0cf43427f9774
+   * - ``guttera_mrg_shift.sdc``
+     - 112c10e397d0b95af04041919929913099a6f595501a71d627d2764b73bb1635
+   * - ``guttera_mrg_shift_FF.lib``
+     - 7a21c2b0fda18558d1ab623a99ce08cd17f797157436b1020e95d30a0d3d5121
+   * - ``guttera_mrg_shift_SS.lib``
+     - 28e0c28ab7c9e5d4a770f3b377b1a00ddd74fff70ca48ef0eed4908e99579307
+   * - ``guttera_mrg_shift_TT.lib``
+     - 0260b8e908edf3ff001d7daded7e4b8db43b11b160bcb269c2f7ad2c03b0a467
+
+On these views ``make check-views`` passed its six checks, ``make
+flat-timing`` read +10.79 ps of set-up at SS and +7.20 ps of hold at FF in
+both modes with no endpoint under 6 ps, ``make spef-compare`` passed on all
+62,301 nets against sign-off's extraction, and ``make gds-readback`` passed
+on 148,175 instances; each then failed on its bad input. ``make
+liberty-arcs`` was run on the views of the development ECO (e22b648, the
+same 46 swaps and two buffers), not on these: every model was within 1.6 ps
+of the block.
+
+
+Open items
+~~~~~~~~~~
+
+Closed by release 1.1, each by a run of the release 1.1 build:
+
+- The hold margin: FF hold is +7.20 ps at sign-off in both modes, and no
+  endpoint is under 6 ps (``make hold-endpoints``, ``make flat-timing``).
+- The abstract's monitor keep-out: open on M1 to M7 (``make check-views``).
+- The flat timing of the views, their SPEF comparison with sign-off's
+  extraction and the GDS read-back: committed scripts, run by ``make
+  signoff`` on the views that release 1.1 delivers.
+
+Still open from release 1.0:
+
+- The SRAMs have no layout in the kit and are empty cells in the GDS. The
+  chip merges their layout from their own source.
+- No chip-level timing, drop or crossing check has been run with these
+  views.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The ECO's detailed route stops with DRT-1231 at the SI pin of
+  ``u_sequencer/avail[9]``, a net that the ECO does not touch, unless that
+  net is unrouted first (``eco/access_pins.txt``). Iteration 0 of an ECO
+  route on this block leaves about 400 violations however few nets change,
+  and the cause inside the router is not known. ``make`` runs the route
+  again for any new such pin, up to four times.
+- The 6 ps kept for flat timing is the figure that ``signoff help closing``
+  reports for another design; it was not measured at this block's chip.
+- Release 1.0's known weaknesses below stand, but for its thin hold margin.
+
+Release 1.0
+-----------
+
+Release 1.0 was the first hand-off. It is built by ``make signoff`` at its
+own commit (the README of 35930c7 and of every later commit up to eb8dbc8
+names it), and release 1.1 starts from the same database.
 
 Release commit
---------------
+~~~~~~~~~~~~~~
 
 Release 1.0 is the commit whose README and these notes name release 1.0.
 No input of the flow or of sign-off changed after 378e7da: the commits
@@ -63,7 +259,7 @@ and their equality was judged only on the figures above. The views below
 are those of the rebuild.
 
 Sign-off run
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/guttera_mrg.toml -j 8 --record``, run by ``make
 signoff`` on the release build at d45fe39:
@@ -124,7 +320,7 @@ rejected its bad input; the step list ended ``18 passed, 0 failed``.
      - 0
 
 Release sign-off
-----------------
+~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/guttera_mrg.toml --release -j 6 --out
 build/signoff_release`` on the release build, in the same clone at d45fe39,
@@ -140,7 +336,7 @@ run had just written to runs/signoff.csv; the check holds the main figures
 within 2% of that file.
 
 Views
------
+~~~~~
 
 ``make views -j2 NUM_CORES=2`` completed the 17 files below from the final
 database of the rebuild, in the clone, after its sign-off, in one call of
@@ -207,7 +403,7 @@ the abstract's pins and the bump map to the final DEF; both ran on the
 views listed.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The abstract obstructs the monitor keep-out on M1 to M7. An abstract with
   that corner open is needed to place the monitor.
@@ -220,7 +416,7 @@ Open items
   and not again on the rebuild's, which these notes list.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 From the run records and the verification document:
 

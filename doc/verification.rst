@@ -232,10 +232,31 @@ its input and passes only when the check rejects it for the planted reason.
        session, where the summary goes stale
    * - ``make check-views``
      - every signal pin of the LEF abstract on the side, layer and box of the
-       final DEF, the obstructions, and every bump of the bump map on the M9
-       supply boxes of its own net in the DEF
-     - copies with ``list_valid`` on the west edge, ``cmd_valid`` on M5, no M3
-       obstruction, bump B2 on VSS and bump C1 missing
+       final DEF, the obstructions (M1 to M7 over the outline but the monitor
+       keep-out, M8 over the outline, M9 but the supply pins), the keep-out
+       open on M1 to M7 and closed on M8 and M9 (its box from the DEF's
+       blockages), and every bump of the bump map on the M9 supply boxes of
+       its own net in the DEF
+     - copies with ``list_valid`` on the west edge, ``cmd_valid`` on M5, M1
+       to M7 closed over the keep-out, no M3 obstruction, bump B2 on VSS and
+       bump C1 missing
+   * - ``make flat-timing``
+     - the netlist, SPEF and SDC views timed in OpenSTA, one mode at one
+       corner a session: no SDC warning, every loaded net annotated,
+       ``check_setup`` clean, no negative slack, and the hold endpoints under
+       6 ps listed
+     - an FF SPEF view cut to its first 1,000 nets
+   * - ``make spef-compare``
+     - the SS SPEF view against sign-off's own extraction, net by net: the
+       same nets, and total capacitance and resistance within 0.1%
+     - a copy of sign-off's extraction with one net's capacitance scaled by
+       1.1 and another net left out
+   * - ``make gds-readback``
+     - the GDS view in KLayout: one top cell of the die's extent, the three
+       SRAM cells empty, every other cell drawn, and the final DEF's count of
+       instances of each cell
+     - a copy with one cell instance deleted, and one with the top cell
+       renamed
    * - ``make global-route-gap``
      - the global-route estimate against the routed extraction on the same
        nets (lengths, unit RC, vias, detours, coupling) and the worst

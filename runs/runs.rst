@@ -257,3 +257,43 @@ something. The records beside this file give the details.
      - 0 after six iterations (25,438 after iteration 0)
      - 13,849 (56%)
      - release_build.rst
+   * - release database rebuilt for release 1.1: ``make final`` in a checkout of eb8dbc8 with an empty build folder, twelve threads
+     - eb8dbc8
+     - final stage; sign-off ``slack`` alone
+     - +10.58 (SS)
+     - 0
+     - +0.33 (FF)
+     - 0
+     - 0 after six iterations (25,438 after iteration 0)
+     - 13,849 (56%)
+     - hold_eco.rst
+   * - hold ECO, buffers alone, on that database
+     - working tree of c6e3ce0
+     - ECO detailed route, stopped by DRT-1231 in its third iteration
+     - +10.6 (SS, estimate)
+     - 0
+     - +8.0 (FF, estimate, 47 buffers)
+     -
+     - 462 after iteration 0, 385 after iteration 1
+     -
+     - hold_eco.rst
+   * - hold ECO, RVT swaps then buffers, on that database
+     - e22b648
+     - sign-off of the ECO's configuration: all passed but ``frozen`` (an exception that matched nothing) and ``record`` (no row yet)
+     - +10.79 (SS)
+     - 0
+     - +7.20 (FF)
+     - no congestion report written by the incremental global route
+     - 0 after four iterations in the second route run (406 after iteration 0)
+     - 13,850 (56%)
+     - hold_eco.rst
+   * - release 1.1 build: clean-clone ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1``, stages at fb78003, sign-off steps at 5610a4e
+     - fb78003 and 5610a4e (the steps script alone differs)
+     - sign-off: SIGNOFF PASS guttera_mrg_hold_eco, 29 passed; SIGNOFF PASS guttera_mrg, 29 passed; own checks 28 passed, 0 failed
+     - +10.79 (SS)
+     - 0
+     - +7.20 (FF)
+     - no congestion report written by the incremental global route
+     - 0; release route 0 after six iterations, ECO route 0 after four (one run)
+     - 13,850 (56%)
+     - hold_eco.rst

@@ -10,40 +10,50 @@ grid.
 
 ![Routed layout: line buffers and motion banks outlined and named, cell density shaded, keep-out and bumps marked](doc/images/routed.png)
 
-The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release build, the clean-clone `make signoff` of d45fe39; drawn again from the final DEF of the rebuild of 6e5682f, it gives the same file; routing and the power mesh are not drawn).
+The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release 1.1 build; it gives the same file as on the DEFs of release 1.0, since it draws the placement and the ECO added two buffers; routing and the power mesh are not drawn).
 
 ## Targets
 
-Figures are from the release build, the clean-clone `make signoff` of d45fe39 (runs/release_build.rst, runs/signoff.csv), unless the row names another run.
+Figures are from the release 1.1 build, a clean-clone `make signoff` whose stages ran at fb78003 and whose sign-off steps ran at 5610a4e (runs/hold_eco.rst, section "The release 1.1 build"; runs/signoff.csv), unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +29.4 ps, TNS 0 | release build |
-| timing closed in `func` and `shift` at sign-off | no negative slack; slew, capacitance and fanout within limits | met: setup +10.59 ps at SS, hold +0.33 ps at FF, at every corner in both modes with no exception added; worst slew 297.2 ps against 320 ps | sign-off of the release build |
-| die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement` and `goals`, release build |
-| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 1.17% (711 of 60,791); 1.08% of all instances (1,604 of 148,155) | `make vt-share`, release build |
-| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% VDD (10.50 mV), 1.49% VSS (10.46 mV); at 1.25 times it, 1.87% on both (static drop is linear in current) | sign-off `ir` and the drop map, release build |
-| loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | sign-off `bench`, release build |
-| instances | about 50,000 | 54,021 after synthesis at three lanes; 49,953 logic cells at sign-off; 148,155 in the final database, fill and taps included | release build |
-| utilization at floorplan | 50% | 50.0% | `make check-layout`, release build |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass; 100% lines, 99.3% branches; 29 of 30 and 17 of 20 | sign-off, release build |
-| control outputs known after reset | every bit 0 or 1 | all seven known on the final netlist, bad input rejected | `make four-state` on the final netlist, release build |
-| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk`; all sixteen shift | `make check-layout` and `make scan-sim`, release build |
-| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | 57.5 ps spread and 398.3 ps insertion at SS with the final SPEF (55.0 and 301.1 ps at TT, 55.6 and 247.9 ps at FF); sign-off's port skew 25.4 ps against 47.15 ps | `make clock-report` and sign-off `clocks`, release build |
-| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all 17 files built by `make views`; `make check-views` passes (LEF pins and bump map against the DEF) and rejects its five planted faults; each Liberty model within 1.6 ps of the block on the arcs of `make liberty-arcs` | `make views` and `make liberty-arcs` on the final database of the rebuild of 6e5682f (doc/release_notes.rst) |
+| setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +29.4 ps, TNS 0 | placement stage of the release 1.1 build |
+| timing closed in `func` and `shift` at sign-off | no negative slack; slew, capacitance and fanout within limits | met: setup +10.79 ps at SS, hold +7.20 ps at FF, at every corner in both modes with no exception added; no pin over the 320 ps slew limit | sign-off of the hold ECO's configuration |
+| hold margin for the chip's flat timing (release 1.1) | FF hold at least +6 ps and SS setup at least +8 ps at every endpoint of both modes | +7.20 ps and +10.79 ps; no endpoint under 6 ps in either mode | sign-off `goals`, `make hold-endpoints` and `make flat-timing` |
+| die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement` and `goals` |
+| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 1.17% (711 of 60,793); 1.10% of all instances (1,634 of 148,162) | `make vt-share` |
+| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% (10.50 mV); at 1.25 times it, 1.87% (static drop is linear in current) | sign-off `ir` |
+| loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | sign-off `bench` |
+| instances | about 50,000 | 54,021 after synthesis at three lanes; 49,953 logic cells at sign-off; 148,162 in the final database, fill and taps included | sign-off `size` and the final stage |
+| utilization at floorplan | 50% | 50.0% | `make check-layout` |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass; 100% lines, 99.3% branches; 29 of 30 and 17 of 20 | sign-off |
+| control outputs known after reset | every bit 0 or 1 | all seven known on the final netlist, bad input rejected | `make four-state` on the final netlist |
+| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk`; all sixteen shift | `make check-layout` and `make scan-sim` |
+| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | 57.9 ps spread and 398.8 ps insertion at SS with the final SPEF (55.4 and 301.5 ps at TT, 55.9 and 248.2 ps at FF); sign-off's port skew 25.4 ps against 47.15 ps | `make clock-report` and sign-off `clocks` |
+| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all 17 files built by `make views`; `make check-views` (pins, obstructions, the open monitor keep-out, bump map), `make flat-timing`, `make spef-compare` and `make gds-readback` pass, and each rejects its bad input | `make signoff` of the release 1.1 build (doc/release_notes.rst) |
 
 ## Status
 
-Guttera-MRG is signed off, and this is release 1.0 (doc/release_notes.rst).
-The clean-clone `make signoff` of d45fe39 ended `SIGNOFF PASS guttera_mrg:
-28 passed`, and every own check passed with its bad input rejected.
-`signoff run --release` on the same build gave `SIGNOFF PASS guttera_mrg: 29 passed`, with the record
-check passing 22 of 22.
-signoff/pending is empty. A rebuild of 6e5682f from a clean clone on a
-replaced machine wrote the same 20 sign-off figures (runs/signoff.csv
-unchanged), passed the release sign-off again (`29 passed`), and is the
-build that the views of release 1.0 and their sums come from
-(runs/release_build.rst, section "Rebuild of 6e5682f").
+Guttera-MRG is signed off, and this is release 1.1 (doc/release_notes.rst):
+a hold ECO on the routed database of release 1.0 that keeps 6 ps of FF
+hold for the chip's flat timing, and an abstract that leaves the monitor
+keep-out open on M1 to M7. Its `make signoff` ended `28 passed, 0 failed`
+with `SIGNOFF PASS guttera_mrg_hold_eco: 29 passed` for the ECO's
+configuration, `SIGNOFF PASS guttera_mrg: 29 passed` for release 1.0's
+configuration on the rebuilt release database, and every own check passed
+with its bad input rejected. The ECO swapped 46 cells to RVT and added two
+hold buffers (sign-off `frozen`: 2 cells added, 46 resized, none moved or
+removed). signoff/pending is empty.
+
+### Release 1.0
+
+Release 1.0 was signed off from the clean-clone `make signoff` of d45fe39,
+which ended `SIGNOFF PASS guttera_mrg: 28 passed`, and its views came from a
+rebuild of 6e5682f (runs/release_build.rst). It stays buildable: `make
+signoff` at eb8dbc8 builds it, and release 1.1's `make signoff` builds the
+same database before its ECO and signs it off again with
+`signoff/guttera_mrg.toml`.
 
 The last miss, slew over the 320 ps limit on two nets of the 7b5017b build
 (a scan-enable net of 53 loads at 348.7 ps and a functional net of 45 loads
@@ -71,31 +81,38 @@ Closure by class (runs/release_build.rst, runs/closure.rst):
   cause is not fixed, so class 5 stays open, and `-droute_end_iter 10`
   stays to stop a run that would not converge.
 
-Known weaknesses, stated in runs/ and doc/verification.rst:
+## Known weaknesses
 
-- Margins after routing are thin: FF hold +0.33 ps, and routed setup
-  needed the ECO's swaps. `signoff help closing` (section "asap7, at
-  20,000 cells and more") reports hold inside a block 4 to 6 ps worse in
-  flat timing at a top than alone; the block keeps no such margin, and
-  doc/integration.rst asks for flat timing at FF at the chip.
+Stated in runs/, doc/release_notes.rst and doc/verification.rst:
+
+- The hold ECO's detailed route stops with DRT-1231 at a pin of a net that
+  it did not touch (``u_sequencer/avail[9]``'s SI pin on the release
+  database). That net is unrouted before the route from
+  `eco/access_pins.txt`, and `make` runs the route again for any other such
+  pin, up to four times. The cause inside the router is not known, and an
+  ECO route on this block starts from about 400 violations however few nets
+  change.
+- The 6 ps kept for the chip's flat timing rests on the figure that
+  `signoff help closing` reports for another design; no chip-level timing
+  has been run with these views.
+- Routed setup needed the release ECO's threshold swaps, and SS setup is
+  +10.79 ps.
 - The fanout bound of 24 loads and the 18% slew margin rest on the ratios
-  of one build. In the release build one net came out 1.25 times its
+  of one build. In release 1.0's build one net came out 1.25 times its
   estimate, above the 1.21 the margin was derived from, and stayed 22.8 ps
   under the limit.
 - The global-route estimate still misses the clock arrivals by branch: the
   routed clock nets are 19% lighter. The 10 ps hold margin at global route
-  is not derived, and the ECO's hold step stays as the last repair.
-- The ECO session's stale worst-slack summary after `repair_timing` is
-  avoided by a second session, and its cause inside the timer is not known.
+  is not derived, and the ECOs stay as the last repair.
+- The ECO session's stale worst-slack summary after trial swaps is avoided
+  by a second session, and its cause inside the timer is not known.
 - About 1,150 hold buffers remain on scan links (1,153 in the global-route
-  database of dev2, 08da573, runs/hold_buffers.rst); the release build's
-  hold buffers were counted (2,853) but not classed by source.
-- The flat timing of the views, their SPEF comparison with sign-off's
-  extraction and the GDS read-back were run on the release build's views,
-  not again on the rebuild's, which release 1.0 delivers
-  (doc/integration.rst).
-- The LEF abstract obstructs M1 to M7 over the monitor keep-out too
-  (doc/integration.rst, open items).
+  database of dev2, 08da573, runs/hold_buffers.rst); release 1.0's hold
+  buffers were counted (2,853) but not classed by source.
+- Detailed routing's first iteration leaves 25,438 violations on the
+  release database, from pin access inside pin-dense masters; it converges
+  in six iterations, and `-droute_end_iter 10` only stops a run that does
+  not (closure class 5 stays open).
 - Sign-off's drc deck checks 54 of the die's 270 windows.
 - Four surviving mutants, with their reasons, in doc/verification.rst. The
   macro views are typical only, so every figure that rests on them is an
@@ -114,20 +131,25 @@ lock,design,bench,mutants,coverage,placement,goals` with the placed database
 as the layout, so that the outline goal is judged. It then runs the
 project's own layout check on a database with one fault for each of its
 checks, which it must reject, the four-state reset simulation on the
-synthesized netlist, and `signoff run --early` on the stitched database. It
-closes with a line `N passed, N failed`. Dry runs on clean clones with
-an empty environment and nothing else running took 11 min 11 s for
-35930c7 and 11 min 9 s for b225f3f (9 passed, 0 failed, each).
+synthesized netlist, `signoff validate` on the hold ECO's configuration,
+and `signoff run --early` on the stitched database. It closes with a line
+`N passed, N failed`. Dry runs on clean clones with an empty environment
+took 11 min 9 s for b225f3f (9 passed, 0 failed, nothing else running) and
+15 min 14 s for fb78003 (10 passed, 0 failed, beside a clean `make signoff`
+in detailed routing and a sign-off run).
 
-`make signoff` builds the block from the checkout to GDS, runs
-`signoff run signoff/guttera_mrg.toml` in full, and then the project's own
-checks on the final database, each with its bad input. On twelve threads
-(`NUM_CORES=12`) it took 98 min 31 s for the rebuild of 6e5682f, beside
-one CI dry run during its first stages, and 211 min 2 s for the release
-build of d45fe39, beside development runs; it runs outside CI. With
-`SIGNOFF_RECORD=1`, or when runs/signoff.csv is missing, sign-off writes its
-figures to runs/signoff.csv, to be committed; otherwise it holds the run to
-them.
+`make signoff` builds the block from the checkout to GDS: first release
+1.0's database, then the hold ECO on it. It runs `signoff run
+signoff/guttera_mrg_hold_eco.toml` on the ECO's final database and, beside
+it, `signoff run signoff/guttera_mrg.toml` on the release 1.0 database, then
+the project's own checks on the final database, the views and their checks,
+each check with its bad input. On twelve threads the release 1.1 build's
+stages took 121 min (beside development runs during the first hour) and its
+sign-off steps 44 min 41 s. It runs outside CI. With
+`SIGNOFF_RECORD=1`, or when runs/signoff.csv has no row for the ECO's
+configuration, the ECO's sign-off writes its figures to runs/signoff.csv,
+to be committed; otherwise it holds the run to them. Release 1.0's
+configuration is always held to its own rows.
 
 | target | what it does |
 |---|---|
@@ -135,8 +157,11 @@ them.
 | `make bench` | runs the testbench through the sign-off tool |
 | `make synth`, `floorplan`, `pdn`, `scan-swap`, `global-place`, `scan-stitch`, `place` | the flow, one database a stage under build/flow |
 | `make cts`, `global-route`, `route`, `eco`, `final` | clock tree, global route with its repairs, detailed route with fill, the threshold-voltage ECO on the routed database (setup and slew, then hold in a session of its own), and the final database, DEF, netlist and GDS |
+| `make hold-eco`, `hold-eco-route`, `hold-eco-final` | release 1.1's ECO on the release 1.0 database: threshold swaps and hold buffers, their incremental route, and the ECO's final database, DEF, netlist, GDS and SPEF |
+| `make hold-endpoints` | every endpoint under 6 ps of FF hold in each mode, by class, with the SS setup on its path |
 | `make views` | GDS, LEF abstract, SPEF of each corner, netlist, SDC of each mode, a Liberty model for each mode at SS, TT and FF, the bump map and the IR map |
-| `make check-views`, `check-views-bad`, `liberty-arcs` | the abstract's pins and the bump map against the final DEF; each Liberty model against the block's own timing |
+| `make check-views`, `check-views-bad`, `liberty-arcs` | the abstract's pins, obstructions and open monitor keep-out and the bump map against the final DEF; each Liberty model against the block's own timing |
+| `make flat-timing`, `spef-compare`, `gds-readback` and their `-bad` twins | the netlist, SPEF and SDC views timed flat, one mode and corner a session; the SPEF view against sign-off's extraction; the GDS read back against the final DEF |
 | `make ir-estimate` | OpenROAD's own drop analysis of the placed design, with the drop map |
 | `make check-layout`, `check-layout-bad` | utilization, keep-out, pin sides, SRAM places and orientations, bump map, layers and chains |
 | `make clock-report`, `clock-report-bad` | clock skew and insertion delay at one corner |
@@ -163,6 +188,6 @@ what Debian packages.
 - doc/interface.rst: ports, registers and list derivation, enough to verify from
 - doc/design_review.rst: the review findings and the test or run for each
 - doc/integration.rst: the notes for chip integration and top-level timing
-- doc/release_notes.rst: the notes of release 1.0
+- doc/release_notes.rst: the notes of releases 1.1 and 1.0
 - doc/verification.rst: the testbench, coverage, mutants and the project's own checks
 - runs/: the run table and the records of the runs that decided something

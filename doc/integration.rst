@@ -23,10 +23,12 @@ The outline, pins, bumps, clocks, port budgets and models' arcs were
 measured on release 1.0's build (the clean-clone ``make signoff`` of d45fe39)
 and are given as measured there. The ECO moved none of them beyond what the
 tables say: sign-off's mean register arrivals of release 1.1 are within
-0.4 ps of release 1.0's, and ``make liberty-arcs`` on the release 1.1 models
-holds every arc within 1.6 ps of the block, as before. Of the arcs that it
-measures, only those of ``scan_in[0]`` moved by more than 1 ps, since that
-input gained a hold buffer (Liberty models against the block).
+0.4 ps of release 1.0's. ``make liberty-arcs`` ran on the models of the
+development ECO build (the same 46 swaps and two buffers), not again on
+those of the release 1.1 build. It held every arc within 1.6 ps of the block,
+as before, and of the arcs that it measures only those of ``scan_in[0]``
+moved by more than 1 ps, since that input gained a hold buffer (Liberty
+models against the block).
 
 Outline and placement
 ---------------------
@@ -676,7 +678,8 @@ input leave around the clock edge at the pin.
      - 108.8, 127.3
      - 88.2, 103.2
 
-The table is release 1.0's. On the release 1.1 models, ``scan_in[0]``
+The table is release 1.0's. On the models of the development ECO build,
+``scan_in[0]``
 reads -142.8 ps of set-up and 180.8 ps of hold at SS (-120.5 and 150.2 at
 TT, -106.7 and 129.8 at FF), since the ECO put a hold buffer on it, as on
 ``scan_in[10]``; every other arc of the table moved by less than 1 ps, and
@@ -718,9 +721,8 @@ Known limits, estimates and open items
   picks the register at each corner, so port paths timed flat from them can
   differ from sign-off's. In this build the worst paths are between
   registers, so the flat figures above do not show it. The ``shift`` SDC
-  view holds ``scan_en`` at 1 on the port, which in OpenSTA leaves the
-  registers behind the clock gates untimed; ``make flat-timing`` moves the
-  case analysis to the scan flops' SE pins, as the timing models do.
+  view needs the same move of its case analysis to the SE pins as ``make
+  flat-timing`` makes (Hand-off views).
 - The models were checked on 16 figures a mode and corner, in OpenSTA only.
 - Power, drop and every path through an SRAM rest on the specified macro power
   and the typical-only macro views, and are estimates.

@@ -11,9 +11,11 @@ Release 1.1
 
 Release 1.1 keeps a hold margin in the block for the chip's flat timing,
 and opens the monitor keep-out in the abstract. It is an ECO on the routed
-database of release 1.0: the RTL, constraints and flow scripts of release
-1.0 are unchanged, ``make`` rebuilds that database first, and the ECO is a
-scripted stage on it (runs/hold_eco.rst).
+database of release 1.0: the RTL, constraints and the scripts that build
+release 1.0's database are unchanged, ``make`` rebuilds that database first,
+and the ECO is a scripted stage on it (runs/hold_eco.rst). Of the view
+scripts, the abstract's obstructions in ``flow/views.tcl`` changed, and the
+views are now written from the ECO's final database.
 
 What changed
 ~~~~~~~~~~~~
@@ -35,8 +37,8 @@ What changed
      - 46 cells swapped to their RVT twins in place, two hold
        buffers added on the scan inputs ``scan_in[0]`` and ``scan_in[10]``
    * - abstract over the monitor keep-out
-     - M1 to M9 obstructed
-     - M1 to M7 open, M8 and M9 obstructed
+     - M1 to M8 obstructed, M9 but the pad of bump C1
+     - M1 to M7 open, M8 obstructed, M9 but the pad of bump C1
    * - views checked
      - abstract and bump map (``make check-views``), Liberty arcs
      - those, and the flat timing of the views, their SPEF against sign-off's

@@ -36,7 +36,8 @@ release's record.
 Measurement
 -----------
 
-``make hold-endpoints HOLD_DB=build/flow/6_final`` times the final database
+``make hold-endpoints HOLD_DB=build/flow/6_final`` (the script of c6e3ce0)
+times the final database
 with its own extraction one mode a session, as sign-off does: the mode's
 SDC, the slow corner for setup and the fast one for hold. In ``shift`` the
 case analysis moves from ``scan_en`` to the scan flops' SE pins, since
@@ -147,8 +148,9 @@ it unrouted too, up to four times.
 Result
 ------
 
-The development build (the ECO of e22b648 on the rebuilt release database,
-twelve threads) needed two route runs: the first stopped at the pin above,
+The development build (the ECO on the rebuilt release database, twelve
+threads, with the scripts of e22b648 but a route rule that started with no
+listed pin) needed two route runs: the first stopped at the pin above,
 and the second, with that net unrouted too, reached 0 violations in four
 iterations (406, 376, 376, 0) in 24 min 48 s. ``eco/access_pins.txt`` now
 names that pin, so a build unroutes its net from the start.
@@ -258,8 +260,18 @@ date, and ran both sign-off configurations, the own checks and the views.
    SIGNOFF PASS guttera_mrg_hold_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    === signoff-hold-eco passed in 907 s
    SIGNOFF PASS guttera_mrg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   HOLD COUNT func register to register: 0   (and 0 in every class of both modes)
+   HOLD COUNT func register to register: 0
+   HOLD COUNT func scan link: 0
+   HOLD COUNT func input port: 0
+   HOLD COUNT func SRAM pin: 0
+   HOLD COUNT func output port: 0
    WORST func fast hold: 7.20 ps at u_temporal/tcol[520]$_DFF_P_/D
+   HOLD COUNT shift register to register: 0
+   HOLD COUNT shift scan link: 0
+   HOLD COUNT shift input port: 0
+   HOLD COUNT shift SRAM pin: 0
+   HOLD COUNT shift output port: 0
+   WORST shift fast hold: 7.20 ps at u_temporal/tcol[520]$_DFF_P_/D
    FLAT func FF: setup +203.08 ps, hold +7.20 ps, 0 endpoints under 6 ps hold
    FLAT shift FF: setup +5439.88 ps, hold +7.20 ps, 0 endpoints under 6 ps hold
    SPEF COMPARE PASS: 62301 nets, C and R within 0.1% with floors of 0.0001 fF and 0.001 ohm
@@ -267,10 +279,15 @@ date, and ran both sign-off configurations, the own checks and the views.
    28 passed, 0 failed
 
 The second pass took 44 min 41 s. Its ``make hold-endpoints`` on the
-rebuilt release database listed the same ten endpoints as the measurement
-above, and on the ECO's final database none. Every figure of the ECO's
-sign-off equals the development build's.
+rebuilt release database listed the same ten endpoints, line for line, as
+the measurement above, and on the ECO's final database none. Of the 112
+figures in the ECO sign-off's ``report.json``, all but the RTL simulation's
+run time (0.509 against 0.541 s) equal the development build's.
 
 Not run on this build: ``make liberty-arcs`` (run on the development
 build's views, every model within 1.6 ps of the block) and any chip-level
-timing.
+timing. Not found: why an ECO route on this block starts from about 400
+violations however few nets change, and why the router loses the access
+points of a pin on a net that keeps its wires. ``eco/access_pins.txt`` and
+the route rule's reruns stand in for that cause, and the pin list holds only
+for a database that routes as this one did.

@@ -278,7 +278,7 @@ something. The records beside this file give the details.
      -
      - hold_eco.rst
    * - hold ECO, RVT swaps then buffers, on that database
-     - e22b648
+     - scripts of e22b648, route rule without the listed pin
      - sign-off of the ECO's configuration: all passed but ``frozen`` (an exception that matched nothing) and ``record`` (no row yet)
      - +10.79 (SS)
      - 0

@@ -23,7 +23,7 @@ Figures are from the release 1.1 build, a clean-clone `make signoff` whose stage
 | hold margin for the chip's flat timing (release 1.1) | FF hold at least +6 ps and SS setup at least +8 ps at every endpoint of both modes | +7.20 ps and +10.79 ps; no endpoint under 6 ps in either mode | sign-off `goals`, `make hold-endpoints` and `make flat-timing` |
 | die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement` and `goals` |
 | SLVT share of standard cells other than fill, taps and decaps | at most 25% | 1.17% (711 of 60,793); 1.10% of all instances (1,634 of 148,162) | `make vt-share` |
-| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% (10.50 mV); at 1.25 times it, 1.87% (static drop is linear in current) | sign-off `ir` |
+| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% VDD (10.50 mV), 1.49% VSS (10.46 mV); at 1.25 times it, 1.87% on both (static drop is linear in current) | sign-off `ir` |
 | loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | sign-off `bench` |
 | instances | about 50,000 | 54,021 after synthesis at three lanes; 49,953 logic cells at sign-off; 148,162 in the final database, fill and taps included | sign-off `size` and the final stage |
 | utilization at floorplan | 50% | 50.0% | `make check-layout` |
@@ -45,6 +45,14 @@ configuration on the rebuilt release database, and every own check passed
 with its bad input rejected. The ECO swapped 46 cells to RVT and added two
 hold buffers (sign-off `frozen`: 2 cells added, 46 resized, none moved or
 removed). signoff/pending is empty.
+
+Closed by release 1.1, each by a check of its build: the hold margin for the
+chip's flat timing, the monitor opening in the abstract, and the flat timing,
+SPEF comparison and GDS read-back of the views that are delivered (release
+1.0 ran these by hand, on views other than those it delivered). Open: the
+items under Known weaknesses below, the SRAMs' missing layout in the GDS,
+and any chip-level check. `make liberty-arcs` ran on the views of the
+development ECO build, not on those of the release 1.1 build.
 
 ### Release 1.0
 
@@ -86,7 +94,7 @@ Closure by class (runs/release_build.rst, runs/closure.rst):
 Stated in runs/, doc/release_notes.rst and doc/verification.rst:
 
 - The hold ECO's detailed route stops with DRT-1231 at a pin of a net that
-  it did not touch (``u_sequencer/avail[9]``'s SI pin on the release
+  it did not touch (`u_sequencer/avail[9]`'s SI pin on the release
   database). That net is unrouted before the route from
   `eco/access_pins.txt`, and `make` runs the route again for any other such
   pin, up to four times. The cause inside the router is not known, and an
@@ -136,7 +144,9 @@ and `signoff run --early` on the stitched database. It closes with a line
 `N passed, N failed`. Dry runs on clean clones with an empty environment
 took 11 min 9 s for b225f3f (9 passed, 0 failed, nothing else running) and
 15 min 14 s for fb78003 (10 passed, 0 failed, beside a clean `make signoff`
-in detailed routing and a sign-off run).
+in detailed routing, a sign-off run and a test of the view checks). The
+commits after fb78003 change no script that CI runs; runs/signoff.csv,
+which CI's sign-off run reads, gained only the ECO configuration's rows.
 
 `make signoff` builds the block from the checkout to GDS: first release
 1.0's database, then the hold ECO on it. It runs `signoff run

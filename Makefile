@@ -5,6 +5,11 @@ FLOW_BUILD ?= build/flow
 override FLOW_BUILD := $(abspath $(FLOW_BUILD))
 export FLOW_HOME FLOW_BUILD
 
+# The core period of the grade that the flow builds, in ps. constraints/func.sdc reads it, and each sign-off
+# configuration sets its own. The head builds the 1.15 GHz grade.
+CORE_PERIOD_PS ?= 870
+export CORE_PERIOD_PS
+
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line of the synthesis make.
 # DFFHQx4 has no scan twin. Synthesis maps to LVT and RVT only, and SLVT is left to timing repair.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -2,7 +2,18 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-set core_period 943
+# The core period is the speed grade's, in ps: 870 for the 1.15 GHz grade and 943 for the 1.06 GHz one. Each sign-off
+# configuration sets CORE_PERIOD_PS in its functional mode, and make exports it to the flow. Nothing defaults it.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  error "func.sdc: CORE_PERIOD_PS is not set, so the core period of the grade is unknown"
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "func.sdc: CORE_PERIOD_PS is '$core_period', not a period in ps"
+}
 create_clock -name core_clk -period $core_period [get_ports clk]
 set fabric_period 2000
 create_clock -name hclk -period $fabric_period [get_ports hclk]

@@ -25,7 +25,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
 # The stock adder map and ABC's own pass give slower logic at this clock than ABC mapping alone.
-export ABC_CLOCK_PERIOD_IN_PS = 943
+$(if $(CORE_PERIOD_PS),,$(error CORE_PERIOD_PS is not set))
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1

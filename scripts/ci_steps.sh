@@ -13,14 +13,15 @@ step cases-current bash -c 'python3 model/gen_cases.py && git diff --exit-code -
 step flow make ci-flow NUM_CORES=8
 step place make place NUM_CORES=8
 
-# FUNCTION AND GOALS
-# The outline goal is measured by the placement check, so it runs on the placed database.
-step signoff-function signoff run signoff/guttera_mrg.toml --only lock,design,bench,mutants,coverage,placement,goals \
+# FUNCTION
+# CI judges the 1.15 GHz grade that the head builds: its bench runs at 870 ps. The placement check runs on the placed
+# database. The goals are left to the full sign-off, since the grade's slack goals need the routed layout's slack.
+step signoff-function signoff run signoff/guttera_mrg_1g15.toml --only lock,design,bench,mutants,coverage,placement \
   -D layout=build/flow/3_3_place.odb -j 8 --out build/signoff_function
 step layout-check-rejects-bad-pin make check-layout-bad NUM_CORES=8
 step four-state make four-state
 step four-state-rejects-bad-reset make four-state-bad
-step hold-eco-config signoff validate signoff/guttera_mrg_hold_eco.toml
-step signoff-early signoff run signoff/guttera_mrg.toml --early build/flow/3_2_scan_stitch.odb -j 8 --out build/signoff_early
+step config-943 signoff validate signoff/guttera_mrg.toml
+step signoff-early signoff run signoff/guttera_mrg_1g15.toml --early build/flow/3_2_scan_stitch.odb -j 8 --out build/signoff_early
 
 finish

@@ -4,17 +4,29 @@ patience = 4
 
 # CI judges placement, and with it the outline goal, on the placed database (-D layout=...).
 [vars]
-layout = "build/flow/6_final.odb"
+layout = "build/flow/7_final.odb"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "$layout"
-gds = "build/flow/6_final.gds"
+gds = "build/flow/7_final.gds"
+
+# FLAT-TIMING MARGINS
+# The chip times the block flat, where hold inside a block of this size reads up to 6 ps worse than alone. These are
+# release 1.1's margins, which the grade's database keeps at this period too.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.008
 
 # MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "943" }
 
 [[mode]]
 name = "shift"

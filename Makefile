@@ -151,9 +151,10 @@ final: $(FINAL_VIEWS)
 $(FINAL_VIEWS) &: $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(SETUP)
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
-# HOLD ECO
-# Release 1.1 leaves the release 1.0 database as built and mends hold on it: threshold swaps first, then hold buffers
-# placed between the locked start cells and routed incrementally, and the ECO's own final views.
+# ROUTED HOLD ECO
+# A planned stage of the flow since release 1.2: the routed final database is taken to the chip's flat-timing hold
+# margin by threshold swaps first, then hold buffers placed between the locked start cells and routed incrementally,
+# and written as the final views. Global route repairs hold to 10 ps only (doc/plan.rst, "Speed grade at 1.15 GHz").
 HOLD_ECO_VIEWS = $(addprefix $(FLOW_BUILD)/7_final.,odb def v gds spef)
 
 .PHONY: hold-eco hold-eco-route hold-eco-final hold-endpoints
@@ -166,12 +167,12 @@ $(FLOW_BUILD)/7_1_hold_eco.odb: $(FINAL_VIEWS) eco/hold_swaps.tcl eco/hold.tcl f
 	$(call stage,7_1_hold_swaps,$(OPENROAD) eco/hold_swaps.tcl)
 	$(call stage,7_1_hold_eco,$(OPENROAD) eco/hold.tcl)
 
-# The nets of the pins in eco/access_pins.txt lose their wires first. A run that stops on other pins without access
-# points (DRT-1231) names them, and the next run unroutes their nets too.
+# The first run routes the changed nets alone. A run that stops on pins without access points (DRT-1231) names them
+# in its log, and the next run unroutes their nets too. No pin of one build is written into the flow.
 hold-eco-route: $(FLOW_BUILD)/7_2_hold_route.odb
 
-$(FLOW_BUILD)/7_2_hold_route.odb: $(FLOW_BUILD)/7_1_hold_eco.odb eco/route.tcl eco/access_pins.txt flow/setup.tcl
-	@grep -v '^#' eco/access_pins.txt > $(FLOW_BUILD)/7_2_access_pins.txt
+$(FLOW_BUILD)/7_2_hold_route.odb: $(FLOW_BUILD)/7_1_hold_eco.odb eco/route.tcl flow/setup.tcl
+	@: > $(FLOW_BUILD)/7_2_access_pins.txt
 	@for attempt in 1 2 3 4; do \
 		log=$(FLOW_BUILD)/logs/7_2_hold_route_$$attempt.log; \
 		echo "7_2_hold_route attempt $$attempt started"; \
@@ -215,7 +216,7 @@ VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/guttera_mrg_%.spef)
 VIEW_IR = $(VIEWS_DIR)/guttera_mrg_drop_map.png $(VIEWS_DIR)/guttera_mrg_drop.txt
 VIEW_SETUP = flow/views.tcl flow/setup.tcl
 
-# Release 1.1 delivers the views of the hold ECO's final database. Release 1.0's come from its own commit.
+# The views are those of the routed hold ECO's final database. Earlier releases' come from their own commits.
 FINAL ?= 7_final
 export DATABASE = $(FINAL).odb
 

@@ -444,8 +444,9 @@ foreach iterm $sram_clock_pins {
 report_corners "Clock tree"
 
 # TIMING REPAIR
-# The fakeram inputs want about 50 ps of hold at each corner, which takes a chain of buffers per pin.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# The fakeram inputs want about 50 ps of hold at each corner, which takes a chain of buffers per pin. Setup is
+# repaired to the global-route gate of 34 ps, so that global route starts at its own margin.
+repair_setup 34 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # DETAILED PLACEMENT

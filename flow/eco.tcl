@@ -25,8 +25,9 @@ set before [eco_snapshot $block]
 # their wires. So this session only chooses the swaps, and flow/eco_apply.tcl makes them on the routed database.
 # The hold step runs in a session of its own (flow/eco_hold.tcl), because after swaps in this one the timer's
 # worst-slack summary went stale.
+# The margin is the 8 ps goal plus 2 ps for the routed hold ECO's new nets.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
 
 # SLEW

@@ -42,8 +42,9 @@ report_corners "Global route"
 
 # REPAIR
 # With the fitted RC, the routed layout's setup slack still spread 20 ps about the estimate's, mostly from the clock
-# arrivals, and endpoints that failed once routed had up to 29 ps in the estimate. The setup margin covers that
-# spread. On nets of at most 24 loads, routed slews exceeded the estimate by up to 48 ps, or 1.21 times where it was
+# arrivals, and endpoints that failed once routed had up to 29 ps in the estimate. The setup margin is the 8 ps goal
+# plus release 1.0's 26 ps loss from global route to the routed layout before its ECO, 34 ps in all, which also
+# covers that spread. On nets of at most 24 loads, routed slews exceeded the estimate by up to 48 ps, or 1.21 times where it was
 # 150 ps or more, so the estimate is held to 320 ps less 18% (262 ps), which keeps both under the limit.
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 18 -cap_margin 10
@@ -52,7 +53,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
+repair_setup 34 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement

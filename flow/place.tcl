@@ -7,7 +7,9 @@ set_routing_layers -signal M2-M7
 set_flow_dont_use
 
 # REPAIR
-# The setup margin leaves room for the clock tree and routing. Repair may swap to SLVT, which synthesis left out.
+# The setup margin leaves room for the clock tree and routing: the 8 ps goal plus release 1.0's 34.2 ps loss from
+# placement to routing, 42 ps in all (doc/plan.rst, "Speed grade at 1.15 GHz"), and 2 ps more for detailed
+# placement, which took 0.4 ps on the trial. Repair may swap to SLVT, which synthesis left out.
 # On the 7b5017b build, routed slews exceeded global route's estimate by up to 48 ps on nets of at most 24 loads and
 # by up to 95 ps above that, where two nets broke the limit, so no net keeps more than 24 loads (runs/closure.rst,
 # "Slew, estimate against routed").
@@ -16,7 +18,7 @@ set_max_fanout 24 [current_design]
 repair_design
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_setup 44
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -277,3 +277,18 @@ proc report_worst_paths {stage} {
   }
   return $worst
 }
+
+# Setup repair that starts again while it gains. On the 870 ps trial at placement, repair_timing stopped at
+# +15.3 ps with 76 endpoints inside its 42 ps margin and RSZ-0062; a second call took the worst slack to +42.2 ps
+# with 45 more resizes (runs/speed_grade.rst, "Placement trial"). A call that gains less than 0.5 ps ends it, and
+# four calls at most are made.
+proc repair_setup {margin args} {
+  set last ""
+  for {set call 1} {$call <= 4} {incr call} {
+    repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$args
+    set worst [expr {1e12 * [sta::worst_slack_cmd max]}]
+    puts [format "Setup repair call %d at a %s ps margin: worst slack %.1f ps" $call $margin $worst]
+    if {$worst >= $margin || ($last ne "" && $worst < $last + 0.5)} break
+    set last $worst
+  }
+}

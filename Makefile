@@ -191,6 +191,18 @@ hold-eco-final: $(HOLD_ECO_VIEWS)
 $(HOLD_ECO_VIEWS) &: $(FLOW_BUILD)/7_2_hold_route.odb eco/final.tcl $(SETUP)
 	$(call stage,7_final,$(OPENROAD) eco/final.tcl)
 
+# Lists the COUNT worst setup endpoints of the functional mode at SS by class (scripts/worst_paths.tcl): on a placed
+# database with the placement estimate and ideal clocks, else with PROPAGATED=1 and ESTIMATE=global_routing or a SPEF.
+# It judges nothing.
+WORST_DB ?= $(FLOW_BUILD)/3_3_place.odb
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(FLOW_BUILD)/logs
+	DB=$(WORST_DB) SPEF=$(SPEF) COUNT=$(or $(COUNT),100) ESTIMATE=$(or $(ESTIMATE),placement) \
+		PROPAGATED=$(or $(PROPAGATED),0) $(OPENROAD) scripts/worst_paths.tcl > $(FLOW_BUILD)/logs/worst_paths.log 2>&1 || \
+		{ tail -n 20 $(FLOW_BUILD)/logs/worst_paths.log; exit 1; }
+	sed -n '/^WORST SETUP ENDPOINTS/,$$p' $(FLOW_BUILD)/logs/worst_paths.log
+
 # Lists every endpoint under BELOW_PS of fast-corner hold in one mode, timed as sign-off times it, by class and with
 # the slow-corner setup slack on its path. It judges nothing.
 HOLD_DB ?= $(FLOW_BUILD)/7_final
@@ -224,7 +236,7 @@ export DATABASE = $(FINAL).odb
 DIE_SIZE = 178.2 142.56
 
 # The drop map is drawn from the voltages of sign-off's ir check, which are written to its own output folder.
-SIGNOFF_IR ?= build/signoff/guttera_mrg_hold_eco/ir
+SIGNOFF_IR ?= build/signoff/guttera_mrg_1g15/ir
 DROP_TITLE = Static IR drop at the workload's burst from sign-off ir, an estimate: specified macro power, typical \
 	macro views
 
@@ -308,6 +320,27 @@ check-views-bad: $(VIEWS_DIR)/guttera_mrg.lef $(VIEWS_DIR)/guttera_mrg_bumps.txt
 	grep -q '^     7 DEF VDD pin boxes spanning (16.750, 116.750) to (33.250, 133.250) lie in the pad of no VDD bump' \
 		$(FLOW_BUILD)/logs/check_views_bad.txt
 
+# The grade is a drop-in part for release 1.1: its abstract must equal release 1.1's in outline, pins and
+# obstructions (reference/release_1.1_guttera_mrg.lef, with its generator named in its header).
+ABSTRACT_REFERENCE = reference/release_1.1_guttera_mrg.lef
+COMPARE_ABSTRACT = python3 scripts/compare_abstract.py $(VIEWS_DIR)/guttera_mrg.lef $(ABSTRACT_REFERENCE)
+
+.PHONY: compare-abstract compare-abstract-bad
+
+compare-abstract: $(VIEWS_DIR)/guttera_mrg.lef
+	$(COMPARE_ABSTRACT)
+
+# The comparison must reject a copy of the abstract with list_valid moved by one M6 track, and name the pin.
+compare-abstract-bad: $(VIEWS_DIR)/guttera_mrg.lef
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(COMPARE_ABSTRACT) --plant $(FLOW_BUILD)/compare_abstract_bad > $(FLOW_BUILD)/logs/compare_abstract_bad.txt 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/logs/compare_abstract_bad.txt; \
+	test $$status -eq 1 && \
+	test "$$(tail -n 1 $(FLOW_BUILD)/logs/compare_abstract_bad.txt)" = "ABSTRACT COMPARE FAIL: pins" && \
+	grep -q '^     list_valid: shape M6 .* not in the reference$$' $(FLOW_BUILD)/logs/compare_abstract_bad.txt && \
+	grep -q '^PASS outline' $(FLOW_BUILD)/logs/compare_abstract_bad.txt && \
+	grep -q '^PASS obstructions' $(FLOW_BUILD)/logs/compare_abstract_bad.txt
+
 # Times a few arcs of each timing model against the block's own timing in the same mode and corner, and prints
 # the tables. It judges nothing.
 liberty-arcs: $(VIEW_LIBS) $(VIEWS_DIR)/guttera_mrg.lef
@@ -329,7 +362,7 @@ FLAT_VIEWS = $(VIEWS_DIR)/guttera_mrg.v $(VIEW_SPEFS) $(VIEW_SDCS)
 FLAT_BAD = $(FLOW_BUILD)/flat_timing_bad
 
 # The SS SPEF view against sign-off's own extraction of the same layout
-SIGNOFF_SPEF ?= build/signoff/guttera_mrg_hold_eco/parasitics/SS.spef
+SIGNOFF_SPEF ?= build/signoff/guttera_mrg_1g15/parasitics/SS.spef
 SPEF_COMPARE = python3 scripts/spef_compare.py $(VIEWS_DIR)/guttera_mrg_SS.spef $(SIGNOFF_SPEF)
 
 # The GDS view read back in KLayout against the final DEF

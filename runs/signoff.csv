@@ -19,23 +19,3 @@ guttera_mrg,setup_slack_ns,0.010585
 guttera_mrg,synth_cells,54021
 guttera_mrg,timed_endpoints,46647
 guttera_mrg,wire_length_um,569370
-guttera_mrg_hold_eco,bench_burst_beats,14
-guttera_mrg_hold_eco,bench_burst_from_ns,4616.46
-guttera_mrg_hold_eco,bench_burst_to_ns,4628.72
-guttera_mrg_hold_eco,bench_cycles,4985
-guttera_mrg_hold_eco,bench_list_beats,14
-guttera_mrg_hold_eco,bench_loop_cycles,21
-guttera_mrg_hold_eco,cell_area_um2,8768.94
-guttera_mrg_hold_eco,core_area_um2,24716
-guttera_mrg_hold_eco,die_area_um2,25404.2
-guttera_mrg_hold_eco,excepted_endpoints,660
-guttera_mrg_hold_eco,exceptions,14
-guttera_mrg_hold_eco,hold_slack_ns,0.007204
-guttera_mrg_hold_eco,loop_overhead_cycles,7
-guttera_mrg_hold_eco,max_delays_ns,10.943
-guttera_mrg_hold_eco,period_ns,0.943
-guttera_mrg_hold_eco,power_mw,48.2934
-guttera_mrg_hold_eco,setup_slack_ns,0.010789
-guttera_mrg_hold_eco,synth_cells,54021
-guttera_mrg_hold_eco,timed_endpoints,46647
-guttera_mrg_hold_eco,wire_length_um,569397

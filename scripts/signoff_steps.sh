@@ -7,30 +7,40 @@ source scripts/steps.sh
 FINAL=build/flow/7_final
 
 # SIGN-OFF
-# Release 1.0's configuration judges its rebuilt database against its own record. The hold ECO's configuration
-# judges the ECO's final database, and records its figures in runs/signoff.csv, to be committed, when none are on
-# record yet or when SIGNOFF_RECORD=1 is given (a clean run after a change that moves them). The two runs go side by
-# side, and only the second may write the record.
-record=()
-if ! grep -q '^guttera_mrg_hold_eco,' runs/signoff.csv || [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-    record=(--record)
+# One database serves both grades: signoff/guttera_mrg_1g15.toml judges it at 870 ps and signoff/guttera_mrg.toml at
+# 943 ps, each with its own period and design file. A configuration records its figures in runs/signoff.csv, to be
+# committed, when none are on record yet or when SIGNOFF_RECORD=1 is given (a run after a change that moves them).
+# When both record, they run one after the other, so that one run at a time writes the file; else side by side.
+record_grade=()
+record_943=()
+if ! grep -q '^guttera_mrg_1g15,' runs/signoff.csv || [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record_grade=(--record)
 fi
-signoff run signoff/guttera_mrg.toml -j 6 > build/signoff_release.log 2>&1 &
-release=$!
+if ! grep -q '^guttera_mrg,' runs/signoff.csv || [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record_943=(--record)
+fi
 
-# The release run is a child of this shell, so only this shell can wait for it.
-release_signoff() {
-    wait "$release"
-    local status=$?
-    tail -n 40 build/signoff_release.log
-    return $status
-}
+if [ ${#record_grade[@]} -gt 0 ] && [ ${#record_943[@]} -gt 0 ]; then
+    step signoff-1g15 signoff run signoff/guttera_mrg_1g15.toml -j 12 "${record_grade[@]}"
+    step signoff-943 signoff run signoff/guttera_mrg.toml -j 12 "${record_943[@]}"
+else
+    signoff run signoff/guttera_mrg.toml -j 6 "${record_943[@]}" > build/signoff_943.log 2>&1 &
+    run_943=$!
 
-step signoff-hold-eco signoff run signoff/guttera_mrg_hold_eco.toml -j 8 "${record[@]}"
-step signoff-release release_signoff
+    # The 943 ps run is a child of this shell, so only this shell can wait for it.
+    signoff_943() {
+        wait "$run_943"
+        local status=$?
+        tail -n 40 build/signoff_943.log
+        return $status
+    }
+
+    step signoff-1g15 signoff run signoff/guttera_mrg_1g15.toml -j 8 "${record_grade[@]}"
+    step signoff-943 signoff_943
+fi
 step drop-map python3 flow/drop_map.py build/signoff --summary ${FINAL}_ir_summary.txt \
-    --voltages build/signoff/guttera_mrg_hold_eco/ir --out build/signoff/drop_map.png \
-    --title "Static IR drop at the workload's burst, sign-off ir on the final layout, macro power as specified (estimate)"
+    --voltages build/signoff/guttera_mrg_1g15/ir --out build/signoff/drop_map.png \
+    --title "Static IR drop at the 870 ps workload's burst, sign-off ir on the final layout, macro power as specified (estimate)"
 
 # OWN CHECKS ON THE FINAL DATABASE
 step layout-check make check-layout LAYOUT=7_final.odb
@@ -41,6 +51,7 @@ done
 step scan-shift make scan-sim SCAN_DB=$FINAL.odb
 step four-state make four-state NETLIST=$FINAL.v
 step views-check make check-views
+step abstract-compare make compare-abstract
 
 # HAND-OFF VIEWS
 # Each timing model is a session of one mode at one corner, so six run side by side.
@@ -50,9 +61,10 @@ step spef-compare make spef-compare
 step gds-readback make gds-readback
 
 # HOLD ENDPOINTS
-# Every endpoint under 6 ps of fast-corner hold in each mode, before and after the hold ECO. It judges nothing.
-step hold-endpoints-release make hold-endpoints HOLD_DB=build/flow/6_final NUM_CORES=4
-step hold-endpoints-eco make hold-endpoints HOLD_DB=build/flow/7_final NUM_CORES=4
+# Every endpoint under 6 ps of fast-corner hold in each mode, before and after the routed hold ECO. It judges
+# nothing.
+step hold-endpoints-before-eco make hold-endpoints HOLD_DB=build/flow/6_final NUM_CORES=4
+step hold-endpoints-final make hold-endpoints HOLD_DB=build/flow/7_final NUM_CORES=4
 
 # BAD INPUTS
 step layout-check-rejects-bad-pin make check-layout-bad
@@ -63,6 +75,7 @@ step four-state-rejects-bad make four-state-bad NETLIST=$FINAL.v
 step eco-guard-rejects-bad make eco-guard-bad DB=$FINAL.odb
 step eco-summary-rejects-stale make eco-summary-bad
 step views-check-rejects-bad make check-views-bad
+step abstract-compare-rejects-moved-pin make compare-abstract-bad
 step flat-timing-rejects-bad make flat-timing-bad NUM_CORES=4
 step spef-compare-rejects-bad make spef-compare-bad
 step gds-readback-rejects-bad make gds-readback-bad

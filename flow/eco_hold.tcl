@@ -22,9 +22,9 @@ report_worst_paths "ECO before hold"
 # A hold miss at the fast corner is mended by swapping cells to their RVT twins: those on its data path, the
 # launching register included, which are slower, and then the capturing register, whose RVT twin has a smaller
 # hold time at SI (-2.0 against +1.6 ps on the one path where this was measured). A swap stands only where the
-# endpoint's hold slack grows and both the cell's output and the endpoint keep 1 ps of setup slack, the agreement
-# that this session must show with the final stage; otherwise it is undone.
-set ::setup_keep 1.0
+# endpoint's hold slack grows and both the cell's output and the endpoint keep 10 ps of setup slack, the 8 ps goal
+# and 2 ps for the routed hold ECO's new nets; otherwise it is undone.
+set ::setup_keep 10.0
 
 for {set round 0} {$round < 3} {incr round} {
   lassign [eco_hold_swaps] misses swapped

@@ -32,6 +32,41 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 
+# INPUT BUFFERS
+# Global placement can leave the first buffer of an input far from its pin, where the pin's own net, driven by the
+# SDC's BUFx2, is slow. On the grade's first build list_ready's buffer stood 61 um from its pin, and the 20 fF net
+# took 79 ps on the path into the output clock gate, whose clock runs 221 ps ahead of the registers; it missed the
+# global-route gate by 5.7 ps (runs/speed_grade.rst). An input with less than 60 ps of setup slack here, the gate
+# and the 26 ps that global route's estimate lost against the clock tree's on that path, gets its buffer beside
+# its pin.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isFixed]} continue
+  set slack [get_property [get_ports [$bterm getName]] slack_max]
+  if {$slack eq "INF" || $slack >= 60} continue
+  set pin [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  lassign [$buffer getLocation] old_x old_y
+  $buffer setLocation $x $y
+  puts [format "Input buffer %s of %s (%.1f ps) moved from (%.1f, %.1f) to its pin at (%.1f, %.1f) um" \
+    [$buffer getName] [$bterm getName] $slack [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr moved
+}
+puts "Input buffers moved to their pins: $moved"
+detailed_placement
+estimate_parasitics -placement
+
 # GLOBAL ROUTE
 # Global routing stops on any overflow.
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -54,7 +89,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_conge
 
 estimate_parasitics -global_routing
 repair_setup 34 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 34 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair_timing.rpt
@@ -76,6 +111,7 @@ foreach corner {slow fast} {
 }
 report_corners "Repaired global route"
 report_design_area
+report_vt_share
 
 # PLATFORM RC
 # set_layer_rc writes into the database's technology, and extraction takes each via's resistance from there, since

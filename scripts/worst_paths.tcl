@@ -18,6 +18,7 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 if {$spef ne ""} {
   read_spef $spef
 } else {

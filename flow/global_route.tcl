@@ -94,6 +94,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair_timing.rpt
 
+# SETUP AFTER HOLD
+# Legalizing the hold buffers moves cells and their wires. On the second build of the grade this took a crossbar
+# to lane path from the 34 ps margin to -0.8 ps (an RVT inverter on a 10 fF net), so setup is repaired once more
+# on the re-routed estimate.
+estimate_parasitics -global_routing
+repair_setup 34 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair_setup.rpt
+
 # ANTENNAS
 repair_antennas -iterations 5
 check_placement -verbose

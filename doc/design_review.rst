@@ -198,3 +198,132 @@ Found while building
      - ``list_last`` is reset with ``list_valid`` and loaded on the same
        enable as before.
      - ``make four-state`` on the synthesized and the final netlist
+
+Speed grade at 1.15 GHz
+-----------------------
+
+The grade's section of the plan was reviewed twice. The first review, of the
+plan before any run, found S1 to S4, all fixed in the plan and the grade's
+limits. The second, of doc/plan.rst's section "Speed grade at 1.15 GHz
+(release 1.2)" after the placement trial and the first build's global route,
+by a reviewer who had no part in it, found G1 to G8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - Port budgets as shares of 870 ps give a west path 391.5 ps inside.
+       With the DMA's unchanged 519 ps outside, the path needs 910.5 ps in
+       an 870 ps cycle; east inputs need 899 ps and outputs 902.5 ps.
+     - serious
+     - The budgets stay in picoseconds: 377, 424 and 519 ps, and 1.0 ns on
+       the AHB side.
+     - sign-off ``sdc`` and ``slack`` of ``guttera_mrg_1g15``; the port
+       budget table of the integration notes
+   * - S2
+     - Release 1.0 lost 34.2 ps from placement to routing. A database
+       passed at the old gate routes near -78 ps at 870 ps, and a path
+       swapped to 0 ps at placement ends near -34 ps.
+     - serious
+     - Gates of +42 ps placed and +34 ps after global route at SS, or gates
+       derived again from the grade's first routed build; repair margins to
+       match.
+     - placement and global-route records in runs/speed_grade.rst; routed
+       setup of the grade at +8 ps or better (sign-off ``goals``)
+   * - S3
+     - Carrying +6 ps of FF hold through routing needs about 22 ps at global
+       route, where 10,674 endpoints lay under 20 ps: on the order of 10,000
+       hold buffers in a fixed outline.
+     - moderate
+     - The 10 ps margin stays. The routed hold ECO (threshold swaps, then
+       buffers) takes FF hold to +6 ps and keeps SS setup at +8 ps.
+     - ``make hold-endpoints`` before and after the stage; sign-off goals
+       on ``hold_slack_ns`` and ``setup_slack_ns``
+   * - S4
+     - signoff/guttera_mrg.toml on the grade's database read the grade's
+       SDC at 870 ps while its workload ran at 943 ps, and the power check
+       failed on the 8.4% mismatch.
+     - moderate
+     - ``constraints/func.sdc`` takes the core period from
+       ``CORE_PERIOD_PS``, set by each configuration's functional mode, and
+       each grade has its own design file.
+     - SIGNOFF PASS of both configurations on one database in ``make
+       signoff``
+   * - G1
+     - The budget had no class for an input into a clock gate's enable,
+       which ideal clocks hide. ``list_ready`` into the output register's
+       gate was +28.3 ps after global route on the first build, the worst
+       endpoint: the gate's clock runs 221 ps ahead of the mean register
+       arrival that the port delay counts from, and the input buffer stood
+       61 um from the pin. Every cell on the path is SLVT, so the routed
+       ECO cannot reach it.
+     - serious
+     - A budget row for the class; ``make worst-paths`` names it. Global
+       route places the first buffer of an input under 60 ps beside its
+       pin (+35 ps on that path's estimate, upsized).
+     - global route of the second build at +34 ps or better on that
+       endpoint, and its routed setup at +8 ps or better
+       (runs/speed_grade.rst)
+   * - G2
+     - The gates rest on differences of worst slacks. Single endpoints of an
+       earlier build lost up to 29 ps from the estimate, so a path at +34 ps
+       after global route can route near +5 ps.
+     - moderate
+     - The routed ECO's threshold swaps to a 10 ps margin take that spread.
+       The gates are set again from the grade's own per-endpoint losses.
+     - ``make global-route-gap`` on the grade's routed build; sign-off
+       ``setup_slack_ns``
+   * - G3
+     - No stage stops on a missed gate: the first build's global route left
+       at +28.3 ps and went on. Hold repair ran without a setup margin and
+       took the clock tree stage from +34.0 to +33.7 ps.
+     - moderate
+     - Global route's hold repair keeps a 34 ps setup margin. The gates are
+       read from the stage logs into the run records; a stage that stops
+       itself is not added (open).
+     - the global-route log of the second build
+   * - G4
+     - The routed ECO's hold swaps kept 1 ps of setup, so a hold mend could
+       leave a path at +1 ps of SS setup, which no later stage repairs.
+     - moderate
+     - The swaps keep 10 ps of setup (``flow/eco_hold.tcl``).
+     - ``5_3_eco_hold`` log; sign-off ``setup_slack_ns``
+   * - G5
+     - The SLVT split is an allocation, not derived from a measured need, no
+       stage checks its share, global route did not report it, and the stage
+       count includes taps and fill. The reserve covers an ECO about seventy
+       times release 1.1's, not a hundred.
+     - moderate
+     - Global route reports its share, the plan calls the split an
+       allocation and corrects the reserve; the final share is judged by
+       ``make vt-share``. A stage check against the split is not added
+       (open).
+     - ``make vt-share`` on the final database
+   * - G6
+     - The flow times ``scan_en`` as a live one-cycle input at 870 ps, a path
+       that sign-off never times, so repair spends swaps there (the worst
+       endpoint before repair at the clock tree stage was a scan-enable pin
+       at -262.5 ps).
+     - minor
+     - Not changed in this release; the plan says so. The cost is area and
+       SLVT, not sign-off timing.
+     - ``make vt-share``
+   * - G7
+     - The SRAM budget rows left out the macros' 55 ps clock lead at SS, so
+       the write row read 729 ps for 674 ps.
+     - minor
+     - The rows give 519 ps for reads and 674 ps for writes.
+     - ``make worst-paths PROPAGATED=1`` on the clock tree database (SRAM
+       write +69.3 ps on the first build)
+   * - G8
+     - The section gave no macro power or drop for the grade.
+     - minor
+     - A paragraph gives 30.6 mW of macro power at 943/870 and the expected
+       drop as an estimate.
+     - sign-off ``power`` and ``ir`` of ``guttera_mrg_1g15``

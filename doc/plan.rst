@@ -454,3 +454,214 @@ route on.
   7 to 10 ps of clock-to-output at FF and moves no wire. Buffers mend only
   what the swaps cannot reach, such as a scan input port with no LVT cell on
   its path.
+
+Speed grade at 1.15 GHz (release 1.2)
+-------------------------------------
+
+Release 1.2 is a faster grade of the same block: 870 ps at SS, 0.63 V,
+100 C (1.149 GHz), a drop-in part for release 1.1. The outline, pins, layers,
+macro placement, bump map and monitor keep-out are release 1.1's, and
+``make compare-abstract`` holds the grade's abstract to release 1.1's in
+outline, pins and obstructions. The function is unchanged: release 1.1's
+testbench runs unchanged at ``+period_ns=0.870``.
+
+One database serves both grades. ``constraints/func.sdc`` reads the core
+period from ``CORE_PERIOD_PS``, which signoff/guttera_mrg_1g15.toml sets to
+870 and signoff/guttera_mrg.toml to 943 in their functional modes; each has
+its own design file, so the workload of the power check runs at the period of
+its grade. make exports 870, so the flow builds the faster grade. The port
+budgets stay in picoseconds, since the neighbours are unchanged parts: the
+943 ps sign-off of the same database then sees the same port delays and a
+longer period.
+
+Budget by path class
+~~~~~~~~~~~~~~~~~~~~
+
+Timing at SS with 25 ps of setup uncertainty, 5% late derates on cells and
+nets (10% on the SRAM views) and the scan flop ``SDFHx1`` (66 ps clock to
+output, 28 to 31 ps setup on the routes read). The budget is what a class
+leaves for logic and wire in one cycle; the figures beside it are the
+grade's first placement (clean build of cdef21b, ``make worst-paths
+COUNT=20000`` on 3_3_place.odb, ideal clocks, placement estimate), in which
+repair had already used its 44 ps margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - budget at 870 ps
+     - worst slack placed
+   * - register to register, crossbar to lanes and within the lanes
+     - 870 - 25 - 31 - 66 = 748 ps, less the clock tree's spread against the
+       path (55.7 ps at SS in release 1.0)
+     - +43.6 (crossbar to lane), +46.7 (lane to lane), +43.8 (configuration
+       to lane)
+   * - other register to register
+     - the same 748 ps
+     - +49.3 (sequencer to motion store), +59.6 (temporal unit)
+   * - SRAM read: the macro's fixed 218 ps access, 239.8 ps with the 10%
+       derate, from its clock pin, which the tree puts 55 ps ahead of the
+       registers at SS
+     - 870 - 25 - 31 - 240 - 55 = 519 ps
+     - +513.1
+   * - SRAM write: the macro's fixed 50 ps setup, at a clock pin 55 ps
+       early
+     - 870 - 25 - 50 - 66 - 55 = 674 ps
+     - +110.1 (+69.3 after the tree, placement estimate)
+   * - east inputs, 377 ps outside
+     - 870 - 377 - 25 - 31 = 437 ps to a register; less where the endpoint
+       is a clock gate, whose clock pin is ahead of the mean register
+       arrival that the port delay counts from
+     - +121.2
+   * - east input into a clock gate's enable (``list_ready`` into the
+       output register's gate)
+     - 870 - 377 - 25 - 49 = 419 ps, less the gate's clock lead over the
+       mean register arrival (221 ps on the first build): 198 ps
+     - hidden with ideal clocks; +28.3 after global route on the first
+       build
+   * - east outputs, 424 ps outside
+     - 870 - 424 - 25 - 66 = 355 ps
+     - +156.7
+   * - west inputs and ``col_ready``, 519 ps outside
+     - 870 - 519 - 25 - 31 = 295 ps in, 260 ps out
+     - +45.6 in, +174.9 out
+   * - AHB side, 1.0 ns each way at hclk (2 ns)
+     - unchanged by the grade
+     - +197.3
+   * - scan ports in the functional mode, 40% of the period
+     - 348 ps outside
+     - +225.6
+   * - core_clk to hclk and back, bounded by one core period
+     - 870 ps less the launch and capture registers
+     - +76.7 (fabric registers into the configuration unit)
+
+Every class left placement at +42 ps or better. The SRAM reads, the AHB side
+and the output ports keep well over 100 ps. The grade is set by register to
+register paths from the crossbar and the configuration unit into the lanes,
+by the west inputs, and by inputs into a clock gate's enable. The last class
+is invisible at placement, since a clock gate's check moves with its clock
+lead only once the tree is built, so it is judged from the clock tree stage
+on (``make worst-paths PROPAGATED=1``, which names the class "to clock
+gate").
+
+Gates and repair margins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 lost 34.2 ps from placement to routing: +29.4 ps placed,
++20.8 ps after global route and -4.8 ps routed before its ECO. The grade goes
+past placement only at +42 ps or better at SS (the 8 ps goal plus that loss)
+and past global route only at +34 ps or better (the goal plus 25.6 ps,
+rounded up), until its own first routed build gives the losses again. These
+losses are differences of worst slacks, which may sit at different endpoints.
+On the fitted RC, single endpoints that failed once routed had up to 29 ps in
+the estimate ("Repair margins before routing"), so a path that passes the
+global-route gate by little can route under the goal. The routed ECO's
+threshold swaps to a 10 ps margin cover that spread; a path that no swap can
+speed up (every cell SLVT already) has to pass the gates with room. The
+grade's first routed build gives the per-endpoint losses (``make
+global-route-gap``, runs/speed_grade.rst), and the gates are set again from
+them.
+
+- The gates are read from the stage logs and the run records. No stage
+  stops itself on a missed gate.
+
+- Placement repairs setup to 44 ps: the 42 ps gate and 2 ps for detailed
+  placement, which took 0.4 ps on the trial.
+- The clock tree stage and global route repair setup to 34 ps, the
+  global-route gate, so that global route starts at its margin.
+- ``repair_timing`` stopped early on the trial: at +15.3 ps with 76
+  endpoints inside the 42 ps margin and RSZ-0062, where a second call reached
+  +42.2 ps with 45 more resizes. The flow's ``repair_setup`` therefore calls
+  it again while a call gains 0.5 ps or more, four calls at most
+  (runs/speed_grade.rst, "Placement trial").
+- Global route places the first buffer of an input with less than 60 ps of
+  setup slack beside its pin (the 34 ps gate and the 26 ps that the estimate
+  lost on ``list_ready``'s path between the clock tree and global route),
+  and repairs hold with a 34 ps setup margin, so that hold buffers leave the
+  gate standing.
+- The routed ECO swaps threshold flavours to a 10 ps setup margin: the 8 ps
+  goal and 2 ps for the routed hold ECO's new nets. Its hold swaps keep the
+  same 10 ps.
+
+SLVT budget
+~~~~~~~~~~~
+
+The limit is 25% of the instances that ``make vt-share`` counts: every cell
+with a signal pin, so fill, taps and decaps are left out. Synthesis still
+maps to LVT and RVT only (with SLVT allowed, ABC made 30% of the cells SLVT
+at 943 ps, over the limit), and only repair and the routed ECO swap to SLVT,
+on the paths that need it. The budget splits the limit so that no stage can
+take it alone:
+
+- placement repair: 5% of the counted cells;
+- the clock tree stage and global route, with their repair: 10% more;
+- the routed ECO, setup and slew swaps: 5% more;
+- 5% kept for ECOs on the released database. Release 1.1's hold ECO made
+  48 changes in about 66,000 cells (0.07%, and all of them to RVT), so 5%
+  covers an ECO about seventy times that size.
+
+The split is an allocation, not a measured need. Each stage reports its
+share (``report_vt_share``, whose count includes taps and, at the end, fill,
+so it reads lower than ``make vt-share``), and ``make vt-share`` judges the
+final database against the 25% limit. No stage stops on its share. Measured on the first
+build: 1.0% after placement and 2.5% after the clock tree stage; the later
+figures are in runs/speed_grade.rst.
+
+RTL changes
+~~~~~~~~~~~
+
+None. The order of cost was threshold swaps, then RTL changes only where a
+placed report shows a path that swaps cannot close against the +42 ps gate,
+then flow settings. With repair called again, every class left placement at
++43.6 ps or better, so no placed path calls for an RTL change, and the RTL,
+the locked testbench, the mutants, coverage and equivalence of release 1.1
+stand unchanged. The loop stays at 7 cycles beyond the list beats (21 of the
+22 allowed at three lanes).
+
+The first known candidate was prepared and not adopted: a registered
+one-hot copy of the crossbar's beat number in each lane, loaded with the
+crossbar register, which removes the beat select's buffer tree of about 140
+ps between the crossbar and each lane's stage-1 logic (``xbar_beat[3]`` to
+``g_lane[2].u_lane/s1_orig[20]``, +34.2 ps after global route). It adds 42
+flops and three clock gates and keeps the loop at 7 cycles. The locked
+testbench passed on it at 870 ps (16 of 16 items); placement, mutants and
+equivalence were not run on it. It stays the first change should a routed
+build show that class short.
+
+Routed hold ECO
+~~~~~~~~~~~~~~~
+
+Global route repairs hold to 10 ps, as in release 1.0. Carrying +6 ps of FF
+hold through routing would take a margin near 22 ps, and release 1.0's
+measurements counted 10,674 endpoints under 20 ps, so the routed hold ECO of
+release 1.1 (threshold swaps first, then buffers; eco/hold_swaps.tcl,
+eco/hold.tcl, eco/route.tcl and eco/final.tcl) is a planned stage of the
+flow. It takes FF hold to +6 ps and keeps SS setup at +8 ps, each with the
+2 ps for new nets of the "Hold margin for the chip" section, and both are
+goals of the grade's configuration in both modes. Its route finds pins
+without access points from the router's own DRT-1231 messages and runs
+again with their nets unrouted; no flow input names a pin or net of one
+build. ``make hold-endpoints`` counts the endpoints under 6 ps before and
+after the stage.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Each SRAM access costs the same energy at 870 ps, so the grade's limits
+scale the specified macro power by 943/870: 30.6 mW for the thirteen macros,
+against 28.2 mW. The workload of the grade's power check runs at
+``+period_ns=0.870``. Static drop scales with the current, so release 1.1's
+1.50% would read about 1.63% at the grade's rate, under the 2.4% limit at
+the workload's power; this is an estimate until sign-off's ``ir`` reads the
+grade's database.
+
+Scan enable in the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow times ``scan_en`` and ``test_mode`` as live inputs with no
+multicycle, so that shift paths get hold repair. That makes every scan-enable
+pin a one-cycle path at 870 ps in the flow, which sign-off never times
+(``func`` holds ``scan_en`` at 0, ``shift`` runs at 10 ns). Repair therefore
+spends swaps on these pins: the worst endpoint before repair at the clock
+tree stage of the first build was a scan-enable pin (-262.5 ps). It costs
+area and SLVT, not sign-off timing, and is left as it is for this release.

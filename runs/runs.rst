@@ -297,3 +297,43 @@ something. The records beside this file give the details.
      - 0; release route 0 after six iterations, ECO route 0 after four (one run)
      - 13,850 (56%)
      - hold_eco.rst
+   * - 870 ps placement trial, one ``repair_timing`` call at a 42 ps margin
+     - 75121af
+     - placement
+     - +15.7 (SS, ideal clocks)
+     - 0
+     -
+     -
+     -
+     - 13,357 (54%)
+     - speed_grade.rst
+   * - 870 ps placement trial, repair called again (``repair_setup 44``)
+     - working tree of cdef21b, on the trial's stitched database
+     - placement
+     - +43.6 (SS, ideal clocks)
+     - 0
+     -
+     -
+     -
+     - 13,357 (54%)
+     - speed_grade.rst
+   * - 870 ps first build, clean clone of cdef21b
+     - cdef21b
+     - detailed route, stopped in its third iteration
+     - +28.3 at global route (SS), one endpoint under the 34 ps gate
+     - 0
+     - +10.0 (FF, estimate)
+     - 0
+     - 3,612 after iteration 2
+     - 13,909 after the tree (56%)
+     - speed_grade.rst
+   * - 870 ps second build, the same clone at 9423687, from global route
+     - 9423687
+     - detailed route, stopped in its first iteration
+     - -0.8 at global route (SS)
+     - -0.8
+     - +10.0 (FF, estimate)
+     - 0
+     -
+     -
+     - speed_grade.rst

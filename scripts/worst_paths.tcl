@@ -58,11 +58,13 @@ proc path_class {path} {
   set end [get_property $path endpoint]
   set start_name [get_full_name $start]
   set end_name [get_full_name $end]
-  if {[llength [get_ports -quiet $start_name]]} { return [port_class $start_name input] }
+  set gate [expr {![llength [get_ports -quiet $end_name]]
+    && [string match ICG* [get_property [get_cells -of_objects $end] ref_name]] ? " to clock gate" : ""}]
+  if {[llength [get_ports -quiet $start_name]]} { return "[port_class $start_name input]$gate" }
   if {[llength [get_ports -quiet $end_name]]} { return [port_class $end_name output] }
   if {[is_sram $start]} { return "SRAM read" }
   if {[is_sram $end]} { return "SRAM write" }
-  return "reg to reg [unit $start_name] to [unit $end_name]"
+  return "reg to reg [unit $start_name] to [unit $end_name]$gate"
 }
 
 # WORST ENDPOINTS

@@ -1,0 +1,185 @@
+Speed grade at 870 ps
+=====================
+
+Runs of the 1.15 GHz grade: 870 ps at SS on ``core_clk``, with scan flops,
+clock gates, 5% derates (10% on the SRAM views), 25 ps of setup uncertainty
+and release 1.1's RTL. Timing is at SS in the functional mode unless a line
+says otherwise.
+
+Placement trial
+---------------
+
+Synthesis and placement at 870 ps ran at 75121af (``make place
+FLOW_BUILD=build/trial_a NUM_CORES=6``, 7 min), with the placement repair
+margin at 42 ps. Before repair the worst slack was -192.5 ps against the
+margin. ``repair_timing`` then stopped early:
+
+::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -192.493 |   -12214.6 |  -120869.0 |   2202 | g_lane\[2\].u_lane/out_list\[288\]$_DFF_P_/D
+    final |      10 |     796 |       11 |      0 |     5 |    +0.0% |   15.295 |    -6000.0 |        0.0 |     76 | u_col_window/used\[1\]$_SDFF_PN0_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+After detailed placement the worst slack was +15.7 ps, 76 endpoints lay
+inside the margin, and 0.9% of the cells were SLVT. The worst 100 endpoints
+(``make worst-paths``) fell into four classes:
+
+::
+
+   west input                               5 endpoints, worst     15.7 ps
+   reg to reg u_crossbar to lane           38 endpoints, worst     26.7 ps
+   reg to reg u_config to lane             48 endpoints, worst     28.9 ps
+   reg to reg u_sequencer to u_motion_store     7 endpoints, worst     32.9 ps
+
+The worst path, ``col_valid`` into ``u_col_window/used[1]``, ran through six
+RVT gates, which a threshold swap speeds up, so the repair itself had stopped
+short. Three variants of the repair step ran on the trial's stitched
+database, each a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - after repair
+     - after detailed placement
+     - SLVT
+   * - ``-max_passes 10000 -max_iterations 100000``
+     - +15.3 ps, unchanged
+     - not written down
+     - 
+   * - a second ``repair_timing`` call at the same margin
+     - +42.2 ps (45 more resizes)
+     - +41.8 ps
+     - 1.0%
+   * - ``repair_setup 44``: calls again while a call gains 0.5 ps, at a
+       44 ps margin (the 42 ps gate and 2 ps for detailed placement)
+     - two calls
+     - +43.6 ps
+     - 1.0%
+
+The third went into the flow (cdef21b), at placement, after the clock tree
+and at global route. No RTL change was called for: threshold swaps closed
+every class to the gate.
+
+First build
+-----------
+
+The clean clone of cdef21b ran ``make signoff NUM_CORES=12
+SIGNOFF_RECORD=1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - SS setup
+     - FF hold
+     - SLVT
+   * - placement
+     - 75 s
+     - +43.6 ps (calls: +15.3, +44.1)
+     - 
+     - 1.0%
+   * - clock tree and repair
+     - 924 s
+     - -262.5 ps before repair, +33.7 ps after (calls: +15.9, +34.0); 3,132
+       hold buffers
+     - +6.6 ps
+     - 2.5%
+   * - global route and repair
+     - 791 s
+     - -46.8 ps before repair, +28.3 ps after (calls: +18.8, +28.3, +28.3);
+       197 hold buffers
+     - +10.0 ps
+     - 
+
+Placement passed its +42 ps gate. Global route missed its +34 ps gate by
+5.7 ps at one endpoint: every other endpoint had +34.1 ps or more.
+
+::
+
+   Startpoint: list_ready (input port clocked by core_clk)
+   Endpoint: u_list_out/u_out_gate/u_icg
+             (rising clock gating-check end-point clocked by core_clk)
+                         407.4  407.4   clock network delay (propagated)
+                         377.0  784.4 ^ input external delay
+        1   20.0  161.6   78.7  863.1 ^ list_ready (in)
+        2    2.7   17.3   26.6  889.7 ^ input754/Y (BUFx12f_ASAP7_75t_SL)
+        4    4.0   32.2   16.6  906.3 v u_list_out/_4079_/Y (NOR2x2_ASAP7_75t_SL)
+        2    1.9   18.8   13.3  919.6 ^ u_list_out/_4080_/Y (INVx2_ASAP7_75t_SL)
+        1   10.9   37.0   27.4  947.0 ^ u_list_out/_4084_/Y (AND2x4_ASAP7_75t_SL)
+                   41.1    6.8  953.8 ^ u_list_out/u_out_gate/u_icg/ENA (ICGx1_ASAP7_75t_L)
+                         186.1 1056.1   clock network delay (propagated)
+                         -49.0  982.0   library setup time
+                                 28.3   slack (MET)
+
+Every cell on the path is SLVT already. The port delay counts from the mean
+register arrival (407.4 ps) while the output clock gate's clock pin sits
+221 ps earlier in the tree, and the input buffer stands 61 um from the port
+(port at x = 178.0 um, buffer at 116.8 um), so the port's own net carries
+20 fF. Neither a swap nor repair at global route reaches it. The run went
+on into detailed routing, which was stopped in its third iteration (3,612
+violations) once the cause was read, so the first build has no routed
+database.
+
+Second build
+------------
+
+The fix went into global route (9423687): the first buffer of each input with
+less than 60 ps of setup slack after the tree is placed beside its pin, and
+hold repair keeps a 34 ps setup margin. On the first build's tree database a
+trial session read ``list_ready``'s slack at 38.7 ps with its buffer upsized
+in place and 73.4 ps with the buffer at the pin. The clean clone pulled the
+commit and rebuilt from global route, which moved five buffers:
+
+::
+
+   Input buffer input708 of col_valid (32.8 ps) moved from (1.2, 68.0) to its pin at (1.1, 67.9) um
+   Input buffer input754 of list_ready (40.6 ps) moved from (116.8, 98.8) to its pin at (176.8, 94.1) um
+   Input buffer input755 of rst_n (12.4 ps) moved from (88.7, 140.9) to its pin at (89.1, 141.2) um
+   Input buffer input756 of scan_en (28.2 ps) moved from (34.4, 132.3) to its pin at (34.8, 141.2) um
+   Input buffer u_sequencer/_0617_ of wb_valid (37.4 ps) moved from (115.9, 100.7) to its pin at (176.8, 110.9) um
+
+Setup repair reached +34.2 ps in two calls, and hold repair added 243
+buffers. The stage still ended under its gate, at one endpoint:
+
+::
+
+   Repaired global route slow setup: worst -0.8 ps, total -0.8 ps
+   Repaired global route fast hold: worst 10.0 ps, total 0.0 ps
+
+        2    2.0   37.2   69.0  479.4 v u_crossbar/xbar_slot[465]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        2   10.2  158.4   83.7  563.1 ^ u_crossbar/_2212_/Y (INVx1_ASAP7_75t_R)
+        1    1.2   19.9   94.7  657.9 v g_lane[1].u_lane/_6400_/Y (XNOR2x2_ASAP7_75t_R)
+   ...
+                                 -0.8   slack (VIOLATED)
+
+The list_ready path no longer appears among the 20 worst. The miss came after
+the repairs, when the hold buffers were legalized and routed incrementally: an
+RVT inverter of the crossbar now drove a 10 fF net at a 158 ps slew. The stage
+has no setup repair after that step, so a8aec6a adds one (``repair_setup
+34`` on the re-routed estimate, then an incremental route of its changes).
+Detailed routing had started and was stopped again; the third build rebuilt
+from global route.
+
+Third build
+-----------
+
+The clean clone pulled a8aec6a and rebuilt from global route. The extra
+setup repair after the hold buffers took one call:
+
+::
+
+   Setup repair call 1 at a 34 ps margin: worst slack 10.1 ps
+   Setup repair call 2 at a 34 ps margin: worst slack 34.2 ps
+   [INFO RSZ-0032] Inserted 243 hold buffers.
+   Setup repair call 1 at a 34 ps margin: worst slack 34.0 ps
+   Repaired global route slow setup: worst 34.0 ps, total 0.0 ps
+   Repaired global route fast hold: worst 10.0 ps, total 0.0 ps
+   Threshold SLVT: 2367 of 65801 cells (3.6%)
+
+Global route passed its +34 ps gate with no overflow, in 941 s. The worst
+endpoints lie at +34.0 to +34.9 ps: ``col_valid`` into ``col_ready``, lane
+stage 2 and the crossbar into lane stage 1, the configuration unit into the
+lane outputs, and ``list_ready`` into the output clock gate at +34.9 ps
+(+28.3 ps on the first build).

@@ -183,3 +183,74 @@ endpoints lie at +34.0 to +34.9 ps: ``col_valid`` into ``col_ready``, lane
 stage 2 and the crossbar into lane stage 1, the configuration unit into the
 lane outputs, and ``list_ready`` into the output clock gate at +34.9 ps
 (+28.3 ps on the first build).
+
+Detailed routing converged in 2,630 s: 19,825 violations after iteration 0,
+4,386 after iteration 1, then 3,499, 121, 3 and 0. The routed ECO read the
+routed extraction and needed one swap:
+
+::
+
+   Routed slow setup: worst 8.8 ps, total 0.0 ps
+   Routed fast hold: worst 1.4 ps, total 0.0 ps
+   ECO setup and slew slow setup: worst 14.8 ps, total 0.0 ps
+   ECO: 1 cells swapped for setup and slew, no cell moved, added or resized
+   ECO: hold round 0, 0 fast-corner hold misses, 0 cells swapped to RVT
+
+Gates and settings from the third build
+---------------------------------------
+
+``make global-route-gap`` compared the third build's global route with its
+routed extraction (``GAP_RC`` set to the stage's twelve ``set_layer_rc``
+lines, three threads, beside the clean build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - setup, SS
+     - hold, FF
+   * - worst slack, global route and routed
+     - +34.3 (+34.0 in the stage), +8.8
+     - +10.0, +1.4
+   * - 100 worst routed endpoints, routed minus estimate: mean, deviation,
+       range
+     - -17.1, 7.9, -36.6 to -4.8
+     - -3.8, 2.2, -13.9 to -1.1
+   * - the same, launch, data and required parts (means)
+     - +21.3, -13.6, -24.8
+     - -14.3, -1.4, +11.9
+   * - endpoints failing when routed
+     - 0
+     - 0
+
+From placement (+43.6 ps) to routing (+8.8 ps) the grade lost 34.8 ps of
+worst slack, and from global route (+34.0 ps) 25.2 ps. The gates derived
+from its own losses are +43 ps placed (8 + 34.8, rounded up) and +34 ps after
+global route (8 + 25.2, rounded up), so the global-route gate stands and the
+placement gate moves from 42 to 43 ps, which the placement margin of 44 ps
+already covers. Single endpoints lost up to 36.6 ps (``xbar_slot[539]``,
++55.5 to +18.9 ps), more than the gate allows for, and the routed ECO's
+threshold swaps take that spread: one swap lifted the worst endpoint from
++8.8 to +14.8 ps. The unit RC fitted again on this build is within 0.3% of
+the committed values on M2 to M7 in resistance and within 2.7% in
+capacitance (the report's proposed correction).
+
+The settings that rested on one build of release 1.0, measured again:
+
+- Hold margin of 10 ps at global route: the worst routed FF hold was
+  +1.4 ps, no endpoint failed, and the worst single loss was 13.9 ps (release
+  1.0: 18.6 ps and one miss). The routed hold ECO takes what is left to
+  8 ps, so the margin holds on this build.
+- Fanout bound of 24: no net of this build has more than 24 loads, so the
+  ratio above the bound could not be measured again. Up to 24 loads the
+  largest routed-over-estimate slew ratio is 1.31 (1.32 in release 1.0).
+- Slew margin of 18%: over 3,603 nets of 8 to 24 loads, the worst routed
+  slew is 265.9 ps (``net9599``, 24 loads, estimate 261.2 ps), no net is
+  over 320 ps, and the largest excess is 45.4 ps (release 1.0: 48.3 ps), so
+  an estimate at the 262.4 ps bound routes at 307.8 ps at most by that
+  measure. Where the estimate is 150 ps or more, the largest ratio is 1.255
+  (``g_lane[2].u_lane/net8855``, 178.0 to 223.4 ps), above the 1.21 that the
+  margin was derived from; by that measure an estimate at the bound would
+  route at 329.3 ps, and a margin of 21% would be needed. The margin was not
+  changed in this build, since no net came near the bound (the largest
+  estimate was 261.2 ps at a ratio of 1.02).

@@ -10,7 +10,8 @@ FINAL=build/flow/7_final
 # One database serves both grades: signoff/guttera_mrg_1g15.toml judges it at 870 ps and signoff/guttera_mrg.toml at
 # 943 ps, each with its own period and design file. A configuration records its figures in runs/signoff.csv, to be
 # committed, when none are on record yet or when SIGNOFF_RECORD=1 is given (a run after a change that moves them).
-# When both record, they run one after the other, so that one run at a time writes the file; else side by side.
+# The grade's run comes first, since the views and the drop map read its extraction and drop. The 943 ps run then
+# goes beside the own checks, so that one run at a time writes the record.
 record_grade=()
 record_943=()
 if ! grep -q '^guttera_mrg_1g15,' runs/signoff.csv || [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
@@ -20,24 +21,19 @@ if ! grep -q '^guttera_mrg,' runs/signoff.csv || [ "${SIGNOFF_RECORD:-0}" = 1 ];
     record_943=(--record)
 fi
 
-if [ ${#record_grade[@]} -gt 0 ] && [ ${#record_943[@]} -gt 0 ]; then
-    step signoff-1g15 signoff run signoff/guttera_mrg_1g15.toml -j 12 "${record_grade[@]}"
-    step signoff-943 signoff run signoff/guttera_mrg.toml -j 12 "${record_943[@]}"
-else
-    signoff run signoff/guttera_mrg.toml -j 6 "${record_943[@]}" > build/signoff_943.log 2>&1 &
-    run_943=$!
+step signoff-1g15 signoff run signoff/guttera_mrg_1g15.toml -j 12 "${record_grade[@]}"
 
-    # The 943 ps run is a child of this shell, so only this shell can wait for it.
-    signoff_943() {
-        wait "$run_943"
-        local status=$?
-        tail -n 40 build/signoff_943.log
-        return $status
-    }
+signoff run signoff/guttera_mrg.toml -j 6 "${record_943[@]}" > build/signoff_943.log 2>&1 &
+run_943=$!
 
-    step signoff-1g15 signoff run signoff/guttera_mrg_1g15.toml -j 8 "${record_grade[@]}"
-    step signoff-943 signoff_943
-fi
+# The 943 ps run is a child of this shell, so only this shell can wait for it.
+signoff_943() {
+    wait "$run_943"
+    local status=$?
+    tail -n 40 build/signoff_943.log
+    return $status
+}
+
 step drop-map python3 flow/drop_map.py build/signoff --summary ${FINAL}_ir_summary.txt \
     --voltages build/signoff/guttera_mrg_1g15/ir --out build/signoff/drop_map.png \
     --title "Static IR drop at the 870 ps workload's burst, sign-off ir on the final layout, macro power as specified (estimate)"
@@ -79,5 +75,8 @@ step abstract-compare-rejects-moved-pin make compare-abstract-bad
 step flat-timing-rejects-bad make flat-timing-bad NUM_CORES=4
 step spef-compare-rejects-bad make spef-compare-bad
 step gds-readback-rejects-bad make gds-readback-bad
+
+# SIGN-OFF AT 943 PS
+step signoff-943 signoff_943
 
 finish

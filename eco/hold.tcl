@@ -45,37 +45,6 @@ report_worst_paths "Hold swaps"
 set hold_margin 8.0
 set setup_margin 10.0
 global_route -start_incremental
-
-# INPUT PIN NETS
-# Global placement can leave an input's buffer far from its pin, and the pin's net is then driven by the specified
-# BUFx2 alone. On the release 1.2 build cmd_ctu_x[1]'s buffer stood 128 um from its pin, where sign-off read a
-# 329.2 ps slew at its input against the 320 ps limit. A buffer whose input slew is over the flow's slew target
-# (320 ps less 18%) moves beside its pin and is sized up to drive the long net instead.
-set moved {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set loads [$net getITerms]
-  if {[llength $loads] != 1} continue
-  set buffer [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} continue
-  set slew [get_property [get_pins [$buffer getName]/A] slew_max]
-  if {$slew < 262.4} continue
-  set pin [$bterm getBBox]
-  set core [$block getCoreArea]
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  $buffer swapMaster $master
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setPlacementStatus PLACED
-  $buffer setLocation $x $y
-  dict unset before [$buffer getName]
-  lappend moved $buffer
-  puts [format "Hold ECO: input buffer %s of %s (%.1f ps at its input) moved beside its pin as BUFx12f" \
-    [$buffer getName] [$bterm getName] $slew]
-}
-puts "Hold ECO: [llength $moved] input buffers moved"
-
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
   -verbose
 detailed_placement
@@ -90,7 +59,6 @@ report_worst_paths "Hold repair"
 set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[lsearch -exact $moved $inst] >= 0} continue
   if {![dict exists $before $name]} {
     if {![regexp {^BUFx[0-9]+[a-z]*_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} {
       error "the hold repair added $name of [[$inst getMaster] getName]"
@@ -117,7 +85,7 @@ puts "Hold ECO: [llength $added] buffers added, no start cell changed"
 # well, so that detailed routing starts those nets from their new guides.
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_1_congestion.rpt
 set rerouted {}
-foreach inst [concat $added $moved] {
+foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue

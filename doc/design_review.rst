@@ -267,9 +267,8 @@ by a reviewer who had no part in it, found G1 to G8.
      - A budget row for the class; ``make worst-paths`` names it. Global
        route places the first buffer of an input under 60 ps beside its
        pin (+35 ps on that path's estimate, upsized).
-     - global route of the second build at +34 ps or better on that
-       endpoint, and its routed setup at +8 ps or better
-       (runs/speed_grade.rst)
+     - global route of the third build: that endpoint at +34.9 ps; routed
+       sign-off setup +14.66 ps (runs/speed_grade.rst)
    * - G2
      - The gates rest on differences of worst slacks. Single endpoints of an
        earlier build lost up to 29 ps from the estimate, so a path at +34 ps
@@ -287,7 +286,8 @@ by a reviewer who had no part in it, found G1 to G8.
      - Global route's hold repair keeps a 34 ps setup margin. The gates are
        read from the stage logs into the run records; a stage that stops
        itself is not added (open).
-     - the global-route log of the second build
+     - the global-route logs of the second and third builds (the setup
+       repair after the hold buffers was added after the second)
    * - G4
      - The routed ECO's hold swaps kept 1 ps of setup, so a hold mend could
        leave a path at +1 ps of SS setup, which no later stage repairs.

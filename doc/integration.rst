@@ -2,33 +2,47 @@ Guttera-MRG integration notes
 =============================
 
 Guttera-MRG is handed to the chip as a routed hard macro of 178.200 x 142.560
-um in ASAP7. It has two clocks (``clk`` at 943 ps for the core, ``hclk`` at
-2.0 ns for the AHB-Lite register port), 1,701 signal pins on the east, west
-and north edges, 13 SRAM macros inside, and its own power mesh on M8 and M9,
-fed by twelve flip-chip bumps that land on pads of M9 straps inside the
-outline. These notes are for the engineers who place, feed, clock and time it
-at the chip level.
+um in ASAP7. It has two clocks (``clk`` for the core, ``hclk`` at 2.0 ns for
+the AHB-Lite register port), 1,701 signal pins on the east, west and north
+edges, 13 SRAM macros inside, and its own power mesh on M8 and M9, fed by
+twelve flip-chip bumps that land on pads of M9 straps inside the outline.
+These notes are for the engineers who place, feed, clock and time it at the
+chip level.
 
-This edition covers release 1.1 (Guttera-MRG release notes, "Release
-1.1"), a hold ECO on the routed database of release 1.0. It swaps 46
-cells to their RVT twins in place and adds two hold buffers, and leaves the
-pins, outline, clock tree and the placement of every other cell unchanged
-(sign-off's ``frozen`` check). Its views come from the
-clean-clone ``make signoff`` of release 1.1, whose stages ran at fb78003
-and whose sign-off steps ran at 5610a4e (run record "The hold ECO of release
-1.1"), and the timing
-figures in these notes from that run's sign-off and view checks.
+This edition covers release 1.2, a faster grade of the block. The unchanged
+RTL is built with ``core_clk`` at 870 ps (1.149 GHz at SS), against 943 ps in
+release 1.1, and the same final database is also signed off at 943 ps. The
+outline, pins, bumps, macro placement, obstructions and port budgets in
+picoseconds are release 1.1's. The release 1.2 build's abstract equals
+release 1.1's in outline, pins and obstructions (``make compare-abstract``).
 
-The outline, pins, bumps, clocks, port budgets and models' arcs were
-measured on release 1.0's build (the clean-clone ``make signoff`` of d45fe39)
-and are given as measured there. The ECO moved none of them beyond what the
-tables say: sign-off's mean register arrivals of release 1.1 are within
-0.4 ps of release 1.0's. ``make liberty-arcs`` ran on the models of the
-development ECO build (the same 46 swaps and two buffers), not again on
-those of the release 1.1 build. It held every arc within 1.6 ps of the block,
-as before, and of the arcs that it measures only those of ``scan_in[0]``
-moved by more than 1 ps, since that input gained a hold buffer (Liberty
-models against the block).
+The figures in these notes come from the release 1.2 build, a clean-clone
+``make signoff NUM_CORES=12 SIGNOFF_RECORD=1``. Its stages from global route
+on ran at a8aec6a, its earlier stages at cdef21b with identical inputs, and
+its sign-off steps at bc8702b (run record "Speed grade at 870 ps", section
+"Third build"). Its views, sign-off reports, steps log and ``make
+liberty-arcs`` run were read for this edition. Where a figure was measured
+on release 1.0's build and not again, the text says so.
+
+The 870 ps grade is not signed off. Its sign-off failed two checks. In
+``electrical``, the input buffer pin ``input618/A`` on the pin net of
+``cmd_ctu_x[1]`` reads 329.2 ps of slew at SS in ``func`` and ``shift``,
+against 320 ps. In ``clocks``, 17 of the 10,635 register clock pins read
+more than 60 ps of clock slew at TT, the worst 71.838 ps at
+``u_gather/corner_region2[27]$_DFF_P_/CLK`` behind the gather's region2
+clock gate. The project's own clock report also failed one item at SS. The
+clock pins of ``u_motion_store/g_bank[4]`` stand -84.0 and -83.0 ps from the
+mean register arrival of ``core_clk``, over its own bound of 80 ps (Known
+limits). Every other check
+passed, timing included, with +14.66 ps of set-up at SS and +7.04 ps of hold
+at FF in both modes. The sign-off of the same database at 943 ps failed on
+the same two checks with the same figures, and met timing with +87.66 ps of
+set-up at SS and +7.04 ps of hold at FF. Release 1.1 therefore remains the
+signed-off part.
+
+The views of the release 1.2 build are written for the 870 ps grade. Their
+SDC views set ``core_clk`` at 870 ps, and the Liberty models were written
+from those SDC views.
 
 Outline and placement
 ---------------------
@@ -57,7 +71,10 @@ Pins
 Every signal pin is a rectangle 0.200 um deep from the die edge, 0.024 um wide
 on M4 and M5 and 0.032 um on M6, centred on a track of its layer. Neighbouring
 pins on one layer stand at least two tracks apart: 0.096 um on M4 and M5 and
-0.128 um on M6. No pin is on the south edge. Spans are pin centres in um.
+0.128 um on M6. No pin is on the south edge. Spans are pin centres in um. The counts are
+those of the release 1.2 build's ``make check-views``, and the spans were
+measured on release 1.0's build and are unchanged, since the abstract equals
+release 1.1's.
 
 .. list-table:: Pins of the final DEF, as ``make check-views`` counts them
    :header-rows: 1
@@ -113,7 +130,8 @@ the 75 boxes of the supply pins. The chip routes nothing over the block.
 The north-west corner, x 0 to 20 um and y 122.560 to 142.560 um, is kept out
 for the core's process and voltage monitor. Inside the block it holds a hard
 placement blockage and routing blockages on M1 to M7, and no cell, no M1 to
-M7 shape and no via (``make check-layout`` on the final database). The
+M7 shape and no via (``make check-layout`` on the final database of the
+release 1.2 build). The
 abstract leaves it open on M1 to M7, so the monitor can be placed there and
 wired on those layers across the north or west edge. Only the monitor and
 its own wiring belong there: the chip must not route other nets through the
@@ -215,13 +233,17 @@ and +6 um from the bump, fewer where a pad is cut), at 0.70 V, and holds those
 points at the supply. Drop ahead of the pads, in the bumps, the package and
 the chip, is not in these figures.
 
-At the workload's burst, with the lanes issuing every cycle, sign-off read
-48.3 mW at TT, 28.3 mW of it the macros' specified power. The limit is 3% of
-static drop per rail at 1.25 times that power. Static drop is linear in
-current, so the 1.25 times figures are the burst's drop scaled.
+At the workload's burst, with the lanes issuing every cycle, the 870 ps
+sign-off of the release 1.2 build read 52.66 mW at TT. Of it, 30.64 mW is
+the macros' power, which sign-off takes as 943/870 times their specified
+figures for the shorter period. The limit is 3% of static drop per rail at
+1.25 times that power, which sign-off checks as 2.4% at the burst. Static
+drop is linear in current, so the 1.25 times figures are the burst's drop
+scaled.
 
-.. list-table:: Static drop from sign-off ir, an estimate (macro power as
-   specified, macro views typical only)
+.. list-table:: Static drop from the 870 ps sign-off's ir, release 1.2
+   build, an estimate (macro power scaled from the specified figures, macro
+   views typical only)
    :header-rows: 1
 
    * - rail
@@ -230,38 +252,46 @@ current, so the 1.25 times figures are the burst's drop scaled.
      - share of the 3%
      - worst place (um)
    * - VDD
-     - 10.50 mV, 1.50%
-     - 13.12 mV, 1.87%
-     - 62%
-     - 104.706, 61.830, ``clkbuf_sram_leaf_9``
+     - 11.57 mV, 1.65%
+     - 14.46 mV, 2.07%
+     - 69%
+     - 104.706, 61.290, ``clkbuf_sram_leaf_9``
    * - VSS
-     - 10.46 mV, 1.49%
-     - 13.07 mV, 1.87%
-     - 62%
+     - 11.23 mV, 1.60%
+     - 14.04 mV, 2.01%
+     - 67%
      - 104.706, 111.780, ``clkbuf_sram_leaf_5``
 
 Both worst places are SRAM clock leaf buffers beside the westernmost motion
 banks, one in each row of banks. The drop map of the views
 (``guttera_mrg_drop_map.png``) shows both rails with the pads outlined.
 
+The 943 ps sign-off of the same database read 48.61 mW at the burst, 28.26
+mW of it the macros' specified power, and a drop of 10.68 mV (1.53%) on VDD
+and 10.36 mV (1.48%) on VSS at the same two places. These are estimates for
+the same reasons.
+
 Clocks
 ------
 
-``core_clk`` enters at ``clk`` and ``hclk`` at ``hclk``. Both trees are BUFx12
-trees built inside the block, with the SRAM clock pins hung on the register
-tree. Set-up uncertainty is 25 ps and hold uncertainty 10 ps in both modes. In
-``shift`` both clocks run at 10 ns.
+``core_clk`` enters at ``clk`` and ``hclk`` at ``hclk``. In ``func``,
+``core_clk`` runs at 870 ps in this grade (943 ps in release 1.1 and in the
+943 ps sign-off of the same database) and ``hclk`` at 2.0 ns. Both trees are
+BUFx12 trees built inside the block, with the SRAM clock pins hung on the
+register tree. Set-up uncertainty is 25 ps and hold uncertainty 10 ps in both
+modes. In ``shift`` both clocks run at 10 ns.
 
 The port budgets count from the clock edge at the mean arrival over the
 block's registers. So that they hold at the chip level, a neighbour's
 registers must see the clock edge when the block's registers see it on
 average. The chip's tree must therefore reach the block's ``clk`` pin earlier
 than the neighbours' registers by the block's mean latency from its pin
-(291.9 ps at SS, 179.6 ps at FF), and likewise for ``hclk``. The registers on
+(296.1 ps at SS, 182.1 ps at FF), and likewise for ``hclk``. The registers on
 port paths lie within the port skew below of that mean.
 
-.. list-table:: Clock latency and port skew (ps). The figures are the same in
-   ``func`` and ``shift`` except where two are given.
+.. list-table:: Clock latency and port skew of the release 1.2 build (ps).
+   The figures are the same in ``func`` and ``shift`` except where two are
+   given.
    :header-rows: 1
 
    * - clock, corner
@@ -269,37 +299,51 @@ port paths lie within the port skew below of that mean.
      - port register skew, sign-off, func / shift
      - from the pin, earliest, mean, latest
    * - ``core_clk``, SS
-     - 343.6
-     - 20.9 / 25.4
-     - 213.9, 291.9, 318.7
+     - 349.7
+     - 24.4 / 25.1
+     - 211.4, 296.1, 327.3
    * - ``core_clk``, TT
-     - 249.9
-     - 15.9 / 19.8
-     - 161.9, 220.6, 251.1
+     - 253.9
+     - 20.1 / 20.2
+     - 159.7, 223.6, 258.8
    * - ``core_clk``, FF
-     - 197.3
-     - 15.8 / 17.2
-     - 131.4, 179.6, 213.7
+     - 200.2
+     - 17.2 / 21.9
+     - 130.1, 182.1, 220.6
    * - ``hclk``, SS
-     - 196.7
-     - 8.7
-     - 145.2, 161.6, 170.0
+     - 195.7
+     - 9.8
+     - 143.6, 161.0, 167.8
    * - ``hclk``, TT
-     - 141.9
-     - 6.7
-     - 108.8, 120.7, 127.3
+     - 141.2
+     - 7.4
+     - 107.6, 120.2, 126.1
    * - ``hclk``, FF
-     - 111.1
-     - 5.5
-     - 88.2, 97.5, 103.2
+     - 110.6
+     - 6.0
+     - 87.2, 97.0, 102.6
 
-Sign-off times the clock ports through the SDC's BUFx2 driving cell and takes
-the midpoint of the early and late derates, so its mean arrival is about 52 ps
-later at SS than the block's own latency from the pin. The port skew limit is
-5% of the period (47.15 ps for ``core_clk`` in ``func``). The figures from the
-pin come from ``make liberty-arcs``, with no driving cell, derate or
-uncertainty. Earliest and latest include the SRAM clock pins, and the mean
-counts the 10,004 ``core_clk`` and 631 ``hclk`` registers.
+The sign-off columns are those of the 870 ps sign-off, and the 943 ps
+sign-off of the same database read the same arrivals and skews. Sign-off
+times the clock ports through the SDC's BUFx2 driving cell and takes the
+midpoint of the early and late derates, so its mean arrival is about 54 ps
+later at SS than the block's own latency from the pin. The port skew limit
+is 5% of the period. For ``core_clk`` in ``func`` that is 43.5 ps at 870 ps
+(47.15 ps in the 943 ps sign-off), for ``hclk`` 100 ps, and in ``shift``
+500 ps. No port register was over its limit. The figures from the pin come
+from ``make liberty-arcs`` on the release 1.2 build's views, with no driving
+cell, derate or uncertainty. Earliest and latest include the SRAM clock
+pins, and the mean counts the 10,004 ``core_clk`` and 631 ``hclk``
+registers.
+
+The project's clock report (``make clock-report`` on the release 1.2 build)
+puts the 22 ``core_clk`` SRAM clock pins 84.0 to 25.2 ps before the mean
+register arrival at SS, 63.8 to 18.0 ps before it at TT and 52.2 to 15.0 ps
+before it at FF. At SS the two clock pins of ``u_motion_store/g_bank[4]`` are
+over the report's own bound of 80 ps (Known limits). The report measures
+with its own settings, so its arrivals are not those of the table. The SRAM
+clock pins' load comes from the typical-only macro views, so these offsets
+are estimates.
 
 The Liberty models carry the earliest and the latest arrival of each clock as
 its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and they agree
@@ -311,9 +355,14 @@ the block through its models needs no latency of its own for it.
 Port budgets
 ------------
 
-The block was closed to these budgets in ``func``. Delays count from the
-clock edge at the block's mean register arrival (the reference register that
-the SDC view names). Sign-off met them everywhere.
+The block was closed to these budgets in ``func`` at 870 ps. Delays count
+from the clock edge at the block's mean register arrival (the reference
+register that the SDC view names). The budgets are release 1.1's in
+picoseconds and did not scale with the period. The neighbours keep the same
+time as before, and the block's own share of each ``core_clk`` port path is
+73 ps shorter. Only the scan budgets of chains 0 to 14, at 40% of the period,
+and the reset bound, at one period, follow the period. Sign-off met the
+budgets everywhere, at 870 ps and at 943 ps.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +394,8 @@ the SDC view names). Sign-off met them everywhere.
    * - scan, chains 0 to 14
      - ``scan_in[0:14]``, ``scan_out[0:14]``
      - ``core_clk``
-     - 377.2 / 0 (40%)
-     - 377.2 / 0 (40%)
+     - 348 / 0 (40%)
+     - 348 / 0 (40%)
      - 5 fF, BUFx2 RVT
    * - scan, chain 15
      - ``scan_in[15]``, ``scan_out[15]``
@@ -357,8 +406,8 @@ the SDC view names). Sign-off met them everywhere.
    * - core reset
      - ``rst_n``
      - ``core_clk``
-     - at most 943 ps to the synchronizer, ignoring clock latency, no hold
-       check
+     - at most 870 ps to the synchronizer (943 ps in the 943 ps sign-off),
+       ignoring clock latency, no hold check
      -
      - BUFx2 RVT
    * - test controls
@@ -377,15 +426,18 @@ What the neighbours must meet:
 - The mode-decision engine must bring each east input to its pin at most
   377 ps after the shared clock edge, and change it no earlier than that edge.
   It keeps 424 ps of the cycle after each east output for its wire and
-  set-up.
+  set-up. Of an 870 ps period these are 43% and 49%, against 40% and 45% of
+  943 ps.
 - The motion DMA has 519 ps for each west input, and 519 ps of the cycle
-  after ``col_ready``.
+  after ``col_ready``, which is 60% of an 870 ps period against 55% of
+  943 ps.
 - The AHB-Lite manager has 1,000 ps of the 2,000 ps ``hclk`` period on each
   side.
 - No neighbour may need hold time after the shared edge on a block output.
-  Sign-off's output hold slack was at least 34.8 ps at FF
-  (``list_data[715]``), and its least output set-up slack 195.6 ps at SS
-  (``cmd_ready``).
+  In the 870 ps sign-off the output hold slack at FF was at least 40.5 ps in
+  ``func`` (``list_data[195]``) and 39.0 ps in ``shift`` (``col_ready``).
+  The least output set-up slack at SS in ``func`` was 132.8 ps
+  (``list_data[344]``), and 205.8 ps in the 943 ps sign-off.
 
 Resets
 ------
@@ -431,8 +483,8 @@ every shadow register and commits before the first slice-start command.
 - ``test_mode`` high bypasses the core reset synchronizer, so ``rst_n`` then
   acts on the next edge.
 - On the final netlist all seven control outputs are 0 or 1 after both resets
-  with idle inputs (``make four-state``, ``rst_n`` held for 16 ``clk`` cycles
-  and ``hresetn`` for 8 ``hclk`` cycles).
+  with idle inputs (``make four-state`` on the release 1.2 build, ``rst_n``
+  held for 16 ``clk`` cycles and ``hresetn`` for 8 ``hclk`` cycles).
 
 Test
 ----
@@ -440,8 +492,8 @@ Test
 Every flip-flop is a scan flop (10,635 SDFH cells), in 16 chains that never
 mix clocks.
 
-.. list-table:: Chains of the final database, from ``scan_in[i]`` to
-   ``scan_out[i]``
+.. list-table:: Chains of the final database of the release 1.2 build, from
+   ``scan_in[i]`` to ``scan_out[i]``
    :header-rows: 1
 
    * - chains
@@ -452,7 +504,15 @@ mix clocks.
      - ``clk``
      - 666
      - true
-   * - 1 to 14
+   * - 1
+     - ``clk``
+     - 668
+     - true
+   * - 2
+     - ``clk``
+     - 666
+     - true
+   * - 3 to 14
      - ``clk``
      - 667
      - inverted
@@ -471,9 +531,12 @@ mix clocks.
 - No chain ends on the first stage of a synchronizer.
 - All sixteen chains shift a pattern through the final netlist, with the
   lengths and polarities above (the scan shift simulation of ``make
-  scan-sim``, run on this database by ``make signoff``).
-- The chains are balanced within 0.2% among the ``clk`` chains, and 5.4%
-  over all sixteen, against the plan's 5% (open items).
+  scan-sim``, run on this database by ``make signoff`` in the release 1.2
+  build). The lengths and polarities of chains 1 and 2 differ from release
+  1.1's, so a test program must take them from this table.
+- The chains are balanced within 0.3% among the ``clk`` chains, and 5.5%
+  over all sixteen, against the plan's 5% (open items). The layout check of
+  the release 1.2 build, which holds each clock's chains within 5%, passed.
 
 Register commit across the clocks
 ---------------------------------
@@ -517,9 +580,10 @@ operation. The crossings are all inside the block:
      - asynchronous assertion, released through ``u_reset_sync``
 
 Each path between the clocks is bounded by ``set_max_delay
--ignore_clock_latency`` of one core period (943 ps) and has no hold check.
-Sign-off's crossings check found 1 reset, 4 synchronizer and 2,382 qualified
-crossings in ``func`` and none unlisted. The Liberty models have no arc
+-ignore_clock_latency`` of one core period (870 ps in the SDC views, 943 ps
+in the 943 ps sign-off) and has no hold check. The crossings check of both
+sign-offs of the release 1.2 build found 1 reset, 4 synchronizer and 2,382
+qualified crossings in ``func`` and none unlisted. The Liberty models have no arc
 between ``clk`` and ``hclk``, so a check that sees the block through them
 sees no crossing. A flat check through the netlist meets these crossings and
 needs the table above.
@@ -529,8 +593,9 @@ Hand-off views
 
 ``make views`` writes every view into ``views`` of the build folder, from the
 final database and committed files. Nothing built is committed. In the
-d45fe39 build each of its Liberty and SDC sessions took 103 to 160 s on two
-threads.
+release 1.2 build the six Liberty sessions took 45 to 51 s and the two SDC
+sessions 59 and 70 s, run side by side. The views are those of the 870 ps
+grade, and no separate views were written for the 943 ps sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +620,9 @@ threads.
        above
      - ``make check-views``: outline, every signal pin's side, layer and box,
        the supply pins, the obstructions and the open monitor keep-out
-       against the final DEF. Read by OpenROAD in ``make liberty-arcs``
+       against the final DEF. ``make compare-abstract``: outline, pins and
+       obstructions equal to release 1.1's abstract. Read by OpenROAD in
+       ``make liberty-arcs``
    * - Liberty
      - ``guttera_mrg_MODE_CORNER.lib``, ``func`` and ``shift`` at SS, TT and
        FF
@@ -576,9 +643,9 @@ threads.
        total capacitance and resistance within 0.1%
    * - SDC
      - ``guttera_mrg_func.sdc``, ``guttera_mrg_shift.sdc``
-     - ``write_sdc`` after the committed SDC of the mode, with the port
-       budgets' reference registers written out by name and the driving cells
-       kept
+     - ``write_sdc`` after the committed SDC of the mode at the grade's
+       period (``core_clk`` at 870 ps), with the port budgets' reference
+       registers written out by name and the driving cells kept
      - read with the netlist and SPEF views, no warning. See the limits below
    * - bump map
      - ``guttera_mrg_bumps.txt``
@@ -599,20 +666,22 @@ same values.
 
 ``make check-views``, ``make flat-timing``, ``make spef-compare`` and ``make
 gds-readback`` are the project's own checks, not sign-off checks, and ``make
-signoff`` runs each on the views and then on a bad input. ``make
-check-views-bad`` plants six faults in copies (``list_valid`` on the west
-edge, ``cmd_valid`` on M5, M1 to M7 closed over the monitor keep-out, no M3
+signoff`` runs each on the views and then on a bad input. In the release 1.2
+build each passed on the views and failed on its bad input, naming the
+fault, and so did ``make compare-abstract`` on a copy with ``list_valid``
+moved by 0.144 um. ``make check-views-bad`` plants six faults in copies
+(``list_valid`` on the west edge, ``cmd_valid`` on M5, M1 to M7 closed over the monitor keep-out, no M3
 obstruction, bump B2 on VSS and bump C1 missing). ``make flat-timing-bad``
 cuts the FF SPEF view to its first thousand nets, ``make spef-compare-bad``
 scales one net's capacitance by 1.1 and drops another, and ``make
 gds-readback-bad`` deletes one cell instance and, in a second copy, renames
 the top cell. Each check must fail and name its fault.
 
-Timed flat from the netlist, SPEF and SDC views (``make flat-timing``, one
-mode at one corner a session), the block reads the same worst slack as
-sign-off in both modes: +10.79 ps of set-up at SS and +7.20 ps of hold at
-FF, with no endpoint under 6 ps of hold at any corner. In ``shift`` the
-script moves the case analysis from ``scan_en`` to the scan flops' SE pins,
+Timed flat from the netlist, SPEF and SDC views of the release 1.2 build
+(``make flat-timing``, one mode at one corner a session), the block reads the
+same worst set-up at SS in ``func`` as the 870 ps sign-off, +14.66 ps, and
+the same worst hold at FF in both modes, +7.04 ps. No endpoint is under 6 ps
+of hold at any corner. In ``shift`` the script moves the case analysis from ``scan_en`` to the scan flops' SE pins,
 since OpenSTA passes no clock edge through a clock gate whose SE is held at
 1; a timer that keeps the SDC view's case analysis on the port leaves the
 registers behind the clock gates untimed.
@@ -629,8 +698,8 @@ ports against the edge at the port, and no driving cell, derate or
 uncertainty. Set-up and hold are the window that the worst paths from the
 input leave around the clock edge at the pin.
 
-.. list-table:: Block and model in ``func`` (ps). Where the model differs by
-   0.1 ps or more, its figure follows the block's.
+.. list-table:: Block and model in ``func``, release 1.2 build (ps). Where
+   the model differs by 0.1 ps or more, its figure follows the block's.
    :header-rows: 1
 
    * - arc
@@ -638,97 +707,150 @@ input leave around the clock edge at the pin.
      - TT
      - FF
    * - ``clk`` to ``list_valid``, 3 fF
-     - 457.0, model 455.4
-     - 333.8, model 332.4
-     - 264.6, model 263.1
+     - 467.1, model 465.1
+     - 346.7, model 344.8
+     - 278.0, model 276.0
    * - ``clk`` to ``col_ready``, 10 fF
-     - 426.8, model 425.6
-     - 310.5, model 309.4
-     - 245.1, model 243.9
+     - 424.3, model 423.0
+     - 307.3, model 306.1
+     - 241.4, model 240.2
    * - ``hclk`` to ``hrdata[0]``, 5 fF
-     - 277.3, model 277.0
-     - 200.5, model 200.2
-     - 157.5, model 157.2
+     - 279.5, model 279.1
+     - 201.7, model 201.4
+     - 158.2, model 157.9
    * - ``clk`` to ``scan_out[0]``, 5 fF
-     - 450.1, model 449.8
-     - 329.7, model 329.4
-     - 262.6, model 262.4
+     - 457.2, model 456.9
+     - 333.6, model 333.3
+     - 265.0, model 264.7
    * - ``list_ready`` set-up, hold
-     - 109.8, 228.2
-     - 71.2, 170.8
-     - 54.3, 139.9
+     - 74.6, 185.3
+     - 50.0, 144.6
+     - 38.1, 122.5
    * - ``wb_data[0]`` set-up, hold
-     - -20.0, 168.0 (model 167.9)
-     - -37.1 (model -37.0), 132.0
-     - -46.6 (model -46.5), 113.7
+     - -26.4, 179.9
+     - -42.4, 142.5
+     - -51.2, 123.7
    * - ``hwdata[0]`` set-up, hold
-     - 214.7, 91.4
-     - 146.9, 70.2
-     - 112.1, 61.8
+     - 217.8, 88.2
+     - 149.5, 68.5
+     - 114.6, 60.5
    * - ``scan_in[0]`` set-up, hold
-     - -176.1, 213.9
-     - -141.7, 171.0
-     - -121.0, 143.9
+     - -141.9, 183.4
+     - -122.1, 155.2
+     - -110.6, 136.5
    * - ``core_clk`` latency, earliest and latest
-     - 213.9, 318.7
-     - 161.9, 251.1
-     - 131.4, 213.7
+     - 211.4, 327.3
+     - 159.7, 258.8
+     - 130.1, 220.6
    * - ``hclk`` latency, earliest and latest
-     - 145.2, 170.0
-     - 108.8, 127.3
-     - 88.2, 103.2
+     - 143.6, 167.8
+     - 107.6, 126.1
+     - 87.2, 102.6
 
-The table is release 1.0's. On the models of the development ECO build,
-``scan_in[0]``
-reads -142.8 ps of set-up and 180.8 ps of hold at SS (-120.5 and 150.2 at
-TT, -106.7 and 129.8 at FF), since the ECO put a hold buffer on it, as on
-``scan_in[10]``; every other arc of the table moved by less than 1 ps, and
-every model is within 1.6 ps of the block.
+The table comes from ``make liberty-arcs`` on the models and the final
+database of the release 1.2 build, all six sessions. The ``shift`` models
+gave the same figures on every arc. The block's own ``scan_in[0]`` set-up at
+TT read -122.0 ps in the ``shift`` session against -122.1 ps in ``func``.
+The models' set-up, hold and latency agree with the block to 0.1 ps, and
+their clock-to-output is 0.3 to 2.0 ps early, so every model is within
+2.0 ps of the block.
 
-The ``shift`` models gave the same figures on every arc. The models' set-up,
-hold and latency agree with the block to 0.1 ps, and their clock-to-output is
-0.2 to 1.6 ps early.
+Against release 1.0's table, which the notes of release 1.1 carried, the
+arcs moved by up to 42.9 ps. The largest moves are on ``list_ready`` (35.2 ps
+less set-up and 42.9 ps less hold at SS), whose input buffer now stands
+beside its pin, and on ``clk`` to ``list_valid`` (10.1 ps later at SS). A
+chip that takes the release 1.2 views must take its models with them.
 
 Things a top-level timer must know about the models:
 
 - They carry no derate. In a probe session at SS on the earlier database of
-  578800d, not repeated on d45fe39, a ``func`` model written with the SDC's
-  derates and one written without them differed only in the library's name,
-  so the chip applies its own derates to the models' arcs.
+  578800d, not repeated on d45fe39 or on the release 1.2 build, a ``func``
+  model written with the SDC's derates and one written without them
+  differed only in the library's name, so the chip applies its own derates
+  to the models' arcs.
 - They carry no driving cell, so the chip's clock and data drivers are timed
   once, by the chip.
 - An output pin's capacitance in the models is the block's own wire from its
-  last buffer to the pin, as ``list_valid`` shows (15.22 fF, its buffer sits
-  60 um from the edge), and the clock-to-output tables are indexed by the
-  total net capacitance. OpenSTA adds the pin's capacitance to the load, which gives
-  the figures above. A timer that leaves it out would read ``list_valid``
-  39 ps early at SS (416.2 ps at 3 fF from the table alone).
+  last buffer to the pin, and the clock-to-output tables are indexed by the
+  total net capacitance. OpenSTA adds the pin's capacitance to the load,
+  which gives the figures above. In the release 1.2 build's ``func`` model
+  at SS, ``list_valid`` has 10.95 fF, and its rise table read at 3 fF alone
+  gives 436.7 ps by linear interpolation, 28.4 ps earlier than the 465.1 ps
+  of the table above. A timer that leaves the pin's capacitance out would be
+  early by that much. On release 1.0's models the pin had 15.22 fF and the
+  error was 39 ps.
 - Each model holds one mode at one corner, and the SRAMs inside are typical
   only, so every arc through an SRAM is an estimate.
 
 Known limits, estimates and open items
 --------------------------------------
 
-- Sign-off of release 1.1 was SIGNOFF PASS, with +10.79 ps of set-up at SS
-  and +7.20 ps of hold at FF in both modes. The sign-off command's help on
-  closing (``signoff help closing``, section "asap7, at 20,000 cells and
-  more") reports hold inside a block 4 to 6 ps worse in flat timing at a top
-  than in the block alone, and the block now keeps at least 6 ps for that.
-  The chip should still time the block flat at FF with its netlist and SPEF
-  before its own sign-off, since the 4 to 6 ps were seen on another design.
-  No pin was over the specification's slew limit of 320 ps.
+The 870 ps grade of release 1.2 is not signed off. Its sign-off failed two
+checks, and the project's clock report failed one item, all on the release
+1.2 build's final database. The 943 ps sign-off of the same database failed
+the same two checks with the same figures. Release 1.1 remains the
+signed-off part.
+
+.. list-table:: Misses of the release 1.2 build
+   :header-rows: 1
+
+   * - check
+     - where
+     - figure
+     - limit
+   * - sign-off ``electrical``, slew, ``func`` and ``shift`` at SS
+     - ``input618/A``, the input buffer on the pin net of ``cmd_ctu_x[1]``,
+       one pin
+     - 329.2 ps
+     - 320 ps
+   * - sign-off ``clocks``, clock slew, ``func`` and ``shift`` at TT
+     - 17 of 10,635 register clock pins behind ``u_gather``'s region2 clock
+       gate, worst ``u_gather/corner_region2[27]$_DFF_P_/CLK``
+     - 71.838 ps
+     - 60 ps
+   * - ``make clock-report`` at SS, SRAM clock pins from the mean register
+       arrival of ``core_clk``
+     - ``u_motion_store/g_bank[4]``, ``wclk`` and ``rclk``
+     - -84.0 and -83.0 ps
+     - 80 ps
+
+The buffer ``input618`` stands 128 um from its pin, so the specified BUFx2
+driver of the pin drives that whole length (run record "Speed grade at
+870 ps", section "Routed hold ECO and sign-off of the third build"). The
+chip's own driver of ``cmd_ctu_x[1]`` therefore sees a long net. The clock
+report passed at TT and FF, and its other items passed at SS.
+
+- Every other check of both sign-offs passed. The 870 ps sign-off met timing
+  with +14.66 ps of set-up at SS and +7.04 ps of hold at FF in both modes,
+  and the 943 ps sign-off with +87.66 ps and +7.04 ps. The sign-off
+  command's help on closing (``signoff help closing``, section "asap7, at
+  20,000 cells and more") reports hold inside a block 4 to 6 ps worse in
+  flat timing at a top than in the block alone, and the block keeps at
+  least 6 ps for that. The chip should still time the block flat at FF with
+  its netlist and SPEF before its own sign-off, since the 4 to 6 ps were seen
+  on another design.
+- The port budgets are release 1.1's in picoseconds and did not scale with
+  the period, so at 870 ps the block's own share of each ``core_clk`` port
+  path is 73 ps shorter than at 943 ps (Port budgets).
 - The SDC views fix one reference register for both corners, where sign-off
   picks the register at each corner, so port paths timed flat from them can
-  differ from sign-off's. In this build the worst paths are between
-  registers, so the flat figures above do not show it. The ``shift`` SDC
+  differ from sign-off's. In the release 1.2 build the worst set-up paths at
+  TT and FF start at the port ``col_valid``, and flat timing read them
+  within 0.1 ps of sign-off (+115.70 against +115.62 ps at TT, +157.16
+  against +157.14 ps at FF). The ``shift`` SDC
   view needs the same move of its case analysis to the SE pins as ``make
   flat-timing`` makes (Hand-off views).
-- The models were checked on 16 figures a mode and corner, in OpenSTA only.
+- The models were checked on 16 figures a mode and corner, in OpenSTA only,
+  on the release 1.2 build.
 - Power, drop and every path through an SRAM rest on the specified macro power
-  and the typical-only macro views, and are estimates.
+  and the typical-only macro views, and are estimates. At 870 ps the macro
+  power is the specified figures scaled by 943/870, not a figure of the
+  macros' own.
 - The GDS holds the SRAMs as empty cells, since the kit has no layout for
   them. The chip must merge their layout from their own source.
-- Sign-off's drc ran on 54 of the die's 270 windows.
-- The scan chains are 5.4% apart, against the plan's 5%. Sixteen chains with
-  exactly one on ``hclk`` cannot meet it without mixing clocks.
+- Sign-off's drc ran on 54 of the die's 270 windows, in both sign-offs of the
+  release 1.2 build.
+- The scan chains of the release 1.2 build are 5.5% apart, against the
+  plan's 5%. Sixteen chains with exactly one on ``hclk`` cannot meet it
+  without mixing clocks.
 - No chip-level timing, drop or crossing check has been run with these views.

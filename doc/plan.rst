@@ -564,6 +564,12 @@ them.
 
 - The gates are read from the stage logs and the run records. No stage
   stops itself on a missed gate.
+- The third build, the first to route, lost 34.8 ps from placement and
+  25.2 ps from global route to the routed layout, so the gates derived from
+  it are +43 ps placed and +34 ps after global route. The 44 ps placement
+  margin covers the first. Its single endpoints lost up to 36.6 ps, which
+  the routed ECO's swaps took (runs/speed_grade.rst, "Gates and settings
+  from the third build").
 
 - Placement repairs setup to 44 ps: the 42 ps gate and 2 ps for detailed
   placement, which took 0.4 ps on the trial.

@@ -1,10 +1,157 @@
 Guttera-MRG release notes
 =========================
 
-Guttera-MRG goes to chip integration as a routed hard macro in ASAP7, signed
-off, with the views that the integration notes (Guttera-MRG integration
-notes) describe. Each release below is the commit whose README and these
-notes name it, and each stays buildable from its own commit.
+Guttera-MRG goes to chip integration as a routed hard macro in ASAP7, with
+the views that the integration notes (Guttera-MRG integration notes)
+describe. Releases 1.0 and 1.1 are signed off; release 1.2, the 1.15 GHz
+grade, is not. Each release below is the commit whose README and these
+notes name it, and each stays buildable from its own commit. Since release
+1.2 the lock also holds the grade's limits file, which the earlier commits
+predate; copy ``signoff/guttera_mrg_1g15.limits.toml`` into their
+``signoff/`` folder before their ``make signoff``, or their ``lock`` check
+fails on that file alone.
+
+Release 1.2
+-----------
+
+Release 1.2 is a faster grade of the block: 870 ps at SS, 0.63 V, 100 C
+(1.149 GHz), a drop-in part for release 1.1. One database serves both
+grades: ``make signoff`` builds it at 870 ps and signs it off with
+``signoff/guttera_mrg_1g15.toml`` at 870 ps and with
+``signoff/guttera_mrg.toml`` at 943 ps. It builds on release 1.1: the RTL,
+the testbench (locked, and unchanged) and the floorplan, power grid and pin
+stages are release 1.1's, and the routed hold ECO of release 1.1 is now a
+planned stage of the flow (Guttera-MRG plan, "Speed grade at 1.15 GHz
+(release 1.2)").
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - core period
+     - 943 ps
+     - 870 ps, and the same database signed off at 943 ps
+   * - core period in the SDC
+     - fixed at 943 ps
+     - ``CORE_PERIOD_PS``, set by each configuration's ``func`` mode
+   * - port budgets
+     - 377 ps east in, 424 ps east out, 519 ps west, 1.0 ns AHB
+     - the same, in picoseconds
+   * - macro power given to sign-off
+     - 28.2 mW
+     - 30.6 mW at 870 ps (943/870 times), 28.2 mW at 943 ps
+   * - setup repair margins
+     - 30 ps placed, 10 ps after the tree, 30 ps at global route, 5 ps in
+       the routed ECO
+     - 44, 34, 34 and 10 ps, each call repeated while it gains; a last setup
+       repair after the hold buffers at global route
+   * - inputs under 60 ps after the tree
+     - buffer where global placement put it
+     - first buffer beside its pin (five inputs in this build)
+   * - routed hold ECO
+     - an ECO on release 1.0's database, with its own configuration and a
+       listed pin to unroute (``eco/access_pins.txt``)
+     - a stage of the flow; its route unroutes only the nets of pins that
+       the router itself reports without access
+   * - RTL and testbench
+     - 
+     - unchanged
+   * - abstract
+     - 
+     - equal to release 1.1's in outline, pins and obstructions (``make
+       compare-abstract``)
+
+The release 1.2 build
+~~~~~~~~~~~~~~~~~~~~~
+
+The build is a clean-clone ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1``
+with an empty build folder and an empty environment. Its stages ran at
+cdef21b through the clock tree and at a8aec6a from global route on, after
+two builds had missed the global-route gate, and its sign-off steps at
+bc8702b (run record "Speed grade at 870 ps", sections "Third build" and
+after). The later commits change only the README, doc/, runs/ and
+``signoff/pending``, and revert 9071d2f, so the head builds this database.
+
+::
+
+    SIGNOFF FAIL guttera_mrg_1g15 (not signed off): 26 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL guttera_mrg (not signed off): 26 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    26 passed, 4 failed
+
+.. list-table:: Figures of the sign-off of ``guttera_mrg_1g15`` (``report.json``)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit or goal
+   * - SS setup, ``func`` and ``shift``
+     - +14.66 ps, +5,153 ps (+87.66 ps in ``func`` at 943 ps)
+     - at least +8 ps
+   * - FF hold, both modes
+     - +7.04 ps
+     - at least +6 ps
+   * - slew at SS
+     - 329.2 ps at ``input618/A``, the pin net of ``cmd_ctu_x[1]``
+     - 320 ps (a miss)
+   * - clock slew at TT
+     - 71.8 ps on 17 of 10,635 register clock pins below the gather's
+       region2 clock gate
+     - 60 ps (a miss)
+   * - port register skew, ``core_clk`` at SS
+     - 25.1 ps
+     -
+   * - static drop at the workload's burst (estimate)
+     - 1.65% (11.57 mV), 2.07% at 1.25 times the power
+     - 2.4% (3% at 1.25 times)
+   * - power at the burst, TT (estimate)
+     - 52.66 mW, 30.64 mW of it in the macros
+     -
+   * - SLVT share (``make vt-share``)
+     - 3.83%
+     - 25%
+   * - loop overhead beyond the list beats
+     - 7 cycles
+     - 8 cycles
+   * - die area
+     - 25,404.2 um2
+     - 25,404.2 um2
+
+Both configurations wrote their figures to runs/signoff.csv. On the views,
+``make check-views`` and ``make compare-abstract`` passed (the LEF view is
+byte for byte release 1.1's, sha256
+c77d87d230bb9d807e95e8ec30ed5f6bb65b6d7890621cfcfa82cab3979de1a2), ``make
+flat-timing`` passed at every mode and corner, ``make spef-compare`` passed
+on 63,261 nets and ``make gds-readback`` on 148,550 instances; each rejected
+its bad input. ``make hold-endpoints`` counted nine endpoints under 6 ps in
+each mode before the routed hold ECO and none after it.
+
+Open items
+~~~~~~~~~~
+
+The 1.15 GHz grade is not signed off, and release 1.1 remains the signed-off
+part. signoff/pending lists each miss with its figure and cause:
+
+- ``electrical`` in both configurations: one input's pin net, driven by the
+  specified BUFx2 over the 128 um to a buffer that global placement put far
+  from the pin. The flow's slew repair does not buffer port-driven nets.
+- ``clocks`` in both configurations: clock slew at TT below the gather's
+  region2 clock gate.
+- The project's clock report at SS: one SRAM bank's clock pins 84 ps ahead
+  of the mean register arrival, over its own 80 ps bound.
+- The bad-input check of the ECO's stale timer summary, which finds nothing
+  to swap on this database.
+
+A move of slow input buffers inside the routed hold ECO (9071d2f) stopped
+with EST-0104 and was reverted. The fixes that remain need a build from
+global placement on. Release 1.1's open items and weaknesses stand, but for
+``eco/access_pins.txt``, which the flow no longer has: the route finds such
+pins in the router's log (one, ``u_config/cfg_active[285]``'s D pin, on this
+build).
 
 Release 1.1
 -----------

@@ -107,6 +107,17 @@ the cycle. The port budget lets the mode-decision engine drive it at most
 keep the stimulus, since the RTL has no timing of its own, and record the
 limit here.
 
+At 870 ps
+~~~~~~~~~
+
+The 1.15 GHz grade keeps release 1.1's testbench unchanged (it is locked for
+the grade) and runs it at ``+period_ns=0.870`` from its own design file. In
+the sign-off of ``guttera_mrg_1g15`` on the release 1.2 build every run
+passed, with 100% of lines, 99.3% of branches, 96.7% of all mutants and
+85.0% of control mutants caught. The same four mutants survive, for the
+reasons above; the RTL did not change. A mutant's catch can depend on the
+clock's halves (mutant 12 above), and none was lost at 870 ps.
+
 Four-state reset
 ----------------
 

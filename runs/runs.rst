@@ -337,3 +337,23 @@ something. The records beside this file give the details.
      -
      -
      - speed_grade.rst
+   * - 870 ps third build, the same clone at a8aec6a from global route, sign-off steps at bc8702b (the release 1.2 build)
+     - a8aec6a and bc8702b
+     - sign-off: SIGNOFF FAIL guttera_mrg_1g15 and guttera_mrg, 26 passed each, failed ``electrical`` and ``clocks``; own checks 26 passed, 4 failed
+     - +34.0 at global route, +8.8 routed, +14.66 at sign-off (SS)
+     - 0
+     - +7.04 (FF)
+     - 0
+     - 0 after six iterations; hold ECO route 0 in its second run (DRT-1231 in the first)
+     - 8,864.7 cells (56%)
+     - speed_grade.rst
+   * - 870 ps fourth attempt: slow input buffers moved in the routed hold ECO, on a copy of the third build
+     - 9071d2f (reverted in b4349c5)
+     - routed hold ECO, stopped by EST-0104
+     -
+     -
+     -
+     -
+     -
+     -
+     - speed_grade.rst

@@ -254,3 +254,116 @@ The settings that rested on one build of release 1.0, measured again:
   route at 329.3 ps, and a margin of 21% would be needed. The margin was not
   changed in this build, since no net came near the bound (the largest
   estimate was 261.2 ps at a ratio of 1.02).
+
+Routed hold ECO and sign-off of the third build
+-----------------------------------------------
+
+The routed hold ECO swapped 30 cells to RVT and added one hold buffer, which
+took FF hold from +1.4 to +8.0 ps in its session at +14.8 ps of SS setup.
+Its first route stopped after 1,268 s on a pin of a net that the ECO had not
+touched:
+
+::
+
+   [ERROR DRT-1231] Pin u_config/cfg_active\[285\]$_SDFF_PN0_/D does not have access point
+
+make took the pin from the log and ran the route again with that net
+unrouted (``Hold ECO route: u_config/_2018_ unrouted for
+u_config/cfg_active\[285\]$_SDFF_PN0_/D``). The second run reached 0
+violations in 1,374 s, and the final stage read +14.7 ps of SS setup and
++7.0 ps of FF hold. ``make hold-endpoints`` counted, in each mode, nine
+endpoints under 6 ps before the stage (5 register to register, 4 scan links,
+no port or SRAM pin) and none after it.
+
+The sign-off steps ran at bc8702b. The 870 ps configuration:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 128 s
+           fail slew/func/SS: 1 pins over; worst input618/A 0.3292 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst input618/A 0.3292 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed, 948 s
+           fail slew/func/TT: 71.838 ps (at most 60), u_gather/corner_region2[27]$_DFF_P_/CLK; 17 of 10635 pins over
+           fail slew/shift/TT: 71.838 ps (at most 60), u_gather/corner_region2[27]$_DFF_P_/CLK; 17 of 10635 pins over
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL guttera_mrg_1g15 (not signed off): 26 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off of ``guttera_mrg_1g15``)
+     - value
+     - limit or goal
+   * - SS setup, ``func`` and ``shift``
+     - +14.66 ps, +5,153 ps
+     - at least +8 ps
+   * - FF hold, both modes
+     - +7.04 ps
+     - at least +6 ps
+   * - static drop at the workload's burst (estimate)
+     - 1.65% (11.57 mV)
+     - 2.4%
+   * - power at the burst, macros at 943/870 of the specified figures
+       (estimate)
+     - 52.66 mW, of it 30.64 mW in the macros
+     -
+   * - coverage; mutants, all and control
+     - 100% lines, 99.3% branches; 96.7% and 85.0%
+     - 90%; 85% and 70%
+   * - port register skew, ``core_clk`` at SS
+     - 25.1 ps
+     -
+
+Every timing goal is met. The slew miss is on the net from the
+``cmd_ctu_x[1]`` pin to its input buffer, which global placement put 128 um
+away, so the specified BUFx2 driver of the pin drives that whole length. The
+flow's slew repair does not buffer a net driven by a port, so no stage saw
+it. In all 277 inputs have their first cell more than 30 um from the pin, and all but this one are under
+the limit. The clock slew miss lies below the gather's region2 clock gate, on
+the leaf net ``clknet_3_3_0_u_gather/region2_clk`` (a BUFx12 driving ten
+sinks over 26 x 12 um). The project's clock report failed one item at SS:
+the clock pins of ``u_motion_store/g_bank[4]`` stand -84.0 and -83.0 ps from
+the mean register arrival, over its own 80 ps bound. All three are in
+signoff/pending.
+
+The own checks on this database passed otherwise: the layout check, SLVT
+share 3.83% (2,368 of 61,753 cells), clock report at TT and FF, views (17
+files), the view check, the abstract comparison with release 1.1
+(``ABSTRACT COMPARE PASS``), flat timing at every mode and corner, the SPEF
+comparison (63,261 nets) and the GDS read-back (148,550 instances).
+
+A fourth attempt, on the slew miss
+----------------------------------
+
+9071d2f let the routed hold ECO move every input buffer whose input slew is
+over the flow's 262.4 ps target beside its pin, as BUFx12f, and route its
+nets again. It ran on a copy of the third build's database, whose stages
+before the hold ECO have the same inputs, and moved three buffers
+(``cmd_ctu_x[1]`` at 329.3 ps, ``cmd_ctu_y[3]`` at 273.0 ps and
+``cmd_ctu_x[4]`` at 265.2 ps). The hold repair that followed then stopped:
+
+::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+The buffers had moved after the routed extraction was read, so their nets had
+neither that extraction nor an estimate. The change was reverted (b4349c5).
+Moving the buffers before placement ends, by their pin net's length, is the
+fix that remains; it needs a build from global placement on, which did not
+fit in this session.
+
+The steps ended:
+
+::
+
+   failed steps: signoff-1g15 clock-tree-SS eco-summary-rejects-stale signoff-943
+   26 passed, 4 failed
+
+``eco-summary-rejects-stale`` replays the one-session ECO of release 1.0 on
+``5_route.odb``. On this database it found no setup endpoint under its 5 ps
+margin and no hold miss, made no trial swap, and so the stale summary it
+must catch never arose (``One-session ECO slow setup: worst path 8.8 ps``).
+The 943 ps configuration on the same database passed and failed the same
+checks as the 870 ps one (26 passed; ``electrical`` and ``clocks``), with
++87.66 ps of SS setup and +7.04 ps of FF hold. Both configurations wrote
+their figures to runs/signoff.csv.

@@ -4,127 +4,127 @@ Guttera-MRG is the HEVC parallel merge candidate unit of a transcoding
 accelerator's encoder core. For each 32x32 merge estimation region it builds
 the merge lists of the 41 prediction units of the encoder's partition set and
 sends them, three PUs a beat, to the mode-decision engine, which writes back
-the motion it chose. The block is one flat level in ASAP7 at 943 ps
-(1.06 GHz at SS, 0.63 V, 100 C), with 13 SRAM macros and a bump-fed power
-grid.
+the motion it chose. The block is one flat level in ASAP7 with 13 SRAM
+macros and a bump-fed power grid. Release 1.2 builds it at 870 ps (1.149 GHz
+at SS, 0.63 V, 100 C), and the same database is signed off at 943 ps
+(1.06 GHz) as well, as a drop-in part for release 1.1.
 
 ![Routed layout: line buffers and motion banks outlined and named, cell density shaded, keep-out and bumps marked](doc/images/routed.png)
 
-The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release 1.1 build; it gives the same file as on the DEFs of release 1.0, since it draws the placement and the ECO added two buffers; routing and the power mesh are not drawn).
+The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release 1.2 build; routing and the power mesh are not drawn).
 
 ## Targets
 
-Figures are from the release 1.1 build, a clean-clone `make signoff` whose stages ran at fb78003 and whose sign-off steps ran at 5610a4e (runs/hold_eco.rst, section "The release 1.1 build"; runs/signoff.csv), unless the row names another run.
+Figures are from the release 1.2 build, a clean-clone `make signoff` whose stages from global route on ran at a8aec6a and whose sign-off steps ran at bc8702b (runs/speed_grade.rst, runs/signoff.csv), unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup timing, `func`, SS, after placement with ideal clocks | WNS no worse than -47 ps before routing | +29.4 ps, TNS 0 | placement stage of the release 1.1 build |
-| timing closed in `func` and `shift` at sign-off | no negative slack; slew, capacitance and fanout within limits | met: setup +10.79 ps at SS, hold +7.20 ps at FF, at every corner in both modes with no exception added; no pin over the 320 ps slew limit | sign-off of the hold ECO's configuration |
-| hold margin for the chip's flat timing (release 1.1) | FF hold at least +6 ps and SS setup at least +8 ps at every endpoint of both modes | +7.20 ps and +10.79 ps; no endpoint under 6 ps in either mode | sign-off `goals`, `make hold-endpoints` and `make flat-timing` |
+| timing closed in `func` and `shift` at sign-off, 870 ps grade | no negative slack; slew, capacitance and fanout within limits | not met: setup +14.66 ps at SS and hold +7.04 ps at FF at every corner of both modes, but one input pin net at 329.2 ps of slew (320 ps limit) and 17 register clock pins at 71.8 ps of clock slew at TT (60 ps limit) | sign-off of `guttera_mrg_1g15`: SIGNOFF FAIL, 26 passed, failed `electrical` and `clocks` |
+| timing closed at sign-off, 943 ps grade, same database | the same | not met: setup +87.66 ps and hold +7.04 ps, with the same two slew misses | sign-off of `guttera_mrg`: SIGNOFF FAIL, 26 passed, failed `electrical` and `clocks` |
+| margins for the chip's flat timing, both grades | FF hold at least +6 ps and SS setup at least +8 ps at every endpoint of both modes | met in both grades: +7.04 ps hold, +14.66 ps setup at 870 ps (+87.66 ps at 943 ps); no endpoint under 6 ps in either mode (nine in each before the routed hold ECO) | sign-off `goals`, `make hold-endpoints`, `make flat-timing` |
+| gates of the 870 ps grade | SS setup +42 ps or better placed, +34 ps or better after global route | +43.6 ps placed, +34.0 ps after global route; +8.8 ps routed before the ECO | stage logs of the release 1.2 build |
+| drop-in part for release 1.1 | outline, pins and obstructions of release 1.1's abstract | equal in outline, pins (1,703, 1,776 port shapes) and obstructions (97 boxes); the check rejects a moved `list_valid` | `make compare-abstract` |
 | die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement` and `goals` |
-| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 1.17% (711 of 60,793); 1.10% of all instances (1,634 of 148,162) | `make vt-share` |
-| static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.50% VDD (10.50 mV), 1.49% VSS (10.46 mV); at 1.25 times it, 1.87% on both (static drop is linear in current) | sign-off `ir` |
-| loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) | sign-off `bench` |
-| instances | about 50,000 | 54,021 after synthesis at three lanes; 49,953 logic cells at sign-off; 148,162 in the final database, fill and taps included | sign-off `size` and the final stage |
-| utilization at floorplan | 50% | 50.0% | `make check-layout` |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass; 100% lines, 99.3% branches; 29 of 30 and 17 of 20 | sign-off |
-| control outputs known after reset | every bit 0 or 1 | all seven known on the final netlist, bad input rejected | `make four-state` on the final netlist |
-| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | 15 of 666 to 667 flops on `core_clk`, one of 631 on `hclk`; all sixteen shift | `make check-layout` and `make scan-sim` |
-| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | 57.9 ps spread and 398.8 ps insertion at SS with the final SPEF (55.4 and 301.5 ps at TT, 55.9 and 248.2 ps at FF); sign-off's port skew 25.4 ps against 47.15 ps | `make clock-report` and sign-off `clocks` |
-| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all 17 files built by `make views`; `make check-views` (pins, obstructions, the open monitor keep-out, bump map), `make flat-timing`, `make spef-compare` and `make gds-readback` pass, and each rejects its bad input | `make signoff` of the release 1.1 build (doc/release_notes.rst) |
+| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 3.83% (2,368 of 61,753) | `make vt-share` |
+| static IR drop per rail at 1.25 times peak, 870 ps grade | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.65% (11.57 mV); at 1.25 times it, 2.07% | sign-off `ir` of `guttera_mrg_1g15` |
+| loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) at 870 ps and at 943 ps | sign-off `bench` |
+| locked testbench | release 1.1's, unchanged, at `+period_ns=0.870` | unchanged (the lock check passes); every run passes | sign-off `lock` and `bench` |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass at 870 ps; 100% lines, 99.3% branches; 96.7% of all and 85.0% of control mutants | sign-off of `guttera_mrg_1g15` |
+| control outputs known after reset | every bit 0 or 1 | all known on the final netlist, bad input rejected | `make four-state` on the final netlist |
+| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | 15 of 666 to 668 flops on `core_clk`, one of 631 on `hclk`; all sixteen shift | `make check-layout` and `make scan-sim` |
+| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | `core_clk` 64.3 ps spread, 409.7 ps insertion at SS; SRAM clock pins of `u_motion_store/g_bank[4]` at -84.0 ps from the mean register arrival against the own bound of 80 ps (a miss) | `make clock-report` |
+| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all 17 files built by `make views`; `make check-views`, `make compare-abstract`, `make flat-timing`, `make spef-compare` and `make gds-readback` pass, and each rejects its bad input | `make signoff` of the release 1.2 build (doc/release_notes.rst) |
 
 ## Status
 
-Guttera-MRG is signed off, and this is release 1.1 (doc/release_notes.rst):
-a hold ECO on the routed database of release 1.0 that keeps 6 ps of FF
-hold for the chip's flat timing, and an abstract that leaves the monitor
-keep-out open on M1 to M7. Its `make signoff` ended `28 passed, 0 failed`
-with `SIGNOFF PASS guttera_mrg_hold_eco: 29 passed` for the ECO's
-configuration, `SIGNOFF PASS guttera_mrg: 29 passed` for release 1.0's
-configuration on the rebuilt release database, and every own check passed
-with its bad input rejected. The ECO swapped 46 cells to RVT and added two
-hold buffers (sign-off `frozen`: 2 cells added, 46 resized, none moved or
-removed). signoff/pending is empty.
+The 1.15 GHz grade is not signed off, and release 1.1 remains the
+signed-off part. Release 1.2's `make signoff` built the 870 ps database from
+a clean clone and met every timing target and goal of both grades on it: SS
+setup +14.66 ps at 870 ps and +87.66 ps at 943 ps, FF hold +7.04 ps, with no
+endpoint under 6 ps in either mode. Both configurations end `SIGNOFF FAIL`
+on the same two slew checks, which signoff/pending lists with their figures
+and causes:
 
-Closed by release 1.1, each by a check of its build: the hold margin for the
-chip's flat timing, the monitor opening in the abstract, and the flat timing,
-SPEF comparison and GDS read-back of the views that are delivered (release
-1.0 ran these by hand, on views other than those it delivered). Open: the
-items under Known weaknesses below, the SRAMs' missing layout in the GDS,
-and any chip-level check. `make liberty-arcs` ran on the views of the
-development ECO build, not on those of the release 1.1 build.
+- `electrical`: the pin net of `cmd_ctu_x[1]` reads 329.2 ps of slew at its
+  input buffer (limit 320 ps), which global placement put 128 um from the
+  pin, so the specified BUFx2 driver drives that length alone. No repair
+  buffers a port-driven net.
+- `clocks`: 17 register clock pins below the gather's region2 clock gate
+  read 71.8 ps of clock slew at TT (limit 60 ps).
+- The project's clock report also fails one item at SS: the clock pins of
+  `u_motion_store/g_bank[4]` stand 84.0 ps ahead of the mean register
+  arrival, over its own 80 ps bound.
 
-### Release 1.0
+The steps ended `26 passed, 4 failed`: the two sign-offs, the clock report
+at SS, and the bad-input check of the ECO's stale timer summary, which finds
+nothing to swap on this database and so cannot show its fault (also in
+signoff/pending). Every other own check passed: the layout check, SLVT
+share, scan shift, four-state reset, the views and their checks, the
+abstract comparison with release 1.1, flat timing, SPEF comparison and GDS
+read-back, and each other check rejected its bad input.
 
-Release 1.0 was signed off from the clean-clone `make signoff` of d45fe39,
-which ended `SIGNOFF PASS guttera_mrg: 28 passed`, and its views came from a
-rebuild of 6e5682f (runs/release_build.rst). It stays buildable: `make
-signoff` at eb8dbc8 builds it, and release 1.1's `make signoff` builds the
-same database before its ECO and signs it off again with
-`signoff/guttera_mrg.toml`.
+The grade took four attempts, each with its record in runs/speed_grade.rst.
+The first build missed the global-route gate on `list_ready` into the
+output clock gate (+28.3 ps against +34 ps); moving the first buffer of
+inputs under 60 ps beside their pins closed it (+34.9 ps). The second missed
+it at -0.8 ps after the hold buffers were legalized; a setup repair after
+them closed it (+34.0 ps). The third is the build above. The fourth, a
+move of slow input buffers inside the routed hold ECO, stopped with
+EST-0104 and was reverted. The slew fixes that remain need a build from
+global placement on: every input buffer placed by its pin net's length, and
+a stronger drive below the gather's region2 clock gate.
 
-The last miss, slew over the 320 ps limit on two nets of the 7b5017b build
-(a scan-enable net of 53 loads at 348.7 ps and a functional net of 45 loads
-at 327.8 ps), took two attempts. Splitting the scan-enable nets (f61d89b)
-left the functional net alone. Holding every net to 24 loads and repairing
-slew at global route with an 18% margin, both derived from that build's
-routed slews, closed it: the worst routed slew is now 297.2 ps.
+No RTL change was needed: the RTL and the locked testbench are release
+1.1's, the loop is 7 cycles at both periods, and the plan's budget by path
+class, SLVT allocation and gates are in doc/plan.rst ("Speed grade at 1.15
+GHz (release 1.2)"). The gates derived again from the third build's own
+losses are +43 ps placed and +34 ps after global route.
 
-Closure by class (runs/release_build.rst, runs/closure.rst):
+### Earlier releases
 
-- Global route against extraction: with the fitted unit RC, global route's
-  +20.8 ps setup became -4.8 ps on one endpoint once routed, and the ECO's
-  19 threshold swaps gave +10.59 ps (f9fd705: +15.2 and -24.6 ps). The
-  worst 100 setup endpoints lost 12.8 ps when routed on the 7b5017b build,
-  against 25.6 ps before (runs/global_route_gap.rst). Open: the estimate of
-  the clock nets, which sets the remaining spread.
-- Hold before routing: 2,853 hold buffers before routing (5,384 before the
-  fixes), and one routed hold miss, which the ECO mended with one swap.
-- ECO timing: the ECO session, the final stage and sign-off agree to
-  0.1 ps (setup +10.6 ps, hold +0.3 ps).
-- Clock tree constants, the scan chain rule, the SLVT count and the layout
-  picture are closed.
-- Detailed routing converged in six iterations (19,497 violations after
-  the first in the release build, 25,438 in the rebuild). Its pin-access
-  cause is not fixed, so class 5 stays open, and `-droute_end_iter 10`
-  stays to stop a run that would not converge.
+Release 1.1 (a hold ECO on release 1.0's routed database, with the monitor
+keep-out open in the abstract) and release 1.0 stay buildable from their own
+commits: `make signoff` at 69006ec builds release 1.1, and at eb8dbc8
+release 1.0 (doc/release_notes.rst). Since the 1.15 GHz grade, the lock that
+sign-off compares also holds `signoff/guttera_mrg_1g15.limits.toml`, which
+those commits predate, so their `lock` check fails on that file alone.
+Copying it from this commit into their `signoff/` folder first makes the
+check pass and changes nothing that those releases read (tried at 69006ec
+with `signoff run --only lock` for both of its configurations).
 
 ## Known weaknesses
 
-Stated in runs/, doc/release_notes.rst and doc/verification.rst:
+Stated in runs/, doc/release_notes.rst, doc/design_review.rst and
+doc/verification.rst:
 
-- The hold ECO's detailed route stops with DRT-1231 at a pin of a net that
-  it did not touch (`u_sequencer/avail[9]`'s SI pin on the release
-  database). That net is unrouted before the route from
-  `eco/access_pins.txt`, and `make` runs the route again for any other such
-  pin, up to four times. The cause inside the router is not known, and an
-  ECO route on this block starts from about 400 violations however few nets
-  change.
+- The 1.15 GHz grade's two slew misses and the SRAM clock offset above.
+- The routed hold ECO's detailed route stops with DRT-1231 at pins of nets
+  that it did not touch (`u_config/cfg_active[285]`'s D pin on this build).
+  make takes such pins from the router's log and runs the route again with
+  their nets unrouted, up to four runs; each run costs about 22 minutes, and
+  the cause inside the router is not known.
 - The 6 ps kept for the chip's flat timing rests on the figure that
   `signoff help closing` reports for another design; no chip-level timing
   has been run with these views.
-- Routed setup needed the release ECO's threshold swaps, and SS setup is
-  +10.79 ps.
-- The fanout bound of 24 loads and the 18% slew margin rest on the ratios
-  of one build. In release 1.0's build one net came out 1.25 times its
-  estimate, above the 1.21 the margin was derived from, and stayed 22.8 ps
-  under the limit.
+- The 18% slew margin holds on this build by the largest excess (an estimate
+  at the bound would route at 307.8 ps) but not by the largest ratio above
+  150 ps (1.255, which would need 21%). No net of this build has more than
+  24 loads, so the fanout bound could not be measured again above it.
+- No stage stops itself on a missed gate, and no stage checks its SLVT
+  share against the plan's allocation; both are read from the stage logs.
+- The flow times `scan_en` as a live one-cycle input at 870 ps, which
+  sign-off never times, so repair spends swaps on scan-enable pins.
 - The global-route estimate still misses the clock arrivals by branch: the
-  routed clock nets are 19% lighter. The 10 ps hold margin at global route
-  is not derived, and the ECOs stay as the last repair.
-- The ECO session's stale worst-slack summary after trial swaps is avoided
-  by a second session, and its cause inside the timer is not known.
-- About 1,150 hold buffers remain on scan links (1,153 in the global-route
-  database of dev2, 08da573, runs/hold_buffers.rst); release 1.0's hold
-  buffers were counted (2,853) but not classed by source.
-- Detailed routing's first iteration leaves 25,438 violations on the
-  release database, from pin access inside pin-dense masters; it converges
-  in six iterations, and `-droute_end_iter 10` only stops a run that does
-  not (closure class 5 stays open).
-- Sign-off's drc deck checks 54 of the die's 270 windows.
-- Four surviving mutants, with their reasons, in doc/verification.rst. The
-  macro views are typical only, so every figure that rests on them is an
-  estimate.
+  routed clock nets carry 18% less capacitance than estimated.
+- `make liberty-arcs` is not a step of `make signoff`; it was run by hand on
+  the release 1.2 build's views (doc/integration.rst).
+- Sign-off's drc deck checks 54 of the die's 270 windows. The SRAMs are empty
+  cells in the GDS. Four mutants survive, with their reasons, in
+  doc/verification.rst. The macro views are typical only, so every figure
+  that rests on them is an estimate.
+- Duplication kept from release 1.1: `eco/hold_swaps.tcl` copies the path
+  collection of `flow/eco_guard.tcl` and redefines `endpoint_object`, and
+  `eco/final.tcl` repeats most of `flow/final.tcl`.
 
 ## Use
 
@@ -134,43 +134,41 @@ The test command, which CI runs, is
 
 It checks the model, takes the design through synthesis, floorplan, power
 grid, scan flop swap, global placement, chain stitching and detailed
-placement, and runs `signoff run --only
-lock,design,bench,mutants,coverage,placement,goals` with the placed database
-as the layout, so that the outline goal is judged. It then runs the
-project's own layout check on a database with one fault for each of its
-checks, which it must reject, the four-state reset simulation on the
-synthesized netlist, `signoff validate` on the hold ECO's configuration,
-and `signoff run --early` on the stitched database. It closes with a line
-`N passed, N failed`. Dry runs on clean clones with an empty environment
-took 11 min 9 s for b225f3f (9 passed, 0 failed, nothing else running) and
-15 min 14 s for fb78003 (10 passed, 0 failed, beside a clean `make signoff`
-in detailed routing, a sign-off run and a test of the view checks). The
-commits after fb78003 change no script that CI runs; runs/signoff.csv,
-which CI's sign-off run reads, gained only the ECO configuration's rows.
+placement at 870 ps, and runs `signoff run --only
+lock,design,bench,mutants,coverage,placement` of the 870 ps configuration
+with the placed database as the layout. It then runs the project's own
+layout check on a database with one fault for each of its checks, which it
+must reject, the four-state reset simulation on the synthesized netlist,
+`signoff validate` on the 943 ps configuration, and `signoff run --early` of
+the 870 ps configuration on the stitched database. It closes with a line
+`N passed, N failed`. The goals are left to the full sign-off, because the
+grade's slack goals need the routed layout's slack. A dry run of c614ac6 on
+a clean clone with an empty environment gave 10 passed, 0 failed in 13 min
+20 s, beside the release build's detailed routing.
 
-`make signoff` builds the block from the checkout to GDS: first release
-1.0's database, then the hold ECO on it. It runs `signoff run
-signoff/guttera_mrg_hold_eco.toml` on the ECO's final database and, beside
-it, `signoff run signoff/guttera_mrg.toml` on the release 1.0 database, then
-the project's own checks on the final database, the views and their checks,
-each check with its bad input. On twelve threads the release 1.1 build's
-stages took 121 min (beside development runs during the first hour) and its
-sign-off steps 44 min 41 s. It runs outside CI. With
-`SIGNOFF_RECORD=1`, or when runs/signoff.csv has no row for the ECO's
-configuration, the ECO's sign-off writes its figures to runs/signoff.csv,
-to be committed; otherwise it holds the run to them. Release 1.0's
-configuration is always held to its own rows.
+`make signoff` builds the block from the checkout to GDS at 870 ps, the
+routed hold ECO included, then runs `signoff run` with
+`signoff/guttera_mrg_1g15.toml` and with `signoff/guttera_mrg.toml` on the
+one final database, the project's own checks on it, the views and their
+checks, each check with its bad input. It runs outside CI. With
+`SIGNOFF_RECORD=1`, or when runs/signoff.csv has no row for a
+configuration, that configuration's sign-off writes its figures to
+runs/signoff.csv, to be committed; the two runs then go one after the other.
+Otherwise each is held to its rows, and they run side by side. `CORE_PERIOD_PS`
+sets the grade that make builds (870 by default).
 
 | target | what it does |
 |---|---|
 | `make cases` | regenerates the test cases from the reference model |
 | `make bench` | runs the testbench through the sign-off tool |
 | `make synth`, `floorplan`, `pdn`, `scan-swap`, `global-place`, `scan-stitch`, `place` | the flow, one database a stage under build/flow |
-| `make cts`, `global-route`, `route`, `eco`, `final` | clock tree, global route with its repairs, detailed route with fill, the threshold-voltage ECO on the routed database (setup and slew, then hold in a session of its own), and the final database, DEF, netlist and GDS |
-| `make hold-eco`, `hold-eco-route`, `hold-eco-final` | release 1.1's ECO on the release 1.0 database: threshold swaps and hold buffers, their incremental route, and the ECO's final database, DEF, netlist, GDS and SPEF |
+| `make cts`, `global-route`, `route`, `eco`, `final` | clock tree, global route with its repairs, detailed route with fill, the threshold-voltage ECO on the routed database (setup and slew, then hold in a session of its own), and the routed database, DEF, netlist and GDS before the hold ECO |
+| `make hold-eco`, `hold-eco-route`, `hold-eco-final` | the routed hold ECO: threshold swaps and hold buffers, their incremental route, and the final database, DEF, netlist, GDS and SPEF (`7_final`) |
+| `make worst-paths` | the worst setup endpoints of `func` at SS by class, on a placed database or with `PROPAGATED=1` after the tree |
 | `make hold-endpoints` | every endpoint under 6 ps of FF hold in each mode, by class, with the SS setup on its path |
 | `make views` | GDS, LEF abstract, SPEF of each corner, netlist, SDC of each mode, a Liberty model for each mode at SS, TT and FF, the bump map and the IR map |
 | `make check-views`, `check-views-bad`, `liberty-arcs` | the abstract's pins, obstructions and open monitor keep-out and the bump map against the final DEF; each Liberty model against the block's own timing |
+| `make compare-abstract`, `compare-abstract-bad` | the abstract against release 1.1's (reference/release_1.1_guttera_mrg.lef) in outline, pins and obstructions |
 | `make flat-timing`, `spef-compare`, `gds-readback` and their `-bad` twins | the netlist, SPEF and SDC views timed flat, one mode and corner a session; the SPEF view against sign-off's extraction; the GDS read back against the final DEF |
 | `make ir-estimate` | OpenROAD's own drop analysis of the placed design, with the drop map |
 | `make check-layout`, `check-layout-bad` | utilization, keep-out, pin sides, SRAM places and orientations, bump map, layers and chains |
@@ -178,7 +176,7 @@ configuration is always held to its own rows.
 | `make vt-share`, `vt-share-bad` | SLVT share of the standard cells other than fill, taps and decaps |
 | `make hold-buffers` | hold buffers by source and load |
 | `make global-route-gap`, `global-route-gap-bad` | the global-route estimate against the routed extraction, net by net and on the worst endpoints |
-| `make eco-guard-bad` | breaks a routed database in seven ways the ECO may not (moved, resized, added or removed cell, a twin of another outline, a swap of a missing cell, a stripped net) and expects each guard to reject it |
+| `make eco-guard-bad`, `eco-summary-bad` | breaks a routed database in seven ways the ECO may not and expects each guard to reject it; the one-session ECO whose stale timer summary must be caught |
 | `make scan-sim`, `scan-sim-bad` | the scan shift simulation through every chain |
 | `make four-state`, `four-state-bad` | the four-state reset simulation in Icarus |
 | `make signoff` | the whole build and every check, as above |
@@ -194,10 +192,10 @@ what Debian packages.
 
 ## Documents
 
-- doc/plan.rst: the block plan, budgets, floorplan and clocking
+- doc/plan.rst: the block plan, budgets, floorplan and clocking, and the 1.15 GHz grade
 - doc/interface.rst: ports, registers and list derivation, enough to verify from
 - doc/design_review.rst: the review findings and the test or run for each
 - doc/integration.rst: the notes for chip integration and top-level timing
-- doc/release_notes.rst: the notes of releases 1.1 and 1.0
+- doc/release_notes.rst: the notes of releases 1.2, 1.1 and 1.0
 - doc/verification.rst: the testbench, coverage, mutants and the project's own checks
 - runs/: the run table and the records of the runs that decided something

@@ -142,9 +142,10 @@ must reject, the four-state reset simulation on the synthesized netlist,
 `signoff validate` on the 943 ps configuration, and `signoff run --early` of
 the 870 ps configuration on the stitched database. It closes with a line
 `N passed, N failed`. The goals are left to the full sign-off, because the
-grade's slack goals need the routed layout's slack. A dry run of c614ac6 on
-a clean clone with an empty environment gave 10 passed, 0 failed in 13 min
-20 s, beside the release build's detailed routing.
+grade's slack goals need the routed layout's slack. Dry runs on clean clones with an empty environment gave
+10 passed, 0 failed for c614ac6 (13 min 20 s, beside the release build's
+detailed routing) and for 948a03f (10 min 41 s, nothing else running); the
+later commits change only the README.
 
 `make signoff` builds the block from the checkout to GDS at 870 ps, the
 routed hold ECO included, then runs `signoff run` with

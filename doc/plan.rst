@@ -581,10 +581,14 @@ them.
   it again while a call gains 0.5 ps or more, four calls at most
   (runs/speed_grade.rst, "Placement trial").
 - Global route places the first buffer of an input with less than 60 ps of
-  setup slack beside its pin (the 34 ps gate and the 26 ps that the estimate
-  lost on ``list_ready``'s path between the clock tree and global route),
-  and repairs hold with a 34 ps setup margin, so that hold buffers leave the
-  gate standing.
+  setup slack beside its pin, and repairs hold with a 34 ps setup margin, so
+  that hold buffers leave the gate standing. The 60 ps bound is the 34 ps
+  gate plus release 1.0's 26 ps loss from global route to routing, a choice
+  rather than a measurement (``list_ready`` read 40.6 ps at that point of
+  the first build's stage and +28.3 ps after its repairs). It moves buffers
+  by slack only, so it left the slow pin net of ``cmd_ctu_x[1]``, whose
+  slack was ample, 128 um long: the placement of input buffers by their pin
+  net's length, before the tree, is the fix that remains.
 - The routed ECO swaps threshold flavours to a 10 ps setup margin: the 8 ps
   goal and 2 ps for the routed hold ECO's new nets. Its hold swaps keep the
   same 10 ps.

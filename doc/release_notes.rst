@@ -74,8 +74,10 @@ with an empty build folder and an empty environment. Its stages ran at
 cdef21b through the clock tree and at a8aec6a from global route on, after
 two builds had missed the global-route gate, and its sign-off steps at
 bc8702b (run record "Speed grade at 870 ps", sections "Third build" and
-after). The later commits change only the README, doc/, runs/ and
-``signoff/pending``, and revert 9071d2f, so the head builds this database.
+after). The later commits change only the README, doc/, runs/,
+``signoff/pending`` and one comment of ``flow/global_route.tcl``, and revert
+9071d2f, so the head's scripts build this database (the comment changes no
+command).
 
 ::
 

@@ -36,9 +36,9 @@ set_propagated_clock [all_clocks]
 # Global placement can leave the first buffer of an input far from its pin, where the pin's own net, driven by the
 # SDC's BUFx2, is slow. On the grade's first build list_ready's buffer stood 61 um from its pin, and the 20 fF net
 # took 79 ps on the path into the output clock gate, whose clock runs 221 ps ahead of the registers; it missed the
-# global-route gate by 5.7 ps (runs/speed_grade.rst). An input with less than 60 ps of setup slack here, the gate
-# and the 26 ps that global route's estimate lost against the clock tree's on that path, gets its buffer beside
-# its pin.
+# global-route gate by 5.7 ps (runs/speed_grade.rst). An input with less than 60 ps of setup slack here gets its
+# buffer beside its pin. The bound is the 34 ps gate plus release 1.0's 26 ps loss from global route to routing, a
+# choice rather than a measurement: list_ready read 40.6 ps here and 28.3 ps after global route's repairs.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0

@@ -45,8 +45,8 @@ database, each a session of its own:
      - SLVT
    * - ``-max_passes 10000 -max_iterations 100000``
      - +15.3 ps, unchanged
-     - not written down
-     - 
+     - +15.7 ps
+     - 0.9%
    * - a second ``repair_timing`` call at the same margin
      - +42.2 ps (45 more resizes)
      - +41.8 ps

@@ -66,13 +66,14 @@ read-back, and each other check rejected its bad input.
 The grade took four attempts, each with its record in runs/speed_grade.rst.
 The first build missed the global-route gate on `list_ready` into the
 output clock gate (+28.3 ps against +34 ps); moving the first buffer of
-inputs under 60 ps beside their pins closed it (+34.9 ps). The second missed
+inputs under 60 ps beside their pins closed it (+34.9 ps on the third
+build). The second missed
 it at -0.8 ps after the hold buffers were legalized; a setup repair after
 them closed it (+34.0 ps). The third is the build above. The fourth, a
 move of slow input buffers inside the routed hold ECO, stopped with
 EST-0104 and was reverted. The slew fixes that remain need a build from
 global placement on: every input buffer placed by its pin net's length, and
-a stronger drive below the gather's region2 clock gate.
+a fix below the gather's region2 clock gate, whose cause was not diagnosed.
 
 No RTL change was needed: the RTL and the locked testbench are release
 1.1's, the loop is 7 cycles at both periods, and the plan's budget by path
@@ -110,6 +111,10 @@ doc/verification.rst:
   at the bound would route at 307.8 ps) but not by the largest ratio above
   150 ps (1.255, which would need 21%). No net of this build has more than
   24 loads, so the fanout bound could not be measured again above it.
+- Global route moves an input's buffer to its pin by a 60 ps slack bound,
+  which is a chosen setting, not a derivation, and which left the slow pin
+  net of `cmd_ctu_x[1]` alone because its slack was ample. The cause, input
+  buffers placed far from their pins, is not fixed at placement.
 - No stage stops itself on a missed gate, and no stage checks its SLVT
   share against the plan's allocation; both are read from the stage logs.
 - The flow times `scan_en` as a live one-cycle input at 870 ps, which
@@ -118,7 +123,7 @@ doc/verification.rst:
   routed clock nets carry 18% less capacitance than estimated.
 - `make liberty-arcs` is not a step of `make signoff`; it was run by hand on
   the release 1.2 build's views (doc/integration.rst).
-- Sign-off's drc deck checks 54 of the die's 270 windows. The SRAMs are empty
+- Sign-off's drc deck checked 54 of the die's 270 windows on this build. The SRAMs are empty
   cells in the GDS. Four mutants survive, with their reasons, in
   doc/verification.rst. The macro views are typical only, so every figure
   that rests on them is an estimate.

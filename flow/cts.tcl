@@ -36,6 +36,59 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 
+# LEAF BUFFERS BESIDE THEIR SINKS
+# The tree builder puts a leaf buffer at a branch point of its tree, and one that falls on an SRAM is legalized to
+# the nearest edge of it, which may face away from its sinks. On the grade's third build two leaves below the
+# gather's region2 and region3 gates stood west of line buffer 3 with their registers east of it; their routed nets
+# went round the macro, and sign-off read up to 71.8 ps of clock slew at TT against the 60 ps limit
+# (runs/speed_grade.rst). A leaf buffer, one whose loads are all clock pins of registers or clock gates, standing
+# more than 10 um from the centre of its sinks is put at the sink nearest that centre; the long wire then lies on
+# the tree net above it, which drives buffer inputs only.
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set sinks {}
+  set leaf 1
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+      set leaf 0
+      break
+    }
+    lappend sinks [$iterm getInst]
+  }
+  if {!$leaf || ![llength $sinks]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$distance <= 10000} continue
+  set nearest ""
+  foreach sink $sinks {
+    lassign [$sink getLocation] sink_x sink_y
+    set gap [expr {abs($sink_x - $centre_x) + abs($sink_y - $centre_y)}]
+    if {$nearest eq "" || $gap < $least} {
+      set nearest $sink
+      set least $gap
+    }
+  }
+  $inst setLocation {*}[$nearest getLocation]
+  incr leaf_moves
+  puts [format "Clock leaf %s: %d sinks, moved %.1f um to its sinks' centre" [$inst getName] [llength $sinks] \
+    [expr {$distance / 1000.0}]]
+}
+puts "Clock leaf buffers moved beside their sinks: $leaf_moves"
+
 # Buffers and scan flops reached from a net through buffers only
 proc buffered_fanout {net} {
   set buffers {}
@@ -196,7 +249,9 @@ puts "Clock gates: [llength $core_gates] on the core clock, $delayed delay buffe
 # tree net that feeds it, so that the tree net carries no long wire, and a leaf buffer beside its clock pins, so that
 # the long wire carries one buffer input. Every fakeram input wants 50 ps of hold, so the SRAMs are clocked 55 ps
 # ahead of the mean register arrival at SS, which their set-up slack pays for. Each feed's own delay is measured on
-# its trunk and leaf, and the feed is chosen again with it, until no SRAM moves or three rounds have passed.
+# its trunk and leaf, and the feed is chosen again with it, until no SRAM moves or five rounds have passed. The
+# window of arrivals searched opens at 10 ps: opened at 30 ps, it let the third build keep g_bank[4] 29.5 ps early
+# of its target at this stage, 84 ps ahead of the registers at sign-off against the project's 80 ps bound.
 set target [expr {$register_mean - 55.0}]
 
 proc create_buffer {name input x y} {
@@ -214,10 +269,11 @@ proc output_arrival {inst} {
   return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
 }
 
-# The nearest tree buffer whose output arrives within a widening window of the wanted time, at most two SRAMs a net
+# The nearest tree buffer whose output arrives within a window of the wanted time, widened by 10 ps until one is
+# found, at most two SRAMs a net
 proc choose_feed {x y wanted taken} {
   set nearest ""
-  for {set window 30.0} {$nearest eq "" && $window <= 120.0} {set window [expr {$window + 30.0}]} {
+  for {set window 10.0} {$nearest eq "" && $window <= 120.0} {set window [expr {$window + 10.0}]} {
     foreach buffer $::tree_buffers {
       if {abs([output_arrival $buffer] - $wanted) > $window} continue
       if {[dict exists $taken $buffer] && [dict get $taken $buffer] >= 2} continue
@@ -254,7 +310,7 @@ foreach iterm $sram_clock_pins {
   $iterm connect [[$leaf findITerm Y] getNet]
 }
 
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   set moved 0
   dict for {name trunk_leaf} $trunks {

@@ -32,41 +32,6 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 
-# INPUT BUFFERS
-# Global placement can leave the first buffer of an input far from its pin, where the pin's own net, driven by the
-# SDC's BUFx2, is slow. On the grade's first build list_ready's buffer stood 61 um from its pin, and the 20 fF net
-# took 79 ps on the path into the output clock gate, whose clock runs 221 ps ahead of the registers; it missed the
-# global-route gate by 5.7 ps (runs/speed_grade.rst). An input with less than 60 ps of setup slack here gets its
-# buffer beside its pin. The bound is the 34 ps gate plus release 1.0's 26 ps loss from global route to routing, a
-# choice rather than a measurement: list_ready read 40.6 ps here and 28.3 ps after global route's repairs.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set moved 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set loads [$net getITerms]
-  if {[llength $loads] != 1} continue
-  set buffer [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isFixed]} continue
-  set slack [get_property [get_ports [$bterm getName]] slack_max]
-  if {$slack eq "INF" || $slack >= 60} continue
-  set pin [$bterm getBBox]
-  set width [[$buffer getMaster] getWidth]
-  set height [[$buffer getMaster] getHeight]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
-  lassign [$buffer getLocation] old_x old_y
-  $buffer setLocation $x $y
-  puts [format "Input buffer %s of %s (%.1f ps) moved from (%.1f, %.1f) to its pin at (%.1f, %.1f) um" \
-    [$buffer getName] [$bterm getName] $slack [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] \
-    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  incr moved
-}
-puts "Input buffers moved to their pins: $moved"
-detailed_placement
-estimate_parasitics -placement
-
 # GLOBAL ROUTE
 # Global routing stops on any overflow.
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -120,6 +85,8 @@ foreach corner {slow fast} {
     > $build_dir/reports/5_global_route_hold_paths_$corner.rpt
 }
 report_corners "Repaired global route"
+report_clock_sink_slew "Repaired global route"
+report_input_pin_nets
 report_design_area
 report_vt_share
 

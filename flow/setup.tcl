@@ -192,6 +192,67 @@ proc report_vt_share {} {
   }
 }
 
+# Length of each input pin's own net, from the pin to its farthest load. The SDC's BUFx2 drives that net and no repair
+# buffers it, so a long one breaks the slew limit at its load.
+proc report_input_pin_nets {} {
+  set block [ord::get_db_block]
+  set longest 0
+  set worst ""
+  set over 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set length 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set length [expr {max($length, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$length > 20000} {
+      incr over
+    }
+    if {$length > $longest} {
+      set longest $length
+      set worst [$bterm getName]
+    }
+  }
+  puts [format "Input pin nets: longest %.1f um (%s), %d over 20 um" [expr {$longest / 1000.0}] $worst $over]
+}
+
+# Worst slew at the clock pins of registers, clock gates and SRAMs, at the slow corner
+proc report_clock_sink_slew {stage} {
+  set worst 0
+  set worst_pin ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} {
+      set pins [list CLK]
+    } elseif {[[$inst getMaster] isBlock]} {
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+          lappend pins [[$iterm getMTerm] getName]
+        }
+      }
+    } else {
+      continue
+    }
+    foreach name $pins {
+      set slew [get_property [get_pins [$inst getName]/$name] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [$inst getName]/$name
+      }
+    }
+  }
+  puts [format "%s: worst clock pin slew %.1f ps at SS, %s" $stage $worst $worst_pin]
+}
+
 # Filler and decap cells of every threshold voltage, after detailed routing
 proc place_fillers {} {
   set fillers {}

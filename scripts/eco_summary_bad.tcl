@@ -9,6 +9,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_flow_dont_use
 time_spef $::env(SPEF)
 
+# PLANTED HOLD MISSES
+# The summary goes stale only once the hold step swaps a cell. The grade's third build routed with no hold miss, so
+# the step swapped nothing and the check could not show its fault. The hold uncertainty is raised from 10 to 20 ps
+# here, so that every endpoint under 10 ps of hold is a miss for the step. On that build's routed database this gave
+# 181 misses and 184 swaps in three rounds, and the summary read -1326.9 ps against a worst path of +7.2 ps.
+set_clock_uncertainty -hold 20 [all_clocks]
+
 # ONE-SESSION ECO
 # The setup step and then the hold step in one session, as the ECO ran before the hold step had a session of its
 # own. report_worst_paths must find the timer's summary stale and stop.

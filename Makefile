@@ -131,6 +131,21 @@ eco-guard-bad: | $(DB)
 	test $$status -eq 0 && test "$$(grep -c '^REJECTED ' $(FLOW_BUILD)/logs/eco_guard_bad.txt)" -eq 7 && \
 	test "$$(tail -n 1 $(FLOW_BUILD)/logs/eco_guard_bad.txt)" = "ECO GUARD PASS: all 7 cases rejected"
 
+# The grade's gates and SLVT allocation, read from the stage logs (scripts/check_gates.py). No stage stops itself on a
+# miss, so this step is where one fails. Its bad input is the same logs with global route's setup at 33.9 ps.
+.PHONY: gates gates-bad
+gates:
+	python3 scripts/check_gates.py $(FLOW_BUILD)/logs
+
+gates-bad:
+	rm -rf $(FLOW_BUILD)/gates_bad && mkdir -p $(FLOW_BUILD)/gates_bad
+	cp $(FLOW_BUILD)/logs/*.log $(FLOW_BUILD)/gates_bad/
+	sed -i 's/^Repaired global route slow setup: worst [-0-9.]* ps/Repaired global route slow setup: worst 33.9 ps/' \
+		$(FLOW_BUILD)/gates_bad/5_1_global_route.log
+	python3 scripts/check_gates.py $(FLOW_BUILD)/gates_bad > $(FLOW_BUILD)/gates_bad.txt; \
+	status=$$?; cat $(FLOW_BUILD)/gates_bad.txt; \
+	test $$status -ne 0 && grep -q '^FAIL global route setup 33.9 ps, gate 34.0 ps$$' $(FLOW_BUILD)/gates_bad.txt
+
 # The hold step in the setup step's session, as the ECO ran before it had a session of its own: report_worst_paths
 # must find the timer's summary stale and stop (scripts/eco_summary_bad.tcl).
 .PHONY: eco-summary-bad

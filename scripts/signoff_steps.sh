@@ -39,6 +39,7 @@ step drop-map python3 flow/drop_map.py build/signoff --summary ${FINAL}_ir_summa
     --title "Static IR drop at the 870 ps workload's burst, sign-off ir on the final layout, macro power as specified (estimate)"
 
 # OWN CHECKS ON THE FINAL DATABASE
+step gates make gates
 step layout-check make check-layout LAYOUT=7_final.odb
 step vt-share make vt-share DB=$FINAL.odb
 for corner in SS TT FF; do
@@ -63,6 +64,7 @@ step hold-endpoints-before-eco make hold-endpoints HOLD_DB=build/flow/6_final NU
 step hold-endpoints-final make hold-endpoints HOLD_DB=build/flow/7_final NUM_CORES=4
 
 # BAD INPUTS
+step gates-rejects-bad make gates-bad
 step layout-check-rejects-bad-pin make check-layout-bad
 step vt-share-rejects-bad make vt-share-bad
 step clock-tree-rejects-bad make clock-report-bad

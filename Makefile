@@ -183,12 +183,15 @@ $(FLOW_BUILD)/7_1_hold_eco.odb: $(FINAL_VIEWS) eco/hold_swaps.tcl eco/hold.tcl f
 	$(call stage,7_1_hold_eco,$(OPENROAD) eco/hold.tcl)
 
 # The first run routes the changed nets alone. A run that stops on pins without access points (DRT-1231) names them
-# in its log, and the next run unroutes their nets too. No pin of one build is written into the flow.
+# in its log, and the next run unroutes their nets too. No pin of one build is written into the flow. The pins found
+# on this hold ECO database are kept when make is run again, so that a stop after the eighth run resumes with them;
+# the list starts empty whenever the database is newer than it. The fifth build of the grade needed three pins and
+# four runs of about 19 minutes each.
 hold-eco-route: $(FLOW_BUILD)/7_2_hold_route.odb
 
 $(FLOW_BUILD)/7_2_hold_route.odb: $(FLOW_BUILD)/7_1_hold_eco.odb eco/route.tcl flow/setup.tcl
-	@: > $(FLOW_BUILD)/7_2_access_pins.txt
-	@for attempt in 1 2 3 4; do \
+	@test $(FLOW_BUILD)/7_2_access_pins.txt -nt $(FLOW_BUILD)/7_1_hold_eco.odb || : > $(FLOW_BUILD)/7_2_access_pins.txt
+	@for attempt in 1 2 3 4 5 6 7 8; do \
 		log=$(FLOW_BUILD)/logs/7_2_hold_route_$$attempt.log; \
 		echo "7_2_hold_route attempt $$attempt started"; \
 		start=$$(date +%s); $(OPENROAD) eco/route.tcl > $$log 2>&1; status=$$?; \
@@ -199,7 +202,7 @@ $(FLOW_BUILD)/7_2_hold_route.odb: $(FLOW_BUILD)/7_1_hold_eco.odb eco/route.tcl f
 		test -n "$$pins" || { echo "7_2_hold_route failed"; exit 1; }; \
 		echo "$$pins" >> $(FLOW_BUILD)/7_2_access_pins.txt; \
 	done; \
-	echo "7_2_hold_route: pins without access points after four runs"; exit 1
+	echo "7_2_hold_route: pins without access points after eight runs"; exit 1
 
 hold-eco-final: $(HOLD_ECO_VIEWS)
 

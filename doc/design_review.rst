@@ -265,10 +265,11 @@ by a reviewer who had no part in it, found G1 to G8.
        ECO cannot reach it.
      - serious
      - A budget row for the class; ``make worst-paths`` names it. Global
-       route places the first buffer of an input under 60 ps beside its
-       pin (+35 ps on that path's estimate, upsized).
-     - global route of the third build: that endpoint at +34.9 ps; routed
-       sign-off setup +14.66 ps (runs/speed_grade.rst)
+       placement puts the first buffer of every input at its pin (from the
+       fifth build; the third build's global route moved only those of
+       inputs under 60 ps).
+     - global route of the third build: that endpoint at +34.9 ps; of the
+       fifth build, +34.6 ps (runs/speed_grade.rst)
    * - G2
      - The gates rest on differences of worst slacks. Single endpoints of an
        earlier build lost up to 29 ps from the estimate, so a path at +34 ps
@@ -283,11 +284,12 @@ by a reviewer who had no part in it, found G1 to G8.
        at +28.3 ps and went on. Hold repair ran without a setup margin and
        took the clock tree stage from +34.0 to +33.7 ps.
      - moderate
-     - Global route's hold repair keeps a 34 ps setup margin. The gates are
-       read from the stage logs into the run records; a stage that stops
-       itself is not added (open).
+     - Global route's hold repair keeps a 34 ps setup margin. ``make
+       gates``, a step of ``make signoff``, reads the gates from the stage
+       logs and fails on a miss; a stage that stops itself is not added.
      - the global-route logs of the second and third builds (the setup
-       repair after the hold buffers was added after the second)
+       repair after the hold buffers was added after the second); ``make
+       gates`` and ``make gates-bad`` in the fifth build's ``make signoff``
    * - G4
      - The routed ECO's hold swaps kept 1 ps of setup, so a hold mend could
        leave a path at +1 ps of SS setup, which no later stage repairs.
@@ -302,9 +304,9 @@ by a reviewer who had no part in it, found G1 to G8.
      - moderate
      - Global route reports its share, the plan calls the split an
        allocation and corrects the reserve; the final share is judged by
-       ``make vt-share``. A stage check against the split is not added
-       (open).
-     - ``make vt-share`` on the final database
+       ``make vt-share``, and ``make gates`` judges each stage's logged
+       share against the split so far.
+     - ``make vt-share`` on the final database; ``make gates``
    * - G6
      - The flow times ``scan_en`` as a live one-cycle input at 870 ps, a path
        that sign-off never times, so repair spends swaps there (the worst

@@ -562,8 +562,9 @@ grade's first routed build gives the per-endpoint losses (``make
 global-route-gap``, runs/speed_grade.rst), and the gates are set again from
 them.
 
-- The gates are read from the stage logs and the run records. No stage
-  stops itself on a missed gate.
+- No stage stops itself on a missed gate. ``make gates``, a step of ``make
+  signoff``, reads the gates from the stage logs (+43 ps placed, +34 ps of
+  SS setup and 10 ps of FF hold after global route) and fails on a miss.
 - The third build, the first to route, lost 34.8 ps from placement and
   25.2 ps from global route to the routed layout, so the gates derived from
   it are +43 ps placed and +34 ps after global route. The 44 ps placement
@@ -580,18 +581,39 @@ them.
   +42.2 ps with 45 more resizes. The flow's ``repair_setup`` therefore calls
   it again while a call gains 0.5 ps or more, four calls at most
   (runs/speed_grade.rst, "Placement trial").
-- Global route places the first buffer of an input with less than 60 ps of
-  setup slack beside its pin, and repairs hold with a 34 ps setup margin, so
-  that hold buffers leave the gate standing. The 60 ps bound is the 34 ps
-  gate plus release 1.0's 26 ps loss from global route to routing, a choice
-  rather than a measurement (``list_ready`` read 40.6 ps at that point of
-  the first build's stage and +28.3 ps after its repairs). It moves buffers
-  by slack only, so it left the slow pin net of ``cmd_ctu_x[1]``, whose
-  slack was ample, 128 um long: the placement of input buffers by their pin
-  net's length, before the tree, is the fix that remains.
+- Global placement puts the first buffer of every input at its pin before
+  legalization, since the SDC's BUFx2 drives the pin's own net and no repair
+  buffers a net that a port drives. The third build's global placement had
+  left ``cmd_ctu_x[1]``'s buffer 128 um from its pin (329.2 ps of slew at
+  sign-off, limit 320 ps). This replaced the earlier rule of global route,
+  which moved the buffer of an input under 60 ps of setup slack to its pin:
+  a chosen bound, which left that slow pin net alone because its slack was
+  ample. The input buffers that scan stitching adds for ``scan_in`` are not
+  moved (the third build's longest, 141 um, passed sign-off's slew check).
+- Global route repairs hold with a 34 ps setup margin, so that hold buffers
+  leave the gate standing.
 - The routed ECO swaps threshold flavours to a 10 ps setup margin: the 8 ps
   goal and 2 ps for the routed hold ECO's new nets. Its hold swaps keep the
   same 10 ps.
+
+Clock slew and SRAM clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third build failed sign-off's clock slew at TT (71.8 ps against 60 ps)
+on two leaves below the gather's region2 and region3 clock gates. The tree
+builder had placed their buffers at branch points that fell on line buffer
+3, and legalization put them on the macro's west edge while their registers
+stood east of it; the routed leaf nets went round the macro on M3. The clock
+tree stage now moves every leaf buffer that stands more than 10 um from the
+centre of its sinks to the sink nearest that centre, before the gated
+branches are balanced and the SRAMs hung, so that the long wire lies on the
+net above, which drives buffer inputs only.
+
+The SRAM clock pins aim at 55 ps ahead of the mean register arrival at SS.
+The feed search accepted the first tree buffer within 30 ps of the wanted
+arrival, which let ``g_bank[4]`` stand 84 ps ahead at sign-off against the
+project's own 80 ps bound; it now opens at 10 ps, widens by 10 ps, and runs
+up to five rounds.
 
 SLVT budget
 ~~~~~~~~~~~
@@ -613,7 +635,9 @@ take it alone:
 The split is an allocation, not a measured need. Each stage reports its
 share (``report_vt_share``, whose count includes taps and, at the end, fill,
 so it reads lower than ``make vt-share``), and ``make vt-share`` judges the
-final database against the 25% limit. No stage stops on its share. Measured on the first
+final database against the 25% limit. No stage stops on its share; ``make
+gates`` fails when a stage's logged share exceeds the split so far (5% at
+placement, 15% at the clock tree stage and global route, 20% after). Measured on the first
 build: 1.0% after placement and 2.5% after the clock tree stage; the later
 figures are in runs/speed_grade.rst.
 

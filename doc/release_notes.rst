@@ -3,8 +3,10 @@ Guttera-MRG release notes
 
 Guttera-MRG goes to chip integration as a routed hard macro in ASAP7, with
 the views that the integration notes (Guttera-MRG integration notes)
-describe. Releases 1.0 and 1.1 are signed off; release 1.2, the 1.15 GHz
-grade, is not. Each release below is the commit whose README and these
+describe. Releases 1.0 and 1.1 are signed off
+and released. Release 1.2, the 1.15 GHz grade, passes sign-off in both of
+its configurations but is not yet declared, because the project's own gate
+check fails on its build (see its open items). Each release below is the commit whose README and these
 notes name it, and each stays buildable from its own commit. Since release
 1.2 the lock also holds the grade's limits file, which the earlier commits
 predate; copy ``signoff/guttera_mrg_1g15.limits.toml`` into their
@@ -15,7 +17,8 @@ Release 1.2
 -----------
 
 Release 1.2 is a faster grade of the block: 870 ps at SS, 0.63 V, 100 C
-(1.149 GHz), a drop-in part for release 1.1. One database serves both
+(1.149 GHz), a drop-in part for release 1.1. It is not yet declared: its
+build passes sign-off, and the gate check below fails. One database serves both
 grades: ``make signoff`` builds it at 870 ps and signs it off with
 ``signoff/guttera_mrg_1g15.toml`` at 870 ps and with
 ``signoff/guttera_mrg.toml`` at 943 ps. It builds on release 1.1: the RTL,
@@ -50,14 +53,26 @@ What changed
        the routed ECO
      - 44, 34, 34 and 10 ps, each call repeated while it gains; a last setup
        repair after the hold buffers at global route
-   * - inputs under 60 ps after the tree
-     - buffer where global placement put it
-     - first buffer beside its pin (five inputs in this build)
+   * - input buffers
+     - where global placement put them
+     - every input's first buffer at its pin after global placement
+   * - clock leaf buffers
+     - where the tree builder put them
+     - a leaf more than 10 um from its sinks' centre moved beside them
+       (37 on this build)
+   * - SRAM clock feed search
+     - first tree buffer within 30 ps of the wanted arrival
+     - from 10 ps in 10 ps steps, up to five rounds
+   * - own checks
+     - 
+     - ``make gates`` (gates and SLVT split from the stage logs) and
+       ``make compare-abstract``, each with a bad input; ``make
+       eco-summary-bad`` plants its hold misses
    * - routed hold ECO
      - an ECO on release 1.0's database, with its own configuration and a
        listed pin to unroute (``eco/access_pins.txt``)
      - a stage of the flow; its route unroutes only the nets of pins that
-       the router itself reports without access
+       the router itself reports without access, up to eight runs
    * - RTL and testbench
      - 
      - unchanged
@@ -69,21 +84,24 @@ What changed
 The release 1.2 build
 ~~~~~~~~~~~~~~~~~~~~~
 
-The build is a clean-clone ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1``
-with an empty build folder and an empty environment. Its stages ran at
-cdef21b through the clock tree and at a8aec6a from global route on, after
-two builds had missed the global-route gate, and its sign-off steps at
-bc8702b (run record "Speed grade at 870 ps", sections "Third build" and
-after). The later commits change only the README, doc/, runs/,
-``signoff/pending`` and one comment of ``flow/global_route.tcl``, and revert
-9071d2f, so the head's scripts build this database (the comment changes no
-command).
+The build is a clean clone of 381219f with an empty build folder and an
+empty environment, ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` from
+synthesis to the final database. Its first sign-off steps (at ae813ab,
+pulled into the clone before they began) failed both configurations only
+on pending rows that no longer failed, and ``make gates``; with those rows
+removed, ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` ran again at 2168b8e,
+found every stage up to date and ran the steps alone (run record "Speed
+grade at 870 ps", section "Fifth build"). The commits after 381219f change
+no stage's script or input: they add ``make gates``, plant the hold misses
+of ``eco-summary-bad``, let the hold ECO's route run up to eight times, and
+change the pending list and the records.
 
 ::
 
-    SIGNOFF FAIL guttera_mrg_1g15 (not signed off): 26 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL guttera_mrg (not signed off): 26 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    26 passed, 4 failed
+    SIGNOFF PASS guttera_mrg_1g15: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS guttera_mrg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    failed steps: gates
+    31 passed, 1 failed
 
 .. list-table:: Figures of the sign-off of ``guttera_mrg_1g15`` (``report.json``)
    :header-rows: 1
@@ -92,29 +110,28 @@ command).
      - value
      - limit or goal
    * - SS setup, ``func`` and ``shift``
-     - +14.66 ps, +5,153 ps (+87.66 ps in ``func`` at 943 ps)
+     - +12.14 ps, +5,158 ps (+85.14 ps in ``func`` at 943 ps)
      - at least +8 ps
    * - FF hold, both modes
-     - +7.04 ps
+     - +6.41 ps
      - at least +6 ps
    * - slew at SS
-     - 329.2 ps at ``input618/A``, the pin net of ``cmd_ctu_x[1]``
-     - 320 ps (a miss)
+     - 285 ps at ``g_lane[1].u_lane/out_list[155]``'s SI pin
+     - 320 ps
    * - clock slew at TT
-     - 71.8 ps on 17 of 10,635 register clock pins below the gather's
-       region2 clock gate
-     - 60 ps (a miss)
+     - 25.8 ps
+     - 60 ps
    * - port register skew, ``core_clk`` at SS
-     - 25.1 ps
-     -
+     - 28.8 ps
+     - 43.5 ps
    * - static drop at the workload's burst (estimate)
-     - 1.65% (11.57 mV), 2.07% at 1.25 times the power
+     - 1.65% (11.57 mV), 2.07% at 1.25 times the power; 1.52% at 943 ps
      - 2.4% (3% at 1.25 times)
    * - power at the burst, TT (estimate)
-     - 52.66 mW, 30.64 mW of it in the macros
+     - 52.65 mW, 30.64 mW of it in the macros (48.60 mW at 943 ps)
      -
    * - SLVT share (``make vt-share``)
-     - 3.83%
+     - 3.82%
      - 25%
    * - loop overhead beyond the list beats
      - 7 cycles
@@ -128,32 +145,26 @@ Both configurations wrote their figures to runs/signoff.csv. On the views,
 byte for byte release 1.1's, sha256
 c77d87d230bb9d807e95e8ec30ed5f6bb65b6d7890621cfcfa82cab3979de1a2), ``make
 flat-timing`` passed at every mode and corner, ``make spef-compare`` passed
-on 63,261 nets and ``make gds-readback`` on 148,550 instances; each rejected
-its bad input. ``make hold-endpoints`` counted nine endpoints under 6 ps in
-each mode before the routed hold ECO and none after it.
+on 63,235 nets and ``make gds-readback`` on 147,991 instances; each rejected
+its bad input. ``make hold-endpoints`` counted five endpoints under 6 ps in
+each mode before the routed hold ECO (one register to register, three scan
+links, one SRAM pin) and none after it.
 
 Open items
 ~~~~~~~~~~
 
-The 1.15 GHz grade is not signed off, and release 1.1 remains the signed-off
-part. signoff/pending lists each miss with its figure and cause:
+- ``make gates`` fails: global route left ``col_valid`` into
+  ``u_col_window/col_ready`` at +22.9 ps against the +34 ps gate, and
+  detailed routing went on, since no stage stops on a missed gate. The
+  endpoint routed at +25.0 ps and the block's worst at +12.14 ps. It is in
+  signoff/pending.
+- FF hold is +6.41 ps against the 6 ps goal.
+- The hold ECO's route needed four runs for three pins without access
+  points (DRT-1231), none touched by the ECO.
+- ``make liberty-arcs`` was not run on this build's views.
 
-- ``electrical`` in both configurations: one input's pin net, driven by the
-  specified BUFx2 over the 128 um to a buffer that global placement put far
-  from the pin. The flow's slew repair does not buffer port-driven nets.
-- ``clocks`` in both configurations: clock slew at TT below the gather's
-  region2 clock gate.
-- The project's clock report at SS: one SRAM bank's clock pins 84 ps ahead
-  of the mean register arrival, over its own 80 ps bound.
-- The bad-input check of the ECO's stale timer summary, which finds nothing
-  to swap on this database.
-
-A move of slow input buffers inside the routed hold ECO (9071d2f) stopped
-with EST-0104 and was reverted. The fixes that remain need a build from
-global placement on. Release 1.1's open items and weaknesses stand, but for
-``eco/access_pins.txt``, which the flow no longer has: the route finds such
-pins in the router's log (one, ``u_config/cfg_active[285]``'s D pin, on this
-build).
+Release 1.1's open items and weaknesses stand, but for
+``eco/access_pins.txt``, which the flow no longer has.
 
 Release 1.1
 -----------

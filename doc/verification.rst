@@ -240,7 +240,17 @@ its input and passes only when the check rejects it for the planted reason.
      - the timer's worst-slack summary within 1 ps of the worst path of each
        path group, at each corner
      - ``make eco-summary-bad``: the ECO's setup and hold steps in one
-       session, where the summary goes stale
+       session, where the summary goes stale. Since the release 1.2 builds
+       it raises the hold uncertainty from 10 to 20 ps first, so that the
+       hold step has misses to swap on a routed database that has none (on
+       the third build it had swapped nothing and could not show its fault)
+   * - ``make gates``
+     - the grade's gates read from the stage logs: SS setup +43 ps after
+       placement and +34 ps after global route, FF hold 10 ps after global
+       route, and each stage's SLVT share against the plan's split so far
+       (5%, 15%, 20%); a missing log or line fails it
+     - ``make gates-bad``: the same logs with global route's setup set to
+       33.9 ps
    * - ``make check-views``
      - every signal pin of the LEF abstract on the side, layer and box of the
        final DEF, the obstructions (M1 to M7 over the outline but the monitor

@@ -337,7 +337,7 @@ something. The records beside this file give the details.
      -
      -
      - speed_grade.rst
-   * - 870 ps third build, the same clone at a8aec6a from global route, sign-off steps at bc8702b (the release 1.2 build)
+   * - 870 ps third build, the same clone at a8aec6a from global route, sign-off steps at bc8702b
      - a8aec6a and bc8702b
      - sign-off: SIGNOFF FAIL guttera_mrg_1g15 and guttera_mrg, 26 passed each, failed ``electrical`` and ``clocks``; own checks 26 passed, 4 failed
      - +34.0 at global route, +8.8 routed, +14.66 at sign-off (SS)
@@ -356,4 +356,14 @@ something. The records beside this file give the details.
      -
      -
      -
+     - speed_grade.rst
+   * - 870 ps fifth build: input buffers at their pins, clock leaves beside their sinks; clean clone of 381219f from synthesis, sign-off steps at ae813ab and again at 2168b8e (the release 1.2 build)
+     - 381219f, ae813ab and 2168b8e
+     - sign-off: SIGNOFF PASS guttera_mrg_1g15 and guttera_mrg, 28 passed each; own checks 31 passed, 1 failed (``gates``)
+     - +43.6 placed, +22.9 at global route (gate +34 missed), +12.1 routed, +12.14 at sign-off (SS)
+     - 0
+     - +6.41 (FF)
+     - 0
+     - 0 after six iterations; hold ECO route 0 in its fourth run (DRT-1231 in the first three)
+     - 8,859.0 cells (56%)
      - speed_grade.rst

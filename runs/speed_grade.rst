@@ -367,3 +367,156 @@ The 943 ps configuration on the same database passed and failed the same
 checks as the 870 ps one (26 passed; ``electrical`` and ``clocks``), with
 +87.66 ps of SS setup and +7.04 ps of FF hold. Both configurations wrote
 their figures to runs/signoff.csv.
+
+Fifth build: input buffers at their pins, clock leaves beside their sinks
+-------------------------------------------------------------------------
+
+The slew misses of the third build had two causes, each read from its
+database:
+
+- ``cmd_ctu_x[1]``: global placement left the input's first buffer 128 um
+  from its pin, and no repair buffers a net that a port drives. On the third
+  build 277 inputs had their first cell more than 30 um from the pin.
+- the clock slew at TT: sign-off's 17 pins over 60 ps were the nine sinks of
+  ``clknet_3_3_0_u_gather/region2_clk`` (65.8 to 71.8 ps) and eight of
+  ``clknet_3_3_0_u_gather/region3_clk`` (60.3 to 64.6 ps), timed on the
+  final database and extraction at TT. Both leaf buffers stood at x = 59 um,
+  on the west edge of line buffer 3 (x 60.7 to 77.4 um, y 24.4 to 66.4 um),
+  and their registers at x = 79 to 85 um east of it; the routed leaf net of
+  region2 ran south of the macro to y = 15.8 um and back up on M3. The tree
+  builder had placed them at branch points that fell on the macro. The
+  placement estimate at the clock tree stage had read 41 ps at most, since
+  it does not see the detour.
+- ``g_bank[4]``'s SRAM clock: the clock tree stage had already put it at
+  302.1 ps against a target of 331.6 ps (the mean register arrival less
+  55 ps); the feed search accepted any tree buffer within 30 ps of the
+  wanted arrival.
+
+381219f put every input's first buffer at its pin after global placement,
+moved every clock leaf buffer more than 10 um from the centre of its sinks
+to the sink nearest it, opened the SRAM feed search at 10 ps (in 10 ps
+steps, up to five rounds), and dropped global route's move of inputs under
+60 ps. The build is a clean clone of 381219f, ``make signoff NUM_CORES=12
+SIGNOFF_RECORD=1``, from synthesis on; 0987293 and ae813ab (the planted
+hold misses of ``eco-summary-bad`` and ``make gates``, neither read by a
+stage) were pulled into the clone before its steps began.
+
+::
+
+   Input buffers put at their pins: 662, the farthest had stood 132.9 um away
+   worst slack max 43.6                                      (placement)
+   Clock leaf buffers moved beside their sinks: 37
+   Repaired clock tree slow setup: worst 31.7 ps, total 0.0 ps
+   Repaired global route slow setup: worst 22.9 ps, total 0.0 ps
+   Repaired global route fast hold: worst 10.0 ps, total 0.0 ps
+   Repaired global route: worst clock pin slew 51.0 ps at SS, u_motion_store/g_bank\[1\].u_bank/u_macro/wclk
+   Input pin nets: longest 140.9 um (scan_in[14]), 10 over 20 um
+   Routed slow setup: worst 12.1 ps, total 0.0 ps
+   Routed fast hold: worst 4.3 ps, total 0.0 ps
+   Hold ECO final slow setup: worst path 12.1 ps
+   Hold ECO final fast hold: worst path 6.4 ps
+
+The 37 leaves moved lay below the gather's gates (16, by 10.2 to 37.7 um),
+the temporal unit's work gates (10), the register file's table gates (10)
+and one configuration gate. The SRAM clock pins came out 45.4 to 64.3 ps ahead
+of the mean register arrival of 386.8 ps at this stage, against 30.6 to
+84.5 ps on the third build.
+
+Global route missed its +34 ps gate. Two endpoints lay under it, both from
+``col_valid`` into the collocated window: ``col_ready`` at +22.9 ps and
+``used[2]`` at +30.7 ps; every other endpoint was at +34.0 ps or better.
+Every cell of the ``col_ready`` path is already SLVT. Against the third
+build (+34.0 ps on the same endpoint, with the same clock arrivals of 405.8
+and 336.4 ps), the path carries a BUFx3 that repair inserted after the
+OA211 on the way (``rebuffer10111``, 20.7 ps), and the three setup repair
+calls could not take it out. The stage does not stop on a missed gate, and
+detailed routing had started before its log was read, so the build went on
+below the gate. On the third build this endpoint gained 1.0 ps from the
+global-route estimate to the routed extraction (+35.4 to +36.4 ps, ``make
+global-route-gap`` of that build); on this build it routed at +25.0 ps and
+``used[2]`` at +32.0 ps (OpenSTA on ``6_final.odb`` with its SPEF at SS),
+and the routed worst was +12.1 ps on a crossbar-to-lane path. ``make
+gates`` records the miss.
+
+The ten input pin nets over 20 um after global route are those of
+``scan_in``: scan stitching adds their buffers beside the first flop of each
+chain, after global placement, and they are not moved. The same ten stood
+at the same lengths on the third build, whose sign-off passed their slew.
+
+Detailed routing converged in 2,405 s (25,782 violations after iteration 0,
+then 4,806, 3,903, 159, 9 and 0). The routed ECO made no swap (+12.1 ps
+setup, +4.3 ps hold). The routed hold ECO swapped 69 cells to RVT in three
+rounds and added no buffer. Its route stopped with DRT-1231 three times, at
+pins of nets that it had not touched and whose neighbours it had not
+swapped (``u_config/cfg_active[312]`` D, ``u_config/cfg_active[285]`` D,
+``u_list_out/skid_data[380]`` SI); the fourth run passed, in 1,151 to
+1,315 s a run. The make rule then allowed four runs; it now allows eight and
+keeps the pins found on the same hold ECO database when make is run again.
+
+The first sign-off steps (at ae813ab) found both configurations clean but
+for their pending rows: ``electrical`` and ``clocks`` each failed only on
+``nothing fails under the pending row ...: remove the row``. The own checks
+ended ``29 passed, 3 failed`` (the two sign-offs and ``gates``); the clock
+report, the bad-input check of the stale summary with its planted misses,
+and every other check passed. With the four rows that no longer failed
+removed (2168b8e), ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` ran again
+in the clone, found every stage up to date and ran the steps alone:
+
+::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS guttera_mrg_1g15: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS guttera_mrg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL global route setup 22.9 ps, gate 34.0 ps
+   failed steps: gates
+   31 passed, 1 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off of ``guttera_mrg_1g15``)
+     - third build
+     - fifth build
+     - limit or goal
+   * - SS setup, ``func``
+     - +14.66 ps
+     - +12.14 ps
+     - at least +8 ps
+   * - FF hold, both modes
+     - +7.04 ps
+     - +6.41 ps
+     - at least +6 ps
+   * - worst data slew at SS
+     - 329.2 ps (``input618/A``)
+     - 285 ps (an SI pin in lane 1)
+     - 320 ps
+   * - worst clock slew at TT
+     - 71.8 ps, 17 pins over
+     - 25.8 ps
+     - 60 ps
+   * - SRAM clock pins from the mean register arrival at SS (own clock
+       report)
+     - -84.0 to -25.2 ps
+     - -70.5 to -33.9 ps
+     - 80 ps
+   * - static drop at the burst (estimate)
+     - 1.65%
+     - 1.65%
+     - 2.4%
+   * - power at the burst, TT (estimate)
+     - 52.66 mW
+     - 52.65 mW
+     -
+   * - SLVT share (``make vt-share``)
+     - 3.83%
+     - 3.82%
+     - 25%
+   * - endpoints under 6 ps of FF hold before the routed hold ECO
+     - nine a mode
+     - five a mode
+     -
+
+What was not run on this build: ``make liberty-arcs`` (not a step of ``make
+signoff``), and ``make global-route-gap``, so the 18% slew margin, the
+fanout bound and the gates were not derived again from it.

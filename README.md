@@ -5,81 +5,72 @@ accelerator's encoder core. For each 32x32 merge estimation region it builds
 the merge lists of the 41 prediction units of the encoder's partition set and
 sends them, three PUs a beat, to the mode-decision engine, which writes back
 the motion it chose. The block is one flat level in ASAP7 with 13 SRAM
-macros and a bump-fed power grid. Release 1.2 builds it at 870 ps (1.149 GHz
-at SS, 0.63 V, 100 C), and the same database is signed off at 943 ps
-(1.06 GHz) as well, as a drop-in part for release 1.1.
+macros and a bump-fed power grid. The head builds it at 870 ps (1.149 GHz
+at SS, 0.63 V, 100 C), the grade planned as release 1.2, and the same
+database is signed off at 943 ps (1.06 GHz) as well, as a drop-in part for
+release 1.1.
 
 ![Routed layout: line buffers and motion banks outlined and named, cell density shaded, keep-out and bumps marked](doc/images/routed.png)
 
-The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release 1.2 build; routing and the power mesh are not drawn).
+The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release 1.2 build, the grade's fifth; routing and the power mesh are not drawn).
 
 ## Targets
 
-Figures are from the release 1.2 build, a clean-clone `make signoff` whose stages from global route on ran at a8aec6a and whose sign-off steps ran at bc8702b (runs/speed_grade.rst, runs/signoff.csv), unless the row names another run.
+Figures are from the release 1.2 build (the grade's fifth build): a clean clone of 381219f built from synthesis to the final database with `make signoff NUM_CORES=12 SIGNOFF_RECORD=1`, whose sign-off steps then ran again at 2168b8e on that database with the pending list of that commit (runs/speed_grade.rst, "Fifth build"; runs/signoff.csv), unless the row names another run. No commit between them changes a stage's script or input.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| timing closed in `func` and `shift` at sign-off, 870 ps grade | no negative slack; slew, capacitance and fanout within limits | not met: setup +14.66 ps at SS and hold +7.04 ps at FF at every corner of both modes, but one input pin net at 329.2 ps of slew (320 ps limit) and 17 register clock pins at 71.8 ps of clock slew at TT (60 ps limit) | sign-off of `guttera_mrg_1g15`: SIGNOFF FAIL, 26 passed, failed `electrical` and `clocks` |
-| timing closed at sign-off, 943 ps grade, same database | the same | not met: setup +87.66 ps and hold +7.04 ps, with the same two slew misses | sign-off of `guttera_mrg`: SIGNOFF FAIL, 26 passed, failed `electrical` and `clocks` |
-| margins for the chip's flat timing, both grades | FF hold at least +6 ps and SS setup at least +8 ps at every endpoint of both modes | met in both grades: +7.04 ps hold, +14.66 ps setup at 870 ps (+87.66 ps at 943 ps); no endpoint under 6 ps in either mode (nine in each before the routed hold ECO) | sign-off `goals`, `make hold-endpoints`, `make flat-timing` |
-| gates of the 870 ps grade | SS setup +42 ps or better placed, +34 ps or better after global route | +43.6 ps placed, +34.0 ps after global route; +8.8 ps routed before the ECO | stage logs of the release 1.2 build |
-| drop-in part for release 1.1 | outline, pins and obstructions of release 1.1's abstract | equal in outline, pins (1,703, 1,776 port shapes) and obstructions (97 boxes); the check rejects a moved `list_valid` | `make compare-abstract` |
+| timing closed in `func` and `shift` at sign-off, 870 ps grade | no negative slack; slew, capacitance and fanout within limits | met: setup +12.14 ps at SS and hold +6.41 ps at FF; worst data slew 285 ps (limit 320 ps), worst clock slew 25.8 ps at TT (limit 60 ps) | sign-off of `guttera_mrg_1g15` |
+| timing closed at sign-off, 943 ps grade, same database | the same | met: setup +85.14 ps, hold +6.41 ps | sign-off of `guttera_mrg` |
+| margins for the chip's flat timing, both grades | FF hold at least +6 ps and SS setup at least +8 ps at every endpoint of both modes | met: +6.41 ps hold, +12.14 ps setup at 870 ps; no endpoint under 6 ps in either mode (five in each before the routed hold ECO) | sign-off `goals`, `make hold-endpoints`, `make flat-timing` |
+| gates of the 870 ps grade | SS setup +43 ps or better placed, +34 ps or better after global route (derived from the third build) | placement +43.6 ps met; global route +22.9 ps **missed** at `col_valid` into `u_col_window/col_ready` (routed +25.0 ps) | `make gates` (listed in signoff/pending) |
+| drop-in part for release 1.1 | outline, pins and obstructions of release 1.1's abstract | equal; the check rejects a moved `list_valid` | `make compare-abstract` |
 | die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement` and `goals` |
-| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 3.83% (2,368 of 61,753) | `make vt-share` |
+| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 3.82% (2,356 of 61,727) | `make vt-share` |
 | static IR drop per rail at 1.25 times peak, 870 ps grade | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.65% (11.57 mV); at 1.25 times it, 2.07% | sign-off `ir` of `guttera_mrg_1g15` |
 | loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) at 870 ps and at 943 ps | sign-off `bench` |
 | locked testbench | release 1.1's, unchanged, at `+period_ns=0.870` | unchanged (the lock check passes); every run passes | sign-off `lock` and `bench` |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass at 870 ps; 100% lines, 99.3% branches; 96.7% of all and 85.0% of control mutants | sign-off of `guttera_mrg_1g15` |
 | control outputs known after reset | every bit 0 or 1 | all known on the final netlist, bad input rejected | `make four-state` on the final netlist |
-| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | 15 of 666 to 668 flops on `core_clk`, one of 631 on `hclk`; all sixteen shift | `make check-layout` and `make scan-sim` |
-| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps | `core_clk` 64.3 ps spread, 409.7 ps insertion at SS; SRAM clock pins of `u_motion_store/g_bank[4]` at -84.0 ps from the mean register arrival against the own bound of 80 ps (a miss) | `make clock-report` |
-| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all 17 files built by `make views`; `make check-views`, `make compare-abstract`, `make flat-timing`, `make spef-compare` and `make gds-readback` pass, and each rejects its bad input | `make signoff` of the release 1.2 build (doc/release_notes.rst) |
+| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | all sixteen shift; the layout check's chain rules pass | `make check-layout` and `make scan-sim` |
+| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps, SRAM clock pins within 80 ps of the mean register arrival | `core_clk` 64.7 ps spread, 405.1 ps insertion; SRAM clock pins -70.5 to -33.9 ps | `make clock-report` |
+| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all built by `make views`; `make check-views`, `make compare-abstract`, `make flat-timing`, `make spef-compare` and `make gds-readback` pass, and each rejects its bad input | `make signoff` of the release 1.2 build (doc/release_notes.rst) |
 
 ## Status
 
-The 1.15 GHz grade is not signed off, and release 1.1 remains the
-signed-off part. Release 1.2's `make signoff` built the 870 ps database from
-a clean clone and met every timing target and goal of both grades on it: SS
-setup +14.66 ps at 870 ps and +87.66 ps at 943 ps, FF hold +7.04 ps, with no
-endpoint under 6 ps in either mode. Both configurations end `SIGNOFF FAIL`
-on the same two slew checks, which signoff/pending lists with their figures
-and causes:
+The 870 ps database of the grade's fifth build passes sign-off in both
+configurations: `SIGNOFF PASS guttera_mrg_1g15` and `SIGNOFF PASS
+guttera_mrg`, with SS setup +12.14 ps at 870 ps and +85.14 ps at 943 ps and
+FF hold +6.41 ps in both modes. Every target of the grade and every goal of
+its configuration is met, and every own check of a target passes.
 
-- `electrical`: the pin net of `cmd_ctu_x[1]` reads 329.2 ps of slew at its
-  input buffer (limit 320 ps), which global placement put 128 um from the
-  pin, so the specified BUFx2 driver drives that length alone. No repair
-  buffers a port-driven net.
-- `clocks`: 17 register clock pins below the gather's region2 clock gate
-  read 71.8 ps of clock slew at TT (limit 60 ps).
-- The project's clock report also fails one item at SS: the clock pins of
-  `u_motion_store/g_bank[4]` stand 84.0 ps ahead of the mean register
-  arrival, over its own 80 ps bound.
+Release 1.2 is still not declared, and release 1.1 remains the released
+part, because `make signoff` does not end clean: its steps ended
+`31 passed, 1 failed`, and the one failure is `make gates`. Global
+route left `col_valid` into `u_col_window/col_ready` at +22.9 ps against
+the grade's +34 ps gate, and detailed routing went on (runs/speed_grade.rst,
+"Fifth build"). The path is SLVT throughout and carries a buffer that repair
+inserted after one of its gates; it routed at +25.0 ps. signoff/pending
+lists it. The next step is a build from global route on in which that path
+meets the gate, then a clean `make signoff` of the head.
 
-The steps ended `26 passed, 4 failed`: the two sign-offs, the clock report
-at SS, and the bad-input check of the ECO's stale timer summary, which finds
-nothing to swap on this database and so cannot show its fault (also in
-signoff/pending). Every other own check passed: the layout check, SLVT
-share, scan shift, four-state reset, the views and their checks, the
-abstract comparison with release 1.1, flat timing, SPEF comparison and GDS
-read-back, and each other check rejected its bad input.
-
-The grade took four attempts, each with its record in runs/speed_grade.rst.
-The first build missed the global-route gate on `list_ready` into the
-output clock gate (+28.3 ps against +34 ps); moving the first buffer of
-inputs under 60 ps beside their pins closed it (+34.9 ps on the third
-build). The second missed
-it at -0.8 ps after the hold buffers were legalized; a setup repair after
-them closed it (+34.0 ps). The third is the build above. The fourth, a
-move of slow input buffers inside the routed hold ECO, stopped with
-EST-0104 and was reverted. The slew fixes that remain need a build from
-global placement on: every input buffer placed by its pin net's length, and
-a fix below the gather's region2 clock gate, whose cause was not diagnosed.
+The grade took five builds, each with its record in runs/speed_grade.rst.
+The first missed the global-route gate on `list_ready` into the output clock
+gate; the second missed it after the hold buffers were legalized; the third
+met every timing goal but failed sign-off's slew checks at one input pin net
+and on 17 clock pins; a fourth attempt, a move of slow input buffers inside
+the routed hold ECO, stopped with EST-0104 and was reverted. The fifth fixed
+both causes before the tree: global placement puts every input's first
+buffer at its pin, and the clock tree stage moves each leaf buffer that
+stands more than 10 um from its sinks beside them (two gather leaves had
+stood across line buffer 3 from their registers). The SRAM feed search now
+opens at 10 ps, which took `g_bank[4]`'s clock lead from 84 ps to within
+the project's 80 ps bound.
 
 No RTL change was needed: the RTL and the locked testbench are release
 1.1's, the loop is 7 cycles at both periods, and the plan's budget by path
 class, SLVT allocation and gates are in doc/plan.rst ("Speed grade at 1.15
-GHz (release 1.2)"). The gates derived again from the third build's own
-losses are +43 ps placed and +34 ps after global route.
+GHz (release 1.2)").
 
 ### Earlier releases
 
@@ -98,33 +89,38 @@ with `signoff run --only lock` for both of its configurations).
 Stated in runs/, doc/release_notes.rst, doc/design_review.rst and
 doc/verification.rst:
 
-- The 1.15 GHz grade's two slew misses and the SRAM clock offset above.
+- The global-route gate was missed on this build (+22.9 ps against +34 ps
+  at `col_ready`, an all-SLVT path with a repair-inserted buffer) and
+  detailed routing went on, because no stage stops itself on a missed gate;
+  `make gates` fails on it afterwards. The endpoint routed at +25.0 ps.
+- FF hold is +6.41 ps against the 6 ps kept for the chip's flat timing, so
+  the margin is thin; the 6 ps rests on the figure that `signoff help
+  closing` reports for another design, and no chip-level timing has been
+  run with these views.
 - The routed hold ECO's detailed route stops with DRT-1231 at pins of nets
-  that it did not touch (`u_config/cfg_active[285]`'s D pin on this build).
-  make takes such pins from the router's log and runs the route again with
-  their nets unrouted, up to four runs; each run costs about 22 minutes, and
-  the cause inside the router is not known.
-- The 6 ps kept for the chip's flat timing rests on the figure that
-  `signoff help closing` reports for another design; no chip-level timing
-  has been run with these views.
-- The 18% slew margin holds on this build by the largest excess (an estimate
-  at the bound would route at 307.8 ps) but not by the largest ratio above
-  150 ps (1.255, which would need 21%). No net of this build has more than
-  24 loads, so the fanout bound could not be measured again above it.
-- Global route moves an input's buffer to its pin by a 60 ps slack bound,
-  which is a chosen setting, not a derivation, and which left the slow pin
-  net of `cmd_ctu_x[1]` alone because its slack was ample. The cause, input
-  buffers placed far from their pins, is not fixed at placement.
-- No stage stops itself on a missed gate, and no stage checks its SLVT
-  share against the plan's allocation; both are read from the stage logs.
+  that it did not touch and whose neighbours it did not swap (three pins on
+  this build, one a run of about 19 minutes). make takes such pins from the
+  router's log and runs the route again with their nets unrouted, up to
+  eight runs; the cause inside the router is not known.
+- The input buffers that scan stitching adds for `scan_in` stand beside the
+  first flop of each chain, up to 141 um from their pins; their slew passed
+  sign-off on this build and the third, but they are not placed by rule.
+- The clock tree stage's placement estimate does not see a leaf net's
+  detour round a macro (it read 41 ps where the routed net read 71.8 ps on
+  the third build); the leaf move removes the cause seen, and only sign-off
+  judges clock slew.
+- The 18% slew margin held on the third build by the largest excess but not
+  by the largest ratio above 150 ps (1.255, which would need 21%); it was
+  not measured again on the fifth build. No net has more than 24 loads, so
+  the fanout bound could not be measured above it.
 - The flow times `scan_en` as a live one-cycle input at 870 ps, which
   sign-off never times, so repair spends swaps on scan-enable pins.
 - The global-route estimate still misses the clock arrivals by branch: the
   routed clock nets carry 18% less capacitance than estimated.
 - `make liberty-arcs` is not a step of `make signoff`; it was run by hand on
-  the release 1.2 build's views (doc/integration.rst).
-- Sign-off's drc deck checked 54 of the die's 270 windows on this build. The SRAMs are empty
-  cells in the GDS. Four mutants survive, with their reasons, in
+  the third build's views, not on this build's (doc/integration.rst).
+- Sign-off's drc deck checks 54 of the die's 270 windows. The SRAMs are
+  empty cells in the GDS. Four mutants survive, with their reasons, in
   doc/verification.rst. The macro views are typical only, so every figure
   that rests on them is an estimate.
 - Duplication kept from release 1.1: `eco/hold_swaps.tcl` copies the path
@@ -147,10 +143,10 @@ must reject, the four-state reset simulation on the synthesized netlist,
 `signoff validate` on the 943 ps configuration, and `signoff run --early` of
 the 870 ps configuration on the stitched database. It closes with a line
 `N passed, N failed`. The goals are left to the full sign-off, because the
-grade's slack goals need the routed layout's slack. Dry runs on clean clones with an empty environment gave
-10 passed, 0 failed for c614ac6 (13 min 20 s, beside the release build's
-detailed routing) and for 948a03f (10 min 41 s, nothing else running); the
-later commits change only the README.
+grade's slack goals need the routed layout's slack. A dry run on a clean
+clone of 2168b8e with an empty environment gave 10 passed, 0 failed in
+10 min 38 s, at low priority beside a sign-off run; the later commits change
+only the README, doc/ and runs/.
 
 `make signoff` builds the block from the checkout to GDS at 870 ps, the
 routed hold ECO included, then runs `signoff run` with
@@ -182,6 +178,7 @@ sets the grade that make builds (870 by default).
 | `make vt-share`, `vt-share-bad` | SLVT share of the standard cells other than fill, taps and decaps |
 | `make hold-buffers` | hold buffers by source and load |
 | `make global-route-gap`, `global-route-gap-bad` | the global-route estimate against the routed extraction, net by net and on the worst endpoints |
+| `make gates`, `gates-bad` | the grade's gates and each stage's SLVT share, read from the stage logs |
 | `make eco-guard-bad`, `eco-summary-bad` | breaks a routed database in seven ways the ECO may not and expects each guard to reject it; the one-session ECO whose stale timer summary must be caught |
 | `make scan-sim`, `scan-sim-bad` | the scan shift simulation through every chain |
 | `make four-state`, `four-state-bad` | the four-state reset simulation in Icarus |

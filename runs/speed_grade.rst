@@ -520,3 +520,52 @@ in the clone, found every stage up to date and ran the steps alone:
 What was not run on this build: ``make liberty-arcs`` (not a step of ``make
 signoff``), and ``make global-route-gap``, so the 18% slew margin, the
 fanout bound and the gates were not derived again from it.
+
+Trial at global route: repair buffers on paths under the gate
+-------------------------------------------------------------
+
+Global route of the fifth build was run again from its clock tree database
+(12 threads, scratch build folder, the head's ``flow/global_route.tcl`` at
+47e27dd), with one step added after the last setup repair and before the
+antenna repair. It collects the repair buffers (``rebuffer*``) on the worst
+path of every endpoint under 34 ps of SS setup, removes them, and routes
+the change incrementally:
+
+::
+
+   set names {}
+   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 34 -group_path_count 50 -endpoint_path_count 1] {
+     foreach point [get_property $path points] {
+       set pin [get_property $point pin]
+       if {[get_property $pin direction] ne "output"} continue
+       set name [get_full_name [get_cells -of_objects $pin]]
+       if {[string match *rebuffer* $name] && [lsearch -exact $names $name] < 0} {
+         lappend names $name
+       }
+     }
+   }
+   if {[llength $names]} {
+     remove_buffers {*}$names
+     global_route -start_incremental
+     detailed_placement
+     global_route -end_incremental
+   }
+
+The stage reproduced the build's figures up to that step, and the step
+found one buffer:
+
+::
+
+   Under the gate: u_col_window/col_ready$_SDFF_PN0_/D 22.9 ps
+   Under the gate: u_col_window/used[2]$_SDFF_PN0_/D 30.7 ps
+   Repair buffers on those paths: u_col_window/rebuffer10111
+   After removal slow setup: worst 34.0 ps, total 0.0 ps
+   After removal fast hold: worst 10.0 ps, total 0.0 ps
+
+With that buffer gone, both ``col_valid`` endpoints leave the worst ten, the
+worst endpoint is a crossbar-to-lane path at +34.0 ps, and FF hold keeps its
+10 ps margin, so the stage would pass its gate. The step is not in the flow
+at this commit, since the head's ``make signoff`` must build the database
+that the records describe. It is the change for the next build, from
+global route on; the trial did not go past global route, so its routed
+figures are not known.

@@ -51,8 +51,12 @@ route left `col_valid` into `u_col_window/col_ready` at +22.9 ps against
 the grade's +34 ps gate, and detailed routing went on (runs/speed_grade.rst,
 "Fifth build"). The path is SLVT throughout and carries a buffer that repair
 inserted after one of its gates; it routed at +25.0 ps. signoff/pending
-lists it. The next step is a build from global route on in which that path
-meets the gate, then a clean `make signoff` of the head.
+lists it. A trial of global route on this build's clock tree database,
+with the repair buffers on paths under the gate removed after the last
+setup repair, reached +34.0 ps with FF hold at its 10 ps margin
+(runs/speed_grade.rst, "Trial at global route"). That step is not in the
+flow yet; the next step is to add it, build from global route on, and run a
+clean `make signoff` of the head.
 
 The grade took five builds, each with its record in runs/speed_grade.rst.
 The first missed the global-route gate on `list_ready` into the output clock

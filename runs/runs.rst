@@ -367,3 +367,13 @@ something. The records beside this file give the details.
      - 0 after six iterations; hold ECO route 0 in its fourth run (DRT-1231 in the first three)
      - 8,859.0 cells (56%)
      - speed_grade.rst
+   * - 870 ps trial at global route on the fifth build's clock tree database: repair buffers on paths under the gate removed
+     - 47e27dd (step given in the record, not in the flow)
+     - global route
+     - +34.0 at global route (SS), from +22.9
+     - 0
+     - +10.0 (FF, estimate)
+     - 0
+     -
+     -
+     - speed_grade.rst

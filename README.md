@@ -147,10 +147,11 @@ must reject, the four-state reset simulation on the synthesized netlist,
 `signoff validate` on the 943 ps configuration, and `signoff run --early` of
 the 870 ps configuration on the stitched database. It closes with a line
 `N passed, N failed`. The goals are left to the full sign-off, because the
-grade's slack goals need the routed layout's slack. A dry run on a clean
-clone of 2168b8e with an empty environment gave 10 passed, 0 failed in
-10 min 38 s, at low priority beside a sign-off run; the later commits change
-only the README, doc/ and runs/.
+grade's slack goals need the routed layout's slack. Dry runs on clean
+clones with an empty environment gave 10 passed, 0 failed for 2168b8e
+(10 min 38 s, at low priority beside a sign-off run) and for fffe05f
+(10 min 35 s, nothing else running); the later commits change only the
+README.
 
 `make signoff` builds the block from the checkout to GDS at 870 ps, the
 routed hold ECO included, then runs `signoff run` with

@@ -185,8 +185,7 @@ $(FLOW_BUILD)/7_1_hold_eco.odb: $(FINAL_VIEWS) eco/hold_swaps.tcl eco/hold.tcl f
 # The first run routes the changed nets alone. A run that stops on pins without access points (DRT-1231) names them
 # in its log, and the next run unroutes their nets too. No pin of one build is written into the flow. The pins found
 # on this hold ECO database are kept when make is run again, so that a stop after the eighth run resumes with them;
-# the list starts empty whenever the database is newer than it. The fifth build of the grade needed three pins and
-# four runs of about 19 minutes each.
+# the list starts empty whenever the database is newer than it.
 hold-eco-route: $(FLOW_BUILD)/7_2_hold_route.odb
 
 $(FLOW_BUILD)/7_2_hold_route.odb: $(FLOW_BUILD)/7_1_hold_eco.odb eco/route.tcl flow/setup.tcl

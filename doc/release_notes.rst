@@ -91,10 +91,12 @@ pulled into the clone before they began) failed both configurations only
 on pending rows that no longer failed, and ``make gates``; with those rows
 removed, ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` ran again at 2168b8e,
 found every stage up to date and ran the steps alone (run record "Speed
-grade at 870 ps", section "Fifth build"). The commits after 381219f change
-no stage's script or input: they add ``make gates``, plant the hold misses
-of ``eco-summary-bad``, let the hold ECO's route run up to eight times, and
-change the pending list and the records.
+grade at 870 ps", section "Fifth build"). The commits after 381219f add
+``make gates``, plant the hold misses of ``eco-summary-bad``, and change the
+pending list and the records. One changes a stage's make rule: the hold
+ECO's route may run eight times instead of four and keeps the pins found on
+the same database; this build ran under the four-run rule and needed four
+runs.
 
 ::
 
@@ -125,7 +127,7 @@ change the pending list and the records.
      - 28.8 ps
      - 43.5 ps
    * - static drop at the workload's burst (estimate)
-     - 1.65% (11.57 mV), 2.07% at 1.25 times the power; 1.52% at 943 ps
+     - 1.65% (11.56 mV), 2.07% at 1.25 times the power; 1.52% at 943 ps
      - 2.4% (3% at 1.25 times)
    * - power at the burst, TT (estimate)
      - 52.65 mW, 30.64 mW of it in the macros (48.60 mW at 943 ps)

@@ -357,7 +357,7 @@ something. The records beside this file give the details.
      -
      -
      - speed_grade.rst
-   * - 870 ps fifth build: input buffers at their pins, clock leaves beside their sinks; clean clone of 381219f from synthesis, sign-off steps at ae813ab and again at 2168b8e (the release 1.2 build)
+   * - 870 ps fifth build: input buffers at their pins, clock leaves beside their sinks; clean clone of 381219f from synthesis, sign-off steps at ae813ab and again at 2168b8e (the candidate for release 1.2)
      - 381219f, ae813ab and 2168b8e
      - sign-off: SIGNOFF PASS guttera_mrg_1g15 and guttera_mrg, 28 passed each; own checks 31 passed, 1 failed (``gates``)
      - +43.6 placed, +22.9 at global route (gate +34 missed), +12.1 routed, +12.14 at sign-off (SS)

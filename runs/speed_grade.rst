@@ -426,8 +426,8 @@ Global route missed its +34 ps gate. Two endpoints lay under it, both from
 ``col_valid`` into the collocated window: ``col_ready`` at +22.9 ps and
 ``used[2]`` at +30.7 ps; every other endpoint was at +34.0 ps or better.
 Every cell of the ``col_ready`` path is already SLVT. Against the third
-build (+34.0 ps on the same endpoint, with the same clock arrivals of 405.8
-and 336.4 ps), the path carries a BUFx3 that repair inserted after the
+build (+34.0 ps on the same endpoint, with launch and capture clocks of
+406.0 and 337.4 ps there, 405.8 and 336.4 ps here), the path carries a BUFx3 that repair inserted after the
 OA211 on the way (``rebuffer10111``, 20.7 ps), and the three setup repair
 calls could not take it out. The stage does not stop on a missed gate, and
 detailed routing had started before its log was read, so the build went on
@@ -440,16 +440,18 @@ gates`` records the miss.
 
 The ten input pin nets over 20 um after global route are those of
 ``scan_in``: scan stitching adds their buffers beside the first flop of each
-chain, after global placement, and they are not moved. The same ten stood
-at the same lengths on the third build, whose sign-off passed their slew.
+chain, after global placement, and they are not moved. On the third build's
+final database ``scan_in[9]`` to ``[14]`` stood at the same lengths (88.6 to
+141.0 um), and that build's sign-off passed their slew.
 
 Detailed routing converged in 2,405 s (25,782 violations after iteration 0,
 then 4,806, 3,903, 159, 9 and 0). The routed ECO made no swap (+12.1 ps
 setup, +4.3 ps hold). The routed hold ECO swapped 69 cells to RVT in three
 rounds and added no buffer. Its route stopped with DRT-1231 three times, at
-pins of nets that it had not touched and whose neighbours it had not
-swapped (``u_config/cfg_active[312]`` D, ``u_config/cfg_active[285]`` D,
-``u_list_out/skid_data[380]`` SI); the fourth run passed, in 1,151 to
+pins of nets that it had not touched (``u_config/cfg_active[312]`` D,
+``u_config/cfg_active[285]`` D, ``u_list_out/skid_data[380]`` SI). No
+swapped cell stood within 1 um of the first two along their rows or within
+0.3 um across them; the third was not looked at. The fourth run passed, in 1,151 to
 1,315 s a run. The make rule then allowed four runs; it now allows eight and
 keeps the pins found on the same hold ECO database when make is run again.
 
@@ -551,8 +553,9 @@ the change incrementally:
      global_route -end_incremental
    }
 
-The stage reproduced the build's figures up to that step, and the step
-found one buffer:
+Before the step the stage read the same two endpoints at the same slacks
+as the build's global route; only those lines were compared. The step found
+one buffer:
 
 ::
 
@@ -562,8 +565,9 @@ found one buffer:
    After removal slow setup: worst 34.0 ps, total 0.0 ps
    After removal fast hold: worst 10.0 ps, total 0.0 ps
 
-With that buffer gone, both ``col_valid`` endpoints leave the worst ten, the
-worst endpoint is a crossbar-to-lane path at +34.0 ps, and FF hold keeps its
+With that buffer gone, neither ``col_valid`` endpoint is among the ten
+worst of its path group, the worst endpoint is a crossbar-to-lane path at
++34.0 ps, and FF hold keeps its
 10 ps margin, so the stage would pass its gate. The step is not in the flow
 at this commit, since the head's ``make signoff`` must build the database
 that the records describe. It is the change for the next build, from

@@ -16,7 +16,7 @@ The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DE
 
 ## Targets
 
-Figures are from the release 1.2 build (the grade's fifth build): a clean clone of 381219f built from synthesis to the final database with `make signoff NUM_CORES=12 SIGNOFF_RECORD=1`, whose sign-off steps then ran again at 2168b8e on that database with the pending list of that commit (runs/speed_grade.rst, "Fifth build"; runs/signoff.csv), unless the row names another run. No commit between them changes a stage's script or input.
+Figures are from the release 1.2 build (the grade's fifth build): a clean clone of 381219f built from synthesis to the final database with `make signoff NUM_CORES=12 SIGNOFF_RECORD=1`, whose sign-off steps then ran again at 2168b8e on that database with the pending list of that commit (runs/speed_grade.rst, "Fifth build"; runs/signoff.csv), unless the row names another run. Between them only one stage's make rule changed: the hold ECO's route may now run eight times instead of four and keeps the pins found on the same database; this build ran under the four-run rule and needed four runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ Figures are from the release 1.2 build (the grade's fifth build): a clean clone 
 | drop-in part for release 1.1 | outline, pins and obstructions of release 1.1's abstract | equal; the check rejects a moved `list_valid` | `make compare-abstract` |
 | die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement` and `goals` |
 | SLVT share of standard cells other than fill, taps and decaps | at most 25% | 3.82% (2,356 of 61,727) | `make vt-share` |
-| static IR drop per rail at 1.25 times peak, 870 ps grade | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.65% (11.57 mV); at 1.25 times it, 2.07% | sign-off `ir` of `guttera_mrg_1g15` |
+| static IR drop per rail at 1.25 times peak, 870 ps grade | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.65% (11.56 mV); at 1.25 times it, 2.07% | sign-off `ir` of `guttera_mrg_1g15` |
 | loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) at 870 ps and at 943 ps | sign-off `bench` |
 | locked testbench | release 1.1's, unchanged, at `+period_ns=0.870` | unchanged (the lock check passes); every run passes | sign-off `lock` and `bench` |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass at 870 ps; 100% lines, 99.3% branches; 96.7% of all and 85.0% of control mutants | sign-off of `guttera_mrg_1g15` |
@@ -102,8 +102,8 @@ doc/verification.rst:
   closing` reports for another design, and no chip-level timing has been
   run with these views.
 - The routed hold ECO's detailed route stops with DRT-1231 at pins of nets
-  that it did not touch and whose neighbours it did not swap (three pins on
-  this build, one a run of about 19 minutes). make takes such pins from the
+  that it did not touch (three pins on this build, one a run of 19 to 22
+  minutes; no swapped cell stood beside the two that were looked at). make takes such pins from the
   router's log and runs the route again with their nets unrouted, up to
   eight runs; the cause inside the router is not known.
 - The input buffers that scan stitching adds for `scan_in` stand beside the
@@ -113,6 +113,9 @@ doc/verification.rst:
   detour round a macro (it read 41 ps where the routed net read 71.8 ps on
   the third build); the leaf move removes the cause seen, and only sign-off
   judges clock slew.
+- The clock tree stage's 10 um leaf distance and the SRAM feed window's
+  10 ps start are chosen settings, not derived; each removed the miss it was
+  set against on this build.
 - The 18% slew margin held on the third build by the largest excess but not
   by the largest ratio above 150 ps (1.255, which would need 21%); it was
   not measured again on the fifth build. No net has more than 24 loads, so
@@ -151,7 +154,7 @@ grade's slack goals need the routed layout's slack. Dry runs on clean
 clones with an empty environment gave 10 passed, 0 failed for 2168b8e
 (10 min 38 s, at low priority beside a sign-off run) and for fffe05f
 (10 min 35 s, nothing else running); the later commits change only the
-README.
+README, doc/, runs/ and one comment in the Makefile.
 
 `make signoff` builds the block from the checkout to GDS at 870 ps, the
 routed hold ECO included, then runs `signoff run` with

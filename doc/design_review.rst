@@ -277,8 +277,11 @@ by a reviewer who had no part in it, found G1 to G8.
      - moderate
      - The routed ECO's threshold swaps to a 10 ps margin take that spread.
        The gates are set again from the grade's own per-endpoint losses.
-     - ``make global-route-gap`` on the grade's routed build; sign-off
-       ``setup_slack_ns``
+     - ``make global-route-gap`` on the sixth build (run by hand): the
+       100 worst routed endpoints lost 6.2 to 31.5 ps, the worst endpoint
+       25.2 ps, so the spread is wider than the 29 ps seen before and the
+       gates were not set again from it; sign-off ``setup_slack_ns``
+       (+11.47 ps)
    * - G3
      - No stage stops on a missed gate: the first build's global route left
        at +28.3 ps and went on. Hold repair ran without a setup margin and
@@ -290,6 +293,8 @@ by a reviewer who had no part in it, found G1 to G8.
      - the global-route logs of the second and third builds (the setup
        repair after the hold buffers was added after the second); ``make
        gates`` and ``make gates-bad`` in the fifth build's ``make signoff``
+       (global route +22.9 ps, failed) and the sixth's (+34.1 ps, passed,
+       after global route removed the repair buffer that held the path)
    * - G4
      - The routed ECO's hold swaps kept 1 ps of setup, so a hold mend could
        leave a path at +1 ps of SS setup, which no later stage repairs.

@@ -17,41 +17,33 @@ picoseconds are release 1.1's. The release 1.2 build's abstract equals
 release 1.1's in outline, pins and obstructions (``make compare-abstract``).
 
 The figures in these notes come from the release 1.2 build, which is the
-grade's fifth build. It is a clean clone of commit 381219f, built from
-synthesis to the final database with ``make signoff NUM_CORES=12
-SIGNOFF_RECORD=1`` (run record "Speed grade at 870 ps", section "Fifth build:
-input buffers at their pins, clock leaves beside their sinks"). Its sign-off
-steps ran first at ae813ab and then again at 2168b8e, on the same final
-database with every stage up to date. The sign-off verdicts and the 870 ps
-sign-off figures are those of the second run, at 2168b8e. The 943 ps
-sign-off figures, the views, the project's own checks and the clock report
-are those of the first run. The 943 ps sign-off of the second run read the
-same set-up, hold, power and drop figures as the first. For this edition we
-read the steps logs of both runs, the reports of both sign-offs of the
-second run, the report of the 943 ps sign-off of the first run, the views,
+grade's sixth build. It is a clean clone of commit 16d9927, built from
+synthesis to the final database and then through the sign-off steps in one run
+of ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` (run record "Speed grade at
+870 ps", section "Sixth build: repair buffers removed under the gate (release
+1.2)"). Against the fifth build, global route is the only stage whose script
+changed. After its last setup repair it now removes setup repair's own buffers
+from the paths of endpoints under its 34 ps margin. The stages up to the clock
+tree run the same scripts as before. For this edition we read the log of that
+run with the project's own checks, the reports of both sign-offs, the views,
 the stage and check logs, the clock reports and the scan chain report. ``make
-liberty-arcs`` is not a step of ``make signoff`` and was not run on the
-fifth build. Its figures below are those of the grade's third build (stages
-from global route on at a8aec6a, earlier stages at cdef21b, sign-off steps
-at bc8702b), measured on that build's views, and the text says so wherever
-they appear. Where a figure was measured on release 1.0's build and not
-again, the text says so too.
+liberty-arcs`` and ``make global-route-gap`` are not steps of ``make
+signoff``. Both were run on this build outside it, ``make liberty-arcs`` on
+the views that its ``make signoff`` had written, and their figures below are
+this build's. Where a figure comes from an earlier build or from release 1.0's
+build, the text says so.
 
-The 870 ps sign-off of the second run passed (``SIGNOFF PASS
-guttera_mrg_1g15``, 28 checks passed). It met timing with +12.14 ps of
-set-up at SS in ``func`` (+5,158 ps in ``shift``) and +6.41 ps of hold at
-FF in both modes. Its worst slew was 285 ps against 320 ps, and its worst
-clock slew 25.8 ps at TT against 60 ps.
+The 870 ps sign-off passed (``SIGNOFF PASS guttera_mrg_1g15``, 28 checks
+passed). It met timing with +11.47 ps of set-up at SS in ``func`` (+5,159 ps
+in ``shift``) and +6.81 ps of hold at FF in both modes. Its worst slew was
+279 ps against 320 ps, and its worst clock slew 24.8 ps at TT against 60 ps.
 
-The 943 ps sign-off of the same database passed in the second run too
-(``SIGNOFF PASS guttera_mrg``, 28 checks passed), with +85.14 ps of set-up
-at SS and +6.41 ps of hold at FF. Sign-off of both configurations therefore
-passed on this build. In the first run both had failed only on the stale
-pending rows of ``electrical`` and ``clocks``, which were removed at
-2168b8e. The project's clock report passed at all three corners in both
-runs. Both runs failed ``make gates``, the project's own check of the stage
-targets, on global route's set-up (Known limits), so release 1.2 is not
-yet declared and release 1.1 remains the released part.
+The 943 ps sign-off of the same database passed too (``SIGNOFF PASS
+guttera_mrg``, 28 checks passed), with +84.47 ps of set-up at SS and
++6.81 ps of hold at FF. The project's clock report passed at all three
+corners, and so did ``make gates``, the project's own check of the stage
+targets. Every step of ``make signoff`` passed on this build (``32 passed,
+0 failed``).
 
 The views of the release 1.2 build are written for the 870 ps grade. Their
 SDC views set ``core_clk`` at 870 ps, and the Liberty models were written
@@ -247,17 +239,16 @@ points at the supply. Drop ahead of the pads, in the bumps, the package and
 the chip, is not in these figures.
 
 At the workload's burst, with the lanes issuing every cycle, the 870 ps
-sign-off of the release 1.2 build (second run of the steps, at 2168b8e)
-read 52.65 mW at TT, as did the first run. Of it, 30.64 mW is the macros'
-power, which sign-off takes as 943/870 times their specified figures for
-the shorter period. The limit is 3% of static drop per rail at
+sign-off of the release 1.2 build read 52.67 mW at TT. Of it, 30.64 mW is
+the macros' power, which sign-off takes as 943/870 times their specified
+figures for the shorter period. The limit is 3% of static drop per rail at
 1.25 times that power, which sign-off checks as 2.4% at the burst. Static
 drop is linear in current, so the 1.25 times figures are the burst's drop
 scaled.
 
 .. list-table:: Static drop from the 870 ps sign-off's ir, release 1.2
-   build, first run of the steps, an estimate (macro power scaled from the
-   specified figures, macro views typical only)
+   build, an estimate (macro power scaled from the specified figures, macro
+   views typical only)
    :header-rows: 1
 
    * - rail
@@ -272,18 +263,18 @@ scaled.
      - 104.706, 61.290, ``clkbuf_sram_leaf_9``
    * - VSS
      - 11.17 mV, 1.60%
-     - 13.96 mV, 1.99%
-     - 66%
+     - 13.97 mV, 2.00%
+     - 67%
      - 104.706, 111.780, ``clkbuf_sram_leaf_5``
 
 Both worst places are SRAM clock leaf buffers beside the westernmost motion
 banks, one in each row of banks. The drop map of the views
 (``guttera_mrg_drop_map.png``) shows both rails with the pads outlined.
 
-The 943 ps sign-off of the same database (first run of the steps) read
-48.60 mW at the burst, 28.26 mW of it the macros' specified power, and a
-drop of 10.67 mV (1.52%) on VDD and 10.3 mV (1.47%) on VSS at the same two
-places. These are estimates for the same reasons.
+The 943 ps sign-off of the same database read 48.61 mW at the burst, 28.26 mW
+of it the macros' specified power, and a drop of 10.67 mV (1.52%) on VDD and
+10.3 mV (1.47%) on VSS at the same two places. These are estimates for the
+same reasons.
 
 Clocks
 ------
@@ -300,14 +291,13 @@ block's registers. So that they hold at the chip level, a neighbour's
 registers must see the clock edge when the block's registers see it on
 average. The chip's tree must therefore reach the block's ``clk`` pin earlier
 than the neighbours' registers by the block's mean latency from its pin,
-and likewise for ``hclk``. That latency was measured on the grade's third
-build (296.1 ps at SS, 182.1 ps at FF) and not on this build. The registers on
-port paths lie within the port skew below of that mean.
+and likewise for ``hclk``. For ``core_clk`` that latency is 294.1 ps at SS
+and 180.7 ps at FF. The registers on port paths lie within the port skew
+below of that mean.
 
-.. list-table:: Clock latency and port skew (ps). The sign-off columns are
-   the release 1.2 build's, and the column from the pin is the third
-   build's. The figures are the same in ``func`` and ``shift`` except where
-   two are given.
+.. list-table:: Clock latency and port skew of the release 1.2 build (ps).
+   The figures are the same in ``func`` and ``shift`` except where two are
+   given.
    :header-rows: 1
 
    * - clock, corner
@@ -315,60 +305,58 @@ port paths lie within the port skew below of that mean.
      - port register skew, sign-off, func / shift
      - from the pin, earliest, mean, latest
    * - ``core_clk``, SS
-     - 347.8
-     - 28.8
-     - 211.4, 296.1, 327.3
+     - 348.5
+     - 29.2
+     - 221.4, 294.1, 325.1
    * - ``core_clk``, TT
-     - 252.4
-     - 25.0
-     - 159.7, 223.6, 258.8
+     - 252.7
+     - 25.2
+     - 166.1, 222.0, 255.5
    * - ``core_clk``, FF
-     - 198.9
-     - 23.2 / 24.0
-     - 130.1, 182.1, 220.6
+     - 199.0
+     - 23.3 / 24.6
+     - 134.6, 180.7, 217.7
    * - ``hclk``, SS
-     - 196.8
-     - 9.9
-     - 143.6, 161.0, 167.8
+     - 197.3
+     - 10.0
+     - 144.4, 162.0, 170.4
    * - ``hclk``, TT
-     - 141.9
+     - 142.2
      - 7.4
-     - 107.6, 120.2, 126.1
+     - 108.3, 120.8, 127.3
    * - ``hclk``, FF
-     - 111.0
+     - 111.2
      - 5.9
-     - 87.2, 97.0, 102.6
+     - 87.8, 97.5, 103.4
 
-The sign-off columns are those of the 870 ps sign-off in the second run of the
-steps, at 2168b8e. The 943 ps sign-off of the same database, in the first run,
-read the same arrivals and skews. Sign-off times the clock ports through the
-SDC's BUFx2 driving cell and takes the midpoint of the early and late derates.
-On the third build, where both were measured, its mean arrival was about 54 ps
-later at SS than the block's own latency from the pin. The port skew limit is
-5% of the period. For ``core_clk`` in ``func`` that is 43.5 ps at 870 ps
-(47.15 ps in the 943 ps sign-off), for ``hclk`` 100 ps, and in ``shift``
-500 ps. No port register was over its limit. The figures from the pin come from
-``make liberty-arcs`` on the third build's views (the grade's third build),
-with no driving cell, derate or uncertainty, and were not measured on this
-build. Earliest and latest include the SRAM clock pins, and the mean counts
-the 10,004 ``core_clk`` and 631 ``hclk`` registers.
+The sign-off columns are those of the 870 ps sign-off. The 943 ps sign-off
+of the same database read the same arrivals and skews. Sign-off times the
+clock ports through the SDC's BUFx2 driving cell and takes the midpoint of
+the early and late derates. Its mean arrival of ``core_clk`` at SS is
+54.4 ps later than the block's own mean latency from the pin. The port skew
+limit is 5% of the period. For ``core_clk`` in ``func`` that is 43.5 ps at
+870 ps (47.15 ps in the 943 ps sign-off), for ``hclk`` 100 ps, and in
+``shift`` 500 ps. No port register was over its limit. The figures from the
+pin come from ``make liberty-arcs`` on this build's views and final
+database, with no driving cell, derate or uncertainty. Earliest and latest
+include the SRAM clock pins, and the mean counts the 10,004 ``core_clk`` and
+631 ``hclk`` registers.
 
-The project's clock report (``make clock-report`` in the first run of the
-steps on the release 1.2 build) puts the 22 ``core_clk`` SRAM clock pins
-70.5 to 33.9 ps before the mean register arrival at SS, 54.2 to 24.6 ps
-before it at TT and 44.9 to 19.7 ps before it at FF, all within the
-report's own bound of 80 ps. It reads a global skew of the ``core_clk``
-registers of 64.7 ps at SS, 61.1 ps at TT and 59.3 ps at FF, and an
-insertion delay of at most 405.1 ps at SS, against its limits of 100 ps and
-500 ps, and it passed at all three corners. The report measures with its
-own settings, so its arrivals are not those of the table. The SRAM
-clock pins' load comes from the typical-only macro views, so these offsets
-are estimates.
+The project's clock report (``make clock-report`` in the release 1.2 build's
+``make signoff``) puts the 22 ``core_clk`` SRAM clock pins 69.6 to 31.5 ps
+before the mean register arrival at SS, 53.7 to 22.6 ps before it at TT and
+44.5 to 17.9 ps before it at FF, all within the report's own bound of 80 ps.
+It reads a global skew of the ``core_clk`` registers of 64.8 ps at SS, 61.4 ps
+at TT and 59.9 ps at FF, and an insertion delay of at most 406.6 ps at SS,
+against its limits of 100 ps and 500 ps, and it passed at all three corners.
+The report measures with its own settings, so its arrivals are not those of
+the table. The SRAM clock pins' load comes from the typical-only macro views,
+so these offsets are estimates.
 
 The Liberty models carry the earliest and the latest arrival of each clock as
-its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. On the third
-build's views they agreed with the block to 0.1 ps, and that agreement was
-not measured on this build. They do not carry the mean or the skew. Every
+its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. On this
+build's views they agree with the block within 0.1 ps (Liberty models
+against the block). They do not carry the mean or the skew. Every
 clock-to-output, setup and hold arc of a model counts from the edge at its
 clock pin, so the block's latency is inside those arcs, and a top that times
 the block through its models needs no latency of its own for it.
@@ -455,11 +443,10 @@ What the neighbours must meet:
 - The AHB-Lite manager has 1,000 ps of the 2,000 ps ``hclk`` period on each
   side.
 - No neighbour may need hold time after the shared edge on a block output.
-  In the 870 ps sign-off (second run of the steps) the output hold slack at
-  FF was at least 40.3 ps in ``func`` (``list_data[726]``) and 41.3 ps in
-  ``shift`` (``col_ready``). The least output set-up slack at SS in
-  ``func`` was 145.7 ps (``list_data[344]``), and 218.7 ps in the 943 ps
-  sign-off (first run).
+  In the 870 ps sign-off the output hold slack at FF was at least 41.0 ps
+  in ``func`` (``list_data[726]``) and 42.1 ps in ``shift``
+  (``col_ready``). The least output set-up slack at SS in ``func`` was
+  137.2 ps (``list_data[322]``), and 210.2 ps in the 943 ps sign-off.
 
 Resets
 ------
@@ -602,12 +589,11 @@ operation. The crossings are all inside the block:
      - asynchronous assertion, released through ``u_reset_sync``
 
 Each path between the clocks is bounded by ``set_max_delay
--ignore_clock_latency`` of one core period (870 ps in the SDC views, 943 ps
-in the 943 ps sign-off) and has no hold check. On the release 1.2 build the
-crossings check of the 870 ps sign-off (second run of the steps) and of the
-943 ps sign-off (first run) each found 1 reset, 4 synchronizer and 2,382
-qualified crossings in ``func`` and none unlisted. The Liberty models have no arc
-between ``clk`` and ``hclk``, so a check that sees the block through them
+-ignore_clock_latency`` of one core period (870 ps in the SDC views, 943 ps in
+the 943 ps sign-off) and has no hold check. On the release 1.2 build the
+crossings check of each sign-off found 1 reset, 4 synchronizer and 2,382
+qualified crossings in ``func`` and none unlisted. The Liberty models have no
+arc between ``clk`` and ``hclk``, so a check that sees the block through them
 sees no crossing. A flat check through the netlist meets these crossings and
 needs the table above.
 
@@ -615,11 +601,10 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``views`` of the build folder, from the
-final database and committed files. Nothing built is committed. In the
-release 1.2 build (first run of the steps) the six Liberty sessions took 50 to
-52 s and the two SDC sessions 60 and 70 s, run side by side. The views are
-those of the 870 ps grade, and no separate views were written for the 943 ps
-sign-off.
+final database and committed files. Nothing built is committed. In the release
+1.2 build the six Liberty sessions took 49 to 52 s and the two SDC sessions 68
+and 84 s, run side by side. The views are those of the 870 ps grade, and no
+separate views were written for the 943 ps sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -652,8 +637,8 @@ sign-off.
        FF
      - ``write_timing_model``, one mode and corner a session, from the mode's
        SDC without any driving cell, then supply pins and die area written in
-     - ``make liberty-arcs``, below, run on the third build's views and not
-       on this build's
+     - ``make liberty-arcs``, below, run on this build's views after its
+       ``make signoff``
    * - netlist
      - ``guttera_mrg.v``
      - the final stage's ``write_verilog``, without physical-only cells, the
@@ -691,9 +676,9 @@ same values.
 
 ``make check-views``, ``make flat-timing``, ``make spef-compare`` and ``make
 gds-readback`` are the project's own checks, not sign-off checks, and ``make
-signoff`` runs each on the views and then on a bad input. In the first run of
-the steps on the release 1.2 build each passed on the views and failed on its
-bad input, naming the fault, and so did ``make compare-abstract`` on a copy
+signoff`` runs each on the views and then on a bad input. In the release 1.2
+build's ``make signoff`` each passed on the views and failed on its bad
+input, naming the fault, and so did ``make compare-abstract`` on a copy
 with ``list_valid`` moved by 0.144 um. ``make check-views-bad`` plants six
 faults in copies (``list_valid`` on the west edge, ``cmd_valid`` on M5, M1 to
 M7 closed over the monitor keep-out, no M3 obstruction, bump B2 on VSS and
@@ -704,10 +689,12 @@ and, in a second copy, renames the top cell. Each check must fail and name its
 fault.
 
 Timed flat from the netlist, SPEF and SDC views of the release 1.2 build
-(``make flat-timing`` in the first run of the steps, one mode at one corner a
+(``make flat-timing`` in its ``make signoff``, one mode at one corner a
 session), the block reads the same worst set-up at SS in ``func`` as the 870
-ps sign-off, +12.14 ps, and the same worst hold at FF in both modes, +6.41 ps.
-No endpoint is under 6 ps of hold at any corner. The project's hold endpoint
+ps sign-off, +11.47 ps. Its worst hold at FF is +7.18 ps in ``func`` and +7.93
+ps in ``shift``, where sign-off read +6.81 ps in both modes on the input path
+from ``wb_data[198]`` to ``u_motion_store/row[454]`` (Known limits). No
+endpoint is under 6 ps of hold at any corner. The project's hold endpoint
 report on the final database of the same run counts no endpoint under 6 ps at
 FF in either mode, where the database before the routed hold ECO had five in
 each mode. In ``shift`` the script moves the case analysis from ``scan_en`` to
@@ -719,19 +706,19 @@ Liberty models against the block
 --------------------------------
 
 ``make liberty-arcs`` times a few arcs of each model against the block itself
-in the same mode and corner. It is not a step of ``make signoff`` and was not
-run on the release 1.2 build, so every figure of this section was measured on
-the third build's views and final database (the grade's third build). The
-block is timed flat from the final database with the corner's SPEF view and
-cell libraries, and the model inside a netlist that holds it alone. Both get
-the same constraints: the mode's clocks, propagated, the load on each measured
-output, zero delays at the measured ports against the edge at the port, and no
-driving cell, derate or uncertainty. Set-up and hold are the window that the
-worst paths from the input leave around the clock edge at the pin.
+in the same mode and corner. It is not a step of ``make signoff``. On the
+release 1.2 build it was run on the views and the final database after
+``make signoff`` had written them, with the scripts of 16d9927.
+The block is timed flat from the final database with the corner's SPEF view
+and cell libraries, and the model inside a netlist that holds it alone. Both
+get the same constraints: the mode's clocks, propagated, the load on each
+measured output, zero delays at the measured ports against the edge at the
+port, and no driving cell, derate or uncertainty. Set-up and hold are the
+window that the worst paths from the input leave around the clock edge at the
+pin.
 
-.. list-table:: Block and model in ``func``, measured on the third build's
-   views, not on the release 1.2 build (ps). Where the model differs by
-   0.1 ps or more, its figure follows the block's.
+.. list-table:: Block and model in ``func``, release 1.2 build (ps). Where
+   the model differs by 0.1 ps or more, its figure follows the block's.
    :header-rows: 1
 
    * - arc
@@ -739,66 +726,65 @@ worst paths from the input leave around the clock edge at the pin.
      - TT
      - FF
    * - ``clk`` to ``list_valid``, 3 fF
-     - 467.1, model 465.1
-     - 346.7, model 344.8
-     - 278.0, model 276.0
+     - 477.6, model 475.9
+     - 348.1, model 346.6
+     - 275.3, model 273.5
    * - ``clk`` to ``col_ready``, 10 fF
-     - 424.3, model 423.0
-     - 307.3, model 306.1
-     - 241.4, model 240.2
+     - 427.4, model 426.1
+     - 309.8, model 308.6
+     - 243.5, model 242.3
    * - ``hclk`` to ``hrdata[0]``, 5 fF
-     - 279.5, model 279.1
-     - 201.7, model 201.4
-     - 158.2, model 157.9
+     - 279.7, model 279.4
+     - 202.1, model 201.7
+     - 158.5, model 158.2
    * - ``clk`` to ``scan_out[0]``, 5 fF
-     - 457.2, model 456.9
-     - 333.6, model 333.3
-     - 265.0, model 264.7
+     - 460.5, model 460.2
+     - 336.3, model 336.0
+     - 267.2, model 266.9
    * - ``list_ready`` set-up, hold
-     - 74.6, 185.3
-     - 50.0, 144.6
-     - 38.1, 122.5
+     - 76.3, 199.4
+     - 49.7, 147.0
+     - 39.7, 119.0
    * - ``wb_data[0]`` set-up, hold
-     - -26.4, 179.9
-     - -42.4, 142.5
-     - -51.2, 123.7
+     - -2.0, 161.2
+     - -26.4, 129.1
+     - -40.1, 113.7
    * - ``hwdata[0]`` set-up, hold
-     - 217.8, 88.2
-     - 149.5, 68.5
-     - 114.6, 60.5
+     - 218.1, 88.4
+     - 149.3, 68.3
+     - 113.9, 60.2
    * - ``scan_in[0]`` set-up, hold
-     - -141.9, 183.4
-     - -122.1, 155.2
-     - -110.6, 136.5
+     - -109.7, 152.3
+     - -102.0, 136.0
+     - -97.3, 124.0
    * - ``core_clk`` latency, earliest and latest
-     - 211.4, 327.3
-     - 159.7, 258.8
-     - 130.1, 220.6
+     - 221.4, 325.1
+     - 166.1, 255.5
+     - 134.6, 217.7
    * - ``hclk`` latency, earliest and latest
-     - 143.6, 167.8
-     - 107.6, 126.1
-     - 87.2, 102.6
+     - 144.4, 170.4
+     - 108.3, 127.3
+     - 87.8, 103.4
 
 The table comes from ``make liberty-arcs`` on the models and the final
-database of the third build, all six sessions. The ``shift`` models
-gave the same figures on every arc. The block's own ``scan_in[0]`` set-up at
-TT read -122.0 ps in the ``shift`` session against -122.1 ps in ``func``.
-The models' set-up, hold and latency agree with the block to 0.1 ps, and
-their clock-to-output is 0.3 to 2.0 ps early, so every model is within
-2.0 ps of the block.
+database of the release 1.2 build, all six sessions. The ``shift`` models
+and the block in ``shift`` gave the same figures on every arc. The models'
+set-up, hold and latency agree with the block within 0.1 ps, and their
+clock-to-output is 0.3 to 1.8 ps early, so every model is within 1.8 ps of
+the block.
 
-Against release 1.0's table, which the notes of release 1.1 carried, the third
-build's arcs moved by up to 42.9 ps. The largest moves are on ``list_ready``
-(35.2 ps less set-up and 42.9 ps less hold at SS), whose input buffer now
-stands beside its pin, and on ``clk`` to ``list_valid`` (10.1 ps later at SS).
-The release 1.2 build's models were not compared with its block in this way. A
-chip that takes the release 1.2 views must take its models with them.
+Against the third build's table, which the previous edition of these notes
+carried, the arcs moved by up to 32.2 ps. The largest moves are on
+``scan_in[0]`` (32.2 ps more set-up and 31.1 ps less hold at SS), on
+``wb_data[0]`` (24.4 ps more set-up and 18.7 ps less hold at SS) and on
+``list_ready`` (14.1 ps more hold at SS). A chip that takes the
+release 1.2 views must take its models with them.
 
 Things a top-level timer must know about the models:
 
 - They carry no derate. In a probe session at SS on the earlier database of
-  578800d, not repeated on d45fe39 or on the third or fifth build, a ``func``
-  model written with the SDC's derates and one written without them
+  578800d, not repeated on d45fe39 or on the third, fifth or sixth build, a
+  ``func`` model written with the SDC's derates and one written without them
   differed only in the library's name, so the chip applies its own derates
   to the models' arcs.
 - They carry no driving cell, so the chip's clock and data drivers are timed
@@ -806,12 +792,12 @@ Things a top-level timer must know about the models:
 - An output pin's capacitance in the models is the block's own wire from its
   last buffer to the pin, and the clock-to-output tables are indexed by the
   total net capacitance. OpenSTA adds the pin's capacitance to the load, which
-  gives the figures above. In the third build's ``func`` model at SS (not read
-  again on the release 1.2 build), ``list_valid`` has 10.95 fF, and its rise
-  table read at 3 fF alone gives 436.7 ps by linear interpolation, 28.4 ps
-  earlier than the 465.1 ps of the table above. A timer that leaves the pin's
-  capacitance out would be early by that much. On release 1.0's models the pin
-  had 15.22 fF and the error was 39 ps.
+  gives the figures above. In the release 1.2 build's ``func`` model at SS,
+  ``list_valid`` has 20.53 fF, and its rise table read at 3 fF alone gives
+  423.2 ps by linear interpolation, 52.7 ps earlier than the 475.9 ps of the
+  table above. A timer that leaves the pin's capacitance out would be early
+  by that much. On the third build's models the pin had 10.95 fF and the
+  error was 28.4 ps, and on release 1.0's 15.22 fF and 39 ps.
 - Each model holds one mode at one corner, and the SRAMs inside are typical
   only, so every arc through an SRAM is an estimate.
 
@@ -819,15 +805,13 @@ Known limits, estimates and open items
 --------------------------------------
 
 Sign-off of both configurations of the release 1.2 build, at 870 ps and at
-943 ps, passed in the second run of the steps, at 2168b8e. In the first run
-both had failed only on the stale pending rows of ``electrical`` and
-``clocks``, and every item that those checks measure passed. The steps of
-the second run failed only ``make gates``.
+943 ps, passed, and so did every other step of its ``make signoff``. The
+checks that the third and fifth builds of the grade missed read as follows
+on it.
 
-.. list-table:: The third build's misses and the gate that the release 1.2
-   build missed, with the release 1.2 build's figures (sign-off from the
-   870 ps sign-off of the second run of the steps, the project's checks
-   from the first run)
+.. list-table:: The third and fifth builds' misses, with the release 1.2
+   build's figures (sign-off from its 870 ps sign-off, the project's checks
+   from the same run)
    :header-rows: 1
 
    * - check
@@ -838,52 +822,59 @@ the second run failed only ``make gates``.
      - worst pin ``g_lane[1].u_lane/out_list[155]$_DFF_P_/SI``. On the third
        build ``input618/A``, the input buffer on the pin net of
        ``cmd_ctu_x[1]``, read 329.2 ps
-     - 285 ps, passed
+     - 279 ps, passed
      - 320 ps
    * - sign-off ``clocks``, clock slew, ``func`` and ``shift`` at TT
-     - worst pin ``u_temporal/g_work[4].candidate_q[59]$_DFF_P_/CLK``, none
-       of the 10,635 register clock pins over. On the third build 17 pins
-       behind ``u_gather``'s region2 clock gate read up to 71.838 ps
-     - 25.8 ps, passed
+     - worst pin ``u_gather/corner_region3[58]$_DFF_P_/CLK``, none of the
+       10,635 register clock pins over. On the third build 17 pins behind
+       ``u_gather``'s region2 clock gate read up to 71.838 ps
+     - 24.8 ps, passed
      - 60 ps
    * - ``make clock-report`` at SS, SRAM clock pins from the mean register
        arrival of ``core_clk``
      - all 22 SRAM clock pins. On the third build the pins of
        ``u_motion_store/g_bank[4]`` read -84.0 and -83.0 ps
-     - -70.5 to -33.9 ps, passed
+     - -69.6 to -31.5 ps, passed
      - 80 ps
    * - ``make gates``, set-up at SS after global route
-     - ``col_valid`` to ``u_col_window/col_ready``
-     - +22.9 ps, failed
+     - worst endpoint. On the fifth build ``col_valid`` to
+       ``u_col_window/col_ready`` read +22.9 ps
+     - +34.1 ps, passed
      - +34 ps
 
 On the third build the buffer ``input618`` stood 128 um from its pin, so the
 specified BUFx2 driver of the pin drove that whole length (run record "Speed
 grade at 870 ps", section "Routed hold ECO and sign-off of the third
-build"). The release 1.2 build puts every input's first buffer at its pin
-after global placement and moves every clock leaf buffer that stood more
-than 10 um from the centre of its sinks (section "Fifth build: input buffers
-at their pins, clock leaves beside their sinks"). After its global route
-the longest input pin net is that of ``scan_in[14]``, 140.9 um, and the ten
-pin nets over 20 um are all of ``scan_in``, whose buffers scan stitching
-puts beside the first flop of each chain. Their slew passed at sign-off.
+build"). Since the fifth build, the flow puts every input's first buffer at
+its pin after global placement and moves every clock leaf buffer that stood
+more than 10 um from the centre of its sinks (section "Fifth build: input
+buffers at their pins, clock leaves beside their sinks"). On the release 1.2
+build this moved 662 input buffers and 37 clock leaves. After its global
+route the longest input pin net is that of ``scan_in[14]``, 140.9 um, and
+ten pin nets are over 20 um. On the fifth build, which read the same two
+figures, all ten were of ``scan_in``, whose buffers scan stitching puts
+beside the first flop of each chain. Every pin's slew passed at sign-off.
 
-The ``make gates`` miss is a flow target and not a sign-off limit. The
-``col_ready`` endpoint routed at +25.0 ps (run record "Speed grade at
-870 ps", section "Fifth build: input buffers at their pins, clock leaves
-beside their sinks"), and sign-off met +12.14 ps of set-up at SS against the
-grade's goal of +8 ps. The miss is listed in the
-pending rows at 2168b8e.
+``make gates`` checks flow targets, not sign-off limits. On the fifth build
+global route had left ``col_valid`` to ``u_col_window/col_ready`` at
++22.9 ps, on a path that carried a buffer of setup repair
+(``rebuffer10111``). Global route now removes such buffers from the worst
+path of each endpoint under its 34 ps margin, after its last setup repair.
+On the release 1.2 build it found ``col_ready`` at +22.5 ps and
+``used[2]`` at +30.1 ps, removed that one buffer, and left the worst
+endpoint at +34.1 ps and FF hold at +10.0 ps, its 10 ps gate. The
+global-route estimate and the routed extraction of this build (``make
+global-route-gap``) both put ``col_ready`` at +41.7 ps at SS. Sign-off met
++11.47 ps of set-up at SS against the grade's goal of +8 ps.
 
-- The 870 ps sign-off (second run of the steps) met timing with +12.14 ps of
-  set-up at SS and +6.41 ps of hold at FF in both modes, and the 943 ps
-  sign-off (first run) with +85.14 ps and +6.41 ps. The sign-off
-  command's help on closing (``signoff help closing``, section "asap7, at
-  20,000 cells and more") reports hold inside a block 4 to 6 ps worse in
-  flat timing at a top than in the block alone, and the block keeps at
-  least 6 ps for that. The chip should still time the block flat at FF with
-  its netlist and SPEF before its own sign-off, since the 4 to 6 ps were seen
-  on another design.
+- The 870 ps sign-off met timing with +11.47 ps of set-up at SS and +6.81 ps
+  of hold at FF in both modes, and the 943 ps sign-off with +84.47 ps and
+  +6.81 ps. The sign-off command's help on closing (``signoff help closing``,
+  section "asap7, at 20,000 cells and more") reports hold inside a block 4 to
+  6 ps worse in flat timing at a top than in the block alone, and the block
+  keeps at least 6 ps for that. The chip should still time the block flat at
+  FF with its netlist and SPEF before its own sign-off, since the 4 to 6 ps
+  were seen on another design.
 - The port budgets are release 1.1's in picoseconds and did not scale with
   the period, so at 870 ps the block's own share of each ``core_clk`` port
   path is 73 ps shorter than at 943 ps (Port budgets).
@@ -891,14 +882,16 @@ pending rows at 2168b8e.
   picks the register at each corner, so port paths timed flat from them can
   differ from sign-off's. In the release 1.2 build the worst set-up paths of
   the 870 ps sign-off at TT and FF start at the port ``col_valid``, and
-  flat timing read a worst set-up within 0.6 ps of sign-off's (+108.76
-  against +108.43 ps at TT, +151.45 against +152.03 ps at FF). On the third
-  build the two had agreed within 0.1 ps. The ``shift`` SDC
-  view needs the same move of its case analysis to the SE pins as ``make
-  flat-timing`` makes (Hand-off views).
+  flat timing read a worst set-up within 0.5 ps of sign-off's (+119.51
+  against +119.40 ps at TT, +160.03 against +159.57 ps at FF). On the third
+  build the two had agreed within 0.1 ps. Sign-off's worst FF hold is also
+  a port path, and flat timing read more hold slack than sign-off (+7.18
+  against +6.81 ps in ``func``); whether the reference register causes that
+  difference was not checked. The
+  ``shift`` SDC view needs the same move of its case analysis to the SE pins
+  as ``make flat-timing`` makes (Hand-off views).
 - The models were checked on 16 figures a mode and corner, in OpenSTA only,
-  on the third build's views. The release 1.2 build's models were not
-  checked against its block.
+  on the release 1.2 build's views.
 - Power, drop and every path through an SRAM rest on the specified macro power
   and the typical-only macro views, and are estimates. At 870 ps the macro
   power is the specified figures scaled by 943/870, not a figure of the
@@ -906,7 +899,7 @@ pending rows at 2168b8e.
 - The GDS holds the SRAMs as empty cells, since the kit has no layout for
   them. The chip must merge their layout from their own source.
 - Sign-off's drc ran on 54 of the die's 270 windows, in both sign-offs of
-  both runs of the steps on the release 1.2 build.
+  the release 1.2 build.
 - The scan chains of the release 1.2 build are 5.5% apart, against the
   plan's 5%. Sixteen chains with exactly one on ``hclk`` cannot meet it
   without mixing clocks.

@@ -592,6 +592,12 @@ them.
   moved (the third build's longest, 141 um, passed sign-off's slew check).
 - Global route repairs hold with a 34 ps setup margin, so that hold buffers
   leave the gate standing.
+- After its last setup repair, global route removes setup repair's own
+  buffers (``rebuffer*``) on the worst path of every endpoint still under
+  34 ps, and routes the change again. On the fifth build one BUFx3 that
+  repair had put after an OA211 held the all-SLVT ``col_valid`` to
+  ``col_ready`` path at +22.9 ps, and further repair calls did not take it
+  out. Removing it gave +34.1 ps on the sixth build, with FF hold at 10 ps.
 - The routed ECO swaps threshold flavours to a 10 ps setup margin: the 8 ps
   goal and 2 ps for the routed hold ECO's new nets. Its hold swaps keep the
   same 10 ps.

@@ -3,28 +3,25 @@ Guttera-MRG release notes
 
 Guttera-MRG goes to chip integration as a routed hard macro in ASAP7, with
 the views that the integration notes (Guttera-MRG integration notes)
-describe. Releases 1.0 and 1.1 are signed off
-and released. Release 1.2, the 1.15 GHz grade, passes sign-off in both of
-its configurations but is not yet declared, because the project's own gate
-check fails on its build (see its open items). Each release below is the commit whose README and these
-notes name it, and each stays buildable from its own commit. Since release
-1.2 the lock also holds the grade's limits file, which the earlier commits
-predate; copy ``signoff/guttera_mrg_1g15.limits.toml`` into their
-``signoff/`` folder before their ``make signoff``, or their ``lock`` check
-fails on that file alone.
+describe. Releases 1.0, 1.1 and 1.2 are signed off and released. Each
+release below is the commit whose README and these notes name it, and each
+stays buildable from its own commit. Since release 1.2 the lock also holds
+the grade's limits file, which the earlier commits predate; copy
+``signoff/guttera_mrg_1g15.limits.toml`` into their ``signoff/`` folder
+before their ``make signoff``, or their ``lock`` check fails on that file
+alone.
 
 Release 1.2
 -----------
 
 Release 1.2 is a faster grade of the block: 870 ps at SS, 0.63 V, 100 C
-(1.149 GHz), a drop-in part for release 1.1. It is not yet declared: its
-build passes sign-off, and the gate check below fails. One database serves both
-grades: ``make signoff`` builds it at 870 ps and signs it off with
-``signoff/guttera_mrg_1g15.toml`` at 870 ps and with
-``signoff/guttera_mrg.toml`` at 943 ps. It builds on release 1.1: the RTL,
-the testbench (locked, and unchanged) and the floorplan, power grid and pin
-stages are release 1.1's, and the routed hold ECO of release 1.1 is now a
-planned stage of the flow (Guttera-MRG plan, "Speed grade at 1.15 GHz
+(1.149 GHz), a drop-in part for release 1.1. It is signed off at 870 ps and
+at 943 ps. One database serves both grades: ``make signoff`` builds it at
+870 ps and signs it off with ``signoff/guttera_mrg_1g15.toml`` at 870 ps and
+with ``signoff/guttera_mrg.toml`` at 943 ps. It builds on release 1.1: the
+RTL, the testbench (locked, and unchanged) and the floorplan, power grid and
+pin stages are release 1.1's, and the routed hold ECO of release 1.1 is now
+a planned stage of the flow (Guttera-MRG plan, "Speed grade at 1.15 GHz
 (release 1.2)").
 
 What changed
@@ -56,6 +53,11 @@ What changed
    * - input buffers
      - where global placement put them
      - every input's first buffer at its pin after global placement
+   * - repair buffers at global route
+     - left in
+     - setup repair's own buffers on the worst path of each endpoint under
+       the 34 ps margin removed after the last setup repair (one on this
+       build)
    * - clock leaf buffers
      - where the tree builder put them
      - a leaf more than 10 um from its sinks' centre moved beside them
@@ -84,26 +86,18 @@ What changed
 The release 1.2 build
 ~~~~~~~~~~~~~~~~~~~~~
 
-The build is a clean clone of 381219f with an empty build folder and an
-empty environment, ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` from
-synthesis to the final database. Its first sign-off steps (at ae813ab,
-pulled into the clone before they began) failed both configurations only
-on pending rows that no longer failed, and ``make gates``; with those rows
-removed, ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` ran again at 2168b8e,
-found every stage up to date and ran the steps alone (run record "Speed
-grade at 870 ps", section "Fifth build"). The commits after 381219f add
-``make gates``, plant the hold misses of ``eco-summary-bad``, and change the
-pending list and the records. One changes a stage's make rule: the hold
-ECO's route may run eight times instead of four and keeps the pins found on
-the same database; this build ran under the four-run rule and needed four
-runs.
+The build is a clean clone of 16d9927 with an empty build folder and an
+empty environment. One run of ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1``
+took it from synthesis through every sign-off step (run record "Speed grade
+at 870 ps", section "Sixth build"). Release 1.2 is the commit whose README
+and these notes name it; the commits after 16d9927 change only the README,
+doc/ and runs/.
 
 ::
 
     SIGNOFF PASS guttera_mrg_1g15: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS guttera_mrg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    failed steps: gates
-    31 passed, 1 failed
+    32 passed, 0 failed
 
 .. list-table:: Figures of the sign-off of ``guttera_mrg_1g15`` (``report.json``)
    :header-rows: 1
@@ -112,28 +106,28 @@ runs.
      - value
      - limit or goal
    * - SS setup, ``func`` and ``shift``
-     - +12.14 ps, +5,158 ps (+85.14 ps in ``func`` at 943 ps)
+     - +11.47 ps, +5,159 ps (+84.47 ps in ``func`` at 943 ps)
      - at least +8 ps
    * - FF hold, both modes
-     - +6.41 ps
+     - +6.81 ps
      - at least +6 ps
    * - slew at SS
-     - 285 ps at ``g_lane[1].u_lane/out_list[155]``'s SI pin
+     - 279 ps at ``g_lane[1].u_lane/out_list[155]``'s SI pin
      - 320 ps
    * - clock slew at TT
-     - 25.8 ps
+     - 24.8 ps
      - 60 ps
    * - port register skew, ``core_clk`` at SS
-     - 28.8 ps
+     - 29.2 ps
      - 43.5 ps
    * - static drop at the workload's burst (estimate)
      - 1.65% (11.56 mV), 2.07% at 1.25 times the power; 1.52% at 943 ps
      - 2.4% (3% at 1.25 times)
    * - power at the burst, TT (estimate)
-     - 52.65 mW, 30.64 mW of it in the macros (48.60 mW at 943 ps)
+     - 52.67 mW, 30.64 mW of it in the macros (48.61 mW at 943 ps)
      -
    * - SLVT share (``make vt-share``)
-     - 3.82%
+     - 3.83%
      - 25%
    * - loop overhead beyond the list beats
      - 7 cycles
@@ -142,28 +136,28 @@ runs.
      - 25,404.2 um2
      - 25,404.2 um2
 
-Both configurations wrote their figures to runs/signoff.csv. On the views,
-``make check-views`` and ``make compare-abstract`` passed (the LEF view is
-byte for byte release 1.1's, sha256
+Both configurations wrote their figures to runs/signoff.csv. ``make gates``
+read +43.6 ps placed, +34.1 ps and 10.0 ps of FF hold after global route,
+and every stage's SLVT share within its allocation. On the views, ``make
+check-views`` and ``make compare-abstract`` passed (the LEF view is byte for
+byte release 1.1's, sha256
 c77d87d230bb9d807e95e8ec30ed5f6bb65b6d7890621cfcfa82cab3979de1a2), ``make
 flat-timing`` passed at every mode and corner, ``make spef-compare`` passed
-on 63,235 nets and ``make gds-readback`` on 147,991 instances; each rejected
+on 63,268 nets and ``make gds-readback`` on 148,008 instances; each rejected
 its bad input. ``make hold-endpoints`` counted five endpoints under 6 ps in
-each mode before the routed hold ECO (one register to register, three scan
-links, one SRAM pin) and none after it.
+each mode before the routed hold ECO (two register to register, one scan
+link, two SRAM address pins) and none after it. ``make liberty-arcs``, run
+by hand on this build's views, held every model within 1.8 ps of the block.
 
 Open items
 ~~~~~~~~~~
 
-- ``make gates`` fails: global route left ``col_valid`` into
-  ``u_col_window/col_ready`` at +22.9 ps against the +34 ps gate, and
-  detailed routing went on, since no stage stops on a missed gate. The
-  endpoint routed at +25.0 ps and the block's worst at +12.14 ps. It is in
-  signoff/pending.
-- FF hold is +6.41 ps against the 6 ps goal.
+- FF hold is +6.81 ps against the 6 ps goal, and no chip-level timing has
+  been run with the views.
 - The hold ECO's route needed four runs for three pins without access
-  points (DRT-1231), none touched by the ECO.
-- ``make liberty-arcs`` was not run on this build's views.
+  points (DRT-1231), none on a net that the ECO touched.
+- The global-route gate was met by 0.1 ps, and no stage stops on a miss.
+  One endpoint lost 31.5 ps from the global-route estimate to routing.
 
 Release 1.1's open items and weaknesses stand, but for
 ``eco/access_pins.txt``, which the flow no longer has.

@@ -357,7 +357,7 @@ something. The records beside this file give the details.
      -
      -
      - speed_grade.rst
-   * - 870 ps fifth build: input buffers at their pins, clock leaves beside their sinks; clean clone of 381219f from synthesis, sign-off steps at ae813ab and again at 2168b8e (the candidate for release 1.2)
+   * - 870 ps fifth build: input buffers at their pins, clock leaves beside their sinks; clean clone of 381219f from synthesis, sign-off steps at ae813ab and again at 2168b8e
      - 381219f, ae813ab and 2168b8e
      - sign-off: SIGNOFF PASS guttera_mrg_1g15 and guttera_mrg, 28 passed each; own checks 31 passed, 1 failed (``gates``)
      - +43.6 placed, +22.9 at global route (gate +34 missed), +12.1 routed, +12.14 at sign-off (SS)
@@ -376,4 +376,14 @@ something. The records beside this file give the details.
      - 0
      -
      -
+     - speed_grade.rst
+   * - 870 ps sixth build: repair buffers under the gate removed at global route; clean clone of 16d9927 from synthesis to the sign-off steps in one run (release 1.2)
+     - 16d9927
+     - sign-off: SIGNOFF PASS guttera_mrg_1g15 and guttera_mrg, 28 passed each; own checks 32 passed, 0 failed
+     - +43.6 placed, +34.1 at global route, +11.9 routed, +11.47 at sign-off (SS); +84.47 at 943 ps
+     - 0
+     - +6.81 (FF)
+     - 0
+     - 0 after six iterations; hold ECO route 0 in its fourth run (DRT-1231 in the first three)
+     - 8,861.2 cells (56%)
      - speed_grade.rst

@@ -568,8 +568,176 @@ one buffer:
 With that buffer gone, neither ``col_valid`` endpoint is among the ten
 worst of its path group, the worst endpoint is a crossbar-to-lane path at
 +34.0 ps, and FF hold keeps its
-10 ps margin, so the stage would pass its gate. The step is not in the flow
-at this commit, since the head's ``make signoff`` must build the database
-that the records describe. It is the change for the next build, from
-global route on; the trial did not go past global route, so its routed
-figures are not known.
+10 ps margin, so the stage would pass its gate. The step was not put into
+the flow at once, since the head's ``make signoff`` had to build the
+database that the records then described. The trial did not go past global
+route, so its routed figures are not known. The step went into the flow at 16d9927 (section
+"Sixth build").
+
+Sixth build: repair buffers removed under the gate (release 1.2)
+----------------------------------------------------------------
+
+16d9927 added the trial's step to ``flow/global_route.tcl``, after the last
+setup repair and before the antenna repair, and emptied signoff/pending.
+The build is a clean clone of 16d9927 with an empty build folder and an
+empty environment, ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` from
+synthesis to the sign-off steps in one run (14:07 to 17:42 UTC on
+2026-12-23).
+
+Synthesis to the clock tree came out as on the fifth build (662 input
+buffers put at their pins, placement +43.6 ps, 37 clock leaves moved, the
+repaired tree at +31.7 ps), though not bit for bit: the tree stage's total
+negative slack before repair differed in its last digit. Global route:
+
+::
+
+   Under the gate: u_col_window/col_ready$_SDFF_PN0_/D 22.5 ps
+   Under the gate: u_col_window/used[2]$_SDFF_PN0_/D 30.1 ps
+   Repair buffers on those paths: 1 (u_col_window/rebuffer10111)
+   Repaired global route slow setup: worst 34.1 ps, total 0.0 ps
+   Repaired global route fast hold: worst 10.0 ps, total 0.0 ps
+   Repaired global route: worst clock pin slew 51.0 ps at SS, u_motion_store/g_bank\[1\].u_bank/u_macro/wclk
+   Input pin nets: longest 140.9 um (scan_in[14]), 10 over 20 um
+   Threshold SLVT: 2367 of 65807 cells (3.6%)
+
+The step found the same buffer as the trial and the stage passed its gate.
+Detailed routing converged in 2,459 s (26,059 violations after iteration
+0, then 4,969, 4,287, 207, 14 and 0). The routed ECO made no swap
+(``Routed slow setup: worst 11.9 ps``, fast hold +4.5 ps). The routed hold
+ECO swapped 78 cells to RVT in three rounds and added two hold buffers
+(fast hold +8.0 ps in its session). Its route stopped with DRT-1231 three
+times, at pins of nets that the ECO had not touched
+(``u_list_out/skid_data[812]`` SE, ``u_config/cfg_active[510]`` D,
+``g_lane[0].u_lane/out_list[87]`` SI; runs of 391, 1,386 and 1,300 s), and
+passed on the fourth (1,501 s). The cells around the three pins were listed
+(within 3 um along the row) but not compared with the swap list, so whether
+a swapped neighbour stood there is not known.
+
+The sign-off steps:
+
+::
+
+   SIGNOFF PASS guttera_mrg_1g15: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   GATES PASS
+   PASS SLVT share 3.83% (2367 of 61760 cells, fill, taps and decaps left out), limit 25%
+   PASS core_clk global skew 64.8 ps, limit 100 ps
+   PASS core_clk SRAM clock pins within 80 ps of the mean register arrival
+   PASS core_clk insertion delay 406.6 ps, limit 500 ps
+   FLAT func FF: setup +160.03 ps, hold +7.18 ps, 0 endpoints under 6 ps hold
+   SPEF COMPARE PASS: 63268 nets, C and R within 0.1% with floors of 0.0001 fF and 0.001 ohm
+   SIGNOFF PASS guttera_mrg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   32 passed, 0 failed
+
+Every own check passed, ``make gates`` among them, and both
+configurations gave SIGNOFF PASS on the one database with an empty pending
+list. This is the release 1.2 build. ``make hold-endpoints`` counted five
+endpoints under 6 ps of FF hold in each mode before the routed hold ECO
+(two register to register, one scan link, two SRAM address pins of
+``g_bank[1]``) and none after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off of ``guttera_mrg_1g15`` unless named)
+     - fifth build
+     - sixth build
+     - limit or goal
+   * - global route SS setup (``make gates``)
+     - +22.9 ps
+     - +34.1 ps
+     - +34 ps
+   * - routed SS setup before the ECOs (flow)
+     - +12.1 ps
+     - +11.9 ps
+     -
+   * - SS setup, ``func``
+     - +12.14 ps
+     - +11.47 ps
+     - at least +8 ps
+   * - SS setup at 943 ps (``guttera_mrg``)
+     - +85.14 ps
+     - +84.47 ps
+     - at least +8 ps
+   * - FF hold, both modes
+     - +6.41 ps
+     - +6.81 ps
+     - at least +6 ps
+   * - worst data slew at SS
+     - 285 ps
+     - 279 ps (the same SI pin in lane 1)
+     - 320 ps
+   * - worst clock slew at TT
+     - 25.8 ps
+     - 24.8 ps
+     - 60 ps
+   * - SRAM clock pins from the mean register arrival at SS (own clock
+       report)
+     - -70.5 to -33.9 ps
+     - -69.6 to -31.5 ps
+     - 80 ps
+   * - static drop at the burst (estimate)
+     - 1.65%
+     - 1.65% (11.56 mV), 1.52% at 943 ps
+     - 2.4%
+   * - power at the burst, TT (estimate)
+     - 52.65 mW
+     - 52.67 mW (48.61 mW at 943 ps)
+     -
+   * - SLVT share (``make vt-share``)
+     - 3.82%
+     - 3.83%
+     - 25%
+   * - hold ECO
+     - 69 RVT swaps, no buffer
+     - 78 RVT swaps, 2 buffers
+     -
+   * - hold ECO route runs (DRT-1231 in all but the last)
+     - 4
+     - 4
+     - 8
+
+Global-route gap, slew margin and Liberty arcs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three measurements that are not steps of ``make signoff`` were run on this
+build by hand, from a checkout of 16d9927 with ``FLOW_BUILD`` set to the
+clone's build folder.
+
+``make global-route-gap`` compared the global-route estimate with the
+routed ECO's extraction. Over the 100 worst routed setup endpoints the
+estimate read 16.1 ps high on average (6.0 ps standard deviation, losses
+from 6.2 to 31.5 ps). The largest single loss, 31.5 ps at
+``g_lane[0].u_lane/s1_orig[151]`` (+47.2 ps estimated, +15.7 ps routed), is
+above the 29 ps on which the gates rest, and the worst endpoint lost 25.2 ps
+(+37.1 to +11.9 ps). FF hold lost 4.2 ps on average over its 100 worst,
+20.3 ps at most, and the worst estimate of +7.0 ps routed at +4.5 ps before
+the routed hold ECO. The routed clock nets carry 15% less capacitance than
+estimated.
+
+``scripts/net_slew.tcl`` (``PINS=fanout``) on global route's database and on
+the routed ECO's database with its SPEF, compared by
+``scripts/net_slew.py``:
+
+::
+
+   loads 1 to 16: 468 nets, routed/estimate median 0.96, 95th percentile 1.11, largest 1.34
+   loads 17 to 24: 1179 nets, routed/estimate median 0.98, 95th percentile 1.14, largest 1.33
+   routed: worst 265.8 ps on u_crossbar/net9796, 0 nets over 320 ps, largest estimate 257.7 ps
+
+No net has more than 24 loads. Over the 3,612 nets the largest excess of the
+routed slew over the estimate is 47.2 ps (``u_crossbar/net9110``, 208.6 to
+255.8 ps), so an estimate at the 262.4 ps bound would route at 309.6 ps by
+that measure. Where the estimate is 150 ps or more, the largest ratio is
+1.241 (``g_lane[1].u_lane/net8837``, 156.3 to 193.9 ps), above the 1.21 of
+the margin's derivation, so a margin of about 20% would be needed by that
+measure, as on the third build (1.255). No net came near the bound.
+
+``make liberty-arcs NUM_CORES=2`` timed each Liberty model of this build
+against the block in its own mode and corner. The largest difference of a
+model from the block was 1.8 ps (``core_clk`` to ``list_valid`` at FF,
+model faster), clock-to-output arcs read 0.3 to 1.8 ps early in the model,
+and setup, hold and latency arcs agreed within 0.1 ps.
+
+What was not done on this build: the cells beside the three DRT-1231 pins
+were not compared with the hold ECO's swaps, and no chip-level timing was
+run with the views.

@@ -5,71 +5,59 @@ accelerator's encoder core. For each 32x32 merge estimation region it builds
 the merge lists of the 41 prediction units of the encoder's partition set and
 sends them, three PUs a beat, to the mode-decision engine, which writes back
 the motion it chose. The block is one flat level in ASAP7 with 13 SRAM
-macros and a bump-fed power grid. The head builds it at 870 ps (1.149 GHz
-at SS, 0.63 V, 100 C), the grade planned as release 1.2, and the same
-database is signed off at 943 ps (1.06 GHz) as well, as a drop-in part for
-release 1.1.
+macros and a bump-fed power grid. Release 1.2, at this commit, is signed
+off at 870 ps (1.149 GHz at SS, 0.63 V, 100 C), and the same database is
+signed off at 943 ps (1.06 GHz) as a drop-in part for release 1.1.
 
 ![Routed layout: line buffers and motion banks outlined and named, cell density shaded, keep-out and bumps marked](doc/images/routed.png)
 
-The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release 1.2 build, the grade's fifth; routing and the power mesh are not drawn).
+The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release 1.2 build, the grade's sixth; routing and the power mesh are not drawn).
 
 ## Targets
 
-Figures are from the release 1.2 build (the grade's fifth build): a clean clone of 381219f built from synthesis to the final database with `make signoff NUM_CORES=12 SIGNOFF_RECORD=1`, whose sign-off steps then ran again at 2168b8e on that database with the pending list of that commit (runs/speed_grade.rst, "Fifth build"; runs/signoff.csv), unless the row names another run. Between them only one stage's make rule changed: the hold ECO's route may now run eight times instead of four and keeps the pins found on the same database; this build ran under the four-run rule and needed four runs.
+Figures are from the release 1.2 build (the grade's sixth build): a clean clone of 16d9927 with an empty environment, built from synthesis through every sign-off step in one run of `make signoff NUM_CORES=12 SIGNOFF_RECORD=1` (runs/speed_grade.rst, "Sixth build"; runs/signoff.csv), unless the row names another run. The commits after 16d9927 change only the README, doc/, runs/ and the layout picture.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| timing closed in `func` and `shift` at sign-off, 870 ps grade | no negative slack; slew, capacitance and fanout within limits | met: setup +12.14 ps at SS and hold +6.41 ps at FF; worst data slew 285 ps (limit 320 ps), worst clock slew 25.8 ps at TT (limit 60 ps) | sign-off of `guttera_mrg_1g15` |
-| timing closed at sign-off, 943 ps grade, same database | the same | met: setup +85.14 ps, hold +6.41 ps | sign-off of `guttera_mrg` |
-| margins for the chip's flat timing, both grades | FF hold at least +6 ps and SS setup at least +8 ps at every endpoint of both modes | met: +6.41 ps hold, +12.14 ps setup at 870 ps; no endpoint under 6 ps in either mode (five in each before the routed hold ECO) | sign-off `goals`, `make hold-endpoints`, `make flat-timing` |
-| gates of the 870 ps grade | SS setup +43 ps or better placed, +34 ps or better after global route (derived from the third build) | placement +43.6 ps met; global route +22.9 ps **missed** at `col_valid` into `u_col_window/col_ready` (routed +25.0 ps) | `make gates` (listed in signoff/pending) |
+| timing closed in `func` and `shift` at sign-off, 870 ps grade | no negative slack; slew, capacitance and fanout within limits | met: setup +11.47 ps at SS and hold +6.81 ps at FF; worst data slew 279 ps (limit 320 ps), worst clock slew 24.8 ps at TT (limit 60 ps) | sign-off of `guttera_mrg_1g15` |
+| timing closed at sign-off, 943 ps grade, same database | the same | met: setup +84.47 ps, hold +6.81 ps | sign-off of `guttera_mrg` |
+| margins for the chip's flat timing, both grades | FF hold at least +6 ps and SS setup at least +8 ps at every endpoint of both modes | met: +6.81 ps hold, +11.47 ps setup at 870 ps; no endpoint under 6 ps in either mode (five in each before the routed hold ECO) | sign-off `goals`, `make hold-endpoints`, `make flat-timing` |
+| gates of the 870 ps grade | SS setup +43 ps or better placed, +34 ps or better after global route (derived from the third build) | met: placement +43.6 ps, global route +34.1 ps, FF hold at global route 10.0 ps | `make gates` |
 | drop-in part for release 1.1 | outline, pins and obstructions of release 1.1's abstract | equal; the check rejects a moved `list_valid` | `make compare-abstract` |
 | die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement` and `goals` |
-| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 3.82% (2,356 of 61,727) | `make vt-share` |
+| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 3.83% (2,367 of 61,760) | `make vt-share` |
 | static IR drop per rail at 1.25 times peak, 870 ps grade | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.65% (11.56 mV); at 1.25 times it, 2.07% | sign-off `ir` of `guttera_mrg_1g15` |
 | loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) at 870 ps and at 943 ps | sign-off `bench` |
 | locked testbench | release 1.1's, unchanged, at `+period_ns=0.870` | unchanged (the lock check passes); every run passes | sign-off `lock` and `bench` |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass at 870 ps; 100% lines, 99.3% branches; 96.7% of all and 85.0% of control mutants | sign-off of `guttera_mrg_1g15` |
 | control outputs known after reset | every bit 0 or 1 | all known on the final netlist, bad input rejected | `make four-state` on the final netlist |
 | scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | all sixteen shift; the layout check's chain rules pass | `make check-layout` and `make scan-sim` |
-| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps, SRAM clock pins within 80 ps of the mean register arrival | `core_clk` 64.7 ps spread, 405.1 ps insertion; SRAM clock pins -70.5 to -33.9 ps | `make clock-report` |
+| clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps, SRAM clock pins within 80 ps of the mean register arrival | `core_clk` 64.8 ps spread, 406.6 ps insertion; SRAM clock pins -69.6 to -31.5 ps | `make clock-report` |
 | hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all built by `make views`; `make check-views`, `make compare-abstract`, `make flat-timing`, `make spef-compare` and `make gds-readback` pass, and each rejects its bad input | `make signoff` of the release 1.2 build (doc/release_notes.rst) |
 
 ## Status
 
-The 870 ps database of the grade's fifth build passes sign-off in both
-configurations: `SIGNOFF PASS guttera_mrg_1g15` and `SIGNOFF PASS
-guttera_mrg`, with SS setup +12.14 ps at 870 ps and +85.14 ps at 943 ps and
-FF hold +6.41 ps in both modes. Every target of the grade and every goal of
-its configuration is met, and every own check of a target passes.
+Release 1.2 is signed off. A clean-checkout `make signoff` of 16d9927 gave
+`SIGNOFF PASS guttera_mrg_1g15` and `SIGNOFF PASS guttera_mrg` on one
+database, with SS setup +11.47 ps at 870 ps and +84.47 ps at 943 ps, FF
+hold +6.81 ps in both modes, and an empty signoff/pending. Its own checks
+ended `32 passed, 0 failed`, `make gates` among them. Every target of both
+grades and every goal of their configurations is met.
 
-Release 1.2 is still not declared, and release 1.1 remains the released
-part, because `make signoff` does not end clean: its steps ended
-`31 passed, 1 failed`, and the one failure is `make gates`. Global
-route left `col_valid` into `u_col_window/col_ready` at +22.9 ps against
-the grade's +34 ps gate, and detailed routing went on (runs/speed_grade.rst,
-"Fifth build"). The path is SLVT throughout and carries a buffer that repair
-inserted after one of its gates; it routed at +25.0 ps. signoff/pending
-lists it. A trial of global route on this build's clock tree database,
-with the repair buffers on paths under the gate removed after the last
-setup repair, reached +34.0 ps with FF hold at its 10 ps margin
-(runs/speed_grade.rst, "Trial at global route"). That step is not in the
-flow yet; the next step is to add it, build from global route on, and run a
-clean `make signoff` of the head.
-
-The grade took five builds, each with its record in runs/speed_grade.rst.
+The grade took six builds, each with its record in runs/speed_grade.rst.
 The first missed the global-route gate on `list_ready` into the output clock
 gate; the second missed it after the hold buffers were legalized; the third
 met every timing goal but failed sign-off's slew checks at one input pin net
 and on 17 clock pins; a fourth attempt, a move of slow input buffers inside
 the routed hold ECO, stopped with EST-0104 and was reverted. The fifth fixed
-both causes before the tree: global placement puts every input's first
+both slew causes before the tree: global placement puts every input's first
 buffer at its pin, and the clock tree stage moves each leaf buffer that
-stands more than 10 um from its sinks beside them (two gather leaves had
-stood across line buffer 3 from their registers). The SRAM feed search now
-opens at 10 ps, which took `g_bank[4]`'s clock lead from 84 ps to within
-the project's 80 ps bound.
+stands more than 10 um from its sinks beside them. It passed sign-off, but
+global route left `col_valid` into `u_col_window/col_ready` at +22.9 ps
+against the +34 ps gate, held there by a buffer that setup repair had
+inserted and could not take out. The sixth removes such repair buffers on
+the paths under the margin after the last setup repair, and met the gate
+at +34.1 ps.
 
 No RTL change was needed: the RTL and the locked testbench are release
 1.1's, the loop is 7 cycles at both periods, and the plan's budget by path
@@ -93,39 +81,48 @@ with `signoff run --only lock` for both of its configurations).
 Stated in runs/, doc/release_notes.rst, doc/design_review.rst and
 doc/verification.rst:
 
-- The global-route gate was missed on this build (+22.9 ps against +34 ps
-  at `col_ready`, an all-SLVT path with a repair-inserted buffer) and
-  detailed routing went on, because no stage stops itself on a missed gate;
-  `make gates` fails on it afterwards. The endpoint routed at +25.0 ps.
-- FF hold is +6.41 ps against the 6 ps kept for the chip's flat timing, so
+- No stage stops itself on a missed gate: `make gates` judges the logs
+  after the build. This build met the global-route gate by 0.1 ps (+34.1
+  ps), and one endpoint lost 31.5 ps from the estimate to routing, more
+  than the 29 ps seen on earlier builds (`make global-route-gap`, run by
+  hand on this build); the worst routed endpoint lost 25.2 ps.
+- Global route removes setup repair's own buffers on paths under its
+  margin by name pattern (`rebuffer*`); one was removed on this build. A
+  later tool version that names them otherwise would leave them in without
+  an error, and only `make gates` would show the effect.
+- FF hold is +6.81 ps against the 6 ps kept for the chip's flat timing, so
   the margin is thin; the 6 ps rests on the figure that `signoff help
   closing` reports for another design, and no chip-level timing has been
   run with these views.
 - The routed hold ECO's detailed route stops with DRT-1231 at pins of nets
-  that it did not touch (three pins on this build, one a run of 19 to 22
-  minutes; no swapped cell stood beside the two that were looked at). make takes such pins from the
+  that it did not touch (three pins on this build and on the fifth, each
+  costing a run of up to 25 minutes). make takes such pins from the
   router's log and runs the route again with their nets unrouted, up to
   eight runs; the cause inside the router is not known.
 - The input buffers that scan stitching adds for `scan_in` stand beside the
   first flop of each chain, up to 141 um from their pins; their slew passed
-  sign-off on this build and the third, but they are not placed by rule.
+  sign-off on this build, the fifth and the third, but they are not placed
+  by rule.
 - The clock tree stage's placement estimate does not see a leaf net's
   detour round a macro (it read 41 ps where the routed net read 71.8 ps on
   the third build); the leaf move removes the cause seen, and only sign-off
   judges clock slew.
 - The clock tree stage's 10 um leaf distance and the SRAM feed window's
   10 ps start are chosen settings, not derived; each removed the miss it was
-  set against on this build.
-- The 18% slew margin held on the third build by the largest excess but not
-  by the largest ratio above 150 ps (1.255, which would need 21%); it was
-  not measured again on the fifth build. No net has more than 24 loads, so
-  the fanout bound could not be measured above it.
+  set against on the fifth build.
+- The 18% slew margin holds by the largest excess (47.2 ps on this build)
+  but not by the largest ratio above 150 ps (1.241 on this build, 1.255 on
+  the third, which would need about 20%). No net came near the bound, and no
+  net has more than 24 loads, so the fanout bound could not be measured
+  above it.
 - The flow times `scan_en` as a live one-cycle input at 870 ps, which
   sign-off never times, so repair spends swaps on scan-enable pins.
-- The global-route estimate still misses the clock arrivals by branch: the
-  routed clock nets carry 18% less capacitance than estimated.
-- `make liberty-arcs` is not a step of `make signoff`; it was run by hand on
-  the third build's views, not on this build's (doc/integration.rst).
+- The global-route estimate still misses the clock arrivals by branch: on
+  this build the routed clock nets carry 15% less capacitance than
+  estimated.
+- `make liberty-arcs` and `make global-route-gap` are not steps of `make
+  signoff`; both were run by hand on this build (runs/speed_grade.rst,
+  "Sixth build").
 - Sign-off's drc deck checks 54 of the die's 270 windows. The SRAMs are
   empty cells in the GDS. Four mutants survive, with their reasons, in
   doc/verification.rst. The macro views are typical only, so every figure
@@ -150,11 +147,9 @@ must reject, the four-state reset simulation on the synthesized netlist,
 `signoff validate` on the 943 ps configuration, and `signoff run --early` of
 the 870 ps configuration on the stitched database. It closes with a line
 `N passed, N failed`. The goals are left to the full sign-off, because the
-grade's slack goals need the routed layout's slack. Dry runs on clean
-clones with an empty environment gave 10 passed, 0 failed for 2168b8e
-(10 min 38 s, at low priority beside a sign-off run) and for fffe05f
-(10 min 35 s, nothing else running); the later commits change only the
-README, doc/, runs/ and one comment in the Makefile.
+grade's slack goals need the routed layout's slack. A dry run on a clean
+clone of 16d9927 with an empty environment gave 10 passed, 0 failed in
+12 min 58 s; the later commits change only the README, doc/ and runs/.
 
 `make signoff` builds the block from the checkout to GDS at 870 ps, the
 routed hold ECO included, then runs `signoff run` with

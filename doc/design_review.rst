@@ -277,11 +277,10 @@ by a reviewer who had no part in it, found G1 to G8.
      - moderate
      - The routed ECO's threshold swaps to a 10 ps margin take that spread.
        The gates are set again from the grade's own per-endpoint losses.
-     - ``make global-route-gap`` on the sixth build (run by hand): the
-       100 worst routed endpoints lost 6.2 to 31.5 ps, the worst endpoint
-       25.2 ps, so the spread is wider than the 29 ps seen before and the
-       gates were not set again from it; sign-off ``setup_slack_ns``
-       (+11.47 ps)
+     - ``make global-route-gap`` on the third build (worst slack lost
+       25.2 ps, single endpoints up to 36.6 ps) and on the sixth (22.2 ps,
+       single endpoints up to 26.6 ps), both run by hand; sign-off
+       ``setup_slack_ns`` (+11.47 ps on the sixth)
    * - G3
      - No stage stops on a missed gate: the first build's global route left
        at +28.3 ps and went on. Hold repair ran without a setup margin and

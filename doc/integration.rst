@@ -863,8 +863,9 @@ path of each endpoint under its 34 ps margin, after its last setup repair.
 On the release 1.2 build it found ``col_ready`` at +22.5 ps and
 ``used[2]`` at +30.1 ps, removed that one buffer, and left the worst
 endpoint at +34.1 ps and FF hold at +10.0 ps, its 10 ps gate. The
-global-route estimate and the routed extraction of this build (``make
-global-route-gap``) both put ``col_ready`` at +41.7 ps at SS. Sign-off met
+global-route estimate of this build put ``col_ready`` at +39.7 ps at SS
+and its routed extraction at +41.7 ps (``make global-route-gap`` with the
+stage's unit RC). Sign-off met
 +11.47 ps of set-up at SS against the grade's goal of +8 ps.
 
 - The 870 ps sign-off met timing with +11.47 ps of set-up at SS and +6.81 ps

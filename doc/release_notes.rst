@@ -157,7 +157,8 @@ Open items
 - The hold ECO's route needed four runs for three pins without access
   points (DRT-1231), none on a net that the ECO touched.
 - The global-route gate was met by 0.1 ps, and no stage stops on a miss.
-  One endpoint lost 31.5 ps from the global-route estimate to routing.
+  From global route to routing the worst slack lost 22.2 ps and single
+  endpoints up to 26.6 ps.
 
 Release 1.1's open items and weaknesses stand, but for
 ``eco/access_pins.txt``, which the flow no longer has.

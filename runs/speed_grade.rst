@@ -586,8 +586,9 @@ synthesis to the sign-off steps in one run (14:07 to 17:42 UTC on
 
 Synthesis to the clock tree came out as on the fifth build (662 input
 buffers put at their pins, placement +43.6 ps, 37 clock leaves moved, the
-repaired tree at +31.7 ps), though not bit for bit: the tree stage's total
-negative slack before repair differed in its last digit. Global route:
+repaired tree at +31.7 ps), though not bit for bit: before its repair the
+tree stage read totals of -135,668.2 and -5,458.0 ps (setup at SS, hold at
+FF) against -135,668.3 and -5,461.4 ps. Global route:
 
 ::
 
@@ -700,19 +701,48 @@ Global-route gap, slew margin and Liberty arcs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Three measurements that are not steps of ``make signoff`` were run on this
-build by hand, from a checkout of 16d9927 with ``FLOW_BUILD`` set to the
+build by hand, with the scripts of 16d9927 and ``FLOW_BUILD`` set to the
 clone's build folder.
 
 ``make global-route-gap`` compared the global-route estimate with the
-routed ECO's extraction. Over the 100 worst routed setup endpoints the
-estimate read 16.1 ps high on average (6.0 ps standard deviation, losses
-from 6.2 to 31.5 ps). The largest single loss, 31.5 ps at
-``g_lane[0].u_lane/s1_orig[151]`` (+47.2 ps estimated, +15.7 ps routed), is
-above the 29 ps on which the gates rest, and the worst endpoint lost 25.2 ps
-(+37.1 to +11.9 ps). FF hold lost 4.2 ps on average over its 100 worst,
-20.3 ps at most, and the worst estimate of +7.0 ps routed at +4.5 ps before
-the routed hold ECO. The routed clock nets carry 15% less capacitance than
-estimated.
+routed extraction, with ``GAP_RC`` set to the stage's twelve
+``set_layer_rc`` lines as on the third build. A first run without
+``GAP_RC`` had timed the estimate with the platform's unit RC, which is not
+the stage's, and its figures were discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third build
+     - sixth build
+   * - SS setup, worst slack at global route and routed
+     - +34.3, +8.8
+     - +34.1, +11.9
+   * - loss of the worst slack, global route stage to routed
+     - 25.2 (from the stage's +34.0)
+     - 22.2
+   * - 100 worst routed setup endpoints, routed minus estimate: mean,
+       deviation, range
+     - -17.1, 7.9, -36.6 to -4.8
+     - -14.6, 4.9, -26.6 to -5.8
+   * - FF hold, worst slack at global route and routed (before the hold
+       ECO)
+     - +10.0, +1.4
+     - +10.0, +4.5
+   * - 100 worst routed hold endpoints, routed minus estimate: mean,
+       deviation, range
+     - -3.8, 2.2, -13.9 to -1.1
+     - -4.4, 2.2, -21.9 to -2.0
+
+The worst slack lost 22.2 ps from global route to routing, within the 26 ps
+that the +34 ps gate allows above the 8 ps goal, so this build does not
+move the gates. The largest single loss, 26.6 ps
+(``g_lane[0].u_lane/s1_orig[151]``, +42.3 to +15.7 ps), is over that
+allowance; as on the third build, the routed ECO's swaps are what covers
+single endpoints, and this one routed 7.7 ps over the goal. ``col_ready`` read +39.7 ps in the
+estimate and +41.7 ps routed. The routed clock nets carry 19% less
+capacitance than the stage estimated.
 
 ``scripts/net_slew.tcl`` (``PINS=fanout``) on global route's database and on
 the routed ECO's database with its SPEF, compared by

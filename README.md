@@ -83,13 +83,16 @@ doc/verification.rst:
 
 - No stage stops itself on a missed gate: `make gates` judges the logs
   after the build. This build met the global-route gate by 0.1 ps (+34.1
-  ps), and one endpoint lost 31.5 ps from the estimate to routing, more
-  than the 29 ps seen on earlier builds (`make global-route-gap`, run by
-  hand on this build); the worst routed endpoint lost 25.2 ps.
+  ps). From global route to routing its worst slack lost 22.2 ps, within
+  the gate's 26 ps, but single endpoints lost up to 26.6 ps (`make
+  global-route-gap`, run by hand on this build), which the gate does not
+  cover.
 - Global route removes setup repair's own buffers on paths under its
   margin by name pattern (`rebuffer*`); one was removed on this build. A
   later tool version that names them otherwise would leave them in without
-  an error, and only `make gates` would show the effect.
+  an error, and only `make gates` would show the effect. The step reads at
+  most 50 endpoints a path group, so on a build with more under the margin
+  it would look at only the worst 50.
 - FF hold is +6.81 ps against the 6 ps kept for the chip's flat timing, so
   the margin is thin; the 6 ps rests on the figure that `signoff help
   closing` reports for another design, and no chip-level timing has been
@@ -118,7 +121,7 @@ doc/verification.rst:
 - The flow times `scan_en` as a live one-cycle input at 870 ps, which
   sign-off never times, so repair spends swaps on scan-enable pins.
 - The global-route estimate still misses the clock arrivals by branch: on
-  this build the routed clock nets carry 15% less capacitance than
+  this build the routed clock nets carry 19% less capacitance than
   estimated.
 - `make liberty-arcs` and `make global-route-gap` are not steps of `make
   signoff`; both were run by hand on this build (runs/speed_grade.rst,

@@ -2,6 +2,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 FLOW_BUILD ?= build/flow
+# The long-term ECO's build folder (release 1.3), beside release 1.2's.
+LT_BUILD := $(abspath build/flow_lt)
 override FLOW_BUILD := $(abspath $(FLOW_BUILD))
 export FLOW_HOME FLOW_BUILD
 
@@ -188,12 +190,20 @@ $(FLOW_BUILD)/7_1_hold_eco.odb: $(FINAL_VIEWS) eco/hold_swaps.tcl eco/hold.tcl f
 # the list starts empty whenever the database is newer than it.
 hold-eco-route: $(FLOW_BUILD)/7_2_hold_route.odb
 
-$(FLOW_BUILD)/7_2_hold_route.odb: $(FLOW_BUILD)/7_1_hold_eco.odb eco/route.tcl flow/setup.tcl
+# The hold ECO's route is release 1.2's eco/route.tcl, and in the long-term ECO's build folder its own copy, which
+# also unroutes nets with split wire ends first.
+ifeq ($(abspath $(FLOW_BUILD)),$(LT_BUILD))
+HOLD_ROUTE_TCL = eco/long_term/hold_route.tcl
+else
+HOLD_ROUTE_TCL = eco/route.tcl
+endif
+
+$(FLOW_BUILD)/7_2_hold_route.odb: $(FLOW_BUILD)/7_1_hold_eco.odb $(HOLD_ROUTE_TCL) flow/setup.tcl
 	@test $(FLOW_BUILD)/7_2_access_pins.txt -nt $(FLOW_BUILD)/7_1_hold_eco.odb || : > $(FLOW_BUILD)/7_2_access_pins.txt
 	@for attempt in 1 2 3 4 5 6 7 8; do \
 		log=$(FLOW_BUILD)/logs/7_2_hold_route_$$attempt.log; \
 		echo "7_2_hold_route attempt $$attempt started"; \
-		start=$$(date +%s); $(OPENROAD) eco/route.tcl > $$log 2>&1; status=$$?; \
+		start=$$(date +%s); $(OPENROAD) $(HOLD_ROUTE_TCL) > $$log 2>&1; status=$$?; \
 		echo "7_2_hold_route attempt $$attempt: $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/times.txt; \
 		test $$status -eq 0 && exit 0; \
 		tail -n 20 $$log; \
@@ -638,7 +648,6 @@ ECO_DIR = build/eco
 ECO_RTL_FILES = mrg_pkg.sv $(filter-out mrg_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
 ECO_RTL = $(addprefix $(ECO_DIR)/rtl/,$(ECO_RTL_FILES))
 ECO_TB = $(ECO_DIR)/tb/guttera_mrg_tb.sv
-LT_BUILD := $(abspath build/flow_lt)
 LT_LOGIC = $(LT_BUILD)/eco/lt_eco.json
 ECO_SYNTH = $(ECO_DIR)/synth/1_synth.v
 
@@ -726,7 +735,8 @@ lt-final: $(LT_BUILD)/7_final.odb
 
 ifneq ($(FLOW_BUILD),$(LT_BUILD))
 $(LT_BUILD)/7_final.odb: $(LT_BUILD)/8_2_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/final.tcl \
-		eco/hold_swaps.tcl eco/hold.tcl eco/route.tcl eco/final.tcl flow/eco_guard.tcl $(SETUP)
+		eco/hold_swaps.tcl eco/hold.tcl eco/long_term/hold_route.tcl eco/long_term/split_ends.tcl eco/final.tcl \
+		flow/eco_guard.tcl $(SETUP)
 	cp $(LT_BUILD)/8_2_route.odb $(LT_BUILD)/5_route.odb
 	$(LT_MAKE) hold-eco-final
 endif

@@ -166,9 +166,63 @@ The other four of the eleven had been routed again by release 1.2's hold ECO
 route. The second run went through the second optimization iteration, where
 the first had stopped, with no DRT-1231 (violations 33,116, 8,569 and 6,538
 after iterations 0 to 2, against 33,080 and 8,504 in the first run), and was
-in its third iteration when this record was written. Whether it converges,
-and the routed timing, are not known at this record. Release 1.2's own hold ECO route (``eco/route.tcl``) is frozen
-and keeps its retry rule. Not done: why the router writes such cuts on pins
+in its third iteration when the last session stopped, which ended the run.
+Release 1.2's own hold ECO route (``eco/route.tcl``) is frozen and keeps its
+retry rule; the long-term ECO's build runs release 1.2's hold ECO stages with
+their route replaced by ``eco/long_term/hold_route.tcl``, a copy of it that
+also unroutes the split-end nets first. Not done: why the router writes such cuts on pins
 in the first place, and a full route of the hold ECO's database with the
 eleven nets unrouted (a trial at four threads passed the first stop's point
 of iteration 0 and was then killed for memory).
+
+Crowded ECO logic
+-----------------
+
+The second route run was started again on the same inserted database of
+58dbe5a (8 threads, with the split-end rule). It met no DRT-1231, but it did
+not converge: 33,116 violations after iteration 0, then 8,569, 6,538, 3,980,
+3,355, 3,158, 3,053, 3,013, 2,970, 2,858 and 2,570 after iteration 10, the
+last that ``-droute_end_iter 10`` allows. Each iteration took about ten
+minutes. The run then failed to write its database, because
+``eco/long_term/route.tcl`` was edited while the run was reading it. The
+database would not have served in any case, since it had 2,570 violations.
+
+Of the 2,570 markers in ``reports/8_2_route_drc.rpt``, 1,881 lie in the
+10 um square at x 80 to 90 um, y 40 to 50 um, and 447 in the square above it.
+The rest lie next to those two squares. The markers are shorts, end-of-line
+keep-outs and spacing errors on M2 to M5, most of them between the ECO's new
+nets. The inserted database explains why. The relaxation places each new
+cell at the mean of what it connects to. For all three lanes, the new lane
+logic (OA222, OA21 and NOR2 gates, about 400 cells) lies between the
+collocated data and the lanes' stage 1 registers, so that logic met in one
+spot. Legalization then filled the free sites there:
+
+::
+
+   10 um square (x, y)   new cells   cell area / square
+   80-90, 40-50          171         90%
+   80-90, 50-60          151         76%
+   release 1.2, any square  -        73% at most
+
+The insertion now has a spreading step (``eco/long_term/insert.tcl``,
+"SPREADING"). Each new cell goes to the nearest 10 um square, measured from
+its relaxed point, whose row area stays within 70% when the cell is added.
+The OR and AO21 gates on the candidate nets keep their relaxed points. On
+the inserted database of the working tree after 82d675d, 615 of the 1,391
+new logic cells moved, the largest distance from a relaxed point was
+13.7 um. Only the candidate gates may stand in a square that is fuller than
+70%. Two results of this
+insertion:
+
+- Sign-off's ``equiv`` passed 6 of 6, ``rtl`` 7 of 7 and ``frozen`` 5 of 5
+  (``signoff run --only equiv,rtl,frozen`` on its ``8_1_insert.odb``).
+- Its own repair reports -26.4 ps SS setup with new nets estimated, against
+  +12.0 ps for the crowded insertion. Both figures rest on the placement
+  estimate for new nets and on the release SPEF for the nets whose pins
+  changed. A session that timed both databases the same way read -57.5 ps
+  crowded and -41.5 ps spread, so these estimates cannot rank the two; the
+  routed extraction decides. The worst paths in both are the lanes'
+  ``s1_orig`` inputs from the collocated data.
+
+The ECO routes now stop when the router ends with violations
+(``detailed_route_num_drvs``), before the database is written.

@@ -184,6 +184,7 @@ set new_nets {}
 set top_nets {}
 set added {}
 set flops {}
+set on_candidate {}
 set count 0
 
 proc new_net {name} {
@@ -305,6 +306,7 @@ dict for {instance cell} [dict get $top cells] {
         if {$candidate eq ""} {
           set gate [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_L] "$unit/eco_lt_[incr count]"]
           lappend added $gate
+          dict set on_candidate [$gate getName] 1
           set candidate [new_net "$unit/eco_lt_net_[incr count]"]
           [pin_of $gate A] connect [$block findNet [lindex $nets 0]]
           [pin_of $gate B] connect $add
@@ -316,6 +318,7 @@ dict for {instance cell} [dict get $top cells] {
         # add bit ORed in.
         set gate [odb::dbInst_create $block [$db findMaster AO21x1_ASAP7_75t_L] "$unit/eco_lt_[incr count]"]
         lappend added $gate
+        dict set on_candidate [$gate getName] 1
         set target [new_net "$unit/eco_lt_net_[incr count]"]
         [pin_of $gate A1] connect [$block findNet [lindex $nets 0]]
         [pin_of $gate A2] connect [$block findNet [lindex $nets 1]]
@@ -437,6 +440,93 @@ for {set round 0} {$round < 40} {incr round} {
   }
   set position $next
 }
+
+# SPREADING
+# Relaxed points cluster: the three lanes' new logic meets between the collocated data and the lanes' stage 1
+# registers, and legalization alone filled one 10 um square to 90% of its area, where release 1.2 has no square
+# above 73%. The ECO's first route then stalled at about 3,000 violations round that spot (runs/long_term_eco.rst,
+# "Crowded ECO logic"). Each new cell therefore takes the nearest 10 um square, by its relaxed point, whose row
+# area stays within spread_fill when the cell is added; the squares fill in the order of the cells' names. The OR
+# and AO21 gates on the candidate nets stay at their relaxed points, which lie on the lanes' tightest paths (a trial
+# that spread them too lost 38 ps of SS setup there), and their area is counted first.
+set spread_fill 0.70
+set spread_bin [expr {10 * $dbu}]
+set bins_x [expr {int(ceil(double([$core xMax]) / $spread_bin))}]
+set bins_y [expr {int(ceil(double([$core yMax]) / $spread_bin))}]
+set bin_room [dict create]
+set bin_used [dict create]
+proc overlap {a_min a_max b_min b_max} {
+  return [expr {max(0, min($a_max, $b_max) - max($a_min, $b_min))}]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set bx [expr {[$box xMin] / $spread_bin}]} {$bx * $spread_bin < [$box xMax]} {incr bx} {
+    set by [expr {[$box yMin] / $spread_bin}]
+    set width [overlap [$box xMin] [$box xMax] [expr {$bx * $spread_bin}] [expr {($bx + 1) * $spread_bin}]]
+    dict incr bin_room "$bx $by" [expr {$width * ([$box yMax] - [$box yMin])}]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+  set box [$blockage getBBox]
+  dict for {key room} $bin_room {
+    lassign $key bx by
+    set area [expr {[overlap [$box xMin] [$box xMax] [expr {$bx * $spread_bin}] [expr {($bx + 1) * $spread_bin}]] *
+      [overlap [$box yMin] [$box yMax] [expr {$by * $spread_bin}] [expr {($by + 1) * $spread_bin}]]}]
+    dict set bin_room $key [expr {max(0, $room - $area)}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $is_added [$inst getName]]} continue
+  lassign [centre $inst] x y
+  set key "[expr {int($x / $spread_bin)}] [expr {int($y / $spread_bin)}]"
+  dict incr bin_used $key [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+}
+foreach inst $added {
+  if {![dict exists $on_candidate [$inst getName]]} continue
+  lassign [dict get $position [$inst getName]] x y
+  set key "[expr {int($x / $spread_bin)}] [expr {int($y / $spread_bin)}]"
+  dict incr bin_used $key [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+}
+set spread_moved 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added] {
+  if {[dict exists $on_candidate [$inst getName]]} continue
+  lassign [dict get $position [$inst getName]] x y
+  set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  set home_x [expr {int($x / $spread_bin)}]
+  set home_y [expr {int($y / $spread_bin)}]
+  set chosen ""
+  for {set ring 0} {$ring < max($bins_x, $bins_y) && $chosen eq ""} {incr ring} {
+    set best ""
+    for {set bx [expr {$home_x - $ring}]} {$bx <= $home_x + $ring} {incr bx} {
+      for {set by [expr {$home_y - $ring}]} {$by <= $home_y + $ring} {incr by} {
+        if {max(abs($bx - $home_x), abs($by - $home_y)) != $ring} continue
+        set key "$bx $by"
+        if {![dict exists $bin_room $key]} continue
+        set used [expr {[dict exists $bin_used $key] ? [dict get $bin_used $key] : 0}]
+        if {$used + $area > $spread_fill * [dict get $bin_room $key]} continue
+        set near_x [expr {min(max($x, $bx * $spread_bin), ($bx + 1) * $spread_bin - 1)}]
+        set near_y [expr {min(max($y, $by * $spread_bin), ($by + 1) * $spread_bin - 1)}]
+        set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $key $near_x $near_y]
+        }
+      }
+    }
+    set chosen $best
+  }
+  if {$chosen eq ""} {
+    error "no 10 um square has room for [$inst getName] within a fill of $spread_fill"
+  }
+  lassign $chosen distance key x y
+  dict incr bin_used $key $area
+  if {$distance > 0} {
+    incr spread_moved
+    dict set position [$inst getName] [list $x $y]
+  }
+}
+puts "ECO: $spread_moved new cells spread to a 10 um square with room, within a fill of $spread_fill;\
+  [dict size $on_candidate] gates on candidate nets kept at their relaxed points"
 
 foreach inst $added {
   lassign [dict get $position [$inst getName]] x y

@@ -40,6 +40,12 @@ foreach {net pin} [split_pin_end_nets $block] {
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/reports/8_2_route_drc.rpt -droute_end_iter 10 -verbose 1
+# A route that ends with violations stops here, before the database is written: release 1.2's routes reached zero,
+# and the long-term ECO's first route ended its last iteration with 2,570 (runs/long_term_eco.rst).
+set violations [detailed_route_num_drvs]
+if {$violations != 0} {
+  error "the long-term ECO's detailed routing ends with $violations violations"
+}
 check_antennas
 if {![design_is_routed]} {
   error "unrouted nets remain after the long-term ECO's detailed routing"

@@ -801,15 +801,21 @@ ECO steps
 - ``eco/long_term/insert.tcl`` takes the fill out, locks every cell, adds the
   cells and ties them to register pins and buffered ports
   (``eco/long_term/anchors.tcl``), places them at the relaxed mean of what
-  they connect to and legalizes them, gives each new register the nearest
+  they connect to, spreads them so that a 10 um square takes new logic
+  only up to 70% of its row area (the gates on candidate nets stay put; release 1.2 has no square above 73%, and the crowded first insertion
+  did not route), legalizes them, gives each new register the nearest
   clock leaf of its own root, stitches it into a chain of its clock, and
   repairs the new logic with the release's untouched nets marked
   don't-touch. A release cell that the repair resizes is set back; only its
   threshold voltage may change.
-- ``eco/long_term/route.tcl`` routes the changed nets, with release 1.2's rule
-  for pins without access points, and puts the fill back.
+- ``eco/long_term/route.tcl`` routes the changed nets, first unrouting every
+  net that has a split wire end on one of its own pins (the cause of
+  DRT-1231), keeps release 1.2's rule for pins without access points, stops
+  if violations remain, and puts the fill back.
 - Release 1.2's post-route stages (routed ECO, final views, routed hold ECO)
-  then run on the result in ``build/flow_lt``.
+  then run on the result in ``build/flow_lt``. The hold ECO's route there
+  is ``eco/long_term/hold_route.tcl``, release 1.2's with the split-end rule
+  added.
 
 The [frozen] table of the long-term configurations keeps ports, pins, pin
 order, outline and placement. It leaves out netlist and logic (the change is

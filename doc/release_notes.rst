@@ -20,11 +20,14 @@ the cut-commit rule, as a functional ECO on release 1.2's routed database
 (Guttera-MRG interface, "Merge list derivation", "Registers" and "Commit and
 register sets"; Guttera-MRG plan, "Long-term references (release 1.3)"). It
 builds on release 1.2, whose RTL, constraints, flow scripts and testbench
-stay unchanged. At this commit it is not signed off: the ECO's inserted
+stay unchanged. At this commit it is not signed off. The ECO's inserted
 netlist passes ``equiv``, ``rtl`` and ``frozen`` against the patched RTL and
-release 1.2's final database, and its routing, timing and sign-off have not
-been run to their end (runs/long_term_eco.rst). Release 1.2 remains the
-signed-off part.
+release 1.2's final database. Its routing has not yet converged: two
+insertions crowded the lanes' new logic and ended with 2,570 and 636
+violations. The insertion at this commit spreads that logic by fill and by
+pin count, and its route has not been run to its end. Timing and sign-off
+of the ECO have not been run (runs/long_term_eco.rst, "Crowded ECO
+logic"). Release 1.2 remains the signed-off part.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +47,8 @@ signed-off part.
      - ``next`` unusable until a new commit; a slice start waits
    * - new cells and registers
      - none
-     - 1,594 cells with 55 scan registers (inserted database, before routing)
+     - 1,644 cells with 55 scan registers (the insertion at this commit, before
+       routing: 1,391 logic cells, 253 repair buffers)
    * - scan chains
      - core 666 to 668, ``hclk`` 631
      - core 667 to 671, ``hclk`` 649

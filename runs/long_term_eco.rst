@@ -208,10 +208,10 @@ The insertion now has a spreading step (``eco/long_term/insert.tcl``,
 "SPREADING"). Each new cell goes to the nearest 10 um square, measured from
 its relaxed point, whose row area stays within 70% when the cell is added.
 The OR and AO21 gates on the candidate nets keep their relaxed points. On
-the inserted database of the working tree after 82d675d, 615 of the 1,391
-new logic cells moved, the largest distance from a relaxed point was
-13.7 um. Only the candidate gates may stand in a square that is fuller than
-70%. Two results of this
+the third insertion (the working tree after 82d675d, committed as
+2a4dc8f), 615 of the 1,391 new logic cells moved. Legalization then moved
+no cell more than 13.7 um from its point. A square stands above 70% only
+through its own cells and the candidate gates. Two results of this
 insertion:
 
 - Sign-off's ``equiv`` passed 6 of 6, ``rtl`` 7 of 7 and ``frozen`` 5 of 5
@@ -226,3 +226,89 @@ insertion:
 
 The ECO routes now stop when the router ends with violations
 (``detailed_route_num_drvs``), before the database is written.
+
+The third insertion's route, spread by fill (2a4dc8f's ``route.tcl``, 8 threads) went down
+as release 1.2's full route did at first, then slowed. Violations after
+each iteration:
+
+::
+
+   iteration                 0        1       2       3      4      5      6      7      8
+   release 1.2, full route   26,059   4,969   4,287   207    14     0
+   crowded insertion         33,116   8,569   6,538   3,980  3,355  3,158  3,053  3,013  2,970
+   spread by fill            27,285   6,266   5,032   2,132  1,309  1,147  902    671    636
+
+It was stopped after iteration 8 (636 violations) to free memory for the
+next insertion's route, so its markers were not written. Counting signal pins in
+each 10 um square shows where the fill limit fell short. The lanes' own
+logic already makes the column of squares at x 80 to 90 um dense. Without
+the new logic, the squares at y 30 to 80 um hold 1,431 to 1,610 pins. The
+median square holds 974, and the 90th percentile is 1,548 (the spread
+database with its ``eco_lt`` cells left out). Release 1.2's ``7_final``
+has no square above 1,758. Under the fill limit, the lane logic stayed in
+that column: OA222 gates have seven pins and OA21 gates four. Two squares
+reached 2,166 pins each.
+
+The insertion now also caps each square's signal pins at the start
+database's 90th percentile before a square takes new logic: 1,533 pins on
+the rebuilt release's ``7_final``. The candidate gates stay where they are, and their pins count
+first. A trial of the rule on the spread database, counting its cells as the start
+(90th percentile 1,548), moved 696 cells, at most 24 um.
+After it, only the start database's own cells and the candidate gates put
+a square above the cap. The densest was (80 to 90, 60 to 70 um), with
+1,660 pins.
+
+The fourth insertion, with both limits (working tree after 2a4dc8f, the
+``insert.tcl`` of the commit that adds this paragraph), gave these results:
+
+.. list-table:: The second, third and fourth insertions on the rebuilt 7_final
+   :header-rows: 1
+
+   * - figure
+     - second, crowded (58dbe5a)
+     - third, spread by fill (2a4dc8f)
+     - fourth, spread by fill and pins
+   * - new cells (logic, design repair, timing repair)
+     - 1,594
+     - 1,593
+     - 1,644 (1,391, 200, 53)
+   * - new logic cells moved by the spreading
+     - none
+     - 615
+     - 824 (cap 1,533 pins)
+   * - release cells swapped to another threshold voltage; resizes set back
+     - 321; 78
+     - 310; 73
+     - 416; 90
+   * - SS setup after the stage's own repair, new nets estimated
+     - +12.0 ps
+     - -26.4 ps
+     - -65.3 ps
+   * - SS setup, every database timed alike afterwards (endpoints under +8 ps)
+     - -57.5 ps (91)
+     - -41.5 ps (62)
+     - -36.5 ps (48)
+   * - equiv, rtl, frozen
+     - 6/6, 7/7, 5/5
+     - 6/6, 7/7, 5/5
+     - 6/6, 7/7, 5/5
+   * - detailed route
+     - 2,570 violations after iteration 10
+     - 636 after iteration 8, stopped
+     - started at this record
+
+Every setup figure here is an estimate, and the two rows disagree. The
+stage's own figure comes from the repair session: after an incremental
+repair, that session re-estimates only the nets it changed. The row below it
+comes from a fresh session run from a script that is not committed. That
+script does ``read_db``, puts the placement estimate on every net, and then
+reads release 1.2's SPEF over it, as the stage does before its repair. The
+pin and fill counts per square also come from scripts that are not
+committed. There, the nets whose pins changed keep part of
+their old extraction (STA-1651). The two disagree by up to 100 ps and
+rank the insertions in opposite orders, so neither decides. The routed
+extraction does. In every database, the endpoints under +8 ps are the
+lanes' ``s1_orig`` and ``s1_col`` inputs.
+
+The fourth insertion's route was started on 8 threads at this record. The
+session's stop ends it.

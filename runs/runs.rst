@@ -427,3 +427,33 @@ something. The records beside this file give the details.
      -
      -
      - long_term_eco.rst
+   * - long-term ECO: second insertion's route run again, with split ends unrouted (8 threads)
+     - 58dbe5a; route script of 82d675d
+     - detailed route to its last iteration (10); no DRT-1231; not written
+     -
+     -
+     -
+     -
+     - 2,570 after iteration 10 (33,116 after iteration 0), 2,328 of them in two 10 um squares of crowded ECO logic
+     -
+     - long_term_eco.rst
+   * - long-term ECO: third insertion, new logic spread to 10 um squares under 70% fill
+     - working tree of 2a4dc8f (insert.tcl as committed there)
+     - insertion; equiv 6 of 6, rtl 7 of 7, frozen 5 of 5; detailed route stopped after iteration 8 to free memory
+     - -26.4 (SS, new nets estimated)
+     -
+     - -15.1 (FF, estimated)
+     -
+     - 636 after iteration 8 (27,285 after iteration 0, 2,132 after iteration 3)
+     -
+     - long_term_eco.rst
+   * - long-term ECO: fourth insertion, new logic spread under 70% fill and the start's 90th percentile of pins per square
+     - working tree after 2a4dc8f (insert.tcl of the commit that records it)
+     - insertion; equiv 6 of 6, rtl 7 of 7, frozen 5 of 5; detailed route started at this record
+     - -65.3 (SS, new nets estimated)
+     -
+     - -15.1 (FF, estimated)
+     -
+     -
+     -
+     - long_term_eco.rst

@@ -447,8 +447,12 @@ for {set round 0} {$round < 40} {incr round} {
 # above 73%. The ECO's first route then stalled at about 3,000 violations round that spot (runs/long_term_eco.rst,
 # "Crowded ECO logic"). Each new cell therefore takes the nearest 10 um square, by its relaxed point, whose row
 # area stays within spread_fill when the cell is added; the squares fill in the order of the cells' names. The OR
-# and AO21 gates on the candidate nets stay at their relaxed points, which lie on the lanes' tightest paths (a trial
-# that spread them too lost 38 ps of SS setup there), and their area is counted first.
+# and AO21 gates on the candidate nets lie on the lanes' tightest paths and stay at their relaxed points; their area
+# and pins are counted first. A square also takes new logic only while its signal pins stay within pin_cap, the 90th
+# percentile of the start database's squares: with the fill limit alone, the lanes' OA222 and OA21 gates went into
+# the column of squares that the lanes' own logic already made dense (1,431 to 1,610 pins) and brought two of them
+# to 2,166 pins, where release 1.2 has 1,758 at most, and that route stalled too (runs/long_term_eco.rst, "Crowded
+# ECO logic").
 set spread_fill 0.70
 set spread_bin [expr {10 * $dbu}]
 set bins_x [expr {int(ceil(double([$core xMax]) / $spread_bin))}]
@@ -476,23 +480,38 @@ foreach blockage [$block getBlockages] {
     dict set bin_room $key [expr {max(0, $room - $area)}]
   }
 }
+proc signal_pins {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      incr count
+    }
+  }
+  return $count
+}
+set bin_pins [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [dict exists $is_added [$inst getName]]} continue
   lassign [centre $inst] x y
   set key "[expr {int($x / $spread_bin)}] [expr {int($y / $spread_bin)}]"
   dict incr bin_used $key [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  dict incr bin_pins $key [signal_pins $inst]
 }
+set pin_counts [lsort -integer [dict values $bin_pins]]
+set pin_cap [lindex $pin_counts [expr {[llength $pin_counts] * 9 / 10}]]
 foreach inst $added {
   if {![dict exists $on_candidate [$inst getName]]} continue
   lassign [dict get $position [$inst getName]] x y
   set key "[expr {int($x / $spread_bin)}] [expr {int($y / $spread_bin)}]"
   dict incr bin_used $key [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  dict incr bin_pins $key [signal_pins $inst]
 }
 set spread_moved 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added] {
   if {[dict exists $on_candidate [$inst getName]]} continue
   lassign [dict get $position [$inst getName]] x y
   set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  set cell_pins [signal_pins $inst]
   set home_x [expr {int($x / $spread_bin)}]
   set home_y [expr {int($y / $spread_bin)}]
   set chosen ""
@@ -505,6 +524,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         if {![dict exists $bin_room $key]} continue
         set used [expr {[dict exists $bin_used $key] ? [dict get $bin_used $key] : 0}]
         if {$used + $area > $spread_fill * [dict get $bin_room $key]} continue
+        set pins [expr {[dict exists $bin_pins $key] ? [dict get $bin_pins $key] : 0}]
+        if {$pins + $cell_pins > $pin_cap} continue
         set near_x [expr {min(max($x, $bx * $spread_bin), ($bx + 1) * $spread_bin - 1)}]
         set near_y [expr {min(max($y, $by * $spread_bin), ($by + 1) * $spread_bin - 1)}]
         set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
@@ -516,17 +537,18 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set chosen $best
   }
   if {$chosen eq ""} {
-    error "no 10 um square has room for [$inst getName] within a fill of $spread_fill"
+    error "no 10 um square has room for [$inst getName] within a fill of $spread_fill and $pin_cap pins"
   }
   lassign $chosen distance key x y
   dict incr bin_used $key $area
+  dict incr bin_pins $key $cell_pins
   if {$distance > 0} {
     incr spread_moved
     dict set position [$inst getName] [list $x $y]
   }
 }
-puts "ECO: $spread_moved new cells spread to a 10 um square with room, within a fill of $spread_fill;\
-  [dict size $on_candidate] gates on candidate nets kept at their relaxed points"
+puts "ECO: $spread_moved new cells spread to a 10 um square with room, within a fill of $spread_fill and\
+  $pin_cap signal pins; [dict size $on_candidate] gates on candidate nets kept at their relaxed points"
 
 foreach inst $added {
   lassign [dict get $position [$inst getName]] x y

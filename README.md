@@ -55,17 +55,31 @@ the targets below are its figures. What stands for release 1.3:
   for mutants and coverage as an extra bench.
 - The ECO stage (`make lt-logic`, `eco/long_term/match.py`, `make lt-insert`,
   `make lt-route`, then release 1.2's post-route stages in `build/flow_lt`
-  by `make lt-final`) has run, at 58dbe5a on the rebuilt release, to an
-  inserted database whose netlist passes sign-off's `equiv` (6 of 6), `rtl`
-  (7 of 7) and `frozen` (5 of 5) against the patched RTL and release 1.2's
-  final database (`signoff run --only equiv,rtl,frozen` on
-  `8_1_insert.odb`). Its routing was running
-  when this commit was made; no routed, timed or signed-off figure of the
-  ECO exists yet (runs/long_term_eco.rst).
+  by `make lt-final`) has run to detailed routing, and no insertion has
+  routed clean yet (runs/long_term_eco.rst, "Crowded ECO logic"):
+  - The insertion of 58dbe5a met no DRT-1231 once the split-end nets were
+    unrouted first. It ended its last allowed iteration with 2,570
+    violations, and 2,328 of them lay in two 10 um squares where the three
+    lanes' new logic had been legalized to 90% and 76% fill.
+  - With new logic spread under 70% fill (2a4dc8f), the route fell to 636
+    violations after iteration 8, still falling slowly, and was stopped
+    there. Its lane logic still made two squares 2,166 signal pins dense,
+    against at most 1,758 in release 1.2.
+  - The insertion at this head also keeps each square's signal pins under
+    the start database's 90th percentile (1,533). Its route was started at
+    this commit, and the session's stop ends it.
+  - Every insertion passes sign-off's `equiv` (6 of 6), `rtl` (7 of 7) and
+    `frozen` (5 of 5) against the patched RTL and release 1.2's final
+    database (`signoff run --only equiv,rtl,frozen` on its
+    `8_1_insert.odb`).
+  - Their SS setup estimates before routing range from +12.0 to -65.3 ps.
+    Two ways of estimating rank them in opposite orders, so whether +8 ps
+    holds after routing is not known. No routed, timed or signed-off figure
+    of the ECO exists.
 - Release 1.2 rebuilt from a clean clone of 8932f0e gave `SIGNOFF PASS`
   for `guttera_mrg_1g15` and `guttera_mrg` (their configurations, unchanged
   at this head), with the release's figures.
-- Not done for release 1.3: the ECO's route to its end, `make lt-final`, the
+- Not done for release 1.3: a clean route of the ECO, `make lt-final`, the
   long-term sign-offs, the own checks and views on the ECO's database, the
   path-class timing table of the plan, a layout picture of the ECO, and the
   clean-checkout `make signoff`. No row stands in signoff/pending for the
@@ -121,11 +135,13 @@ with `signoff run --only lock` for both of its configurations).
 Stated in runs/, doc/release_notes.rst, doc/design_review.rst and
 doc/verification.rst:
 
-- Release 1.3's ECO has not been routed to its end, timed on extracted
-  parasitics or signed off. The insertion's own repair reached +12.0 ps SS
-  setup with the placement estimate for new nets, and FF hold -15.1 ps is
-  left to release 1.2's hold ECO stage, so whether both grades keep +8 ps
-  setup and +6 ps hold is not known.
+- Release 1.3's ECO has not been routed clean, timed on extracted
+  parasitics or signed off. Two insertions did not route: the new logic
+  crowded the lanes' densest squares. The insertion now spreads it by fill
+  and by pin count, which the route at this head has yet to prove. Each
+  spreading step cost estimated setup, in the stage's own estimate if not in
+  a fresh one. FF hold of -15.1 ps is left to release 1.2's hold ECO stage.
+  So whether both grades keep +8 ps setup and +6 ps hold is not known.
 - The lane's fix rests on nets that `eco/long_term/match.py` finds by
   simulating 512 random register states; a net that equals the candidate on
   those states only is caught by sign-off's `equiv` and `rtl`, which passed

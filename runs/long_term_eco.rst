@@ -310,5 +310,19 @@ rank the insertions in opposite orders, so neither decides. The routed
 extraction does. In every database, the endpoints under +8 ps are the
 lanes' ``s1_orig`` and ``s1_col`` inputs.
 
+What the lanes' paths leave for the fix was read on release 1.2's rebuilt
+``7_final`` with its own SPEF, in a fresh session of the same kind. The
+``s1_orig`` inputs are the release's tightest class at SS: +11.5 ps at the
+worst, and +27.4 ps at ``g_lane[0].u_lane/s1_orig[92]``. Those paths start
+at the crossbar's beat register, not at the collocated data. In the fourth
+insertion, that endpoint reads -36.5 ps. Its path is the release's up to the
+candidate net, then the new OR2 (33 ps), then the release's AO221 (35 ps).
+So the OR that each candidate net takes uses about its own delay out of a
+class with 11 to 27 ps to spare. The ECO must win the difference back on
+release cells of those paths. It has only threshold-voltage swaps for that,
+because the stage keeps every release cell's size and place. The SLVT share is 3.83% against the 25%
+limit. Whether the routed hold and setup stages of release 1.2 do that in
+the ECO's build has not been run.
+
 The fourth insertion's route was started on 8 threads at this record. The
 session's stop ends it.

@@ -141,7 +141,11 @@ doc/verification.rst:
   and by pin count, which the route at this head has yet to prove. Each
   spreading step cost estimated setup, in the stage's own estimate if not in
   a fresh one. FF hold of -15.1 ps is left to release 1.2's hold ECO stage.
-  So whether both grades keep +8 ps setup and +6 ps hold is not known.
+  So whether both grades keep +8 ps setup and +6 ps hold is not known. The
+  timing risk is the lanes' fix itself. The OR on each candidate net costs
+  about 33 ps at SS, in release 1.2's tightest class (`s1_orig`, +11.5 to
+  +27.4 ps). The ECO must win that back by threshold-voltage swaps of
+  release cells, since it keeps their sizes and places.
 - The lane's fix rests on nets that `eco/long_term/match.py` finds by
   simulating 512 random register states; a net that equals the candidate on
   those states only is caught by sign-off's `equiv` and `rtl`, which passed

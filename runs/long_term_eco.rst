@@ -295,7 +295,7 @@ The fourth insertion, with both limits (working tree after 2a4dc8f, the
    * - detailed route
      - 2,570 violations after iteration 10
      - 636 after iteration 8, stopped
-     - started at this record
+     - 28,258 after iteration 0; running at this record
 
 Every setup figure here is an estimate, and the two rows disagree. The
 stage's own figure comes from the repair session: after an incremental
@@ -324,5 +324,10 @@ because the stage keeps every release cell's size and place. The SLVT share is 3
 limit. Whether the routed hold and setup stages of release 1.2 do that in
 the ECO's build has not been run.
 
-The fourth insertion's route was started on 8 threads at this record. The
+The fourth insertion's route was started on 8 threads at this record. It
+left 28,258 violations after iteration 0, against 27,285 for the third
+insertion and 26,059 for release 1.2's full route. Iteration 0 routes every
+net again from its guide, so that count says little about the ECO logic.
+The later iterations, where the third insertion slowed, had not run when
+this record was written. The
 session's stop ends it.

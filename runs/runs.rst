@@ -449,11 +449,11 @@ something. The records beside this file give the details.
      - long_term_eco.rst
    * - long-term ECO: fourth insertion, new logic spread under 70% fill and the start's 90th percentile of pins per square
      - working tree after 2a4dc8f (insert.tcl of the commit that records it)
-     - insertion; equiv 6 of 6, rtl 7 of 7, frozen 5 of 5; detailed route started at this record
+     - insertion; equiv 6 of 6, rtl 7 of 7, frozen 5 of 5; detailed route in iteration 1 at this record
      - -65.3 (SS, new nets estimated)
      -
      - -15.1 (FF, estimated)
      -
-     -
+     - 28,258 after iteration 0
      -
      - long_term_eco.rst

@@ -225,7 +225,8 @@ insertion:
   ``s1_orig`` inputs from the collocated data.
 
 The ECO routes now stop when the router ends with violations
-(``detailed_route_num_drvs``), before the database is written.
+(``detailed_route_num_drvs``), before the database is written. No route has
+reached that check yet, so it has not yet been seen to fail.
 
 The third insertion's route, spread by fill (2a4dc8f's ``route.tcl``, 8 threads) went down
 as release 1.2's full route did at first, then slowed. Violations after

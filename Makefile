@@ -190,12 +190,14 @@ $(FLOW_BUILD)/7_1_hold_eco.odb: $(FINAL_VIEWS) eco/hold_swaps.tcl eco/hold.tcl f
 # the list starts empty whenever the database is newer than it.
 hold-eco-route: $(FLOW_BUILD)/7_2_hold_route.odb
 
-# The hold ECO's route is release 1.2's eco/route.tcl, and in the long-term ECO's build folder its own copy, which
-# also unroutes nets with split wire ends first.
+# The hold ECO's route is release 1.2's eco/route.tcl. In the long-term ECO's build folder it is that ECO's route
+# script, which also unroutes nets with split wire ends first, run from and to the hold ECO's databases.
 ifeq ($(abspath $(FLOW_BUILD)),$(LT_BUILD))
-HOLD_ROUTE_TCL = eco/long_term/hold_route.tcl
+HOLD_ROUTE_TCL = eco/long_term/route.tcl
+HOLD_ROUTE_ENV = ECO_ROUTE_FROM=7_1_hold_eco ECO_ROUTE_TO=7_2_hold_route
 else
 HOLD_ROUTE_TCL = eco/route.tcl
+HOLD_ROUTE_ENV =
 endif
 
 $(FLOW_BUILD)/7_2_hold_route.odb: $(FLOW_BUILD)/7_1_hold_eco.odb $(HOLD_ROUTE_TCL) flow/setup.tcl
@@ -203,7 +205,7 @@ $(FLOW_BUILD)/7_2_hold_route.odb: $(FLOW_BUILD)/7_1_hold_eco.odb $(HOLD_ROUTE_TC
 	@for attempt in 1 2 3 4 5 6 7 8; do \
 		log=$(FLOW_BUILD)/logs/7_2_hold_route_$$attempt.log; \
 		echo "7_2_hold_route attempt $$attempt started"; \
-		start=$$(date +%s); $(OPENROAD) $(HOLD_ROUTE_TCL) > $$log 2>&1; status=$$?; \
+		start=$$(date +%s); $(HOLD_ROUTE_ENV) $(OPENROAD) $(HOLD_ROUTE_TCL) > $$log 2>&1; status=$$?; \
 		echo "7_2_hold_route attempt $$attempt: $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/times.txt; \
 		test $$status -eq 0 && exit 0; \
 		tail -n 20 $$log; \
@@ -735,7 +737,7 @@ lt-final: $(LT_BUILD)/7_final.odb
 
 ifneq ($(FLOW_BUILD),$(LT_BUILD))
 $(LT_BUILD)/7_final.odb: $(LT_BUILD)/8_2_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/final.tcl \
-		eco/hold_swaps.tcl eco/hold.tcl eco/long_term/hold_route.tcl eco/long_term/split_ends.tcl eco/final.tcl \
+		eco/hold_swaps.tcl eco/hold.tcl eco/long_term/route.tcl eco/long_term/split_ends.tcl eco/final.tcl \
 		flow/eco_guard.tcl $(SETUP)
 	cp $(LT_BUILD)/8_2_route.odb $(LT_BUILD)/5_route.odb
 	$(LT_MAKE) hold-eco-final

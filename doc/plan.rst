@@ -802,8 +802,10 @@ ECO steps
   cells and ties them to register pins and buffered ports
   (``eco/long_term/anchors.tcl``), places them at the relaxed mean of what
   they connect to, spreads them so that a 10 um square takes new logic
-  only up to 70% of its row area (the gates on candidate nets stay put; release 1.2 has no square above 73%, and the crowded first insertion
-  did not route), legalizes them, gives each new register the nearest
+  only while it stays within 70% of its row area and within the start
+  database's 90th percentile of signal pins per square (the gates on
+  candidate nets stay put; insertions without these limits did not route),
+  legalizes them, gives each new register the nearest
   clock leaf of its own root, stitches it into a chain of its clock, and
   repairs the new logic with the release's untouched nets marked
   don't-touch. A release cell that the repair resizes is set back; only its
@@ -813,9 +815,9 @@ ECO steps
   DRT-1231), keeps release 1.2's rule for pins without access points, stops
   if violations remain, and puts the fill back.
 - Release 1.2's post-route stages (routed ECO, final views, routed hold ECO)
-  then run on the result in ``build/flow_lt``. The hold ECO's route there
-  is ``eco/long_term/hold_route.tcl``, release 1.2's with the split-end rule
-  added.
+  then run on the result in ``build/flow_lt``. Their hold ECO route there
+  is ``eco/long_term/route.tcl`` too, run from and to the hold ECO's
+  databases, so that it has the split-end rule.
 
 The [frozen] table of the long-term configurations keeps ports, pins, pin
 order, outline and placement. It leaves out netlist and logic (the change is

@@ -22,10 +22,11 @@ register sets"; Guttera-MRG plan, "Long-term references (release 1.3)"). It
 builds on release 1.2, whose RTL, constraints, flow scripts and testbench
 stay unchanged. At this commit it is not signed off. The ECO's inserted
 netlist passes ``equiv``, ``rtl`` and ``frozen`` against the patched RTL and
-release 1.2's final database. Its routing has not yet converged: two
-insertions crowded the lanes' new logic and ended with 2,570 and 636
-violations. The insertion at this commit spreads that logic by fill and by
-pin count, and its route has not been run to its end. Timing and sign-off
+release 1.2's final database. Its routing has not yet converged. The
+insertion of 58dbe5a crowded the lanes' new logic and its route ended with
+2,570 violations; the one of 2a4dc8f spread it by fill, and its route was
+stopped at 636, still falling slowly. The insertion of d21f9f0 also caps
+pins per square, and its route has not been run to its end. Timing and sign-off
 of the ECO have not been run (runs/long_term_eco.rst, "Crowded ECO
 logic"). Release 1.2 remains the signed-off part.
 
@@ -47,7 +48,7 @@ logic"). Release 1.2 remains the signed-off part.
      - ``next`` unusable until a new commit; a slice start waits
    * - new cells and registers
      - none
-     - 1,644 cells with 55 scan registers (the insertion at this commit, before
+     - 1,644 cells with 55 scan registers (the insertion of d21f9f0, before
        routing: 1,391 logic cells, 253 repair buffers)
    * - scan chains
      - core 666 to 668, ``hclk`` 631

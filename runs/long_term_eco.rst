@@ -169,8 +169,8 @@ after iterations 0 to 2, against 33,080 and 8,504 in the first run), and was
 in its third iteration when the last session stopped, which ended the run.
 Release 1.2's own hold ECO route (``eco/route.tcl``) is frozen and keeps its
 retry rule; the long-term ECO's build runs release 1.2's hold ECO stages with
-their route replaced by ``eco/long_term/hold_route.tcl``, a copy of it that
-also unroutes the split-end nets first. Not done: why the router writes such cuts on pins
+their route replaced by ``eco/long_term/route.tcl``, which also unroutes the
+split-end nets first. Not done: why the router writes such cuts on pins
 in the first place, and a full route of the hold ECO's database with the
 eleven nets unrouted (a trial at four threads passed the first stop's point
 of iteration 0 and was then killed for memory).
@@ -226,7 +226,14 @@ insertion:
 
 The ECO routes now stop when the router ends with violations
 (``detailed_route_num_drvs``), before the database is written. No route has
-reached that check yet, so it has not yet been seen to fail.
+reached that check yet, so it has not yet been seen to fail. The same
+script now also serves as the hold ECO route of the long-term build
+(``ECO_ROUTE_FROM=7_1_hold_eco ECO_ROUTE_TO=7_2_hold_route``). It was run in
+that mode and in its own mode, with ``detailed_route`` replaced by a stub
+that stops, on release 1.2's hold ECO database and on the fourth insertion.
+Both runs read their database and guides, unrouted the seven split-end nets
+and stopped at the stub with the stage's own report name. A bad
+``ECO_ROUTE_TO`` stops it with an error. Neither mode has routed to its end.
 
 The third insertion's route, spread by fill (2a4dc8f's ``route.tcl``, 8 threads) went down
 as release 1.2's full route did at first, then slowed. Violations after
@@ -259,8 +266,8 @@ After it, only the start database's own cells and the candidate gates put
 a square above the cap. The densest was (80 to 90, 60 to 70 um), with
 1,660 pins.
 
-The fourth insertion, with both limits (working tree after 2a4dc8f, the
-``insert.tcl`` of the commit that adds this paragraph), gave these results:
+The fourth insertion, with both limits (``insert.tcl`` of d21f9f0), gave
+these results:
 
 .. list-table:: The second, third and fourth insertions on the rebuilt 7_final
    :header-rows: 1

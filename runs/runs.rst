@@ -448,7 +448,7 @@ something. The records beside this file give the details.
      -
      - long_term_eco.rst
    * - long-term ECO: fourth insertion, new logic spread under 70% fill and the start's 90th percentile of pins per square
-     - working tree after 2a4dc8f (insert.tcl of the commit that records it)
+     - d21f9f0
      - insertion; equiv 6 of 6, rtl 7 of 7, frozen 5 of 5; detailed route in iteration 1 at this record
      - -65.3 (SS, new nets estimated)
      -

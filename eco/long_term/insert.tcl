@@ -444,7 +444,7 @@ for {set round 0} {$round < 40} {incr round} {
 # SPREADING
 # Relaxed points cluster: the three lanes' new logic meets between the collocated data and the lanes' stage 1
 # registers, and legalization alone filled one 10 um square to 90% of its area, where release 1.2 has no square
-# above 73%. The ECO's first route then stalled at about 3,000 violations round that spot (runs/long_term_eco.rst,
+# above 73%. Its route then stalled at 2,570 violations, nearly all round that spot (runs/long_term_eco.rst,
 # "Crowded ECO logic"). Each new cell therefore takes the nearest 10 um square, by its relaxed point, whose row
 # area stays within spread_fill when the cell is added; the squares fill in the order of the cells' names. The OR
 # and AO21 gates on the candidate nets lie on the lanes' tightest paths and stay at their relaxed points; their area

@@ -1,13 +1,22 @@
+# Detailed route of an ECO on the long-term ECO's routed database. It serves two stages of that build: the ECO's own
+# route (8_2, from the inserted database, the default) and release 1.2's hold ECO route (7_2), which there runs this
+# script in place of eco/route.tcl with ECO_ROUTE_FROM=7_1_hold_eco and ECO_ROUTE_TO=7_2_hold_route. Release 1.2's own
+# hold ECO route stays eco/route.tcl, so that its database rebuilds unchanged.
 source [file dirname [info script]]/../../flow/setup.tcl
-read_db $build_dir/8_1_insert.odb
-read_guides $build_dir/8_1_insert.guide
+set route_from [expr {[info exists ::env(ECO_ROUTE_FROM)] ? $::env(ECO_ROUTE_FROM) : "8_1_insert"}]
+set route_to [expr {[info exists ::env(ECO_ROUTE_TO)] ? $::env(ECO_ROUTE_TO) : "8_2_route"}]
+if {![regexp {^([0-9]+_[0-9]+)_} $route_to -> stage]} {
+  error "ECO_ROUTE_TO $route_to does not start with a stage number"
+}
+read_db $build_dir/$route_from.odb
+read_guides $build_dir/$route_from.guide
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # PINS WITHOUT ACCESS
 # As in release 1.2's hold ECO, a run that stops with DRT-1231 names its pins, and the next run unroutes their nets
-# too (eco/long_term/access_trace.tcl records what lies around each pin).
+# too.
 set block [ord::get_db_block]
-set access_file $build_dir/8_2_access_pins.txt
+set access_file $build_dir/${stage}_access_pins.txt
 set pins {}
 if {[file exists $access_file]} {
   set file [open $access_file]
@@ -39,16 +48,16 @@ foreach {net pin} [split_pin_end_nets $block] {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/8_2_route_drc.rpt -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $build_dir/reports/${stage}_route_drc.rpt -droute_end_iter 10 -verbose 1
 # A route that ends with violations stops here, before the database is written: release 1.2's routes reached zero,
-# and the long-term ECO's first route ended its last iteration with 2,570 (runs/long_term_eco.rst).
+# and the crowded long-term insertion's route ended its last iteration with 2,570 (runs/long_term_eco.rst).
 set violations [detailed_route_num_drvs]
 if {$violations != 0} {
-  error "the long-term ECO's detailed routing ends with $violations violations"
+  error "$route_to: the detailed routing ends with $violations violations"
 }
 check_antennas
 if {![design_is_routed]} {
-  error "unrouted nets remain after the long-term ECO's detailed routing"
+  error "$route_to: unrouted nets remain after detailed routing"
 }
 
 # FILL
@@ -56,4 +65,4 @@ place_fillers
 check_placement -verbose
 check_supplies
 report_design_area
-write_db $build_dir/8_2_route.odb
+write_db $build_dir/$route_to.odb

@@ -65,16 +65,18 @@ the targets below are its figures. What stands for release 1.3:
     violations after iteration 8, still falling slowly, and was stopped
     there. Its lane logic still made two squares 2,166 signal pins dense,
     against at most 1,758 in release 1.2.
-  - The insertion at this head also keeps each square's signal pins under
-    the start database's 90th percentile (1,533). Its route was started at
-    this commit, and the session's stop ends it.
+  - The insertion of d21f9f0 also keeps each square's signal pins under
+    the start database's 90th percentile (1,533). Its route (d21f9f0's
+    `route.tcl`) left 28,258 violations after iteration 0, as the others
+    did; it was in iteration 1 when the session stopped, which ended it.
   - Every insertion passes sign-off's `equiv` (6 of 6), `rtl` (7 of 7) and
     `frozen` (5 of 5) against the patched RTL and release 1.2's final
     database (`signoff run --only equiv,rtl,frozen` on its
     `8_1_insert.odb`).
-  - Their SS setup estimates before routing range from +12.0 to -65.3 ps.
-    Two ways of estimating rank them in opposite orders, so whether +8 ps
-    holds after routing is not known. No routed, timed or signed-off figure
+  - Their SS setup estimates before routing range from +12.0 to -65.3 ps
+    (the stage's own) and from -57.5 to -36.5 ps (a fresh session from a
+    script that is not committed). The two rank them in opposite orders,
+    so whether +8 ps holds after routing is not known. No routed, timed or signed-off figure
     of the ECO exists.
 - Release 1.2 rebuilt from a clean clone of 8932f0e gave `SIGNOFF PASS`
   for `guttera_mrg_1g15` and `guttera_mrg` (their configurations, unchanged
@@ -138,13 +140,14 @@ doc/verification.rst:
 - Release 1.3's ECO has not been routed clean, timed on extracted
   parasitics or signed off. Two insertions did not route: the new logic
   crowded the lanes' densest squares. The insertion now spreads it by fill
-  and by pin count, which the route at this head has yet to prove. Each
-  spreading step cost estimated setup, in the stage's own estimate if not in
-  a fresh one. FF hold of -15.1 ps is left to release 1.2's hold ECO stage.
+  and by pin count, which no route has yet proved. FF hold of -15.1 ps
+  (estimated) is left to release 1.2's hold ECO stage.
   So whether both grades keep +8 ps setup and +6 ps hold is not known. The
   timing risk is the lanes' fix itself. The OR on each candidate net costs
-  about 33 ps at SS, in release 1.2's tightest class (`s1_orig`, +11.5 to
-  +27.4 ps). The ECO must win that back by threshold-voltage swaps of
+  about 33 ps at SS, in release 1.2's tightest class (`s1_orig`, +11.5 ps
+  worst and +27.4 ps at the d21f9f0 insertion's worst endpoint, read on the
+  rebuilt release's `7_final` with its SPEF by the same uncommitted
+  script). The ECO must win that back by threshold-voltage swaps of
   release cells, since it keeps their sizes and places.
 - The lane's fix rests on nets that `eco/long_term/match.py` finds by
   simulating 512 random register states; a net that equals the candidate on

@@ -644,7 +644,8 @@ cases-bad:
 # LONG-TERM ECO (RELEASE 1.3)
 # Release 1.2's RTL, constraints and scripts build its final database unchanged. The long-term references go in as
 # a functional ECO on that routed database: the RTL and testbench changes are patches that make applies to copies
-# under build/eco, and the ECO stage adds its logic at register pins and ports, routes the changed nets, and hands
+# under build/eco, the long-term patches first and then the mends of the commit and reset crossings (eco/crossing),
+# which the same ECO lays out. The ECO stage adds its logic at register pins and ports, routes the changed nets, and hands
 # the result to release 1.2's own post-route stages (routed ECO, final views, hold ECO) in a build folder of its own.
 ECO_DIR = build/eco
 ECO_RTL_FILES = mrg_pkg.sv $(filter-out mrg_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
@@ -657,17 +658,33 @@ ECO_SYNTH = $(ECO_DIR)/synth/1_synth.v
 
 eco-rtl: $(ECO_RTL)
 
-$(ECO_RTL) &: $(wildcard rtl/*.sv) eco/long_term/rtl.patch
+$(ECO_RTL) &: $(wildcard rtl/*.sv) eco/long_term/rtl.patch eco/crossing/rtl.patch
 	rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/rtl
 	patch -s -d $(ECO_DIR) -p1 < eco/long_term/rtl.patch
+	patch -s -d $(ECO_DIR) -p1 < eco/crossing/rtl.patch
 
 eco-tb: $(ECO_TB)
 
-$(ECO_TB): tb/guttera_mrg_tb.sv eco/long_term/tb.patch
+$(ECO_TB): tb/guttera_mrg_tb.sv eco/long_term/tb.patch eco/crossing/tb.patch
 	rm -rf $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)
 	cp -r tb $(ECO_DIR)/tb
 	patch -s -d $(ECO_DIR) -p1 < eco/long_term/tb.patch
+	patch -s -d $(ECO_DIR) -p1 < eco/crossing/tb.patch
+
+# The crossing runs on the RTL with the long-term patch alone, without the crossing mends: each run with a one-edge
+# hresetn across a commit's end, and each short core reset run, must fail there. The two-edge runs pass on any RTL.
+UNMENDED_DIR = build/eco_unmended
+.PHONY: crossing-bad
+crossing-bad: $(ECO_TB)
+	rm -rf $(UNMENDED_DIR) && mkdir -p $(UNMENDED_DIR)
+	cp -r rtl $(UNMENDED_DIR)/rtl
+	patch -s -d $(UNMENDED_DIR) -p1 < eco/long_term/rtl.patch
+	sed 's|build/eco/rtl/|$(UNMENDED_DIR)/rtl/|' design_crossing_runs.json > $(UNMENDED_DIR)/design.json
+	grep -q '$(UNMENDED_DIR)/rtl/mrg_regs.sv' $(UNMENDED_DIR)/design.json
+	signoff run signoff/guttera_mrg_1g15_long_term.toml -D design=$(UNMENDED_DIR)/design.json --only design,bench \
+		-j 4 --out build/signoff_crossing_bad > $(UNMENDED_DIR)/signoff.log 2>&1; \
+	tail -n 3 $(UNMENDED_DIR)/signoff.log; python3 scripts/crossing_bad.py build/signoff_crossing_bad/report.json
 
 # The patched RTL synthesized by release 1.2's synthesis, the netlist that equiv compares the ECO's with.
 eco-synth: $(ECO_SYNTH)

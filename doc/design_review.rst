@@ -152,8 +152,8 @@ Second reading of the plan
      - bench run ``+test=commit`` (writes right behind COMMIT)
    * - S5
      - Power from the average activity of the workload run, in which the
-       lanes issue 11 cycles in 26 (14 in 29 at three lanes), understates the
-       peak by up to 2.4 times
+       lanes issue 11 cycles in 27 (14 in 30 at three lanes), understates the
+       peak by up to 2.5 times
        for the list logic.
      - serious
      - The power window of sign-off is one list burst of the workload run,
@@ -198,6 +198,30 @@ Found while building
      - ``list_last`` is reset with ``list_valid`` and loaded on the same
        enable as before.
      - ``make four-state`` on the synthesized and the final netlist
+   * - P4
+     - S2 at the phase where the core ends its computation just after a
+       one-cycle ``hresetn``: its synchronized request is still high, so it
+       acknowledges the cut request, and that acknowledge closes a COMMIT
+       written as the first transfer after ``hresetn``. COMMIT_OPEN falls
+       without a copy, and the slice is listed from shadow values written
+       after it (release 1.2) or never listed (release 1.3's long-term
+       patch alone).
+     - serious
+     - Each COMMIT toggles a tag that the acknowledge returns, and only an
+       acknowledge with the request's tag closes it. The core drops a
+       computation whose request comes back with another tag. The ``hclk``
+       synchronizers are not reset by ``hresetn``. Release 1.3.
+     - bench runs ``+test=hresetn_commit`` (one and two ``hclk`` edges of
+       ``hresetn``, swept across the end of the computation); ``make
+       crossing-bad``
+   * - P5
+     - STATUS.CORE_RESET stays 0 after most core resets of one or two
+       ``clk`` edges, and after one that ends while ``hresetn`` is low,
+       because the core shows its reset state only while it lasts.
+     - moderate
+     - The core holds its reset state until it sees CORE_RESET set.
+       Release 1.3.
+     - bench runs ``+test=core_reset_status``; ``make crossing-bad``
 
 Speed grade at 1.15 GHz
 -----------------------

@@ -474,21 +474,24 @@ every shadow register and commits before the first slice-start command.
        k+3
      - through a two-stage synchronizer. With m the first edge that sees it
        high, the ports may rise after edge m+2 and the core leaves reset at
-       edge m+3
+       edge m+3. With ``rst_n`` low at a single edge the ports may rise one
+       edge later
      - a transfer at edge m+3 is served. The mode-decision engine and the DMA
        start again as after power-up, with a slice-start command
    * - ``hresetn``, fabric, active low
      - AHB transfers are ignored with ``hreadyout`` high, and the commit
-       request and sticky status bits are cleared. The shadow registers keep
-       their values
+       request, CORE_RESET and BAD_VALUE are cleared. WB_ERROR, the commit tag
+       and the shadow registers other than LONG_TERM keep their values
      - on an ``hclk`` edge, since it is timed as an AHB input
      - a transfer in the first ``hclk`` cycle after release is served
 
 - A commit request that is open when ``rst_n`` falls stays open and is served
-  after the core reset, and STATUS.CORE_RESET is set.
-- If ``hresetn`` cuts a commit before the acknowledge has risen, the core
-  finishes its computation without acknowledging, and the next request is
-  served from a new copy.
+  after the core reset. STATUS.CORE_RESET is set after every core reset, since
+  the core holds its reset state until it sees the bit set.
+- A commit that ``hresetn`` cuts never counts as served. The fabric closes a
+  request only on an acknowledge that returns the request's tag, so a COMMIT
+  after ``hresetn`` is served by a new copy, or gets ERROR while the cut
+  request's acknowledge is still high.
 - ``test_mode`` high bypasses the core reset synchronizer, so ``rst_n`` then
   acts on the next edge.
 - On the final netlist all seven control outputs are 0 or 1 after both resets
@@ -558,10 +561,14 @@ this as a commit:
 - Write COMMIT[0] = 1, then wait until STATUS.COMMIT_OPEN reads 0. While it is
   high, a shadow or COMMIT write gets ERROR and changes nothing. A write
   directly behind the COMMIT write counts as one made while it is open.
+- Offer a slice-start command only once COMMIT_OPEN has read 0 for the commit
+  of its set. One taken earlier may take the set that ``next`` held before,
+  which after a core reset is the cleared set.
 - Commit the set of a slice only after the command that starts the previous
   slice has been accepted, because ``next`` holds one set.
-- After a core reset, write 1 to STATUS.CORE_RESET and commit again before the
-  next slice-start command.
+- After a core reset or ``hresetn``, commit again and see COMMIT_OPEN read 0
+  before the next slice-start command. After a core reset, also write 1 to
+  STATUS.CORE_RESET.
 
 For the chip's crossing checks, every port of the block belongs to one clock:
 ``clk`` for ``cmd_*``, ``wb_*``, ``list_*``, ``col_*`` and chains 0 to 14,
@@ -575,15 +582,20 @@ operation. The crossings are all inside the block:
    * - crossing
      - from
      - scheme
-   * - commit request, acknowledge, core reset state, write-back error
-     - ``u_regs.commit_req``, ``u_config.commit_ack``,
-       ``u_config.core_in_reset``, ``u_sequencer.wb_error``
-     - level signals through two-stage synchronizers
+   * - commit request and its tag, acknowledge and the tag it returns, core
+       reset state and the CORE_RESET bit that ends it, write-back error
+     - ``u_regs.commit_req``, ``u_regs.commit_tag``, ``u_config.commit_ack``,
+       ``u_config.commit_ack_tag``, ``u_config.core_in_reset``,
+       ``u_regs.core_reset_flag``, ``u_sequencer.wb_error``
+     - level signals through two-stage synchronizers. The synchronizers on
+       ``hclk`` are not reset by ``hresetn``
    * - shadow registers into the core's ``next`` set
      - ``u_regs.picture_q``, ``u_regs.slice_q``, ``u_regs.poc_q``,
        ``u_regs.g_table[*].word_q``
      - qualified: read only between the synchronized request and the
-       acknowledge, while the fabric holds them still
+       acknowledge, while the fabric holds them still. The fabric takes only
+       an acknowledge with the request's tag, so it never opens the shadows
+       under a copy that it has not seen acknowledged
    * - core reset
      - ``rst_n``
      - asynchronous assertion, released through ``u_reset_sync``
@@ -601,8 +613,21 @@ Release 1.3 register change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 (in progress, not signed off) adds LONG_TERM at 0x01C, reset to
-0 by ``hresetn``, and the cut-commit rule (Guttera-MRG interface,
-"Registers" and "Commit and register sets"). For software:
+0 by ``hresetn``, the cut-commit rule and the commit tag (Guttera-MRG
+interface, "Registers" and "Commit and register sets"). It also mends two
+faults that release 1.2 as signed off has:
+
+- A COMMIT as the first transfer after a one-cycle ``hresetn`` that cut a
+  commit near the end of its computation is closed by the cut request's
+  acknowledge. COMMIT_OPEN then falls about seven ``hclk`` cycles after the
+  COMMIT write, and the slice is listed from shadow values written after that.
+  Release 1.2 has no commit tag, and its ``hclk`` synchronizers restart with
+  ``hresetn``.
+- STATUS.CORE_RESET stays 0 after most core resets of one or two ``clk``
+  edges, and after a core reset released just after ``hresetn``, because the
+  core shows its reset state only while it lasts.
+
+For software on release 1.3:
 
 - Software written for release 1.2 needs no change. It never writes
   LONG_TERM, which stays 0 and gives release 1.2's lists.

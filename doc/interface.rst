@@ -176,8 +176,9 @@ region, because the next region's neighbors come from it.
 - ``cmd_ready`` is high while the block holds no command that it has not
   started. A command may therefore be accepted while the previous region is
   still being listed, and it must be, to reach the loop figure below.
-- ``wb_ready`` rises only after the region's last list beat has been accepted,
-  and falls after the eighth beat. A write-back offered earlier waits.
+- ``wb_ready`` rises in the cycle after the edge that accepts the region's last
+  list beat, and falls after the eighth beat. A write-back offered earlier
+  waits.
 - After reset no region is outstanding, so the first region is listed without
   waiting for a write-back.
 - Region commands for a CTU with ``cmd_avail[0]`` set must follow the regions
@@ -189,9 +190,13 @@ region, because the next region's neighbors come from it.
 Loop figure: from the edge that accepts region N's last write-back beat to the
 edge that accepts region N+1's last list beat there are at most
 ``ceil(41/LANES) + 8`` cycles (22 at three lanes) when ``list_ready`` stays
-high, the command for N+1 was accepted before N's first write-back beat, and
-N+1 needs no collocated fill or register set that has not yet arrived. The
-design takes ``ceil(41/LANES) + 7`` (21 at three lanes).
+high, the command for N+1 was accepted at least 7 cycles before N's first
+write-back beat, the fill beats that N+1 waits for (its own CTU, and for
+regions 1 and 3 the CTU to its right) were accepted at least 13 cycles before
+the edge that accepts N's last write-back beat, and N+1 needs no register set
+that has not yet arrived. The design then takes ``ceil(41/LANES) + 7`` (21 at
+three lanes). An engine that sends each command as soon as ``cmd_ready``
+allows meets the command lead.
 
 PU order and list beats
 -----------------------
@@ -341,7 +346,9 @@ Registers
 The register port is an AHB-Lite subordinate on ``hclk``. All registers are
 32 bits wide at word addresses. Accesses of other sizes act on the whole word.
 Reads of an unmapped address return zero, and writes to one are ignored, both
-with OKAY. A read directly behind a write to the same register returns the
+with OKAY. Bits outside the listed fields, and a read of COMMIT, return 0.
+Writes to ID, to the read-only bits of STATUS and to bits outside the fields
+are ignored with OKAY. A read directly behind a write to the same register returns the
 written value. OKAY transfers have no wait state. ERROR is the standard
 two-cycle response.
 
@@ -413,18 +420,24 @@ value of LONG_TERM is legal, so it never sets BAD_VALUE. Software finds the
 register, while no commit is open, by writing it and reading it back: release
 1.2 reads 0x01C as an unmapped address.
 
-- COMMIT_OPEN is high from a COMMIT write until the core's acknowledge has
-  returned low. A shadow write or a COMMIT write while it is high gets ERROR
-  and changes nothing. A COMMIT write still in its data phase already counts
-  as open, so a write directly behind it gets ERROR too.
+- COMMIT_OPEN is high from a COMMIT write until the core's acknowledge of
+  that commit has returned low, and while any acknowledge of the core is
+  high. A shadow write or a COMMIT write while it is high gets ERROR and
+  changes nothing. A COMMIT write still in its data phase already counts as
+  open, so a write directly behind it gets ERROR too. A COMMIT write with bit
+  0 low does nothing and opens no commit, so a write directly behind it is
+  served as usual.
 - A SLICE or PICTURE write with a field out of its range is ignored and sets
   BAD_VALUE. This refuses a picture narrower than two CTUs.
-- CORE_RESET is set while the core domain is in reset, and stays set until
-  written with 1. After it, software must commit again before a slice-start
-  command.
+- CORE_RESET is set by every core reset, however short, and stays set until
+  written with 1. The core holds its reset state until it sees the bit set,
+  so a core reset during ``hresetn`` sets it once ``hresetn`` has risen.
+  After it, software must commit again, and see COMMIT_OPEN read 0, before a
+  slice-start command.
 - WB_ERROR is set when a write-back beat's ``wb_last`` disagrees with its
   position (high on a beat other than the eighth, or low on the eighth). It is
-  cleared only by a core reset.
+  cleared only by a core reset. ``hresetn`` keeps it, and a STATUS read shows
+  it in every cycle, the first ones after ``hresetn`` included.
 - Shadow registers other than LONG_TERM are not reset, so software writes all
   of them before the first commit. LONG_TERM is reset to 0 by ``hresetn``, so
   software that never writes it gets lists without long-term references.
@@ -432,32 +445,45 @@ register, while no commit is open, by writing it and reading it back: release
 Commit and register sets
 ------------------------
 
-COMMIT raises a level request to the core. The core copies the shadow into its
-``next`` set once for each request, computes the scale factors and POC tables
-there, and then raises its acknowledge. The request falls when the acknowledge
-is seen, and the acknowledge falls when the request is seen low. ``next`` is
-busy from the copy until its tables are written.
+COMMIT raises a level request to the core, with a tag that each COMMIT
+toggles. The core copies the shadow into its ``next`` set once for each
+request, computes the scale factors and POC tables there, and then raises its
+acknowledge, which returns the tag of the request it copied. The request falls
+when an acknowledge with its own tag is seen, and the acknowledge falls when
+the request is seen low or with another tag. ``next`` is busy from the copy
+until its tables are written.
 
 A command with ``cmd_slice_start`` waits until ``next`` is not busy. Its region
 uses ``next`` throughout, and ``next`` becomes ``active`` when the previous
 region's last beat has left the lanes. Every other region uses ``active``.
 
-- A slice start meets a commit: the command takes the set in ``next`` once its
-  computation ends. A copy that would start after a slice-start command has
-  been accepted waits until that command has moved ``next`` to ``active``, so
-  a later commit never replaces the set that an accepted command needs. The
-  request stays open meanwhile.
+- A slice-start command is offered only once COMMIT_OPEN has read 0 for the
+  commit of its set. One taken while that commit is open may take the set
+  that ``next`` held before, which after a core reset is the cleared set.
+- A copy that would start after a slice-start command has been accepted waits
+  until that command has moved ``next`` to ``active``, so a later commit never
+  replaces the set that an accepted command needs. The request stays open
+  meanwhile.
 - ``next`` holds one set. Software therefore commits the set of a slice only
   after the command that starts the previous slice has been accepted. A commit
   made earlier replaces a set that no command has taken yet.
-- A commit cut by ``hresetn``: if the request falls before the acknowledge has
-  risen, the core finishes its computation without acknowledging, and ``next``
-  is unusable from then until a new copy has been computed. A slice-start
-  command waits for that, and the new copy does not wait for the slice-start
-  command. Software must therefore commit again after ``hresetn`` before the
-  next slice starts. Because ``hresetn`` clears LONG_TERM, a cut computation
-  may have read part of its tables with the old value and part with 0, and
-  this rule keeps such a set from ever being used.
+- A commit cut by ``hresetn``: the request falls and the fabric keeps its tag.
+  If the core sees the request fall, or come back with a new tag, before its
+  computation ends, it finishes without acknowledging, and ``next`` is
+  unusable from then until a new copy has been computed. A slice-start command
+  waits for that, and the new copy does not wait for the slice-start command.
+  If the computation ends first, the core acknowledges the cut request, and
+  COMMIT_OPEN reads 1 until that acknowledge has fallen. It returns the cut
+  request's tag, so it never closes a later commit.
+- After ``hresetn`` has cut a commit, COMMIT_OPEN therefore reads 0 while the
+  core still computes the cut request and 1 while its acknowledge is high. A
+  COMMIT written while it reads 0 is served by a new copy, and COMMIT_OPEN
+  stays high until that copy's acknowledge has fallen. One written while it
+  reads 1 gets ERROR. Software must commit again after ``hresetn``, and see
+  COMMIT_OPEN read 0, before the next slice starts. Because ``hresetn`` clears
+  LONG_TERM, a cut computation may have read part of its tables with the old
+  value and part with 0, and this rule keeps such a set from ever being
+  used.
 
 Reset
 -----
@@ -472,13 +498,13 @@ Reset
        ``list_valid`` and ``list_last`` are low, in-flight regions, collocated slots, ``next``
        and ``active`` are cleared, the motion and line stores keep stale
        contents. An open commit request stays open and is served after the
-       reset. CORE_RESET is set.
+       reset. CORE_RESET is set, for a reset of any width.
    * - ``hresetn`` low
-     - AHB transfers are ignored with ``hreadyout`` high. The request, the
-       sticky bits and LONG_TERM are cleared, the other shadow registers are
-       kept. A computation whose request falls is cut, and ``next`` stays
-       unusable until a new commit has been computed. A transfer in
-       the first ``hclk`` cycle after ``hresetn`` rises is served.
+     - AHB transfers are ignored with ``hreadyout`` high. The request,
+       CORE_RESET, BAD_VALUE and LONG_TERM are cleared. WB_ERROR, the commit
+       tag and the other shadow registers are kept. A commit that it cuts is
+       handled as in the section on register sets. A transfer in the first
+       ``hclk`` cycle after ``hresetn`` rises is served.
 
 ``rst_n`` is synchronized inside, so the core domain follows it a few clk
 edges late, and the port flops follow one edge ahead of the rest. Let edge k
@@ -489,7 +515,9 @@ edge k+2 or before is taken by logic that is not yet in reset, and is then
 cleared with the rest of the in-flight work. Let edge m be the first edge at
 which ``rst_n`` is high again. The core domain leaves reset at edge m+3, and
 the ports may rise after edge m+2, so a transfer at edge m+3 is served. With
-``test_mode`` high the synchronizer is bypassed.
+``rst_n`` low at a single edge (m = k+1) the core domain is reset at edge m+2,
+and the ports may rise one edge later. With ``test_mode`` high the
+synchronizer is bypassed.
 
 After ``rst_n`` rises, the MD and the DMA start again as after power-up: the
 next command starts a slice, and the DMA fills from that command's CTU on. A
@@ -515,7 +543,8 @@ Where requests meet
    * - shadow write against an open commit
      - ERROR, shadow unchanged.
    * - slice start against a commit
-     - as in the section on register sets.
+     - as in the section on register sets. A slice start is offered only once
+       COMMIT_OPEN has read 0 for the commit of its set.
    * - slice start against a commit cut by ``hresetn``
      - the slice start waits until a new commit has been computed into
        ``next``.

@@ -172,8 +172,9 @@ region's last beat has left the crossbar.
 
 A region's list cycles cannot overlap the previous region's, because its
 neighbours come from that region's write-back. In steady state a region takes
-29 cycles: 14 list beats, 8 write-back beats and the 7 cycles from edge 0 to
-``list_valid``. The lanes therefore issue in 14 of 29 cycles, and sign-off
+30 cycles: 14 list beats, the cycle in which ``wb_ready`` rises after the edge
+that takes the last of them, 8 write-back beats and the 7 cycles from edge 0
+to ``list_valid``. The lanes therefore issue in 14 of 30 cycles, and sign-off
 takes its power window from one list burst of the workload run, in which they
 issue every cycle.
 

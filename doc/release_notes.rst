@@ -16,7 +16,8 @@ Release 1.3 (in progress, not signed off)
 -----------------------------------------
 
 Release 1.3 adds long-term reference pictures to the temporal candidate and
-the cut-commit rule, as a functional ECO on release 1.2's routed database
+the cut-commit rule, and mends the commit and reset crossings, as one
+functional ECO on release 1.2's routed database
 (Guttera-MRG interface, "Merge list derivation", "Registers" and "Commit and
 register sets"; Guttera-MRG plan, "Long-term references (release 1.3)"). It
 builds on release 1.2, whose RTL, constraints, flow scripts and testbench
@@ -46,6 +47,18 @@ logic"). Release 1.2 remains the signed-off part.
    * - commit cut by ``hresetn``
      - the cut set stays in ``next`` and a slice start may take it
      - ``next`` unusable until a new commit; a slice start waits
+   * - COMMIT as the first transfer after a one-cycle ``hresetn`` at the end
+       of a computation
+     - may be closed by the cut request's acknowledge, without a copy
+     - closed only by an acknowledge with its own tag; served by a new copy,
+       or ERROR while the cut request's acknowledge is high
+   * - STATUS.CORE_RESET
+     - missed after most resets of one or two ``clk`` edges and after one
+       that ends while ``hresetn`` is low
+     - set after every core reset
+   * - WB_ERROR in the first two ``hclk`` cycles after ``hresetn``
+     - reads 0
+     - reads the core's error bit
    * - new cells and registers
      - none
      - 1,644 cells with 55 scan registers (the insertion of d21f9f0, before
@@ -125,6 +138,21 @@ What changed
      - 
      - equal to release 1.1's in outline, pins and obstructions (``make
        compare-abstract``)
+
+Faults found after release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 as signed off has two faults in its crossings, both mended in
+release 1.3 (Guttera-MRG design review, P4 and P5). A COMMIT as the first
+transfer after a one-cycle ``hresetn`` that cut a commit in the last steps of
+its computation may be closed by the cut request's acknowledge, and the
+slice is then listed from shadow values written after COMMIT_OPEN fell.
+STATUS.CORE_RESET stays 0 after most core resets of one or two ``clk``
+edges and after one that ends while ``hresetn`` is low. On release 1.2 the
+``hresetn_commit`` runs passed with ``hresetn`` low for two ``hclk`` edges,
+and the ``core_reset_status`` runs found CORE_RESET set after every core
+reset released after ``hresetn`` had risen (doc/verification.rst, "Commit
+and reset crossings").
 
 The release 1.2 build
 ~~~~~~~~~~~~~~~~~~~~~

@@ -259,6 +259,82 @@ Known weaknesses:
   bench counts for neither mutants nor coverage, and the long-term logic
   would then be held to the bars by release 1.2's runs alone.
 
+Commit and reset crossings (release 1.3)
+----------------------------------------
+
+Release 1.3 also mends the commit handshake after ``hresetn`` and the
+CORE_RESET bit (doc/design_review.rst, P4 and P5). The RTL change is
+eco/crossing/rtl.patch and the testbench change eco/crossing/tb.patch, which
+``make eco-rtl`` and ``make eco-tb`` apply after the long-term patches. The
+testbench patch adds two tests, each self-checking against the interface.
+
+- ``+test=hresetn_commit`` writes a set and commits it, then pulls
+  ``hresetn`` low for one ``hclk`` edge (two with ``+fabric_edges=2``) at
+  190 to 230 ``hclk`` cycles after the COMMIT write, at two ``clk`` phases
+  per offset. The first transfer after ``hresetn`` is a COMMIT, followed at
+  once by a STATUS read. A served COMMIT must read COMMIT_OPEN 1 there and
+  at least once more, and must stay open for at least 100 ``hclk`` cycles.
+  A refused one is retried once COMMIT_OPEN reads 0. Then decoy values go
+  into SLICE, POC and the table words, and a slice start must list the four
+  regions of CTU (0,0) from the committed set within 6,000 cycles.
+- ``+test=core_reset_status`` pulls ``rst_n`` low for one ``clk`` edge and
+  for two, 16 times each at phases spread over an ``hclk`` period, then 8
+  releases within an ``hclk`` period after ``hresetn`` rises, 12 releases up
+  to two ``hclk`` periods before it, and 16 short resets inside ``hresetn``.
+  Each reads STATUS 8 ``hclk`` cycles later, must see CORE_RESET, clears it
+  and reads it back as 0.
+
+design_crossing_runs.json runs both at 0.870 and 0.943 ns, four seeds each
+(CI step ``crossing-runs``). ``make crossing-bad`` (CI step
+``crossing-runs-reject-unmended``) runs them on the RTL with the long-term
+patch alone, and every run must fail there except the two-edge ones. On the
+working tree after c69eecb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``hresetn_commit``, one edge
+     - ``hresetn_commit``, two edges
+     - ``core_reset_status``
+   * - release 1.2
+     - fails: the slice is listed from the decoy set
+     - passes
+     - fails
+   * - long-term patch alone
+     - fails: no list beat within 6,000 cycles
+     - passes
+     - fails
+   * - long-term patch and crossing mends
+     - passes
+     - passes
+     - passes
+
+Without the mends, CORE_RESET read 0 after 8 or 9 of 16 one-edge resets, 1
+to 3 of 16 two-edge resets, 8 or 9 of the 12 releases before ``hresetn``
+rises (those more than about 1.2 ns before it) and all 16 resets inside
+``hresetn``, on both RTLs. Releases after ``hresetn`` rises were never
+missed. A sweep of one point per run (1,312 points, from a script that is not
+committed) failed 20 of 328 one-edge points at 0.870 ns (offsets 196 to 199)
+and 28 of 328 at 0.943 ns (offsets 212 to 216) on both unmended RTLs, with
+COMMIT_OPEN already 0 one cycle after the served COMMIT, and none with the
+mends. The release runs and the long-term run pass with both patches.
+
+Known weaknesses:
+
+- After a refused COMMIT, the STATUS read behind it may already show
+  COMMIT_OPEN 0, since the cut request's acknowledge is seen on ``hclk`` at
+  two edges only. The test counts such reads and does not fail on them.
+- The 100-cycle bound on a served commit comes from the RTL's computation
+  length, not from the interface.
+- Lists are checked for the four regions of one CTU from one set of
+  ``b_random``, whose decoys leave PICTURE and LONG_TERM alone.
+- ``core_reset_status`` sends no traffic, reads each reset's STATUS once and
+  never lets ``rst_n`` fall before ``hresetn``. Its clear of CORE_RESET
+  comes about four ``hclk`` cycles after the core has left its held reset
+  state, so a core that held it longer would fail the read-back of 0.
+- A run stops at its first failing point.
+
 Four-state reset
 ----------------
 

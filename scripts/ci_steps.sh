@@ -22,12 +22,16 @@ step signoff-function signoff run signoff/guttera_mrg_1g15.toml --only lock,desi
 
 # LONG-TERM ECO
 # The patched RTL and testbench of release 1.3 go through the same function checks. Release 1.2's twelve runs fill
-# the design file, so the long-term run is checked at both periods in a run of its own.
+# the design file, so the long-term run and the commit and reset crossing runs are checked at both periods in runs of
+# their own, and the crossing runs must fail on the RTL without the crossing mends.
 step eco-patches make eco-rtl eco-tb
 step signoff-function-long-term signoff run signoff/guttera_mrg_1g15_long_term.toml \
   --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_function_lt
 step long-term-runs signoff run signoff/guttera_mrg_1g15_long_term.toml -D design=design_long_term_runs.json \
   --only design,bench -j 4 --out build/signoff_long_term_runs
+step crossing-runs signoff run signoff/guttera_mrg_1g15_long_term.toml -D design=design_crossing_runs.json \
+  --only design,bench -j 4 --out build/signoff_crossing_runs
+step crossing-runs-reject-unmended make crossing-bad
 step eco-logic make lt-logic
 step config-943-long-term signoff validate signoff/guttera_mrg_long_term.toml
 

@@ -90,7 +90,7 @@ reason = "the shadow register set is read by the core only between the synchroni
 
 # POWER
 # The window is one list burst of the workload run, in which every lane issues each cycle. Averaged over the
-# whole run the lanes issue 14 cycles in 29, which would understate the list logic at the specified peak.
+# whole run the lanes issue 14 cycles in 30, which would understate the list logic at the specified peak.
 [power]
 workload = "+test=workload +case=workload +period_ns=0.870"
 from_ns = "burst_from_ns"

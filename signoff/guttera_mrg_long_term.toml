@@ -20,7 +20,7 @@ gds = "build/flow_lt/7_final.gds"
 [frozen]
 start = "build/flow/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on release 1.2's routed database: the long-term references add cells in free sites and reroute the nets they join, and every cell of the release stays where it is"
+reason = "a functional ECO on release 1.2's routed database: the long-term references and the mended commit and reset crossings add cells in free sites and reroute the nets they join, and every cell of the release stays where it is"
 
 # FLAT-TIMING MARGINS
 # The chip times the block flat, where hold inside a block of this size reads up to 6 ps worse than alone. These are
@@ -75,13 +75,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after placement"
 
-# LONG-TERM RUN
-# Release 1.2's twelve runs fill the design file, so the long-term run of the patched testbench is a bench of its
-# own, on the same top and files.
+# LONG-TERM AND CROSSING RUNS
+# Release 1.2's twelve runs fill the design file, so the long-term run and the commit and reset crossing runs of the
+# patched testbench are a bench of their own, on the same top and files.
 [[extra_bench]]
 top = "guttera_mrg_tb"
 files = ["build/eco/tb/guttera_mrg_tb.sv"]
-plusargs = ["+test=long_term +case=long_term +seed=11"]
+plusargs = ["+test=long_term +case=long_term +seed=11", "+test=hresetn_commit +case=b_random +seed=3", "+test=core_reset_status +seed=3"]
 
 # UNREAD INPUTS
 [[allow]]
@@ -99,17 +99,17 @@ reason = "the core reset is asserted asynchronously and released through the two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.commit_req", "u_config.commit_ack", "u_config.core_in_reset", "u_sequencer.wb_error"]
-reason = "the commit request and acknowledge, and the reset and write-back error status, are level signals that cross through two-stage synchronizers"
+from = ["u_regs.commit_req", "u_regs.commit_tag", "u_config.commit_ack", "u_config.commit_ack_tag", "u_config.core_in_reset", "u_regs.core_reset_flag", "u_sequencer.wb_error"]
+reason = "the commit request with its tag, the acknowledge with the tag it returns, the core's reset state and the fabric's CORE_RESET bit that ends it, and the write-back error status are level signals that cross through two-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.picture_q", "u_regs.slice_q", "u_regs.poc_q", "u_regs.g_table[*].word_q", "u_regs.long_term_q"]
-reason = "the shadow register set is read by the core only between the synchronized commit request and the acknowledge, while the fabric holds it still; hresetn clears LONG_TERM and the request together, and a computation whose request falls leaves next unusable until a new copy"
+reason = "the shadow register set is read by the core only between the synchronized commit request and the acknowledge, while the fabric holds it still; the fabric takes only an acknowledge that returns the request's tag, so a commit that hresetn cut never closes a later one; hresetn clears LONG_TERM and the request together, and a computation whose request falls or changes its tag leaves next unusable until a new copy"
 
 # POWER
 # The window is one list burst of the workload run, in which every lane issues each cycle. Averaged over the
-# whole run the lanes issue 14 cycles in 29, which would understate the list logic at the specified peak.
+# whole run the lanes issue 14 cycles in 30, which would understate the list logic at the specified peak.
 [power]
 workload = "+test=workload +case=workload"
 from_ns = "burst_from_ns"

@@ -57,6 +57,25 @@ anchor regs_hresp_eco d {u_regs/hresp}
 anchor regs_data_write_eco d {u_regs/data_write}
 anchor regs_hrdata_eco d [bits u_regs/hrdata $hrdata_bits]
 
+# COMMIT AND RESET CROSSINGS
+anchor regs_core_reset_seen_n qn {u_regs/u_sync/q[1]}
+anchor regs_core_reset_flag_n qn {u_regs/core_reset_flag}
+anchor regs_commit_ack_n qn {u_config/commit_ack}
+anchor regs_core_in_reset_n qn {u_config/core_in_reset}
+anchor regs_wb_error_n qn {u_sequencer/wb_error}
+anchor regs_sync_stage1_n qn [bits u_regs/u_sync/sync_stage1 {0 1 2}]
+anchor regs_commit_req_next d {u_regs/commit_req}
+anchor regs_commit_req_eco d {u_regs/commit_req}
+anchor regs_sync_stage1_next d [bits u_regs/u_sync/sync_stage1 {0 1 2}]
+anchor regs_sync_stage1_eco d [bits u_regs/u_sync/sync_stage1 {0 1 2}]
+anchor regs_sync_stage2_next d [bits u_regs/u_sync/q {0 1 2}]
+anchor regs_sync_stage2_eco d [bits u_regs/u_sync/q {0 1 2}]
+anchor config_core_in_reset_n qn {u_config/core_in_reset}
+foreach register {commit_ack dropped core_in_reset} {
+  anchor config_${register}_next d [list u_config/$register]
+  anchor config_${register}_eco d [list u_config/$register]
+}
+
 # CONFIGURATION UNIT
 # setup_slice drives the temporal request's treq_use_next port, whose name its register takes in synthesis.
 anchor config_core_stage_n qn {u_reset_sync/core_stage}
@@ -141,4 +160,16 @@ for {set bit 0} {$bit < 16} {incr bit} {
   dict set register_names "u_config/next_long_term_col\[$bit\]" "u_config/next_long_term_col\[$bit\]\$_DFF_P_"
   dict set register_names "u_config/active_long_term_col\[$bit\]" \
     "u_config/cfg_active\[[expr {519 + $bit}]\]\$_DFF_P_"
+}
+foreach {key name} {
+  u_regs/ack_tag_stage1 {u_regs/u_sync/sync_stage1[3]$_SDFF_PN0_}
+  u_regs/ack_tag_stage2 {u_regs/u_sync/q[3]$_SDFF_PN0_}
+  u_regs/commit_tag_q {u_regs/commit_tag$_SDFFE_PP0P_}
+  u_config/tag_stage1 {u_config/u_sync_fabric/sync_stage1[0]$_SDFF_PN0_}
+  u_config/request_tag {u_config/u_sync_fabric/q[0]$_SDFF_PN0_}
+  u_config/noted_stage1 {u_config/u_sync_fabric/sync_stage1[1]$_SDFF_PN0_}
+  u_config/reset_noted {u_config/u_sync_fabric/q[1]$_SDFF_PN0_}
+  u_config/commit_ack_tag_q {u_config/commit_ack_tag$_SDFFE_PN0P_}
+} {
+  dict set register_names $key $name
 }

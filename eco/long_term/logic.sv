@@ -1,10 +1,11 @@
-// Logic that the long-term ECO adds to release 1.2's routed netlist, tied to it at register pins and ports.
+// Logic that the release 1.3 ECO adds to release 1.2's routed netlist, tied to it at register pins and ports.
 //
 // Inputs ending in _n are the QN outputs of release 1.2's registers, inputs ending in _next are the nets that drive
 // their D pins today, and outputs ending in _eco drive those D pins instead. Ports come in through their buffers.
 
 // REGISTER PORT
-// LONG_TERM at word 7: decode, the register, ERROR while a commit is open, and the read path.
+// LONG_TERM at word 7: decode, the register, ERROR while a commit is open, and the read path. Then the commit tag
+// and the core signals' synchronizer without hresetn.
 module lt_eco_regs (
   input  logic        hclk,
   input  logic        hresetn,
@@ -18,14 +19,29 @@ module lt_eco_regs (
   input  logic [4:0]  data_word_n,
   input  logic        commit_req_n,
   input  logic        ack_seen_n,
+  input  logic        core_reset_seen_n,
+  input  logic        core_reset_flag_n,
+  input  logic        commit_ack_n,
+  input  logic        core_in_reset_n,
+  input  logic        wb_error_n,
+  input  logic [2:0]  sync_stage1_n,
+  input  logic        commit_ack_tag,
   input  logic        hreadyout_next,
   input  logic        hresp_next,
   input  logic        data_write_next,
   input  logic [17:0] hrdata_next,    // bits 23 to 8 and 1 to 0
+  input  logic        commit_req_next,
+  input  logic [2:0]  sync_stage1_next,
+  input  logic [2:0]  sync_stage2_next,
   output logic        hreadyout_eco,
   output logic        hresp_eco,
   output logic        data_write_eco,
   output logic [17:0] hrdata_eco,
+  output logic        commit_req_eco,
+  output logic [2:0]  sync_stage1_eco,
+  output logic [2:0]  sync_stage2_eco,
+  output logic        commit_tag,
+  output logic        core_reset_flag,
   output logic [17:0] long_term
 );
 
@@ -41,6 +57,10 @@ module lt_eco_regs (
   logic [17:0] read_value;
   logic        read_long_term;
   logic [17:0] long_term_q;
+  logic        write_commit;
+  logic        commit_tag_q;
+  logic        ack_tag_stage1;
+  logic        ack_tag_stage2;
 
   assign data_write = !data_write_n;
   assign data_word = ~data_word_n;
@@ -73,10 +93,36 @@ module lt_eco_regs (
   assign read_value = write_long_term ? written : long_term_q;
   assign hrdata_eco = hrdata_next | ({18{read_long_term}} & read_value);
 
+  // CORE SIGNALS
+  // Release 1.2's synchronizer D nets carry hresetn. The raw value is ORed back while hresetn is low.
+  assign sync_stage1_eco = sync_stage1_next | ({3{!hresetn}} & {!wb_error_n, !core_in_reset_n, !commit_ack_n});
+  assign sync_stage2_eco = sync_stage2_next | ({3{!hresetn}} & ~sync_stage1_n);
+
+  always_ff @(posedge hclk) begin
+    ack_tag_stage1 <= commit_ack_tag;
+    ack_tag_stage2 <= ack_tag_stage1;
+  end
+
+  // COMMIT TAG
+  assign write_commit = hresetn & commit_in_data;
+
+  always_ff @(posedge hclk) begin
+    if (!core_reset_seen_n) begin
+      commit_tag_q <= 1'b0;
+    end else if (write_commit) begin
+      commit_tag_q <= !commit_tag_q;
+    end
+  end
+
+  assign commit_tag = commit_tag_q;
+  assign commit_req_eco = commit_req_next | (hresetn & !commit_req_n & !ack_seen_n & (ack_tag_stage2 != commit_tag_q));
+  assign core_reset_flag = !core_reset_flag_n;
+
 endmodule
 
 // CONFIGURATION UNIT
 // Cut commits, the long-term flags of the next and active sets, and unscaled vectors between long-term pictures.
+// Then the commit tag and the reset state held until CORE_RESET is seen.
 module lt_eco_config (
   input  logic        clk,
   input  logic        direct_clock,
@@ -96,6 +142,12 @@ module lt_eco_config (
   input  logic        setup_valid_n,
   input  logic        setup_slice_n,
   input  logic [17:0] shadow_long_term,
+  input  logic        commit_tag,
+  input  logic        core_reset_flag,
+  input  logic        core_in_reset_n,
+  input  logic        commit_ack_next,
+  input  logic        dropped_next,
+  input  logic        core_in_reset_next,
   input  logic        arm_next,
   input  logic        compute_next,
   input  logic        select_step_next,
@@ -110,6 +162,10 @@ module lt_eco_config (
   output logic        no_backward_eco,
   output logic [1:0]  unscaled_eco,
   output logic        direct_enable_eco,
+  output logic        commit_ack_eco,
+  output logic        dropped_eco,
+  output logic        core_in_reset_eco,
+  output logic        commit_ack_tag,
   output logic [17:0] next_long_term,
   output logic [17:0] active_long_term
 );
@@ -124,6 +180,13 @@ module lt_eco_config (
   logic       last_step;
   logic       cut_end;
   logic       next_cut;
+  logic       tag_stage1;
+  logic       request_tag;
+  logic       noted_stage1;
+  logic       reset_noted;
+  logic       commit_ack_tag_q;
+  logic       tag_equal;
+  logic       live;
   logic       col_long_term;
   logic [1:0]  next_long_term_ref;
   logic [15:0] next_long_term_col;
@@ -142,7 +205,7 @@ module lt_eco_config (
   assign copy_held = arm & request & slice_hold & next_cut;
   assign copy = (arm & request & !slice_hold) | copy_held;
   assign last_step = !write_step_n & (entry == 4'd15);
-  assign cut_end = last_step & !(request & dropped_n);
+  assign cut_end = last_step & !(live & dropped_n);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,6 +221,33 @@ module lt_eco_config (
   assign entry_eco = entry_next & {4{!copy_held}};
   assign no_backward_eco = no_backward_next | (rst_n & copy_held);
   assign direct_enable_eco = direct_enable | copy_held;
+
+  // COMMIT TAG AND RESET STATE
+  // Release 1.2's acknowledge and drop terms read the request alone. Both also need the copied tag.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_stage1 <= 1'b0;
+      request_tag <= 1'b0;
+      noted_stage1 <= 1'b0;
+      reset_noted <= 1'b0;
+      commit_ack_tag_q <= 1'b0;
+    end else begin
+      tag_stage1 <= commit_tag;
+      request_tag <= tag_stage1;
+      noted_stage1 <= core_reset_flag;
+      reset_noted <= noted_stage1;
+      if (copy) begin
+        commit_ack_tag_q <= request_tag;
+      end
+    end
+  end
+
+  assign tag_equal = request_tag == commit_ack_tag_q;
+  assign live = request & tag_equal;
+  assign commit_ack_tag = commit_ack_tag_q;
+  assign commit_ack_eco = commit_ack_next & tag_equal;
+  assign dropped_eco = dropped_next | (rst_n & !compute_n & request & !tag_equal);
+  assign core_in_reset_eco = core_in_reset_next | (!core_in_reset_n & !reset_noted);
 
   // UNSCALED BETWEEN LONG-TERM PICTURES
   assign col_long_term = shadow_long_term[2 + entry];
@@ -356,14 +446,26 @@ module lt_eco (
   input  logic [4:0]   regs_data_word_n,
   input  logic         regs_commit_req_n,
   input  logic         regs_ack_seen_n,
+  input  logic         regs_core_reset_seen_n,
+  input  logic         regs_core_reset_flag_n,
+  input  logic         regs_commit_ack_n,
+  input  logic         regs_core_in_reset_n,
+  input  logic         regs_wb_error_n,
+  input  logic [2:0]   regs_sync_stage1_n,
   input  logic         regs_hreadyout_next,
   input  logic         regs_hresp_next,
   input  logic         regs_data_write_next,
   input  logic [17:0]  regs_hrdata_next,
+  input  logic         regs_commit_req_next,
+  input  logic [2:0]   regs_sync_stage1_next,
+  input  logic [2:0]   regs_sync_stage2_next,
   output logic         regs_hreadyout_eco,
   output logic         regs_hresp_eco,
   output logic         regs_data_write_eco,
   output logic [17:0]  regs_hrdata_eco,
+  output logic         regs_commit_req_eco,
+  output logic [2:0]   regs_sync_stage1_eco,
+  output logic [2:0]   regs_sync_stage2_eco,
   input  logic         config_core_stage_n,
   input  logic         config_arm_n,
   input  logic         config_compute_n,
@@ -376,6 +478,10 @@ module lt_eco (
   input  logic         config_pending_slice_n,
   input  logic         config_setup_valid_n,
   input  logic         config_setup_slice_n,
+  input  logic         config_core_in_reset_n,
+  input  logic         config_commit_ack_next,
+  input  logic         config_dropped_next,
+  input  logic         config_core_in_reset_next,
   input  logic         config_arm_next,
   input  logic         config_compute_next,
   input  logic         config_select_step_next,
@@ -390,6 +496,9 @@ module lt_eco (
   output logic         config_no_backward_eco,
   output logic [1:0]   config_unscaled_eco,
   output logic         config_direct_enable_eco,
+  output logic         config_commit_ack_eco,
+  output logic         config_dropped_eco,
+  output logic         config_core_in_reset_eco,
   input  logic [63:0]  temporal_entry_n,
   input  logic         temporal_no_backward_n,
   input  logic         temporal_col_from_l0_n,
@@ -405,6 +514,9 @@ module lt_eco (
   logic [17:0] shadow_long_term;
   logic [17:0] next_long_term;
   logic [17:0] active_long_term;
+  logic        commit_tag;
+  logic        core_reset_flag;
+  logic        commit_ack_tag;
 
   lt_eco_regs u_regs (
     .hclk            (hclk),
@@ -419,14 +531,29 @@ module lt_eco (
     .data_word_n     (regs_data_word_n),
     .commit_req_n    (regs_commit_req_n),
     .ack_seen_n      (regs_ack_seen_n),
+    .core_reset_seen_n (regs_core_reset_seen_n),
+    .core_reset_flag_n (regs_core_reset_flag_n),
+    .commit_ack_n    (regs_commit_ack_n),
+    .core_in_reset_n (regs_core_in_reset_n),
+    .wb_error_n      (regs_wb_error_n),
+    .sync_stage1_n   (regs_sync_stage1_n),
+    .commit_ack_tag  (commit_ack_tag),
     .hreadyout_next  (regs_hreadyout_next),
     .hresp_next      (regs_hresp_next),
     .data_write_next (regs_data_write_next),
     .hrdata_next     (regs_hrdata_next),
+    .commit_req_next (regs_commit_req_next),
+    .sync_stage1_next (regs_sync_stage1_next),
+    .sync_stage2_next (regs_sync_stage2_next),
     .hreadyout_eco   (regs_hreadyout_eco),
     .hresp_eco       (regs_hresp_eco),
     .data_write_eco  (regs_data_write_eco),
     .hrdata_eco      (regs_hrdata_eco),
+    .commit_req_eco  (regs_commit_req_eco),
+    .sync_stage1_eco (regs_sync_stage1_eco),
+    .sync_stage2_eco (regs_sync_stage2_eco),
+    .commit_tag      (commit_tag),
+    .core_reset_flag (core_reset_flag),
     .long_term       (shadow_long_term)
   );
 
@@ -449,6 +576,12 @@ module lt_eco (
     .setup_valid_n     (config_setup_valid_n),
     .setup_slice_n     (config_setup_slice_n),
     .shadow_long_term  (shadow_long_term),
+    .commit_tag        (commit_tag),
+    .core_reset_flag   (core_reset_flag),
+    .core_in_reset_n   (config_core_in_reset_n),
+    .commit_ack_next   (config_commit_ack_next),
+    .dropped_next      (config_dropped_next),
+    .core_in_reset_next (config_core_in_reset_next),
     .arm_next          (config_arm_next),
     .compute_next      (config_compute_next),
     .select_step_next  (config_select_step_next),
@@ -463,6 +596,10 @@ module lt_eco (
     .no_backward_eco   (config_no_backward_eco),
     .unscaled_eco      (config_unscaled_eco),
     .direct_enable_eco (config_direct_enable_eco),
+    .commit_ack_eco    (config_commit_ack_eco),
+    .dropped_eco       (config_dropped_eco),
+    .core_in_reset_eco (config_core_in_reset_eco),
+    .commit_ack_tag    (commit_ack_tag),
     .next_long_term    (next_long_term),
     .active_long_term  (active_long_term)
   );

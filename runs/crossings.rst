@@ -1,0 +1,92 @@
+Commit and reset crossings (release 1.3)
+========================================
+
+Two faults sit in the crossing between the register port (``u_regs`` on
+``hclk``) and the configuration unit (``u_config`` on ``clk``), in release
+1.2's RTL and in the long-term patch alike. Release 1.3 mends both in the
+same ECO as the long-term references.
+
+Commit after a one-cycle hresetn
+--------------------------------
+
+With ``hresetn`` low at one ``hclk`` edge while the core is in the last steps
+of a commit's computation, and a COMMIT as the first transfer after it, the
+core still sees its synchronized request high when the computation ends. It
+acknowledges the cut request, sees the request low a few edges later and
+drops the acknowledge. The fabric's acknowledge synchronizer, restarted by
+``hresetn``, passes that acknowledge, and the new request, which rose at the
+end of the COMMIT's data phase, takes it as its own. The design review's S2
+fix (a request that falls before the acknowledge rises gets no
+acknowledge) does not reach this phase.
+
+The new bench run ``+test=hresetn_commit`` shows it (doc/verification.rst,
+"Commit and reset crossings"). On release 1.2's RTL and on the long-term
+patch alone, a one-edge ``hresetn`` at 196 to 199 ``hclk`` cycles after the
+COMMIT write (870 ps) or 212 to 216 (943 ps) closed the new COMMIT at once:
+
+::
+
+   release 1.2     BENCH FAIL beat 0 PU 0 candidate 0: expected 8ff8bf728ff8bf72 got 804384fe804384fe
+   long-term only  BENCH FAIL region #48 (word 37, CTU 0,0 region 0): no list beat within 6000 clk cycles of its
+                   command, cmd_ready 0
+
+Release 1.2 lists the slice from the decoy values written after COMMIT_OPEN
+fell. With the long-term patch the core cuts the one-cycle request's copy,
+so ``next`` stays unusable and the slice start waits for good. With
+``hresetn`` low for two edges every point passed.
+
+Each COMMIT now toggles a tag (``u_regs.commit_tag``) that crosses with the
+request. The core keeps the tag of the request it copied
+(``u_config.commit_ack_tag``) and sends it back with the acknowledge, and the
+fabric closes a request only on an acknowledge with its own tag. The core
+treats a request whose tag changed as a new one: it drops the computation
+and the acknowledge, and copies again. ``hresetn`` keeps the tag and no
+longer resets the ``hclk`` synchronizers, and a core reset clears the tag on
+both sides. The mend rests on no ratio of the clocks.
+
+Short core resets and CORE_RESET
+--------------------------------
+
+``core_in_reset`` was high only while the core was in reset, one ``clk``
+cycle after a one-edge ``rst_n``, and ``hclk`` sampled it through a
+synchronizer that ``hresetn`` restarted. The bench run
+``+test=core_reset_status`` read CORE_RESET 0 after 8 or 9 of 16 one-edge
+resets, 1 to 3 of 16 two-edge resets, most resets that ended more than
+about 1.2 ns before ``hresetn`` rose and every reset inside ``hresetn``.
+
+The core now holds ``core_in_reset`` until it sees CORE_RESET set
+(``u_regs.core_reset_flag`` through a synchronizer on ``clk``). No run of
+the test misses it, and a core reset during ``hresetn`` sets the bit once
+``hresetn`` has risen. The write-back error bit crosses through the same
+``hclk`` synchronizer, so it no longer reads 0 for two cycles after
+``hresetn``.
+
+Checks
+------
+
+On the working tree after c69eecb:
+
+::
+
+   make crossing-bad
+   run/test=hresetn_commit,case=b_random,seed=1,period_ns=0.870: fail (as expected) BENCH FAIL region #48 ...
+   run/test=hresetn_commit,case=b_random,seed=1,fabric_edges=2,period_ns=0.870: pass (as expected) BENCH PASS
+   run/test=core_reset_status,seed=1,period_ns=0.870: fail (as expected) BENCH FAIL CORE_RESET read 0 after 8 of
+   16 one-edge core resets, 3 of 16 two-edge, 0 of 8 released less than an hclk period after hresetn rises, 8 of
+   12 released before it, 16 of 16 inside hresetn low
+   CROSSING RUNS REJECT THE UNMENDED RTL
+
+   signoff run signoff/guttera_mrg_1g15_long_term.toml -D design=design_crossing_runs.json --only design,bench
+   PASS  design       14 of 14 items passed, 24 s
+   PASS  bench        16 of 16 items passed, 82 s
+
+The twelve release runs and the long-term run also pass on the mended RTL.
+Verilator lint of the mended RTL gives the warnings of the long-term patch
+alone and no new one.
+
+The ECO adds the mends beside the long-term logic (eco/long_term/logic.sv,
+"COMMIT TAG" and "CORE SIGNALS" in the register port, "COMMIT TAG AND RESET
+STATE" in the configuration unit): eight new registers, and new D nets for
+the six ``hclk`` synchronizer stages, ``commit_req``, ``commit_ack``,
+``dropped`` and ``core_in_reset``. The release's D nets feed the new logic,
+so no release cell loses its load.

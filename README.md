@@ -37,10 +37,36 @@ Figures are from the release 1.2 build (the grade's sixth build): a clean clone 
 
 ## Status
 
-Release 1.3 (long-term reference pictures in the temporal candidate, as a
-functional ECO on release 1.2's routed database) is in progress at this
-commit and is not signed off. Release 1.2 remains the signed-off part, and
-the targets below are its figures. What stands for release 1.3:
+Release 1.3 (long-term reference pictures in the temporal candidate, and
+mends of the commit and reset crossings, as one functional ECO on release
+1.2's routed database) is in progress at this commit and is not signed off.
+Release 1.2 remains the signed-off part, and the targets below are its
+figures.
+
+Release 1.2 as signed off has two faults in its crossings, which release 1.3
+carries the mends of (doc/design_review.rst, P4 and P5; runs/crossings.rst):
+
+- A COMMIT as the first transfer after a one-cycle `hresetn` that cut a
+  commit in the last steps of its computation is closed by the cut
+  request's acknowledge, and the slice is then listed from shadow values
+  written after COMMIT_OPEN fell. With `hresetn` low for two `hclk` edges
+  the bench run passed at every point.
+- STATUS.CORE_RESET stays 0 after most core resets of one or two `clk`
+  edges and after one that ends while `hresetn` is low, so software that
+  relies on it may not commit again.
+
+What stands for release 1.3:
+
+- The crossing mends (`eco/crossing/rtl.patch`) add a commit tag that the
+  acknowledge returns, `hclk` synchronizers that `hresetn` does not reset,
+  and a core reset state held until CORE_RESET is seen. The testbench patch
+  (`eco/crossing/tb.patch`) adds `+test=hresetn_commit` and
+  `+test=core_reset_status`. On the working tree after c69eecb they fail on
+  release 1.2's RTL and on the long-term patch alone (`make crossing-bad`)
+  and pass with the mends, where the release runs and the long_term run pass
+  too (doc/verification.rst, "Commit and reset crossings"). The ECO logic
+  carries the mends beside the long-term logic; it has not yet been inserted
+  or routed.
 
 - The specification (doc/interface.rst), the RTL patch
   (`eco/long_term/rtl.patch`), the model and cases, and the testbench patch
@@ -137,6 +163,13 @@ with `signoff run --only lock` for both of its configurations).
 Stated in runs/, doc/release_notes.rst, doc/design_review.rst and
 doc/verification.rst:
 
+- Release 1.2 as signed off has the two crossing faults given under
+  Status. Their mends are in release 1.3, which is not signed off.
+- The loop figure of 21 cycles holds when the command for a region is
+  accepted at least 7 cycles before the previous region's first write-back
+  beat and the fills it waits for at least 13 cycles before that region's
+  last write-back beat (runs/loop_leads.rst). The workload run keeps both
+  leads and never tests the limits.
 - Release 1.3's ECO has not been routed clean, timed on extracted
   parasitics or signed off. Two insertions did not route: the new logic
   crowded the lanes' densest squares. The insertion now spreads it by fill

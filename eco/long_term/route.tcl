@@ -48,11 +48,14 @@ foreach {net pin} [split_pin_end_nets $block] {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/${stage}_route_drc.rpt -droute_end_iter 10 -verbose 1
-# A route that ends with violations stops here, before the database is written: release 1.2's routes reached zero,
-# and the crowded long-term insertion's route ended its last iteration with 2,570 (runs/long_term_eco.rst).
+# Twenty iterations, where release 1.2's routes reached zero within six: the route spread by fill was still falling
+# after its eighth (runs/long_term_eco.rst, "Crowded ECO logic").
+detailed_route -output_drc $build_dir/reports/${stage}_route_drc.rpt -droute_end_iter 20 -verbose 1
+
+# A route that ends with violations stops here. Its database is kept under another name for a repair stage.
 set violations [detailed_route_num_drvs]
 if {$violations != 0} {
+  write_db $build_dir/${route_to}_violations.odb
   error "$route_to: the detailed routing ends with $violations violations"
 }
 check_antennas

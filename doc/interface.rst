@@ -348,9 +348,9 @@ The register port is an AHB-Lite subordinate on ``hclk``. All registers are
 Reads of an unmapped address return zero, and writes to one are ignored, both
 with OKAY. Bits outside the listed fields, and a read of COMMIT, return 0.
 Writes to ID, to the read-only bits of STATUS and to bits outside the fields
-are ignored with OKAY. A read directly behind a write to the same register returns the
-written value. OKAY transfers have no wait state. ERROR is the standard
-two-cycle response.
+are ignored with OKAY. A read directly behind a write to the same register
+returns the written value. OKAY transfers have no wait state. ERROR is the
+standard two-cycle response.
 
 .. list-table::
    :header-rows: 1

@@ -753,6 +753,19 @@ Change by unit
      - 0
      - the centre block's list where release 1.2 left it empty, ORed into the
        temporal candidate's own nets
+   * - ``u_regs``, crossing mends
+     - commit tag, tag returned with the acknowledge, synchronizers on
+       ``hclk`` without ``hresetn``
+     - 3
+     - tag register and its synchronizer, the tag compare at the D pin of
+       ``commit_req``, the raw values ORed into the synchronizers' D pins
+       while ``hresetn`` is low
+   * - ``u_config``, crossing mends
+     - tag of the copied request, reset state held until CORE_RESET is seen
+     - 5
+     - synchronizer of the tag and CORE_RESET, the copied tag, the tag
+       compare at the D pins of ``commit_ack`` and ``dropped`` and in the cut
+       term, the hold at ``core_in_reset``
 
 We carry the 18 flags into the sets and decide in ``u_temporal``, not 32
 usable bits per set as first planned: 36 flops against 64, and the flag

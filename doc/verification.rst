@@ -282,7 +282,14 @@ testbench patch adds two tests, each self-checking against the interface.
   releases within an ``hclk`` period after ``hresetn`` rises, 12 releases up
   to two ``hclk`` periods before it, and 16 short resets inside ``hresetn``.
   Each reads STATUS 8 ``hclk`` cycles later, must see CORE_RESET, clears it
-  and reads it back as 0.
+  and reads it back as 0. With a case it then sets WB_ERROR by a write-back
+  with a wrong ``wb_last`` and reads STATUS four times from the first
+  ``hclk`` cycle after a one-edge and a two-edge ``hresetn``, each read
+  showing WB_ERROR. Last, it pulls ``rst_n`` low for one or two edges at 1
+  to 40 ``hclk`` cycles after a COMMIT, at eight phases, 80 points in all.
+  Each commit must close within 4,000 ``hclk`` cycles, and after CORE_RESET
+  is cleared and the set committed again, a slice start must list from the
+  committed set, not from the uncommitted decoys.
 
 design_crossing_runs.json runs both at 0.870 and 0.943 ns, four seeds each
 (CI step ``crossing-runs``). ``make crossing-bad`` (CI step
@@ -320,6 +327,22 @@ and 28 of 328 at 0.943 ns (offsets 212 to 216) on both unmended RTLs, with
 COMMIT_OPEN already 0 one cycle after the served COMMIT, and none with the
 mends. The release runs and the long-term run pass with both patches.
 
+The default mutant draw put one mutant into the mended logic (at
+``core_in_reset``, caught). Seven mutants written by hand against the
+mends were run through the crossing runs: the tag compare left out of the
+fabric's close, the tag left out of the core's ``live``, ``core_in_reset``
+without its hold, the ``hclk`` synchronizers reset by ``hresetn`` again, a
+tag that never toggles, and the tag left out of ``dropped`` and of the
+acknowledge's hold. The first version of the tests caught three. The WB_ERROR
+reads and the core resets across an open commit were added for the
+``hresetn`` synchronizer and ``live`` mutants, and catch both. The last two
+survive every run, and we take them as equivalent: the tag can change under
+a standing request and acknowledge only through a COMMIT, which is refused
+while either is seen unless ``hresetn`` pulls the request low for at least
+4 ns first, or through a core reset, which clears the acknowledge. A probe
+on the mended RTL over the crossing, long-term, ``resets`` and ``commit``
+runs never met either condition.
+
 Known weaknesses:
 
 - After a refused COMMIT, the STATUS read behind it may already show
@@ -334,6 +357,13 @@ Known weaknesses:
   comes about four ``hclk`` cycles after the core has left its held reset
   state, so a core that held it longer would fail the read-back of 0.
 - A run stops at its first failing point.
+- With the case loaded before the status sweep, fills ran across its short
+  core resets, and at 160 ns the RTL assertion in ``mrg_col_window`` that a
+  slot takes sixteen beats of one CTU fired. The case is now loaded after the
+  sweep. Whether the testbench or the RTL is at fault there has not been
+  looked into.
+- The hand-written mutants were run against the crossing runs only, and the
+  mutant scores above do not count them.
 
 Four-state reset
 ----------------

@@ -84,9 +84,55 @@ The twelve release runs and the long-term run also pass on the mended RTL.
 Verilator lint of the mended RTL gives the warnings of the long-term patch
 alone and no new one.
 
+Seven mutants written against the mends were run through the crossing
+runs. The first tests caught three (tag compare left out of the close,
+``core_in_reset`` without its hold, a tag that never toggles). The
+``hclk`` synchronizers reset by ``hresetn`` again and ``live`` without the
+tag survived, so ``core_reset_status`` gained WB_ERROR reads in the first
+cycles after ``hresetn`` and core resets at 1 to 40 ``hclk`` cycles after a
+COMMIT. Both mutants now fail all four ``core_reset_status`` runs: STATUS
+read 0x0 in the first cycle after a one-edge ``hresetn``, and COMMIT_OPEN
+stuck at 1 from the first point. The tag left out of ``dropped`` and of the
+acknowledge's hold survive, and we take them as equivalent
+(doc/verification.rst, "Commit and reset crossings").
+
 The ECO adds the mends beside the long-term logic (eco/long_term/logic.sv,
 "COMMIT TAG" and "CORE SIGNALS" in the register port, "COMMIT TAG AND RESET
 STATE" in the configuration unit): eight new registers, and new D nets for
 the six ``hclk`` synchronizer stages, ``commit_req``, ``commit_ack``,
 ``dropped`` and ``core_in_reset``. The release's D nets feed the new logic,
 so no release cell loses its load.
+
+Insertion on a stand-in start
+-----------------------------
+
+The rebuilt release 1.2 had reached its hold ECO route, not ``7_final``,
+when the ECO logic was ready, so the insertion ran on its ``6_final`` as a
+stand-in start (the ``7_final`` name linked to ``6_final.odb``, its SPEF and
+its chain list, in a scratch folder; ``make lt-insert NUM_CORES=3``, 2,425 s).
+It is a check of the ECO logic and its anchors, not a database to route:
+``6_final`` lacks the hold ECO's swaps and buffers.
+
+::
+
+   ECO: 795 input and 44 output anchors resolved
+   ECO: 1449 cells added, 63 of them registers, 1002 candidate loads moved
+   ECO: 833 new cells spread to a 10 um square with room, within a fill of 0.70 and 1533 signal pins
+   ECO: chain lengths after 669 671 669 670 670 670 670 670 670 670 670 670 670 670 667 652
+   ECO: 362 release cells swapped to another threshold voltage, none moved or resized
+
+   signoff run signoff/guttera_mrg_1g15_long_term.toml -D layout=<scratch>/8_1_insert.odb --only equiv,rtl
+   PASS  equiv        6 of 6 items passed, 84 s
+   PASS  rtl          7 of 7 items passed, 262 s
+   --only crossings
+   PASS  crossings    5 of 5 items passed, 125 s
+
+The 63 registers are the long-term ECO's 55 and the mends' eight. The
+crossings check found 7 synchronizer crossings (4 in release 1.2: the tags
+and the CORE_RESET return are new), 2,434 qualified, 1 reset and none
+unlisted. ``rtl`` rests 6 of 34,729 compare points (``u_regs.picture_q`` bits)
+on 20,000 random cycles, as its note says. ``frozen`` was not run, since the
+start was not ``7_final``. The stage's own timing estimate ended at +10.1 ps
+SS setup after its repair, on ``6_final``'s extraction with new nets
+estimated. Like every estimate before it, that does not say what the routed
+ECO gives.

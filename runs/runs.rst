@@ -449,7 +449,7 @@ something. The records beside this file give the details.
      - long_term_eco.rst
    * - long-term ECO: fourth insertion, new logic spread under 70% fill and the start's 90th percentile of pins per square
      - d21f9f0
-     - insertion; equiv 6 of 6, rtl 7 of 7, frozen 5 of 5; detailed route in iteration 1 at this record
+     - insertion; equiv 6 of 6, rtl 7 of 7, frozen 5 of 5; detailed route in iteration 1 when the session stopped, which ended it
      - -65.3 (SS, new nets estimated)
      -
      - -15.1 (FF, estimated)
@@ -457,3 +457,13 @@ something. The records beside this file give the details.
      - 28,258 after iteration 0
      -
      - long_term_eco.rst
+   * - release 1.3 ECO with the crossing mends, inserted on release 1.2's rebuilt 6_final as a stand-in start (3 threads)
+     - working tree after 770acd4
+     - insertion; equiv 6 of 6, rtl 7 of 7, crossings 5 of 5; not routed
+     - +10.1 (SS, new nets estimated)
+     -
+     -
+     -
+     -
+     -
+     - crossings.rst

@@ -1,6 +1,6 @@
 --- a/tb/guttera_mrg_tb.sv
 +++ b/tb/guttera_mrg_tb.sv
-@@ -56,8 +56,20 @@
+@@ -56,8 +56,24 @@
    localparam int POLL_LIMIT = 4000;
    localparam int CUT_WAIT_CYCLES = 2000;           // well past the computation of a set cut by hresetn
    localparam real HCLK_OFFSET_NS = 0.7071;
@@ -17,11 +17,15 @@
 +  localparam int RELEASE_LEADS = 12;               // rst_n released up to 2 hclk periods before hresetn rises
 +  localparam int INSIDE_PHASES = 8;                // short core resets inside hresetn low, for each edge count
 +  localparam int STATUS_RESETS = 2 * STATUS_PHASES + OVERLAP_DELAYS + RELEASE_LEADS + 2 * INSIDE_PHASES;
++  localparam int FIRST_READS = 4;                  // STATUS reads from the first cycle after hresetn rises
++  localparam int OPEN_RESET_OFFSETS = 40;          // hclk cycles from a COMMIT to a core reset, for each edge count
++  localparam int OPEN_RESET_PHASES = 8;
++  localparam int CLOSE_DEADLINE_CYCLES = 4000;
 +
    // DUT PORTS
    logic clk = 1'b0;
    logic rst_n = 1'b0;
-@@ -185,11 +197,19 @@
+@@ -185,11 +201,19 @@
    bit late_traffic = 1'b0;
    bit long_term_actions = 1'b0;
    bit late_fills = 1'b0;
@@ -41,7 +45,7 @@
  
    // CASE CONTENTS
    logic [63:0] words [0:MAX_WORDS-1];
-@@ -272,6 +292,7 @@
+@@ -272,6 +296,7 @@
    logic [2:0] ahb_size [0:AHB_BATCH-1];
    logic [31:0] ahb_wdata [0:AHB_BATCH-1];
    bit ahb_expect_error [0:AHB_BATCH-1];
@@ -49,7 +53,7 @@
    logic [31:0] ahb_rdata [0:AHB_BATCH-1];
    bit ahb_error [0:AHB_BATCH-1];
    int ahb_count = 0;
-@@ -310,6 +331,16 @@
+@@ -310,6 +335,20 @@
    int cut_commits = 0;
    int cut_waits = 0;
    int late_fills_sent = 0;
@@ -63,10 +67,14 @@
 +  int status_misses_overlap = 0;
 +  int status_misses_lead = 0;
 +  int status_misses_inside = 0;
++  int wb_error_resets = 0;
++  int open_resets = 0;
++  int open_close_least = CLOSE_DEADLINE_CYCLES;
++  int open_close_most = 0;
  
    // Bursts of list beats taken on consecutive edges, the latest two kept for the power window
    realtime clk_edge_ns = 0.0;
-@@ -355,6 +386,11 @@
+@@ -355,6 +394,11 @@
      clk_edge_ns = $realtime;
    end
  
@@ -78,7 +86,7 @@
    // FAILURE AND WATCHDOG
    task automatic fail(input string message);
      if (!failed) begin
-@@ -590,6 +626,7 @@
+@@ -590,6 +634,7 @@
      ahb_size[ahb_count] = size;
      ahb_wdata[ahb_count] = data;
      ahb_expect_error[ahb_count] = expect_error;
@@ -86,7 +94,7 @@
      ahb_count++;
    endtask
  
-@@ -649,7 +686,7 @@
+@@ -649,7 +694,7 @@
          end else begin
            ahb_okay++;
          end
@@ -95,7 +103,7 @@
            fail($sformatf("AHB %s 0x%03h: expected %s, got %s", ahb_write[data_index] ? "write" : "read",
                           ahb_addr[data_index], ahb_expect_error[data_index] ? "ERROR" : "OKAY",
                           error_cycle ? "ERROR" : "OKAY"));
-@@ -1885,6 +1922,452 @@
+@@ -1885,6 +1930,628 @@
      end
    end
  
@@ -244,22 +252,66 @@
 +    end
 +  endtask
 +
++  // Other values go into the shadow without a commit, so that a region listed from anything but a whole copy of the
++  // committed set shows in its lists
++  task automatic shadow_decoys(input string point);
++    logic [31:0] slice;
++    logic [31:0] decoy;
++    bit decoy_b;
++    slice = shadow_value[ADDR_SLICE[6:2]];
++    decoy_b = !slice[0];
++    decoy = {slice[31:14], decoy_b ? !slice[13] : 1'b1, slice[12:4], (slice[3:1] == 3'd1) ? 3'd5 : 3'd1, decoy_b};
++    shadow_write_closed(ADDR_SLICE, decoy, point);
++    shadow_write_closed(ADDR_POC, shadow_value[ADDR_POC[6:2]] ^ 32'h0003_0005, point);
++    for (int w = 8; w < 24 && !failed; w++) begin
++      shadow_write_closed(12'(w << 2), shadow_value[w] ^ 32'h0001_0003, point);
++    end
++  endtask
++
++  // The regions behind the CONFIG, each listed and written back within LIST_DEADLINE_CYCLES
++  task automatic committed_regions(input int config_record, input int region_count, input string point);
++    int waited;
++    for (int r = config_record + 1; r < record_total && region_count > 0 && !failed; r++) begin
++      if (kind_of(r) == KIND_REGION) begin
++        send_region_bounded(r, point);
++        region_count--;
++      end
++    end
++    waited = 0;
++    while (!failed && md_next < accepted_total) begin
++      if (waited >= LIST_DEADLINE_CYCLES) begin
++        fail($sformatf("%s: not listed and written back within %0d clk cycles (%s)", region_name(md_next),
++                       LIST_DEADLINE_CYCLES, point));
++      end
++      @(posedge clk_step);
++      waited++;
++    end
++  endtask
++
++  // A commit never read open, or open too short for a copy, fails a point only once its lists have shown what the
++  // core holds
++  task automatic served_commit_check(input int open_cycles, input int open_reads, input string point);
++    if (open_reads == 0) begin
++      fail($sformatf("COMMIT_OPEN read 0 at the first poll behind the served COMMIT (%s)", point));
++      return;
++    end
++    if (open_cycles < OPEN_MIN_CYCLES) begin
++      fail($sformatf("COMMIT_OPEN read 0 %0d hclk cycles after the served COMMIT, too soon for a copy of the set (%s)",
++                     open_cycles, point));
++    end
++  endtask
++
 +  // One point of the sweep. The case's set is committed, hresetn is low at `edges` hclk edges from `offset` cycles
-+  // after the COMMIT write, and a COMMIT is the first transfer behind it. Other values then go into the shadow
-+  // without a commit, so that a region listed from anything but a whole copy of the committed set shows in its lists.
++  // after the COMMIT write, and a COMMIT is the first transfer behind it.
 +  task automatic hresetn_commit_point(input int config_record, input int region_count, input int offset,
 +                                      input real wanted, input int edges);
 +    int open_cycles;
 +    int open_reads;
-+    int waited;
 +    longint commit_edge;
 +    real phase;
 +    bit refused;
 +    bit read_open;
 +    logic [31:0] status;
-+    logic [31:0] slice;
-+    logic [31:0] decoy;
-+    bit decoy_b;
 +    string point;
 +    string open_before;
 +    string outcome;
@@ -311,63 +363,27 @@
 +    $display("point %0d: %s; COMMIT %s, COMMIT_OPEN read 0 after %0d hclk cycles", sweep_points, point, outcome,
 +             open_cycles);
 +
-+    // other values, not committed
-+    slice = shadow_value[ADDR_SLICE[6:2]];
-+    decoy_b = !slice[0];
-+    decoy = {slice[31:14], decoy_b ? !slice[13] : 1'b1, slice[12:4], (slice[3:1] == 3'd1) ? 3'd5 : 3'd1, decoy_b};
-+    shadow_write_closed(ADDR_SLICE, decoy, point);
-+    shadow_write_closed(ADDR_POC, shadow_value[ADDR_POC[6:2]] ^ 32'h0003_0005, point);
-+    for (int w = 8; w < 24 && !failed; w++) begin
-+      shadow_write_closed(12'(w << 2), shadow_value[w] ^ 32'h0001_0003, point);
-+    end
++    shadow_decoys(point);
 +    if (failed) return;
 +    status_expect({"after shadow writes behind a closed commit, ", point});
-+
-+    // regions of the committed set
-+    for (int r = config_record + 1; r < record_total && region_count > 0 && !failed; r++) begin
-+      if (kind_of(r) == KIND_REGION) begin
-+        send_region_bounded(r, point);
-+        region_count--;
-+      end
-+    end
-+    waited = 0;
-+    while (!failed && md_next < accepted_total) begin
-+      if (waited >= LIST_DEADLINE_CYCLES) begin
-+        fail($sformatf("%s: not listed and written back within %0d clk cycles (%s)", region_name(md_next),
-+                       LIST_DEADLINE_CYCLES, point));
-+      end
-+      @(posedge clk_step);
-+      waited++;
-+    end
++    committed_regions(config_record, region_count, point);
 +    if (failed) return;
-+
-+    // A commit never read open, or open too short for a copy, fails the point only here, so that the lists first
-+    // show what the core holds
-+    if (open_reads == 0) begin
-+      fail($sformatf("COMMIT_OPEN read 0 at the first poll behind the served COMMIT (%s)", point));
-+      return;
-+    end
-+    if (open_cycles < OPEN_MIN_CYCLES) begin
-+      fail($sformatf("COMMIT_OPEN read 0 %0d hclk cycles after the served COMMIT, too soon for a copy of the set (%s)",
-+                     open_cycles, point));
-+      return;
-+    end
++    served_commit_check(open_cycles, open_reads, point);
++    if (failed) return;
 +    sweep_points++;
 +  endtask
 +
-+  // The first CONFIG of the case and the regions behind it, from a core reset before each point
-+  task automatic hresetn_commit_sweep();
-+    int config_record;
-+    int region_count;
++  // The first CONFIG of the case and the regions behind it up to the next CONFIG or mark, the first starting a slice,
++  // with the fill that follows the last of them
++  task automatic first_slice(output int config_record, output int region_count, output int fill_limit);
 +    int last_region;
-+    int fill_limit;
-+    real fraction;
++    region_count = 0;
++    fill_limit = 0;
 +    config_record = next_record_of_kind(-1, KIND_CONFIG);
 +    if (config_record < 0) begin
 +      fail("the case has no CONFIG record");
 +      return;
 +    end
-+    region_count = 0;
 +    last_region = -1;
 +    for (int r = config_record + 1; r < record_total && region_count < SWEEP_REGIONS; r++) begin
 +      if (kind_of(r) == KIND_CONFIG || kind_of(r) == KIND_MARK || kind_of(r) == KIND_END) break;
@@ -380,12 +396,35 @@
 +        last_region = r;
 +      end
 +    end
-+    if (region_count == 0 || offset_from < 8 || offset_to < offset_from || phase_steps < 1 || fabric_edges < 1) begin
-+      fail($sformatf("no sweep: %0d regions, offsets %0d to %0d, %0d phases, %0d edges", region_count, offset_from,
-+                     offset_to, phase_steps, fabric_edges));
++    if (region_count == 0) begin
++      fail("the case has no region behind its first CONFIG");
 +      return;
 +    end
 +    fill_limit = first_fill_after(record_at[last_region]);
++  endtask
++
++  // A 16-edge core reset, which clears the commit tag, with the DMA restarted at the CONFIG
++  task automatic core_reset_between(input int config_record, input int fill_limit, input string what);
++    core_reset_note(config_record);
++    dma_limit = fill_limit;
++    repeat (16) @(posedge clk_step);
++    core_reset_end();
++    clear_core_reset(what);
++  endtask
++
++  // The first slice of the case, from a core reset before each point
++  task automatic hresetn_commit_sweep();
++    int config_record;
++    int region_count;
++    int fill_limit;
++    real fraction;
++    first_slice(config_record, region_count, fill_limit);
++    if (failed) return;
++    if (offset_from < 8 || offset_to < offset_from || phase_steps < 1 || fabric_edges < 1) begin
++      fail($sformatf("no sweep: offsets %0d to %0d, %0d phases, %0d edges", offset_from, offset_to, phase_steps,
++                     fabric_edges));
++      return;
++    end
 +    dma_limit = fill_limit;
 +
 +    // the seed places the phase grid inside a clk period
@@ -396,11 +435,7 @@
 +        hresetn_commit_point(config_record, region_count, offset, period_ns * (step + fraction) / phase_steps,
 +                             fabric_edges);
 +        if (failed) return;
-+        core_reset_note(config_record);
-+        dma_limit = fill_limit;
-+        repeat (16) @(posedge clk_step);
-+        core_reset_end();
-+        clear_core_reset("after a fabric reset point");
++        core_reset_between(config_record, fill_limit, "after a fabric reset point");
 +      end
 +    end
 +  endtask
@@ -545,10 +580,159 @@
 +    end
 +  endtask
 +
++  // WB_ERROR ACROSS A FABRIC RESET
++  // A write-back with a wrong wb_last sets WB_ERROR, and STATUS reads it back to back from the first cycle after
++  // hresetn rises, for hresetn low at one and at two hclk edges
++  task automatic wb_error_fabric_reset(input int config_record);
++    int waited;
++    logic [31:0] status;
++    write_config_shadows(record_at[config_record]);
++    commit_request();
++    wait_commit_closed("commit before a wrong wb_last");
++    md_fault_ordinal = accepted_total;
++    md_fault_done = 1'b0;
++    exp_wb_error = 1'b1;
++    wb_faults++;
++    send_region_bounded(next_record_of_kind(config_record, KIND_REGION), "write-back with a wrong wb_last");
++    waited = 0;
++    while (!failed && (!md_fault_done || md_next < accepted_total)) begin
++      if (waited >= LIST_DEADLINE_CYCLES) begin
++        fail($sformatf("%s: write-back with a wrong wb_last not ended within %0d clk cycles", region_name(md_next),
++                       LIST_DEADLINE_CYCLES));
++      end
++      @(posedge clk_step);
++      waited++;
++    end
++    repeat (64) @(posedge clk_step);
++    status_expect("after a write-back with a wrong wb_last");
++
++    for (int edges = 1; edges <= 2 && !failed; edges++) begin
++      fabric_reset_begin();
++      repeat (edges - 1) @(posedge hclk_step);
++      fabric_reset_end();
++      ahb_count = 0;
++      repeat (FIRST_READS) ahb_add(ADDR_STATUS, 1'b0, HSIZE_WORD, 32'h0, 1'b0);
++      ahb_go();
++      for (int i = 0; i < FIRST_READS && !failed; i++) begin
++        status = ahb_rdata[i];
++        if (status[3:0] !== 4'(1 << WB_ERROR)) begin
++          fail($sformatf("STATUS 0x%08h in hclk cycle %0d after hresetn low at %0d hclk edge%s, %s", status, i + 1,
++                         edges, plural(edges), "expected WB_ERROR alone"));
++        end
++      end
++      wb_error_resets++;
++    end
++  endtask
++
++  // CORE RESET ACROSS AN OPEN COMMIT
++  // rst_n is low at `edges` clk edges, the first of them a wanted lag after the hclk edge `offset` cycles behind the
++  // COMMIT write. The fabric clears its commit tag when it sees the core reset, which may be after the core has
++  // copied the request again with the old tag; the core must cut that copy and copy once more. The request carries
++  // decoys, and the case's set is committed again behind it, as software must after a core reset.
++  task automatic open_commit_reset_point(input int config_record, input int region_count, input int fill_limit,
++                                         input int offset, input real wanted, input int edges);
++    int open_cycles;
++    int open_reads;
++    int reached;
++    longint commit_edge;
++    realtime commit_ns;
++    realtime target_ns;
++    realtime low_ns;
++    real phase;
++    string point;
++
++    write_config_shadows(record_at[config_record]);
++    shadow_decoys("decoys of a core reset point");
++    if (failed) return;
++    status_expect("with the decoys of a core reset point written");
++
++    // COMMIT timed so that a clk edge falls the wanted lag after the hclk edge of the offset
++    repeat (phase_lead(2 + offset, period_ns * $ceil(wanted / period_ns) - wanted)) @(posedge hclk_step);
++    commit_request();
++    commit_edge = hclk_cycle;
++    commit_ns = hclk_edge_ns;
++    target_ns = commit_ns + HCLK_PERIOD_NS * offset + wanted;
++    @(posedge clk_step);
++    while (clk_edge_ns + 2.0 * period_ns < target_ns - period_ns / 2.0) @(posedge clk_step);
++    low_ns = clk_edge_ns + 2.0 * period_ns;
++    core_reset_note(config_record);
++    dma_limit = fill_limit;
++    repeat (edges) @(posedge clk_step);
++    rst_n = 1'b1;
++    core_in_reset = 1'b0;
++    reached = int'($floor((low_ns - commit_ns) / HCLK_PERIOD_NS));
++    phase = clock_lag(low_ns, commit_ns, HCLK_PERIOD_NS);
++    point = $sformatf("rst_n low at %0d clk edge%s from %0d hclk cycles after COMMIT, %0.3f ns after an hclk edge",
++                      edges, plural(edges), reached, phase);
++
++    // the request open across the reset
++    commit_open_cycles(commit_edge, {"COMMIT across a core reset, ", point}, open_cycles, open_reads);
++    if (failed) return;
++    if (open_cycles > CLOSE_DEADLINE_CYCLES) begin
++      fail($sformatf("COMMIT_OPEN read 0 only %0d hclk cycles after a COMMIT across a core reset (%s)", open_cycles,
++                     point));
++      return;
++    end
++    if (open_cycles < open_close_least) open_close_least = open_cycles;
++    if (open_cycles > open_close_most) open_close_most = open_cycles;
++    status_expect({"after a COMMIT across a core reset, ", point});
++    clear_core_reset({"behind a COMMIT across a core reset, ", point});
++    if (failed) return;
++
++    // the case's set, committed again
++    write_config_shadows(record_at[config_record]);
++    commit_request();
++    commit_edge = hclk_cycle;
++    commit_open_cycles(commit_edge, {"COMMIT behind a core reset, ", point}, open_cycles, open_reads);
++    if (failed) return;
++    $display("point %0d: %s; COMMIT across it closed, COMMIT behind it read 0 after %0d hclk cycles", open_resets,
++             point, open_cycles);
++
++    shadow_decoys(point);
++    if (failed) return;
++    status_expect({"after shadow writes behind a closed commit, ", point});
++    committed_regions(config_record, region_count, point);
++    if (failed) return;
++    served_commit_check(open_cycles, open_reads, point);
++    if (failed) return;
++    open_resets++;
++  endtask
++
++  // With a case, the status sweep goes on with the first slice of the case
++  task automatic core_reset_case_sweep();
++    int config_record;
++    int region_count;
++    int fill_limit;
++    int step;
++    real fraction;
++    load_case();
++    if (failed) return;
++    first_slice(config_record, region_count, fill_limit);
++    if (failed) return;
++    core_reset_between(config_record, fill_limit, "before the first slice");
++    wb_error_fabric_reset(config_record);
++    if (failed) return;
++    core_reset_between(config_record, fill_limit, "after WB_ERROR across a fabric reset");
++
++    // the seed places the phase grid inside an hclk period; each offset moves three phases on, and two-edge resets
++    // start half the grid away
++    fraction = 0.618034 * seed;
++    fraction = fraction - $floor(fraction);
++    for (int edges = 1; edges <= 2 && !failed; edges++) begin
++      for (int offset = 1; offset <= OPEN_RESET_OFFSETS && !failed; offset++) begin
++        step = (3 * offset + OPEN_RESET_PHASES / 2 * edges) % OPEN_RESET_PHASES;
++        open_commit_reset_point(config_record, region_count, fill_limit, offset,
++                                HCLK_PERIOD_NS * (step + fraction) / OPEN_RESET_PHASES, edges);
++        if (failed) return;
++        core_reset_between(config_record, fill_limit, "after a core reset point");
++      end
++    end
++  endtask
++
    // END OF RUN
    task automatic drain();
      while (md_next < accepted_total || dma_next < fill_total) begin
-@@ -1946,6 +2429,17 @@
+@@ -1946,6 +2613,25 @@
          fail("a directed reset sequence did not take place");
        end
      end
@@ -563,10 +747,18 @@
 +    if (core_reset_sweep && status_resets != STATUS_RESETS) begin
 +      fail($sformatf("%0d short core resets, expected %0d", status_resets, STATUS_RESETS));
 +    end
++    if (core_reset_sweep && case_name != "") begin
++      $display("directed: WB_ERROR read through %0d fabric resets, %0d core resets across an open commit, %s",
++               wb_error_resets, open_resets,
++               $sformatf("which closed %0d to %0d hclk cycles after its COMMIT", open_close_least, open_close_most));
++      if (wb_error_resets != 2 || open_resets != 2 * OPEN_RESET_OFFSETS) begin
++        fail("a core reset point or a fabric reset with WB_ERROR set did not take place");
++      end
++    end
      if (long_term_actions) begin
        $display("directed: %0d LONG_TERM register runs, %0d writes while COMMIT_OPEN, %0d fabric resets in mid-list, %s",
                 long_term_register_runs, long_term_open_errors, long_term_fabric_resets,
-@@ -2008,6 +2502,10 @@
+@@ -2008,6 +2694,10 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("case=%s", case_name));
      void'($value$plusargs("seed=%d", seed));
@@ -577,7 +769,7 @@
      for (int i = 0; i < 32; i++) begin
        shadow_value[i] = '0;
        shadow_known[i] = 1'b0;
-@@ -2036,29 +2534,42 @@
+@@ -2036,29 +2726,49 @@
        late_traffic = 1'b1;
        long_term_actions = 1'b1;
        late_fills = 1'b1;
@@ -594,7 +786,8 @@
      end
      $display("test %s, case %s, seed %0d, clk %0.3f ns, hclk 2.000 ns", test_name, case_name, seed, period_ns);
 -    if (!failed) begin
-+    if (!failed && case_name != "") begin
++    // the status sweep runs without fills, so its case is loaded behind it
++    if (!failed && case_name != "" && !core_reset_sweep) begin
        load_case();
      end
      if (failed) begin
@@ -603,6 +796,9 @@
        cycle_limit = 200000 + 4000 * longint'(region_total);
 +      if (fabric_sweep) begin
 +        cycle_limit += 8000 * longint'((offset_to - offset_from + 1) * phase_steps);
++      end
++      if (core_reset_sweep && case_name != "") begin
++        cycle_limit += 8000 * longint'(2 * OPEN_RESET_OFFSETS);
 +      end
        if (reset_actions) begin
          dma_limit = single_edge_fill_limit();
@@ -617,6 +813,9 @@
 +        hresetn_commit_sweep();
 +      end else if (core_reset_sweep) begin
 +        core_reset_status_sweep();
++        if (!failed && case_name != "") begin
++          core_reset_case_sweep();
++        end
 +      end else begin
 +        walk();
 +        md_hold_ordinal = -1;

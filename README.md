@@ -64,9 +64,10 @@ What stands for release 1.3:
   `+test=core_reset_status`. On the working tree after c69eecb they fail on
   release 1.2's RTL and on the long-term patch alone (`make crossing-bad`)
   and pass with the mends, where the release runs and the long_term run pass
-  too (doc/verification.rst, "Commit and reset crossings"). The ECO logic
-  carries the mends beside the long-term logic; it has not yet been inserted
-  or routed.
+  too (doc/verification.rst, "Commit and reset crossings"). Of seven
+  mutants written against the mends, five are caught and two are taken as
+  equivalent, with the reason given there. The ECO logic carries the mends
+  beside the long-term logic (runs/crossings.rst).
 
 - The specification (doc/interface.rst), the RTL patch
   (`eco/long_term/rtl.patch`), the model and cases, and the testbench patch
@@ -165,6 +166,10 @@ doc/verification.rst:
 
 - Release 1.2 as signed off has the two crossing faults given under
   Status. Their mends are in release 1.3, which is not signed off.
+- With the DMA's fills running across short core resets, the RTL assertion
+  in `mrg_col_window` that a slot takes sixteen beats of one CTU fired once
+  in a trial of the reset test. Whether the testbench or the RTL is at
+  fault has not been looked into.
 - The loop figure of 21 cycles holds when the command for a region is
   accepted at least 7 cycles before the previous region's first write-back
   beat and the fills it waits for at least 13 cycles before that region's

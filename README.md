@@ -96,6 +96,12 @@ What stands for release 1.3:
     the start database's 90th percentile (1,533). Its route (d21f9f0's
     `route.tcl`) left 28,258 violations after iteration 0, as the others
     did; it was in iteration 1 when the session stopped, which ended it.
+  - The insertion with the crossing mends (20c4338's logic) has run only
+    on the rebuilt release's `6_final` as a stand-in start, where it passes
+    `equiv`, `rtl` and `crossings` (runs/crossings.rst). It has not been
+    inserted on `7_final` or routed. The route script now allows twenty
+    iterations and keeps an unclean database for a repair stage (8445bd4);
+    no route has run with it.
   - Every insertion passes sign-off's `equiv` (6 of 6), `rtl` (7 of 7) and
     `frozen` (5 of 5) against the patched RTL and release 1.2's final
     database (`signoff run --only equiv,rtl,frozen` on its

@@ -291,11 +291,16 @@ testbench patch adds two tests, each self-checking against the interface.
   is cleared and the set committed again, a slice start must list from the
   committed set, not from the uncommitted decoys.
 
-design_crossing_runs.json runs both at 0.870 and 0.943 ns, four seeds each
-(CI step ``crossing-runs``). ``make crossing-bad`` (CI step
+design_crossing_runs.json holds twelve runs: ``hresetn_commit`` with one
+and with two edges and ``core_reset_status``, each at 0.870 and 0.943 ns with
+two seeds (CI step ``crossing-runs``). ``make crossing-bad`` (CI step
 ``crossing-runs-reject-unmended``) runs them on the RTL with the long-term
-patch alone, and every run must fail there except the two-edge ones. On the
-working tree after c69eecb:
+patch alone, and every run must fail there except the two-edge ones. The
+table comes from the first version of the tests, on the working tree after
+c69eecb. The tests of 20c4338 gave the same pass and fail per run on the
+unmended and mended RTL (``make crossing-bad`` and ``crossing-runs`` on the
+working tree before that commit, and both CI steps in the CI dry run of
+20c4338, 18 passed and 0 failed):
 
 .. list-table::
    :header-rows: 1

@@ -85,7 +85,8 @@ Verilator lint of the mended RTL gives the warnings of the long-term patch
 alone and no new one.
 
 Seven mutants written against the mends were run through the crossing
-runs. The first tests caught three (tag compare left out of the close,
+runs, each a copy of the mended RTL with one change, through ``signoff run
+--only design,bench`` (the script that made the copies is not committed). The first tests caught three (tag compare left out of the close,
 ``core_in_reset`` without its hold, a tag that never toggles). The
 ``hclk`` synchronizers reset by ``hresetn`` again and ``live`` without the
 tag survived, so ``core_reset_status`` gained WB_ERROR reads in the first
@@ -94,7 +95,12 @@ COMMIT. Both mutants now fail all four ``core_reset_status`` runs: STATUS
 read 0x0 in the first cycle after a one-edge ``hresetn``, and COMMIT_OPEN
 stuck at 1 from the first point. The tag left out of ``dropped`` and of the
 acknowledge's hold survive, and we take them as equivalent
-(doc/verification.rst, "Commit and reset crossings").
+(doc/verification.rst, "Commit and reset crossings"). These runs used the
+testbench that 20c4338 commits, on the working tree before it. With that
+testbench, ``make crossing-bad`` still passed (every run but the two-edge
+ones fails on the unmended RTL) and all twelve crossing runs passed on the
+mended RTL, and so did both CI steps in the CI dry run of 20c4338 (18
+passed, 0 failed).
 
 The ECO adds the mends beside the long-term logic (eco/long_term/logic.sv,
 "COMMIT TAG" and "CORE SIGNALS" in the register port, "COMMIT TAG AND RESET
@@ -111,7 +117,12 @@ when the ECO logic was ready, so the insertion ran on its ``6_final`` as a
 stand-in start (the ``7_final`` name linked to ``6_final.odb``, its SPEF and
 its chain list, in a scratch folder; ``make lt-insert NUM_CORES=3``, 2,425 s).
 It is a check of the ECO logic and its anchors, not a database to route:
-``6_final`` lacks the hold ECO's swaps and buffers.
+``6_final`` lacks the hold ECO's swaps and buffers. The rebuild itself
+(``make hold-eco-final NUM_CORES=12`` from synthesis, sharing the machine
+with these checks and a CI dry run) repeated the release's detailed route
+(26,059, 4,969, 4,287 violations after iterations 0 to 2), in 6,289 s
+against the release's 2,459 s. It was in the third attempt of its hold ECO
+route when this record was written, and had written no ``7_final``.
 
 ::
 

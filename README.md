@@ -96,7 +96,7 @@ What stands for release 1.3:
     the start database's 90th percentile (1,533). Its route (d21f9f0's
     `route.tcl`) left 28,258 violations after iteration 0, as the others
     did; it was in iteration 1 when the session stopped, which ended it.
-  - The insertion with the crossing mends (20c4338's logic) has run only
+  - The insertion with the crossing mends (the logic of e23749b, unchanged since) has run only
     on the rebuilt release's `6_final` as a stand-in start, where it passes
     `equiv`, `rtl` and `crossings` (runs/crossings.rst). It has not been
     inserted on `7_final` or routed. The route script now allows twenty
@@ -178,8 +178,8 @@ doc/verification.rst:
   fault has not been looked into.
 - The loop figure of 21 cycles holds when the command for a region is
   accepted at least 7 cycles before the previous region's first write-back
-  beat and the fills it waits for at least 13 cycles before that region's
-  last write-back beat (runs/loop_leads.rst). The workload run keeps both
+  beat and the fills it waits for at least 13 cycles before the previous
+  region's last write-back beat (runs/loop_leads.rst). The workload run keeps both
   leads and never tests the limits.
 - Release 1.3's ECO has not been routed clean, timed on extracted
   parasitics or signed off. Two insertions did not route: the new logic

@@ -362,11 +362,14 @@ Known weaknesses:
   comes about four ``hclk`` cycles after the core has left its held reset
   state, so a core that held it longer would fail the read-back of 0.
 - A run stops at its first failing point.
-- With the case loaded before the status sweep, fills ran across its short
-  core resets, and at 160 ns the RTL assertion in ``mrg_col_window`` that a
-  slot takes sixteen beats of one CTU fired. The case is now loaded after the
-  sweep. Whether the testbench or the RTL is at fault there has not been
-  looked into.
+- The RTL assertion in ``mrg_col_window`` that a slot takes sixteen beats
+  of one CTU is stricter than the interface at a core reset. The testbench's
+  DMA starts its restarted fill at edge k+1, and the window still takes
+  beats at k+1 and k+2 into the slot that it was filling. The interface lets
+  it take them there, since the core clears them at k+3, but the assertion
+  fires. The crossing test therefore loads its case after the status sweep,
+  so that no fill runs across those resets (runs/crossings.rst, "Fills
+  across short core resets").
 - The hand-written mutants were run against the crossing runs only, and the
   mutant scores above do not count them.
 

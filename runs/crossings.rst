@@ -143,7 +143,40 @@ crossings check found 7 synchronizer crossings (4 in release 1.2: the tags
 and the CORE_RESET return are new), 2,434 qualified, 1 reset and none
 unlisted. ``rtl`` rests 6 of 34,729 compare points (``u_regs.picture_q`` bits)
 on 20,000 random cycles, as its note says. ``frozen`` was not run, since the
-start was not ``7_final``. The stage's own timing estimate ended at +10.1 ps
-SS setup after its repair, on ``6_final``'s extraction with new nets
-estimated. Like every estimate before it, that does not say what the routed
-ECO gives.
+start was not ``7_final``. The stage's own timing estimate after its repair was -36.7 ps SS setup and
+-14.6 ps FF hold, on ``6_final``'s extraction with new nets estimated (the
+lines ``ECO repaired slow setup`` and ``fast hold`` of its log). Like every
+estimate before it, that does not say what the routed ECO gives.
+
+Fills across short core resets
+------------------------------
+
+In the first version of ``core_reset_status`` the case was loaded before the
+status sweep, and the RTL assertion in ``mrg_col_window`` that a slot takes
+sixteen beats of one CTU fired at 160 ns. A scratch copy of the testbench
+with the case loaded first and probes on every ``clk`` edge (not committed),
+on the RTL with both patches, shows the cause. At edge k the testbench's DMA
+sees the new core epoch and starts its restarted fill (CTU 0,0) at once, and
+the window, not yet in reset, takes that beat at k+1 and k+2 as beats 14
+and 15 of slot 2, whose tag is CTU 2,0. The synchronized core reset clears
+the slot at k+3, and the beat is taken again as beat 0 of slot 0 at m+3.
+
+::
+
+   edge 183 (k)    rst_n 0 | col_valid 1 ctu 2,0 col_ready 1 | filling 1 fill_slot 2 fill_count 13 tag 2,0
+   edge 184 (k+1)  rst_n 1 | col_valid 1 ctu 0,0 col_ready 1 | filling 1 fill_slot 2 fill_count 14 tag 2,0   assertion fails
+   edge 185 (k+2)  rst_n 1 | col_valid 1 ctu 0,0 col_ready 1 | filling 1 fill_slot 2 fill_count 15 tag 2,0   assertion fails
+   edge 186 (k+3)  rst_n 1 | col_valid 1 ctu 0,0 col_ready 0 | core domain in reset
+   edge 187 (m+3)  rst_n 1 | col_valid 1 ctu 0,0 col_ready 1 | filling 0 used 0 slot_full 00000000
+   edge 188 (m+4)  rst_n 1 | col_valid 1 ctu 0,0 col_ready 1 | filling 1 fill_slot 0 fill_count 1 tag 0,0
+
+The interface lets the core take a transfer at edge k+2 or before and then
+clear it, so the assertion is stricter than the interface at these edges.
+Over a whole run, 61 of 232 core resets met the condition, every one at k+1
+or k+2. With the assertion left out of a scratch copy of the RTL and the
+case loaded first, ``+test=core_reset_status +case=b_random`` passed at
+0.870 and 0.943 ns with seeds 1 to 4 (231 core resets each). The status
+sweep sends no commands, so those runs show only that nothing carried into
+the case sweep behind it. The committed test keeps the case behind the
+sweep, and the assertion stays as it is in release 1.2's RTL.
+

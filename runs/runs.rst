@@ -460,9 +460,9 @@ something. The records beside this file give the details.
    * - release 1.3 ECO with the crossing mends, inserted on release 1.2's rebuilt 6_final as a stand-in start (3 threads)
      - working tree after 770acd4
      - insertion; equiv 6 of 6, rtl 7 of 7, crossings 5 of 5; not routed
-     - +10.1 (SS, new nets estimated)
+     - -36.7 (SS, new nets estimated)
      -
-     -
+     - -14.6 (FF, estimated)
      -
      -
      -

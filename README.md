@@ -172,10 +172,11 @@ doc/verification.rst:
 
 - Release 1.2 as signed off has the two crossing faults given under
   Status. Their mends are in release 1.3, which is not signed off.
-- With the DMA's fills running across short core resets, the RTL assertion
-  in `mrg_col_window` that a slot takes sixteen beats of one CTU fired once
-  in a trial of the reset test. Whether the testbench or the RTL is at
-  fault has not been looked into.
+- The RTL assertion in `mrg_col_window` that a slot takes sixteen beats
+  of one CTU fires when the DMA restarts a fill at edge k+1 of a core
+  reset. The interface allows those beats, which the core clears at edge
+  k+3, so the assertion is stricter than the interface there. With it left
+  out, the scratch runs of that trial passed (runs/crossings.rst).
 - The loop figure of 21 cycles holds when the command for a region is
   accepted at least 7 cycles before the previous region's first write-back
   beat and the fills it waits for at least 13 cycles before the previous

@@ -339,3 +339,38 @@ net again from its guide, so that count says little about the ECO logic.
 The later iterations, where the third insertion slowed, had not run when
 this record was written. The
 session's stop ends it.
+
+Gates on the candidate nets
+---------------------------
+
+The insertion with the crossing mends (eco/long_term at 5f9af8b) was run on
+release 1.2's rebuilt ``7_final`` (``make lt-insert NUM_CORES=12``, 1,972 s).
+It added 1,716 new nets, swapped 416 release cells to another threshold
+voltage, and gave the same estimates as the fourth insertion: -65.3 ps SS
+setup by the stage's own figure and -36.5 ps in a fresh session (scratch
+script, not committed), with 48 endpoints under +8 ps, all ``s1_orig``
+inputs. The full path of the worst one shows where the time goes:
+
+::
+
+   g_lane[0].u_lane/_5830_/Y (AO21x1_ASAP7_75t_R)     75.4   967.4
+   g_lane[0].u_lane/_5836_/Y (OA211x2_ASAP7_75t_R)    56.2  1023.6
+   place5646/Y (BUFx6f_ASAP7_75t_SL)   27.6 fF         25.6  1049.2
+   place5645/Y (BUFx2_ASAP7_75t_L)                     84.0  1133.2
+   g_lane[0].u_lane/eco_lt_509/Y (OR2x2_ASAP7_75t_L)   33.1  1166.3
+   g_lane[0].u_lane/_6447_/Y (AO221x1_ASAP7_75t_SL)    34.8  1201.2
+   slack (VIOLATED)                                           -36.5
+
+The OR gate itself takes 33 ps, but the wire from the candidate net's driver
+to it took two repair buffers and 110 ps. The relaxation placed each gate on
+a candidate net at the mean of all its pins' cells, and its add bit (pin B)
+comes from the new long-term logic, which lies between the collocated data
+and the lanes. So the gates sat away from their own nets. The add bits are
+not critical. Their slack at the OR's B pin is 135 to 325 ps on the 40
+worst gates, while the gates' outputs read -36.5 to +12.9 ps.
+
+The insertion now leaves pin B of those gates out of the relaxation, so
+each one sits at the mean of its candidate net's driver and loads, and the
+long wire moves to the add bit. The route of the first insertion was
+stopped in its iteration 0 (17,365 violations at 60%) to free the machine
+for the new one.

@@ -367,7 +367,10 @@ puts "ECO: [llength $added] cells added, [llength $flops] of them registers, $mo
 # PLACEMENT
 # Each new cell starts at the mean of what it connects to and is relaxed in turn: an anchor net pulls towards its
 # register or port buffer, a new net towards every cell on it. Clock, scan enable and scan input pins do not pull.
-# Legalization then finds free sites near there.
+# Legalization then finds free sites near there. The add bit (pin B) of a gate on a candidate net does not pull
+# either. It arrives with 135 ps or more to spare, while the candidate net lies on the lanes' tightest paths, and
+# with its pull the gates sat between the lane and the new logic, where their input wire took two buffers and
+# 140 ps (runs/long_term_eco.rst, "Gates on the candidate nets").
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -392,6 +395,7 @@ foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    if {[dict exists $on_candidate [$inst getName]] && [[$iterm getMTerm] getName] eq "B"} continue
     lappend nets $net
   }
   dict set links [$inst getName] $nets

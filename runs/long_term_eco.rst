@@ -374,3 +374,43 @@ each one sits at the mean of its candidate net's driver and loads, and the
 long wire moves to the add bit. The route of the first insertion was
 stopped in its iteration 0 (17,365 violations at 60%) to free the machine
 for the new one.
+
+The insertion of e02e645 (``make lt-insert NUM_CORES=12``, 4,066 s) gave
+these figures against the one before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - add bit pulls (5f9af8b)
+     - add bit does not pull (e02e645)
+   * - new cells spread by fill, largest legalization move
+     - 835, 10.4 um
+     - 832, 10.7 um
+   * - release cells swapped to another threshold voltage
+     - 416
+     - 551
+   * - SS setup, stage's own figure after its repair
+     - -65.3 ps
+     - -8.1 ps
+   * - SS setup, fresh session
+     - -36.5 ps, 48 endpoints under +8 ps
+     - -86.9 ps, 142 endpoints under +8 ps
+   * - FF hold, stage's own figure
+     - -14.5 ps
+     - -14.5 ps
+
+The two estimates now disagree by 79 ps in the other direction. The fresh
+session's worst path (``g_lane[0].u_lane/s1_orig[151]``) starts as before at
+the crossbar's beat register, but the stage's repair split that register's
+net (``rebuffer13828``, ``rebuffer13827`` and ``split``, 48 ps more before
+the lane), because the new logic reads it too. Its candidate net also keeps
+release 1.2's extraction of the wire to the loads that moved (STA-1651),
+which the stage re-estimates. Neither estimate decides, as before. The
+stage's repair ran 1,400 passes and ended with 258 endpoints it could not
+repair (RSZ-0062), which is why it took twice as long as before.
+
+The route of this insertion was started on 12 threads (``make lt-route
+NUM_CORES=12``). It unrouted seven split-end nets first, as intended, and
+was in its first iterations when this record was written. The session's
+stop ends it.

@@ -467,3 +467,23 @@ something. The records beside this file give the details.
      -
      -
      - crossings.rst
+   * - release 1.3 ECO inserted on release 1.2's rebuilt 7_final (12 threads)
+     - e02e645's parent (5f9af8b)
+     - insertion; detailed route stopped in iteration 0 for the next insertion
+     - -65.3 (SS, stage's own); -36.5 (fresh session)
+     -
+     - -14.5 (FF, stage's own)
+     -
+     - 17,365 at 60% of iteration 0
+     -
+     - long_term_eco.rst
+   * - release 1.3 ECO, gates on candidate nets placed on their own nets, on release 1.2's rebuilt 7_final (12 threads)
+     - e02e645
+     - insertion; detailed route running at this record
+     - -8.1 (SS, stage's own); -86.9 (fresh session)
+     -
+     - -14.5 (FF, stage's own)
+     -
+     - see long_term_eco.rst
+     -
+     - long_term_eco.rst

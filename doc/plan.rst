@@ -845,4 +845,4 @@ Scan chains
 Each new register goes in behind the nearest register of a chain of its own
 clock whose successor reads its output directly, at most three to a core
 chain. The core chains grow from 666 to 668 flops to 667 to 671, and the
-``hclk`` chain from 631 to 649, below the longest core chain.
+``hclk`` chain from 631 to 652, below the longest core chain.

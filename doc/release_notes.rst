@@ -21,15 +21,17 @@ functional ECO on release 1.2's routed database
 (Guttera-MRG interface, "Merge list derivation", "Registers" and "Commit and
 register sets"; Guttera-MRG plan, "Long-term references (release 1.3)"). It
 builds on release 1.2, whose RTL, constraints, flow scripts and testbench
-stay unchanged. At this commit it is not signed off. The ECO's inserted
-netlist passes ``equiv``, ``rtl`` and ``frozen`` against the patched RTL and
-release 1.2's final database. Its routing has not yet converged. The
+stay unchanged. At this commit it is not signed off. The insertions up to
+d21f9f0 passed ``equiv``, ``rtl`` and ``frozen`` against the patched RTL and
+release 1.2's final database. Their routing did not converge. The
 insertion of 58dbe5a crowded the lanes' new logic and its route ended with
-2,570 violations; the one of 2a4dc8f spread it by fill, and its route was
+2,570 violations. The one of 2a4dc8f spread it by fill, and its route was
 stopped at 636, still falling slowly. The insertion of d21f9f0 also caps
-pins per square, and its route has not been run to its end. Timing and sign-off
-of the ECO have not been run (runs/long_term_eco.rst, "Crowded ECO
-logic"). Release 1.2 remains the signed-off part.
+pins per square. The insertion of e02e645, which carries the crossing mends
+and places the gates on the candidate nets on their own nets, was being
+routed at this commit. Timing and sign-off of the ECO have not been run
+(runs/long_term_eco.rst, "Crowded ECO logic" and "Gates on the candidate
+nets"). Release 1.2 remains the signed-off part.
 
 .. list-table::
    :header-rows: 1
@@ -61,11 +63,11 @@ logic"). Release 1.2 remains the signed-off part.
      - reads the core's error bit
    * - new cells and registers
      - none
-     - 1,644 cells with 55 scan registers (the insertion of d21f9f0, before
-       routing: 1,391 logic cells, 253 repair buffers)
+     - 1,715 cells with 63 scan registers (the insertion of e02e645, before
+       routing: 1,449 logic cells, 266 repair buffers)
    * - scan chains
      - core 666 to 668, ``hclk`` 631
-     - core 667 to 671, ``hclk`` 649
+     - core 667 to 671, ``hclk`` 652
 
 Release 1.2
 -----------

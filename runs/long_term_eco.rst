@@ -410,6 +410,17 @@ which the stage re-estimates. Neither estimate decides, as before. The
 stage's repair ran 1,400 passes and ended with 258 endpoints it could not
 repair (RSZ-0062), which is why it took twice as long as before.
 
+On this insertion, ``signoff run signoff/guttera_mrg_1g15_long_term.toml
+-D layout=build/flow_lt/8_1_insert.odb --only equiv,rtl,frozen,crossings -j
+2`` passed all four:
+
+::
+
+   PASS  crossings    5 of 5 items passed, 180 s
+   PASS  equiv        6 of 6 items passed, 196 s
+   PASS  frozen       5 of 5 items passed, 254 s
+   PASS  rtl          7 of 7 items passed, 429 s
+
 The route of this insertion was started on 12 threads (``make lt-route
 NUM_CORES=12``). It unrouted seven split-end nets first, as intended, and
 was in its first iterations when this record was written. The session's

@@ -96,21 +96,26 @@ What stands for release 1.3:
     the start database's 90th percentile (1,533). Its route (d21f9f0's
     `route.tcl`) left 28,258 violations after iteration 0, as the others
     did; it was in iteration 1 when the session stopped, which ended it.
-  - The insertion with the crossing mends (the logic of e23749b, unchanged since) has run only
-    on the rebuilt release's `6_final` as a stand-in start, where it passes
-    `equiv`, `rtl` and `crossings` (runs/crossings.rst). It has not been
-    inserted on `7_final` or routed. The route script now allows twenty
-    iterations and keeps an unclean database for a repair stage (8445bd4);
-    no route has run with it.
-  - Every insertion passes sign-off's `equiv` (6 of 6), `rtl` (7 of 7) and
-    `frozen` (5 of 5) against the patched RTL and release 1.2's final
-    database (`signoff run --only equiv,rtl,frozen` on its
-    `8_1_insert.odb`).
-  - Their SS setup estimates before routing range from +12.0 to -65.3 ps
-    (the stage's own) and from -57.5 to -36.5 ps (a fresh session from a
-    script that is not committed). The two rank them in opposite orders,
-    so whether +8 ps holds after routing is not known. No routed, timed or signed-off figure
-    of the ECO exists.
+  - The insertion with the crossing mends (the logic of e23749b,
+    unchanged since) was run on the rebuilt release's `7_final`. There the
+    lanes' worst path spent 110 ps in a buffered wire to the new OR gate,
+    because the gates on the candidate nets were pulled towards the new
+    logic by their add bits, which have 135 ps or more to spare. From
+    e02e645 the add bit does not pull, and the stage's own SS setup
+    estimate rose from -65.3 to -8.1 ps (runs/long_term_eco.rst, "Gates on
+    the candidate nets"). The route of that insertion, with twenty
+    iterations allowed (8445bd4), was running when this head was written
+    and has no result.
+  - The insertions up to d21f9f0 passed sign-off's `equiv` (6 of 6),
+    `rtl` (7 of 7) and `frozen` (5 of 5) against the patched RTL and
+    release 1.2's final database (`signoff run --only equiv,rtl,frozen` on
+    their `8_1_insert.odb`). The insertion of e02e645 passes `equiv` 6 of 6,
+    `rtl` 7 of 7, `frozen` 5 of 5 and `crossings` 5 of 5 the same way.
+  - SS setup estimates before routing range from +12.0 to -65.3 ps (the
+    stage's own) and from -86.9 to -36.5 ps (a fresh session from a script
+    that is not committed). The two disagree by up to 100 ps and rank the
+    insertions in opposite orders, so whether +8 ps holds after routing is
+    not known. No routed, timed or signed-off figure of the ECO exists.
 - Release 1.2 rebuilt from a clean clone of 8932f0e gave `SIGNOFF PASS`
   for `guttera_mrg_1g15` and `guttera_mrg` (their configurations, unchanged
   at this head), with the release's figures.
@@ -185,15 +190,16 @@ doc/verification.rst:
 - Release 1.3's ECO has not been routed clean, timed on extracted
   parasitics or signed off. Two insertions did not route: the new logic
   crowded the lanes' densest squares. The insertion now spreads it by fill
-  and by pin count, which no route has yet proved. FF hold of -15.1 ps
+  and by pin count, which no route has yet proved. FF hold of -14.5 ps
   (estimated) is left to release 1.2's hold ECO stage.
   So whether both grades keep +8 ps setup and +6 ps hold is not known. The
   timing risk is the lanes' fix itself. The OR on each candidate net costs
   about 33 ps at SS, in release 1.2's tightest class (`s1_orig`, +11.5 ps
-  worst and +27.4 ps at the d21f9f0 insertion's worst endpoint, read on the
-  rebuilt release's `7_final` with its SPEF by the same uncommitted
-  script). The ECO must win that back by threshold-voltage swaps of
-  release cells, since it keeps their sizes and places.
+  worst, read on the rebuilt release's `7_final` with its SPEF by an
+  uncommitted script). The ECO must win that back by threshold-voltage
+  swaps of release cells, since it keeps their sizes and places, and its
+  repair splits some shared nets, such as the crossbar's beat register
+  that both the lanes and the new logic read.
 - The lane's fix rests on nets that `eco/long_term/match.py` finds by
   simulating 512 random register states; a net that equals the candidate on
   those states only is caught by sign-off's `equiv` and `rtl`, which passed

@@ -198,8 +198,8 @@ doc/verification.rst:
   worst, read on the rebuilt release's `7_final` with its SPEF by an
   uncommitted script). The ECO must win that back by threshold-voltage
   swaps of release cells, since it keeps their sizes and places, and its
-  repair splits some shared nets, such as the crossbar's beat register
-  that both the lanes and the new logic read.
+  repair splits some nets that both the lanes and the new logic read,
+  such as the crossbar's beat register.
 - The lane's fix rests on nets that `eco/long_term/match.py` finds by
   simulating 512 random register states; a net that equals the candidate on
   those states only is caught by sign-off's `equiv` and `rtl`, which passed

@@ -423,5 +423,9 @@ On this insertion, ``signoff run signoff/guttera_mrg_1g15_long_term.toml
 
 The route of this insertion was started on 12 threads (``make lt-route
 NUM_CORES=12``). It unrouted seven split-end nets first, as intended, and
-was in its first iterations when this record was written. The session's
-stop ends it.
+met no DRT-1231. It left 30,514 violations after iteration 0, 7,946 after
+iteration 1 and 6,300 after iteration 2, against 33,116, 8,569 and 6,538
+for the route of 58dbe5a, which stalled near 2,600, and 2,132 after
+iteration 3 for the route of 2a4dc8f. It was in iteration 3 when this
+record was written, and the session's stop ends it. Where its violations
+lie has not been read.

@@ -479,11 +479,11 @@ something. The records beside this file give the details.
      - long_term_eco.rst
    * - release 1.3 ECO, gates on candidate nets placed on their own nets, on release 1.2's rebuilt 7_final (12 threads)
      - e02e645
-     - insertion; equiv 6 of 6, rtl 7 of 7, frozen 5 of 5, crossings 5 of 5; detailed route running at this record
+     - insertion; equiv 6 of 6, rtl 7 of 7, frozen 5 of 5, crossings 5 of 5; detailed route in iteration 3 at the stop
      - -8.1 (SS, stage's own); -86.9 (fresh session)
      -
      - -14.5 (FF, stage's own)
      -
-     - see long_term_eco.rst
+     - 6,300 after iteration 2 (30,514 after iteration 0, 7,946 after iteration 1)
      -
      - long_term_eco.rst

@@ -104,8 +104,10 @@ What stands for release 1.3:
     e02e645 the add bit does not pull, and the stage's own SS setup
     estimate rose from -65.3 to -8.1 ps (runs/long_term_eco.rst, "Gates on
     the candidate nets"). The route of that insertion, with twenty
-    iterations allowed (8445bd4), was running when this head was written
-    and has no result.
+    iterations allowed (8445bd4), left 30,514, 7,946 and 6,300 violations
+    after iterations 0 to 2, close to the route of 58dbe5a that stalled
+    near 2,600, and was in iteration 3 when this head was written. It has
+    no result.
   - The insertions up to d21f9f0 passed sign-off's `equiv` (6 of 6),
     `rtl` (7 of 7) and `frozen` (5 of 5) against the patched RTL and
     release 1.2's final database (`signoff run --only equiv,rtl,frozen` on

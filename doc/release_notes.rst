@@ -28,7 +28,7 @@ insertion of 58dbe5a crowded the lanes' new logic and its route ended with
 2,570 violations. The one of 2a4dc8f spread it by fill, and its route was
 stopped at 636, still falling slowly. The insertion of d21f9f0 also caps
 pins per square. The insertion of e02e645, which carries the crossing mends
-and places the gates on the candidate nets on their own nets, left 6,300
+and no longer lets the add bits pull the gates on the candidate nets, left 6,300
 routing violations after iteration 2 and was still being routed at this
 commit. Timing and sign-off of the ECO have not been run
 (runs/long_term_eco.rst, "Crowded ECO logic" and "Gates on the candidate

@@ -361,19 +361,36 @@ inputs. The full path of the worst one shows where the time goes:
    g_lane[0].u_lane/_6447_/Y (AO221x1_ASAP7_75t_SL)    34.8  1201.2
    slack (VIOLATED)                                           -36.5
 
-The OR gate itself takes 33 ps, but the wire from the candidate net's driver
-to it took two repair buffers and 110 ps. The relaxation placed each gate on
-a candidate net at the mean of all its pins' cells, and its add bit (pin B)
-comes from the new long-term logic, which lies between the collocated data
-and the lanes. So the gates sat away from their own nets. The add bits are
-not critical. Their slack at the OR's B pin is 135 to 325 ps on the 40
-worst gates, while the gates' outputs read -36.5 to +12.9 ps.
+The add bits are not critical. Their slack at the OR's B pin is 135 to
+325 ps on the 40 worst gates, while the gates' outputs read -36.5 to +12.9
+ps. Yet the relaxation placed each gate on a candidate net at the mean of
+all its pins' cells, so the add bit, which comes from the new long-term
+logic, pulled it. The insertion of e02e645 leaves pin B of those gates out
+of the relaxation. The route of the first insertion was stopped in its
+iteration 0 (17,365 violations at 60%) to free the machine for the new one.
 
-The insertion now leaves pin B of those gates out of the relaxation, so
-each one sits at the mean of its candidate net's driver and loads, and the
-long wire moves to the add bit. The route of the first insertion was
-stopped in its iteration 0 (17,365 violations at 60%) to free the machine
-for the new one.
+That change was made on a wrong reading of the path above. ``place5646`` and
+``place5645`` are release 1.2's own buffers, not the ECO's. The same
+endpoint in release 1.2's ``7_final`` with its SPEF (scratch script, not
+committed) reads:
+
+::
+
+   g_lane[0].u_lane/_5836_/Y (OA211x2_ASAP7_75t_R)    45.2  1007.6
+   place5646/Y (BUFx6f_ASAP7_75t_L)   27.6 fF          30.5  1038.0
+   g_lane[0].u_lane/_6447_/Y (AO221x1_ASAP7_75t_L)    90.4  1128.4
+   slack (MET)                                                27.4
+   (place5645, on the same net, drives s1_col[18]: 80.0 ps, slack +42.6)
+
+In release 1.2, ``_6447_`` hangs on ``place5646``'s net. The ECO's OR takes
+its input from the first net of the candidate that ``match.py`` lists, here
+``place5645``'s output, and the loads that move to the OR's output include
+``_6447_``. So that load now waits for ``place5645`` (84 ps) as well as the
+OR (33 ps), and the endpoint reads 64 ps worse than in release 1.2. The fresh
+session's worst path of the next insertion (``s1_orig[151]``) has the same
+shape, through ``place5628`` and ``place5627``. The fix of the cause, an OR
+fed from the net nearest the signal's driver or one OR for each net of the
+candidate, has not been written or run.
 
 The insertion of e02e645 (``make lt-insert NUM_CORES=12``, 4,066 s) gave
 these figures against the one before it:

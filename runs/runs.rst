@@ -477,7 +477,7 @@ something. The records beside this file give the details.
      - 17,365 at 60% of iteration 0
      -
      - long_term_eco.rst
-   * - release 1.3 ECO, gates on candidate nets placed on their own nets, on release 1.2's rebuilt 7_final (12 threads)
+   * - release 1.3 ECO, add bits no longer pulling the gates on candidate nets, on release 1.2's rebuilt 7_final (12 threads)
      - e02e645
      - insertion; equiv 6 of 6, rtl 7 of 7, frozen 5 of 5, crossings 5 of 5; detailed route in iteration 3 at the stop
      - -8.1 (SS, stage's own); -86.9 (fresh session)

@@ -368,9 +368,7 @@ puts "ECO: [llength $added] cells added, [llength $flops] of them registers, $mo
 # Each new cell starts at the mean of what it connects to and is relaxed in turn: an anchor net pulls towards its
 # register or port buffer, a new net towards every cell on it. Clock, scan enable and scan input pins do not pull.
 # Legalization then finds free sites near there. The add bit (pin B) of a gate on a candidate net does not pull
-# either. It arrives with 135 ps or more to spare, while the candidate net lies on the lanes' tightest paths, and
-# with its pull the gates sat between the lane and the new logic, where their input wire took two buffers and
-# 140 ps (runs/long_term_eco.rst, "Gates on the candidate nets").
+# either: it arrives with 135 ps or more to spare, while the candidate net lies on the lanes' tightest paths.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]

@@ -97,17 +97,20 @@ What stands for release 1.3:
     `route.tcl`) left 28,258 violations after iteration 0, as the others
     did; it was in iteration 1 when the session stopped, which ended it.
   - The insertion with the crossing mends (the logic of e23749b,
-    unchanged since) was run on the rebuilt release's `7_final`. There the
-    lanes' worst path spent 110 ps in a buffered wire to the new OR gate,
-    because the gates on the candidate nets were pulled towards the new
-    logic by their add bits, which have 135 ps or more to spare. From
-    e02e645 the add bit does not pull, and the stage's own SS setup
-    estimate rose from -65.3 to -8.1 ps (runs/long_term_eco.rst, "Gates on
-    the candidate nets"). The route of that insertion, with twenty
-    iterations allowed (8445bd4), left 30,514, 7,946 and 6,300 violations
-    after iterations 0 to 2, close to the route of 58dbe5a that stalled
-    near 2,600, and was in iteration 3 when this head was written. It has
-    no result.
+    unchanged since) was run on the rebuilt release's `7_final`
+    (runs/long_term_eco.rst, "Gates on the candidate nets"). Its worst
+    lane endpoint reads 64 ps worse than in release 1.2. The OR on that
+    candidate net takes its input from a branch behind one of release
+    1.2's buffers, so a load that sat ahead of that buffer now waits for it
+    (84 ps) as well as for the OR (33 ps). That cause is not mended yet.
+    e02e645 made another change, that the add bits (135 ps or more to
+    spare) no longer pull the gates' placement. With it, the stage's own SS
+    setup estimate went from -65.3 to -8.1 ps and a fresh session's from
+    -36.5 to -86.9 ps. The route of that insertion, with twenty iterations
+    allowed (8445bd4), left 30,514, 7,946 and 6,300 violations after
+    iterations 0 to 2 (12 threads), close to the route of 58dbe5a that
+    stalled near 2,600. It was in iteration 3 when this head was written
+    and has no result.
   - The insertions up to d21f9f0 passed sign-off's `equiv` (6 of 6),
     `rtl` (7 of 7) and `frozen` (5 of 5) against the patched RTL and
     release 1.2's final database (`signoff run --only equiv,rtl,frozen` on

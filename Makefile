@@ -2,8 +2,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 FLOW_BUILD ?= build/flow
-# The long-term ECO's build folder (release 1.3), beside release 1.2's.
-LT_BUILD := $(abspath build/flow_lt)
+# The crossing ECO's build folder (release 1.3), beside release 1.2's.
+CR_BUILD := $(abspath build/flow_cr)
 override FLOW_BUILD := $(abspath $(FLOW_BUILD))
 export FLOW_HOME FLOW_BUILD
 
@@ -190,10 +190,10 @@ $(FLOW_BUILD)/7_1_hold_eco.odb: $(FINAL_VIEWS) eco/hold_swaps.tcl eco/hold.tcl f
 # the list starts empty whenever the database is newer than it.
 hold-eco-route: $(FLOW_BUILD)/7_2_hold_route.odb
 
-# The hold ECO's route is release 1.2's eco/route.tcl. In the long-term ECO's build folder it is that ECO's route
+# The hold ECO's route is release 1.2's eco/route.tcl. In the crossing ECO's build folder it is that ECO's route
 # script, which also unroutes nets with split wire ends first, run from and to the hold ECO's databases.
-ifeq ($(abspath $(FLOW_BUILD)),$(LT_BUILD))
-HOLD_ROUTE_TCL = eco/long_term/route.tcl
+ifeq ($(abspath $(FLOW_BUILD)),$(CR_BUILD))
+HOLD_ROUTE_TCL = eco/crossing/route.tcl
 HOLD_ROUTE_ENV = ECO_ROUTE_FROM=7_1_hold_eco ECO_ROUTE_TO=7_2_hold_route
 else
 HOLD_ROUTE_TCL = eco/route.tcl
@@ -641,50 +641,58 @@ cases-bad:
 	status=$$?; cat build/cases_bad/diff.txt; \
 	test $$status -eq 1 && test "$$(cat build/cases_bad/diff.txt)" = "Files tests/cases/long_term.hex and build/cases_bad/bad/long_term.hex differ"
 
-# LONG-TERM ECO (RELEASE 1.3)
-# Release 1.2's RTL, constraints and scripts build its final database unchanged. The long-term references go in as
-# a functional ECO on that routed database: the RTL and testbench changes are patches that make applies to copies
-# under build/eco, the long-term patches first and then the mends of the commit and reset crossings (eco/crossing),
-# which the same ECO lays out. The ECO stage adds its logic at register pins and ports, routes the changed nets, and hands
-# the result to release 1.2's own post-route stages (routed ECO, final views, hold ECO) in a build folder of its own.
+# CROSSING ECO (RELEASE 1.3)
+# Release 1.2's RTL, constraints and scripts build its final database unchanged. The mends of the commit and reset
+# crossings go in as a functional ECO on that routed database: the RTL and testbench changes are patches that make
+# applies to copies under build/eco, the crossing mends first and then the collocated window's fill check
+# (eco/col_window), which is not in the netlist. The ECO stage adds its logic at register pins and ports, routes the
+# changed nets, and hands the result to release 1.2's own post-route stages (routed ECO, final views, hold ECO) in a
+# build folder of its own.
 ECO_DIR = build/eco
 ECO_RTL_FILES = mrg_pkg.sv $(filter-out mrg_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
 ECO_RTL = $(addprefix $(ECO_DIR)/rtl/,$(ECO_RTL_FILES))
 ECO_TB = $(ECO_DIR)/tb/guttera_mrg_tb.sv
-LT_LOGIC = $(LT_BUILD)/eco/lt_eco.json
+CR_LOGIC = $(CR_BUILD)/eco/cr_eco.json
 ECO_SYNTH = $(ECO_DIR)/synth/1_synth.v
 
-.PHONY: eco-rtl eco-tb eco-synth lt-logic lt-insert lt-route lt-final
+.PHONY: eco-rtl eco-tb eco-synth cr-logic cr-insert cr-route cr-final
 
 eco-rtl: $(ECO_RTL)
 
-$(ECO_RTL) &: $(wildcard rtl/*.sv) eco/long_term/rtl.patch eco/crossing/rtl.patch
+$(ECO_RTL) &: $(wildcard rtl/*.sv) eco/crossing/rtl.patch eco/col_window/rtl.patch
 	rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/rtl
-	patch -s -d $(ECO_DIR) -p1 < eco/long_term/rtl.patch
 	patch -s -d $(ECO_DIR) -p1 < eco/crossing/rtl.patch
+	patch -s -d $(ECO_DIR) -p1 < eco/col_window/rtl.patch
 
 eco-tb: $(ECO_TB)
 
-$(ECO_TB): tb/guttera_mrg_tb.sv eco/long_term/tb.patch eco/crossing/tb.patch
+$(ECO_TB): tb/guttera_mrg_tb.sv eco/crossing/tb.patch eco/col_window/tb.patch
 	rm -rf $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)
 	cp -r tb $(ECO_DIR)/tb
-	patch -s -d $(ECO_DIR) -p1 < eco/long_term/tb.patch
 	patch -s -d $(ECO_DIR) -p1 < eco/crossing/tb.patch
+	patch -s -d $(ECO_DIR) -p1 < eco/col_window/tb.patch
 
-# The crossing runs on the RTL with the long-term patch alone, without the crossing mends: each run with a one-edge
-# hresetn across a commit's end, and each short core reset run, must fail there. The two-edge runs pass on any RTL.
+# Each crossing run with a one-edge hresetn across a commit's end and each short core reset run must fail on release
+# 1.2's RTL, and each fill restart run on the RTL with the crossing mends alone. The two-edge hresetn runs pass on
+# any RTL.
 UNMENDED_DIR = build/eco_unmended
 .PHONY: crossing-bad
 crossing-bad: $(ECO_TB)
-	rm -rf $(UNMENDED_DIR) && mkdir -p $(UNMENDED_DIR)
-	cp -r rtl $(UNMENDED_DIR)/rtl
-	patch -s -d $(UNMENDED_DIR) -p1 < eco/long_term/rtl.patch
-	sed 's|build/eco/rtl/|$(UNMENDED_DIR)/rtl/|' design_crossing_runs.json > $(UNMENDED_DIR)/design.json
-	grep -q '$(UNMENDED_DIR)/rtl/mrg_regs.sv' $(UNMENDED_DIR)/design.json
-	signoff run signoff/guttera_mrg_1g15_long_term.toml -D design=$(UNMENDED_DIR)/design.json --only design,bench \
-		-j 4 --out build/signoff_crossing_bad > $(UNMENDED_DIR)/signoff.log 2>&1; \
-	tail -n 3 $(UNMENDED_DIR)/signoff.log; python3 scripts/crossing_bad.py build/signoff_crossing_bad/report.json
+	rm -rf $(UNMENDED_DIR) && mkdir -p $(UNMENDED_DIR)/release/rtl $(UNMENDED_DIR)/crossing
+	cp rtl/*.sv $(UNMENDED_DIR)/release/rtl/
+	cp -r rtl $(UNMENDED_DIR)/crossing/rtl
+	patch -s -d $(UNMENDED_DIR)/crossing -p1 < eco/crossing/rtl.patch
+	sed 's|build/eco/rtl/|$(UNMENDED_DIR)/release/rtl/|' design_crossing_runs.json > $(UNMENDED_DIR)/release.json
+	sed 's|build/eco/rtl/|$(UNMENDED_DIR)/crossing/rtl/|' design_fill_restart_runs.json > $(UNMENDED_DIR)/crossing.json
+	grep -q '$(UNMENDED_DIR)/release/rtl/mrg_regs.sv' $(UNMENDED_DIR)/release.json
+	grep -q '$(UNMENDED_DIR)/crossing/rtl/mrg_col_window.sv' $(UNMENDED_DIR)/crossing.json
+	signoff run signoff/guttera_mrg_1g15_crossing.toml -D design=$(UNMENDED_DIR)/release.json --only design,bench \
+		-j 4 --out build/signoff_crossing_bad > $(UNMENDED_DIR)/release.log 2>&1; \
+	signoff run signoff/guttera_mrg_1g15_crossing.toml -D design=$(UNMENDED_DIR)/crossing.json --only design,bench \
+		-j 4 --out build/signoff_fill_restart_bad > $(UNMENDED_DIR)/crossing.log 2>&1; \
+	tail -n 3 $(UNMENDED_DIR)/release.log $(UNMENDED_DIR)/crossing.log; \
+	python3 scripts/crossing_bad.py build/signoff_crossing_bad/report.json build/signoff_fill_restart_bad/report.json
 
 # The patched RTL synthesized by release 1.2's synthesis, the netlist that equiv compares the ECO's with.
 eco-synth: $(ECO_SYNTH)
@@ -693,86 +701,76 @@ $(ECO_SYNTH): $(ECO_RTL) flow/config.mk constraints/func.sdc
 	$(MAKE) synth FLOW_BUILD=$(abspath $(ECO_DIR)/synth) VERILOG_FILES="$(abspath $(ECO_RTL))"
 
 # The ECO's own logic, mapped to the kit's cells.
-lt-logic: $(LT_LOGIC)
+cr-logic: $(CR_LOGIC)
 
-$(LT_LOGIC): eco/long_term/logic.sv eco/long_term/synth.tcl rtl/mrg_pkg.sv
-	@mkdir -p $(LT_BUILD)/eco/lib $(LT_BUILD)/logs
+$(CR_LOGIC): eco/crossing/logic.sv eco/crossing/synth.tcl
+	@mkdir -p $(CR_BUILD)/eco/lib $(CR_BUILD)/logs
 	for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_TT_nldm_2*.lib*; do \
-		case $$lib in *.gz) zcat $$lib > $(LT_BUILD)/eco/lib/$$(basename $$lib .gz) ;; \
-		*) cp $$lib $(LT_BUILD)/eco/lib/ ;; esac; done
-	ECO_SYNTH_DIR=$(LT_BUILD)/eco ECO_PACKAGE=rtl/mrg_pkg.sv ECO_LOGIC=eco/long_term/logic.sv \
-		yosys -c eco/long_term/synth.tcl > $(LT_BUILD)/logs/8_0_logic.log 2>&1 || \
-		{ tail -n 20 $(LT_BUILD)/logs/8_0_logic.log; exit 1; }
-
-# The nets of each lane's stage 1 temporal candidate, found by simulating release 1.2's final netlist.
-LT_MATCH = $(LT_BUILD)/8_0_match.tsv
-MATCH_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*)
-
-$(LT_MATCH): $(FLOW_BUILD)/7_final.odb eco/long_term/match.py
-	@mkdir -p $(LT_BUILD)/logs
-	openroad -python eco/long_term/match.py --db $(FLOW_BUILD)/7_final.odb --libs $(MATCH_LIBS) --out $@ \
-		> $(LT_BUILD)/logs/8_0_match.log 2>&1 || { tail -n 20 $(LT_BUILD)/logs/8_0_match.log; exit 1; }
-	@grep '^match:' $(LT_BUILD)/logs/8_0_match.log
+		case $$lib in *.gz) zcat $$lib > $(CR_BUILD)/eco/lib/$$(basename $$lib .gz) ;; \
+		*) cp $$lib $(CR_BUILD)/eco/lib/ ;; esac; done
+	ECO_SYNTH_DIR=$(CR_BUILD)/eco ECO_LOGIC=eco/crossing/logic.sv \
+		yosys -c eco/crossing/synth.tcl > $(CR_BUILD)/logs/8_0_logic.log 2>&1 || \
+		{ tail -n 20 $(CR_BUILD)/logs/8_0_logic.log; exit 1; }
 
 # Insertion, placement of the new cells and incremental global routing on release 1.2's final database.
-lt-insert: $(LT_BUILD)/8_1_insert.odb
+cr-insert: $(CR_BUILD)/8_1_insert.odb
 
-$(LT_BUILD)/8_1_insert.odb: $(FLOW_BUILD)/7_final.odb $(LT_LOGIC) $(LT_MATCH) eco/long_term/insert.tcl \
-		eco/long_term/anchors.tcl flow/eco_guard.tcl $(SETUP)
-	$(MAKE) macro-libs FLOW_BUILD=$(LT_BUILD)
-	@mkdir -p $(LT_BUILD)/logs
+$(CR_BUILD)/8_1_insert.odb: $(FLOW_BUILD)/7_final.odb $(CR_LOGIC) eco/crossing/insert.tcl eco/crossing/anchors.tcl \
+		flow/eco_guard.tcl $(SETUP)
+	$(MAKE) macro-libs FLOW_BUILD=$(CR_BUILD)
+	@mkdir -p $(CR_BUILD)/logs
 	@echo "8_1_insert started"
-	@start=$$(date +%s); FLOW_BUILD=$(LT_BUILD) ECO_START_DB=$(FLOW_BUILD)/7_final.odb ECO_NETLIST=$(LT_LOGIC) \
-		ECO_MATCH=$(LT_MATCH) $(OPENROAD) eco/long_term/insert.tcl > $(LT_BUILD)/logs/8_1_insert.log 2>&1; status=$$?; \
-	echo "8_1_insert: $$(( $$(date +%s) - start )) s" | tee -a $(LT_BUILD)/logs/times.txt; \
-	if [ $$status -ne 0 ]; then tail -n 40 $(LT_BUILD)/logs/8_1_insert.log; echo "8_1_insert failed"; exit $$status; fi
+	@start=$$(date +%s); FLOW_BUILD=$(CR_BUILD) ECO_START_DB=$(FLOW_BUILD)/7_final.odb ECO_NETLIST=$(CR_LOGIC) \
+		$(OPENROAD) eco/crossing/insert.tcl > $(CR_BUILD)/logs/8_1_insert.log 2>&1; status=$$?; \
+	echo "8_1_insert: $$(( $$(date +%s) - start )) s" | tee -a $(CR_BUILD)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then tail -n 40 $(CR_BUILD)/logs/8_1_insert.log; echo "8_1_insert failed"; exit $$status; fi
 
 # Detailed routing of the changed nets, with release 1.2's rule for pins without access points: a run that stops
 # with DRT-1231 names them, and the next run unroutes their nets too, up to eight runs.
-lt-route: $(LT_BUILD)/8_2_route.odb
+cr-route: $(CR_BUILD)/8_2_route.odb
 
-$(LT_BUILD)/8_2_route.odb: $(LT_BUILD)/8_1_insert.odb eco/long_term/route.tcl flow/setup.tcl
-	@test $(LT_BUILD)/8_2_access_pins.txt -nt $(LT_BUILD)/8_1_insert.odb || : > $(LT_BUILD)/8_2_access_pins.txt
+$(CR_BUILD)/8_2_route.odb: $(CR_BUILD)/8_1_insert.odb eco/crossing/route.tcl eco/crossing/split_ends.tcl flow/setup.tcl
+	@test $(CR_BUILD)/8_2_access_pins.txt -nt $(CR_BUILD)/8_1_insert.odb || : > $(CR_BUILD)/8_2_access_pins.txt
 	@for attempt in 1 2 3 4 5 6 7 8; do \
-		log=$(LT_BUILD)/logs/8_2_route_$$attempt.log; \
+		log=$(CR_BUILD)/logs/8_2_route_$$attempt.log; \
 		echo "8_2_route attempt $$attempt started"; \
-		start=$$(date +%s); FLOW_BUILD=$(LT_BUILD) $(OPENROAD) eco/long_term/route.tcl > $$log 2>&1; status=$$?; \
-		echo "8_2_route attempt $$attempt: $$(( $$(date +%s) - start )) s" | tee -a $(LT_BUILD)/logs/times.txt; \
+		start=$$(date +%s); FLOW_BUILD=$(CR_BUILD) $(OPENROAD) eco/crossing/route.tcl > $$log 2>&1; status=$$?; \
+		echo "8_2_route attempt $$attempt: $$(( $$(date +%s) - start )) s" | tee -a $(CR_BUILD)/logs/times.txt; \
 		test $$status -eq 0 && exit 0; \
 		tail -n 20 $$log; \
 		pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
 		test -n "$$pins" || { echo "8_2_route failed"; exit 1; }; \
-		echo "$$pins" >> $(LT_BUILD)/8_2_access_pins.txt; \
+		echo "$$pins" >> $(CR_BUILD)/8_2_access_pins.txt; \
 	done; \
 	echo "8_2_route: pins without access points after eight runs"; exit 1
 
 # Release 1.2's post-route stages take the routed ECO database as their routed database, in the ECO's build folder.
 # Every make that runs in that folder is told not to remake 5_route.odb, whose stages before it are release 1.2's.
-LT_MAKE = $(MAKE) -o $(LT_BUILD)/5_route.odb FLOW_BUILD=$(LT_BUILD)
+CR_MAKE = $(MAKE) -o $(CR_BUILD)/5_route.odb FLOW_BUILD=$(CR_BUILD)
 
-lt-final: $(LT_BUILD)/7_final.odb
+cr-final: $(CR_BUILD)/7_final.odb
 
-ifneq ($(FLOW_BUILD),$(LT_BUILD))
-$(LT_BUILD)/7_final.odb: $(LT_BUILD)/8_2_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/final.tcl \
-		eco/hold_swaps.tcl eco/hold.tcl eco/long_term/route.tcl eco/long_term/split_ends.tcl eco/final.tcl \
+ifneq ($(FLOW_BUILD),$(CR_BUILD))
+$(CR_BUILD)/7_final.odb: $(CR_BUILD)/8_2_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/final.tcl \
+		eco/hold_swaps.tcl eco/hold.tcl eco/crossing/route.tcl eco/crossing/split_ends.tcl eco/final.tcl \
 		flow/eco_guard.tcl $(SETUP)
-	cp $(LT_BUILD)/8_2_route.odb $(LT_BUILD)/5_route.odb
-	$(LT_MAKE) hold-eco-final
+	cp $(CR_BUILD)/8_2_route.odb $(CR_BUILD)/5_route.odb
+	$(CR_MAKE) hold-eco-final
 endif
 
-# Worst setup and hold slack into each register group that the long-term ECO adds or feeds, on a database and its
-# SPEF (scripts/long_term_paths.tcl). It judges nothing.
-LT_PATHS_DB ?= $(LT_BUILD)/7_final
-.PHONY: lt-paths
-lt-paths:
-	DB=$(LT_PATHS_DB).odb SPEF=$(LT_PATHS_DB).spef $(OPENROAD) scripts/long_term_paths.tcl > $(LT_BUILD)/logs/lt_paths.log 2>&1; \
-	status=$$?; grep -E ' (slow|fast) +(setup|hold)' $(LT_BUILD)/logs/lt_paths.log; \
-	test $$status -eq 0 || { tail -n 20 $(LT_BUILD)/logs/lt_paths.log; exit 1; }
+# Worst setup and hold slack into each register group that the crossing ECO adds or feeds, on a database and its
+# SPEF (scripts/crossing_paths.tcl). It judges nothing.
+CR_PATHS_DB ?= $(CR_BUILD)/7_final
+.PHONY: cr-paths
+cr-paths:
+	DB=$(CR_PATHS_DB).odb SPEF=$(CR_PATHS_DB).spef $(OPENROAD) scripts/crossing_paths.tcl > $(CR_BUILD)/logs/cr_paths.log 2>&1; \
+	status=$$?; grep -E ' (slow|fast) +(setup|hold)' $(CR_BUILD)/logs/cr_paths.log; \
+	test $$status -eq 0 || { tail -n 20 $(CR_BUILD)/logs/cr_paths.log; exit 1; }
 
 # SIGN-OFF
-# Builds release 1.2 to GDS from the checkout, runs the long-term ECO on its final database, then runs the sign-off
+# Builds release 1.2 to GDS from the checkout, runs the crossing ECO on its final database, then runs the sign-off
 # command in full on both databases and the project's own checks on the ECO's. Every check runs, and the target
 # fails if any of them failed.
 .PHONY: signoff
-signoff: final hold-eco-final lt-final eco-synth eco-tb
+signoff: final hold-eco-final cr-final eco-synth eco-tb
 	bash scripts/signoff_steps.sh

@@ -204,8 +204,7 @@ Found while building
        acknowledges the cut request, and that acknowledge closes a COMMIT
        written as the first transfer after ``hresetn``. COMMIT_OPEN falls
        without a copy, and the slice is listed from shadow values written
-       after it (release 1.2) or never listed (release 1.3's long-term
-       patch alone).
+       after it.
      - serious
      - Each COMMIT toggles a tag that the acknowledge returns, and only an
        acknowledge with the request's tag closes it. The core drops a
@@ -219,9 +218,21 @@ Found while building
        ``clk`` edges, and after one that ends while ``hresetn`` is low,
        because the core shows its reset state only while it lasts.
      - moderate
-     - The core holds its reset state until it sees CORE_RESET set.
-       Release 1.3.
+     - The core keeps signalling its reset to the register port until it
+       sees CORE_RESET set. Release 1.3.
      - bench runs ``+test=core_reset_status``; ``make crossing-bad``
+   * - P6
+     - A core reset of one or two edges while the DMA has sent part of a
+       fill, and the DMA offers beat 0 of the restarted slice's CTU as
+       ``rst_n`` rises. The window takes that beat and the next at edges k+1
+       and k+2, as the interface allows, and the core reset clears them at
+       k+3, but the RTL assertion "sixteen beats of one CTU per slot" stops
+       the simulation at k+1.
+     - minor
+     - A beat of another CTU is allowed only when the core reset lands
+       within two edges after it. No other RTL assertion compares port data
+       with the block's state. Release 1.3, assertion only.
+     - bench runs ``+test=fill_restart``; ``make crossing-bad``
 
 Speed grade at 1.15 GHz
 -----------------------
@@ -358,12 +369,14 @@ by a reviewer who had no part in it, found G1 to G8.
        drop as an estimate.
      - sign-off ``power`` and ``ir`` of ``guttera_mrg_1g15``
 
-Long-term references (release 1.3)
-----------------------------------
+Long-term references (deferred)
+-------------------------------
 
-These faults concern the long-term references of release 1.3 (Guttera-MRG
-interface, "Merge list derivation", "Registers", "Commit and register sets"
-and "Reset") and the ECO that adds them to release 1.2's routed database.
+These faults concern the long-term references (Guttera-MRG plan, "Long-term
+references (deferred)"), a change that is not in any release, and the ECO that
+adds them to release 1.2's routed database. Their tests and runs are those of
+commit d981da5, where the change's patches, ECO scripts and sign-off
+configurations run.
 Each is given with its failing case. L6 came from a placement trial of the
 ECO.
 

@@ -16,6 +16,11 @@ outline, pins, bumps, macro placement, obstructions and port budgets in
 picoseconds are release 1.1's. The release 1.2 build's abstract equals
 release 1.1's in outline, pins and obstructions (``make compare-abstract``).
 
+Release 1.3 is a functional ECO on release 1.2's routed database that mends
+the commit and reset crossings (Release 1.3 crossing mends). It is not signed
+off. The sections Resets and Register commit across the clocks give release
+1.3's behaviour, and no figure in these notes is release 1.3's.
+
 The figures in these notes come from the release 1.2 build, which is the
 grade's sixth build. It is a clean clone of commit 16d9927, built from
 synthesis to the final database and then through the sign-off steps in one run
@@ -481,13 +486,14 @@ every shadow register and commits before the first slice-start command.
    * - ``hresetn``, fabric, active low
      - AHB transfers are ignored with ``hreadyout`` high, and the commit
        request, CORE_RESET and BAD_VALUE are cleared. WB_ERROR, the commit tag
-       and the shadow registers other than LONG_TERM keep their values
+       and the shadow registers keep their values
      - on an ``hclk`` edge, since it is timed as an AHB input
      - a transfer in the first ``hclk`` cycle after release is served
 
 - A commit request that is open when ``rst_n`` falls stays open and is served
   after the core reset. STATUS.CORE_RESET is set after every core reset, since
-  the core holds its reset state until it sees the bit set.
+  the core keeps signalling its reset to the register port until it sees the
+  bit set.
 - A commit that ``hresetn`` cuts never counts as served. The fabric closes a
   request only on an acknowledge that returns the request's tag, so a COMMIT
   after ``hresetn`` is served by a new copy, or gets ERROR while the cut
@@ -609,13 +615,15 @@ arc between ``clk`` and ``hclk``, so a check that sees the block through them
 sees no crossing. A flat check through the netlist meets these crossings and
 needs the table above.
 
-Release 1.3 register change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.3 crossing mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 (in progress, not signed off) adds LONG_TERM at 0x01C, reset to
-0 by ``hresetn``, the cut-commit rule and the commit tag (Guttera-MRG
-interface, "Registers" and "Commit and register sets"). It also mends two
-faults that release 1.2 as signed off has:
+Release 1.3 mends the commit and reset crossings with the commit tag, with
+``hclk`` synchronizers that ``hresetn`` does not reset, and with a reset
+signal that the core keeps sending to the register port until it sees
+CORE_RESET set (Guttera-MRG interface, "Registers", "Commit and register
+sets" and "Reset"). The register map, its fields and ID are release 1.2's.
+The mends remove two faults that release 1.2 as signed off has:
 
 - A COMMIT as the first transfer after a one-cycle ``hresetn`` that cut a
   commit near the end of its computation is closed by the cut request's
@@ -623,27 +631,14 @@ faults that release 1.2 as signed off has:
   COMMIT write, and the slice is listed from shadow values written after that.
   Release 1.2 has no commit tag, and its ``hclk`` synchronizers restart with
   ``hresetn``.
-- STATUS.CORE_RESET stays 0 after most core resets of one or two ``clk``
-  edges, and after a core reset released just after ``hresetn``, because the
-  core shows its reset state only while it lasts.
+- STATUS.CORE_RESET can stay 0 after a core reset of one or two ``clk``
+  edges, and after a core reset that ends while ``hresetn`` is low, because
+  the core shows its reset state only while it lasts.
 
-For software on release 1.3:
-
-- Software written for release 1.2 needs no change. It never writes
-  LONG_TERM, which stays 0 and gives release 1.2's lists.
-- Write LONG_TERM with the other shadow registers, before the commit of a
-  slice that has long-term references. A write while COMMIT_OPEN is high
-  gets ERROR, as for every shadow register.
-- After ``hresetn``, commit again before the next slice-start command: a
-  commit that ``hresetn`` cut leaves ``next`` unusable, and a slice start
-  waits for a new commit.
-- Release 1.2 reads 0x01C as 0 and ignores writes to it, so software can
-  tell the releases apart by writing LONG_TERM and reading it back while no
-  commit is open.
-
-The register joins the qualified crossing of the shadow set
-(``u_regs.long_term_q``). Its timing, drop and power figures are not yet
-measured on a routed ECO database.
+Software that follows the steps at the start of this section needs no change
+for release 1.3. The mends add the crossings of the commit tag, of the tag
+that the acknowledge returns and of the CORE_RESET bit (table above), and no
+port.
 
 Hand-off views
 --------------

@@ -5,8 +5,10 @@ Guttera-MRG builds the HEVC merge candidate lists of one 32x32 merge estimation
 region (MER) per command, for the 41 prediction units (PUs) of the encoder's
 partition set, and sends them to the mode-decision engine (MD) over a
 valid/ready link. This document gives what is seen at the ports and registers,
-exactly enough to build a testbench from. The block plan and the derivation of
-its budgets are in the plan (doc/plan.rst).
+exactly enough to build a testbench from. It describes release 1.3, and the
+Guttera-MRG integration notes, section "Release 1.3 crossing mends", give where
+release 1.2 differs. The block plan and the derivation of its budgets are in
+the Guttera-MRG plan.
 
 Every link is valid/ready. A transfer happens on a rising edge of ``clk`` where
 valid and ready are both high. Data is taken only on a transfer, so a source
@@ -176,9 +178,10 @@ region, because the next region's neighbors come from it.
 - ``cmd_ready`` is high while the block holds no command that it has not
   started. A command may therefore be accepted while the previous region is
   still being listed, and it must be, to reach the loop figure below.
-- ``wb_ready`` rises in the cycle after the edge that accepts the region's last
-  list beat, and falls after the eighth beat. A write-back offered earlier
-  waits.
+- ``wb_ready`` rises at the edge after the one that accepts the region's last
+  list beat, so the first write-back beat is accepted two edges after that
+  beat at the earliest. It falls after the eighth beat. A write-back offered
+  earlier waits.
 - After reset no region is outstanding, so the first region is listed without
   waiting for a write-back.
 - Region commands for a CTU with ``cmd_avail[0]`` set must follow the regions
@@ -268,32 +271,16 @@ their prediction flags are equal and, for each list whose flag is set, their
 vectors and reference indices are equal.
 
 Temporal candidate. It is added after the spatial candidates when
-temporal MVP is enabled in the set, with refIdxLX 0, as in sections 8.5.3.2.8
-and 8.5.3.2.9. The derivation runs once for each target list X. List X takes
-the bottom-right collocated block when that block is usable and gives list X a
-vector, else the centre block. The bottom-right block at (x+w, y+h) is usable
-when that position is inside the picture and in the CTU row of the region's
-CU. A B-slice candidate can so take list 0 from the bottom-right block and
-list 1 from the centre block. Collocated positions are rounded down to the
-16x16 grid. In a P slice only list 0 is derived.
-
-A collocated block gives list X no vector when it is intra, or when exactly one
-of RefPicListX[0] and the reference that the collocated vector names is
-long-term (register LONG_TERM, below). The collocated list is chosen as the
-standard says, and the reference it names is the COL_L0 or COL_L1 entry of the
-collocated reference index. When both are long-term the vector is taken
-unscaled. Otherwise scaling follows section 8.5.3.2.8 with the collocated POC
-table of the register set (below), the clipped distances td and tb, and the
-distance scale factor; where the two POC differences are equal, or td is 0,
-the vector is taken unscaled. The scaled vector is clipped to 16 bits as the
-standard says. In a B slice the temporal candidate so carries list 0, list 1,
-both or neither, and with neither it is not added, so the combined and zero
-candidates move up one place. A long-term picture is still named by its POC in
-every POC comparison of the spatial, combined and zero candidates, and
-NoBackwardPredFlag does not look at LONG_TERM.
-
-With LONG_TERM at 0 both lists always take the same block, and the lists are
-those of release 1.2.
+temporal MVP is enabled in the set, with refIdxLX 0, using the bottom-right
+collocated block when it is usable, else the centre block, as in section
+8.5.3.2.8. The bottom-right block at (x+w, y+h) is usable when that position is
+inside the picture and in the CTU row of the region's CU, and the collocated
+entry is not intra. Collocated positions are rounded down to the 16x16 grid. In
+a P slice only list 0 is derived. Scaling follows section 8.5.3.2.8 with the
+collocated POC table of the register set (below), the clipped distances td and
+tb, and the distance scale factor; where the two POC differences are equal, or
+td is 0, the vector is taken unscaled. The scaled vector is clipped to 16 bits
+as the standard says.
 
 NoBackwardPredFlag is set when no active reference picture follows the
 current one: RefPicList0 up to num_ref_idx_l0_active and, in B slices only,
@@ -386,13 +373,6 @@ standard two-cycle response.
      - POC
      - RW shadow
      - [15:0] current POC, [31:16] collocated picture POC
-   * - 0x01C
-     - LONG_TERM
-     - RW shadow, reset by ``hresetn``
-     - [0] RefPicList0[0] is long-term, [1] RefPicList1[0] is long-term,
-       [15:8] bit k: the reference that COL_L0 entry k names was marked
-       long-term when the collocated picture was coded, [23:16] the same for
-       COL_L1, other bits read 0
    * - 0x020 + 4k
      - REF_L0_k (k = 0 to 3)
      - RW shadow
@@ -411,36 +391,29 @@ standard two-cycle response.
      - the same for list 1
 
 POCs are 16-bit two's complement. Differences are formed at 17 bits and then
-clipped to -128 to 127 for scaling.
+clipped to -128 to 127 for scaling. Long-term references are not supported.
 
-The collocated bits of LONG_TERM give the marking that the collocated picture
-saw (its LongTermRefPic), not the marking of the current picture, so a
-reference that was short-term then and is long-term now is written as 0. Every
-value of LONG_TERM is legal, so it never sets BAD_VALUE. Software finds the
-register, while no commit is open, by writing it and reading it back: release
-1.2 reads 0x01C as an unmapped address.
-
-- COMMIT_OPEN is high from a COMMIT write until the core's acknowledge of
-  that commit has returned low, and while any acknowledge of the core is
-  high. A shadow write or a COMMIT write while it is high gets ERROR and
-  changes nothing. A COMMIT write still in its data phase already counts as
-  open, so a write directly behind it gets ERROR too. A COMMIT write with bit
-  0 low does nothing and opens no commit, so a write directly behind it is
-  served as usual.
+- COMMIT_OPEN is high from a COMMIT write until the acknowledge of that
+  commit's own copy has been seen and has returned low, and while any
+  acknowledge of the core is high. A shadow write or a COMMIT write while it
+  is high gets ERROR and changes nothing. A COMMIT write still in its data
+  phase already counts as open, so a write directly behind it gets ERROR too.
+  A COMMIT write with bit 0 low does nothing and opens no commit, so a write
+  directly behind it is served as usual.
 - A SLICE or PICTURE write with a field out of its range is ignored and sets
   BAD_VALUE. This refuses a picture narrower than two CTUs.
 - CORE_RESET is set by every core reset, however short, and stays set until
-  written with 1. The core holds its reset state until it sees the bit set,
-  so a core reset during ``hresetn`` sets it once ``hresetn`` has risen.
-  After it, software must commit again, and see COMMIT_OPEN read 0, before a
-  slice-start command.
+  written with 1. The core keeps signalling its reset to the register port
+  until it sees the bit set, so a core reset during ``hresetn`` sets it once
+  ``hresetn`` has risen. A write of 1 while the port still sees that signal
+  leaves the bit set. After a core reset, software must commit again, and see
+  COMMIT_OPEN read 0, before a slice-start command.
 - WB_ERROR is set when a write-back beat's ``wb_last`` disagrees with its
   position (high on a beat other than the eighth, or low on the eighth). It is
   cleared only by a core reset. ``hresetn`` keeps it, and a STATUS read shows
   it in every cycle, the first ones after ``hresetn`` included.
-- Shadow registers other than LONG_TERM are not reset, so software writes all
-  of them before the first commit. LONG_TERM is reset to 0 by ``hresetn``, so
-  software that never writes it gets lists without long-term references.
+- Shadow registers are not reset, so software writes all of them before the
+  first commit.
 
 Commit and register sets
 ------------------------
@@ -451,7 +424,8 @@ request, computes the scale factors and POC tables there, and then raises its
 acknowledge, which returns the tag of the request it copied. The request falls
 when an acknowledge with its own tag is seen, and the acknowledge falls when
 the request is seen low or with another tag. ``next`` is busy from the copy
-until its tables are written.
+until its tables are written. ``hresetn`` keeps the tag, and a core reset
+clears it.
 
 A command with ``cmd_slice_start`` waits until ``next`` is not busy. Its region
 uses ``next`` throughout, and ``next`` becomes ``active`` when the previous
@@ -467,23 +441,16 @@ region's last beat has left the lanes. Every other region uses ``active``.
 - ``next`` holds one set. Software therefore commits the set of a slice only
   after the command that starts the previous slice has been accepted. A commit
   made earlier replaces a set that no command has taken yet.
-- A commit cut by ``hresetn``: the request falls and the fabric keeps its tag.
-  If the core sees the request fall, or come back with a new tag, before its
-  computation ends, it finishes without acknowledging, and ``next`` is
-  unusable from then until a new copy has been computed. A slice-start command
-  waits for that, and the new copy does not wait for the slice-start command.
-  If the computation ends first, the core acknowledges the cut request, and
-  COMMIT_OPEN reads 1 until that acknowledge has fallen. It returns the cut
-  request's tag, so it never closes a later commit.
-- After ``hresetn`` has cut a commit, COMMIT_OPEN therefore reads 0 while the
-  core still computes the cut request and 1 while its acknowledge is high. A
-  COMMIT written while it reads 0 is served by a new copy, and COMMIT_OPEN
-  stays high until that copy's acknowledge has fallen. One written while it
-  reads 1 gets ERROR. Software must commit again after ``hresetn``, and see
-  COMMIT_OPEN read 0, before the next slice starts. Because ``hresetn`` clears
-  LONG_TERM, a cut computation may have read part of its tables with the old
-  value and part with 0, and this rule keeps such a set from ever being
-  used.
+- A commit cut by ``hresetn``: the request falls, and the fabric keeps its
+  tag. If the core sees the request fall, or come back with another tag,
+  before its computation ends, it finishes the computation without
+  acknowledging. ``next`` then holds a set computed while the shadow registers
+  were free to change, and a slice-start command takes it as it stands once
+  ``next`` is not busy. If the computation ends first, the core acknowledges
+  the cut request and drops the acknowledge when it sees the request low or
+  with another tag. That acknowledge returns the cut request's tag, so it
+  never closes a later commit. What software sees and must do after
+  ``hresetn`` is given in the Reset section.
 
 Reset
 -----
@@ -501,10 +468,17 @@ Reset
        reset. CORE_RESET is set, for a reset of any width.
    * - ``hresetn`` low
      - AHB transfers are ignored with ``hreadyout`` high. The request,
-       CORE_RESET, BAD_VALUE and LONG_TERM are cleared. WB_ERROR, the commit
-       tag and the other shadow registers are kept. A commit that it cuts is
-       handled as in the section on register sets. A transfer in the first
-       ``hclk`` cycle after ``hresetn`` rises is served.
+       CORE_RESET and BAD_VALUE are cleared. WB_ERROR, the commit tag and the
+       shadow registers are kept. A transfer in the first ``hclk`` cycle after
+       ``hresetn`` rises is served. Until the next COMMIT, COMMIT_OPEN reads 1
+       while the core's acknowledge, as the register port sees it, is high
+       (after a cut commit, the cut request's acknowledge) and 0 otherwise. A
+       COMMIT written while it is 1 gets ERROR. One written while it is 0,
+       also as the first transfer after a one-cycle ``hresetn``, is served by
+       a new copy, and COMMIT_OPEN stays 1 until that copy's acknowledge has
+       been seen and has fallen. After ``hresetn`` has cut a commit, software
+       must commit again, and see COMMIT_OPEN read 0, before a slice-start
+       command.
 
 ``rst_n`` is synchronized inside, so the core domain follows it a few clk
 edges late, and the port flops follow one edge ahead of the rest. Let edge k
@@ -545,14 +519,11 @@ Where requests meet
    * - slice start against a commit
      - as in the section on register sets. A slice start is offered only once
        COMMIT_OPEN has read 0 for the commit of its set.
-   * - slice start against a commit cut by ``hresetn``
-     - the slice start waits until a new commit has been computed into
-       ``next``.
    * - next command during a region
      - taken at once. It loads the neighbor registers only after the region's
        last beat has left the crossbar.
    * - write-back offered early
-     - waits with ``wb_ready`` low until the region's last list beat.
+     - waits with ``wb_ready`` low, as in the section on normal operation.
    * - command link misuse
      - a command is taken as given. A region named out of coding order, or a
        ``cmd_avail`` bit set for a CTU that was not listed, gives lists built

@@ -707,12 +707,110 @@ spends swaps on these pins: the worst endpoint before repair at the clock
 tree stage of the first build was a scan-enable pin (-262.5 ps). It costs
 area and SLVT, not sign-off timing, and is left as it is for this release.
 
-Long-term references (release 1.3)
-----------------------------------
+Crossing mends (release 1.3)
+----------------------------
 
-Release 1.3 adds long-term reference pictures to the temporal candidate, as
-the interface describes under "Merge list derivation" and "Registers", and
-closes the cut-commit hazard of "Commit and register sets". It is made as an
+Release 1.3 mends the commit and reset crossings between the register port and
+the core, as the interface describes under "Commit and register sets",
+"Registers" and "Reset", and changes nothing else in the function. It is made
+as an ECO on release 1.2's routed final database, so that both grades keep
+their closure. Release 1.2's RTL, constraints, flow scripts and testbench stay
+as they are and make rebuilds its database from them. The RTL change is
+``eco/crossing/rtl.patch``, followed by ``eco/col_window/rtl.patch``, which
+mends the collocated window's fill assertion and so adds nothing to the
+netlist. The testbench changes are ``eco/crossing/tb.patch`` and
+``eco/col_window/tb.patch``. Make applies all four to copies under
+``build/eco``.
+
+Change by unit
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - RTL change
+     - new flops
+     - ECO logic
+   * - ``u_regs``
+     - commit tag toggled by each COMMIT and cleared by a core reset, tag
+       returned with the acknowledge, core signals' synchronizer without
+       ``hresetn``
+     - 3
+     - tag register and the acknowledge tag's two stages, the tag compare at
+       the D pin of ``commit_req``, the raw values ORed into the
+       synchronizers' D pins while ``hresetn`` is low (28 cells)
+   * - ``u_config``
+     - tag of the copied request, no acknowledge for a request whose tag
+       changed, reset state held until CORE_RESET is seen
+     - 5
+     - two-stage synchronizer of the tag and of CORE_RESET, the copied tag,
+       the tag compare at the D pins of ``commit_ack`` and ``dropped``, the
+       hold at ``core_in_reset`` (28 cells)
+
+The tag is one bit. The fabric opens no new request until COMMIT_OPEN reads 0
+or ``hresetn`` has cut the old one, so a stale acknowledge meets the tag of
+the request after the one it answers. It could meet its own tag again only
+after two COMMITs, each cut by ``hresetn``, while it stands. The acknowledge
+of a cut request stands only until the core sees the request low, two to
+three ``clk`` cycles after ``hresetn``, where two COMMITs with ``hresetn``
+between them take at least five ``hclk`` cycles. That bound rests on the
+clocks' ratio and is not covered by a run.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new path starts and ends at a register of one clock, or crosses
+between the clocks through a two-stage synchronizer that the existing
+``set_max_delay`` of one core period bounds. On ``hclk`` the tag compare
+and the OR at the synchronizers' D pins have 2.0 ns. On ``core_clk`` the
+deepest new term is the tag compare into ``commit_ack`` and ``dropped``,
+two gates behind the synchronizer's output.
+
+ECO steps
+~~~~~~~~~
+
+- ``make cr-logic`` maps ``eco/crossing/logic.sv`` to the kit's LVT and RVT
+  cells, one module per unit, with the new registers named as synthesis
+  names the patched RTL's.
+- ``eco/crossing/insert.tcl`` takes the fill out, locks every cell, adds the
+  cells and ties them to register pins and buffered ports
+  (``eco/crossing/anchors.tcl``), places them at the relaxed mean of what
+  they connect to, legalizes them, gives each new register the nearest clock
+  leaf of its own root, stitches it into a chain of its clock, and repairs
+  the new logic with the release's untouched nets marked don't-touch. A
+  release cell that the repair resizes is set back; only its threshold
+  voltage may change.
+- ``eco/crossing/route.tcl`` routes the changed nets, first unrouting every
+  net that has a split wire end on one of its own pins (the cause of
+  DRT-1231), keeps release 1.2's rule for pins without access points, stops
+  if violations remain, and puts the fill back.
+- Release 1.2's post-route stages (routed ECO, final views, routed hold ECO)
+  then run on the result in ``build/flow_cr``. Their hold ECO route there is
+  ``eco/crossing/route.tcl`` too, run from and to the hold ECO's databases.
+
+The [frozen] table of the crossing configurations keeps ports, pins, pin
+order, outline and placement. It leaves out netlist and logic (the change is
+functional), clock_tree (its leaves gain the new registers), base_layers
+(new cells fill free sites) and the wire layers (changed nets are routed
+again).
+
+Each new register goes in behind the nearest register of a chain of its own
+clock whose successor reads its output directly, at most three to a core
+chain. The core chains grow from 666 to 668 flops to 666 to 670, and the
+``hclk`` chain from 631 to 634, below the longest core chain.
+
+Long-term references (deferred)
+-------------------------------
+
+This change is planned and not in any release. Its patches and ECO scripts
+stay in ``eco/long_term`` and run at commit d981da5, where the make targets
+``lt-logic`` to ``lt-final`` and its sign-off configurations stand. No
+insertion of it has routed clean (runs/long_term_eco.rst).
+
+The change adds long-term reference pictures to the temporal candidate, with
+the register LONG_TERM and the cut-commit rule that the interface describes at
+that commit. It is made as an
 ECO on release 1.2's routed final database, so that both grades keep their
 closure. Release 1.2's RTL, constraints, flow scripts and testbench stay as
 they are and make rebuilds its database from them. The RTL change is

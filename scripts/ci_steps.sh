@@ -20,20 +20,20 @@ step place make place NUM_CORES=8
 step signoff-function signoff run signoff/guttera_mrg_1g15.toml --only lock,design,bench,mutants,coverage,placement \
   -D layout=build/flow/3_3_place.odb -j 8 --out build/signoff_function
 
-# LONG-TERM ECO
+# CROSSING ECO
 # The patched RTL and testbench of release 1.3 go through the same function checks. Release 1.2's twelve runs fill
-# the design file, so the long-term run and the commit and reset crossing runs are checked at both periods in runs of
-# their own, and the crossing runs must fail on the RTL without the crossing mends.
+# the design file, so the commit and reset crossing runs and the fill restart runs are checked at both periods in runs
+# of their own, and they must fail on the RTL without their mends.
 step eco-patches make eco-rtl eco-tb
-step signoff-function-long-term signoff run signoff/guttera_mrg_1g15_long_term.toml \
-  --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_function_lt
-step long-term-runs signoff run signoff/guttera_mrg_1g15_long_term.toml -D design=design_long_term_runs.json \
-  --only design,bench -j 4 --out build/signoff_long_term_runs
-step crossing-runs signoff run signoff/guttera_mrg_1g15_long_term.toml -D design=design_crossing_runs.json \
+step signoff-function-crossing signoff run signoff/guttera_mrg_1g15_crossing.toml \
+  --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_function_cr
+step crossing-runs signoff run signoff/guttera_mrg_1g15_crossing.toml -D design=design_crossing_runs.json \
   --only design,bench -j 4 --out build/signoff_crossing_runs
+step fill-restart-runs signoff run signoff/guttera_mrg_1g15_crossing.toml -D design=design_fill_restart_runs.json \
+  --only design,bench -j 4 --out build/signoff_fill_restart_runs
 step crossing-runs-reject-unmended make crossing-bad
-step eco-logic make lt-logic
-step config-943-long-term signoff validate signoff/guttera_mrg_long_term.toml
+step eco-logic make cr-logic
+step config-943-crossing signoff validate signoff/guttera_mrg_crossing.toml
 
 step layout-check-rejects-bad-pin make check-layout-bad NUM_CORES=8
 step four-state make four-state

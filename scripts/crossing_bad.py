@@ -2,18 +2,28 @@
 import json
 import sys
 
-report = json.load(open(sys.argv[1]))
-bench = report["checks"].get("bench")
-if bench is None:
-    sys.exit("no bench check in the report")
 
-# Every run fails on the unmended RTL except the two-edge hresetn runs
-runs = [item for item in bench["items"] if item["name"].startswith("run/")]
-if len(runs) != 12:
-    sys.exit(f"expected 12 crossing runs, found {len(runs)}")
+def bench_runs(path):
+    report = json.load(open(path))
+    bench = report["checks"].get("bench")
+    if bench is None:
+        sys.exit(f"no bench check in {path}")
+    return [item for item in bench["items"] if item["name"].startswith("run/")]
+
+
+# CROSSING RUNS ON RELEASE 1.2'S RTL
+# Every run fails there except the two-edge hresetn runs.
+crossing = bench_runs(sys.argv[1])
+# FILL RESTART RUNS ON THE CROSSING MENDS ALONE
+# Every run fails there, on the fill check that the collocated window's patch mends.
+restart = bench_runs(sys.argv[2])
+if len(crossing) != CROSSING_RUNS:
+    sys.exit(f"expected {CROSSING_RUNS} crossing runs, found {len(crossing)}")
+if len(restart) != RESTART_RUNS:
+    sys.exit(f"expected {RESTART_RUNS} fill restart runs, found {len(restart)}")
 
 wrong = 0
-for item in runs:
+for item in crossing + restart:
     expected = "pass" if "fabric_edges=2" in item["name"] else "fail"
     verdict = "as expected" if item["status"] == expected else "NOT AS EXPECTED"
     wrong += item["status"] != expected
@@ -21,4 +31,4 @@ for item in runs:
 
 if wrong:
     sys.exit(f"{wrong} runs did not end as expected on the unmended RTL")
-print("CROSSING RUNS REJECT THE UNMENDED RTL")
+print("CROSSING AND FILL RESTART RUNS REJECT THE UNMENDED RTL")

@@ -69,7 +69,7 @@ diff -ru a/rtl/mrg_config.sv b/rtl/mrg_config.sv
    logic               arm;                 // copy pending, next already busy
    logic               compute;
    logic               dropped;             // request fell during the computation
-@@ -127,18 +133,30 @@
+@@ -123,15 +129,29 @@
      .q     (request)
    );
  
@@ -82,8 +82,8 @@ diff -ru a/rtl/mrg_config.sv b/rtl/mrg_config.sv
 +    .q     ({reset_noted, request_tag})
 +  );
 +
-+  // The reset state is held until the fabric shows CORE_RESET set, because hclk cannot sample a reset of one
-+  // or two clk edges.
++  // The reset indication to the register port is held until the fabric shows CORE_RESET set, because hclk
++  // cannot sample a reset of one or two clk edges.
    always_ff @(posedge clk) begin
 -    core_in_reset <= !rst_n;
 +    core_in_reset <= !rst_n | (core_in_reset & !reset_noted);
@@ -92,31 +92,26 @@ diff -ru a/rtl/mrg_config.sv b/rtl/mrg_config.sv
    // HANDSHAKE
    // A copy is announced one cycle ahead through next_busy, so next never changes under a slice start
    // that saw it idle. The copy is dropped if slice_hold rose meanwhile.
--  // A computation whose request fell before the acknowledge is cut. It leaves arm high, so next stays busy
--  // until a new copy, and that copy goes ahead of a waiting slice start.
-+  // A computation whose request fell, or came back with a new tag, before the acknowledge is cut. It leaves
-+  // arm high, so next stays busy until a new copy, and that copy goes ahead of a waiting slice start.
-   assign copy = arm & request & (!slice_hold | next_cut);
++  // A computation whose request fell, or came back with a new tag, before the acknowledge is not acknowledged.
++  // The acknowledge returns the tag of the request that was copied.
+   assign copy = arm & request & !slice_hold;
    assign last_step = write_step & (entry == 4'd15);
--  assign cut_end = last_step & !(request & !dropped);
 +  assign live = request & (request_tag == commit_ack_tag);
-+  assign cut_end = last_step & !(live & !dropped);
    assign next_busy = arm | compute;
  
    always_ff @(posedge clk) begin
-@@ -148,12 +166,16 @@
+@@ -140,11 +160,15 @@
+       compute <= 1'b0;
        dropped <= 1'b0;
        commit_ack <= 1'b0;
-       next_cut <= 1'b0;
 +      commit_ack_tag <= 1'b0;
      end else begin
-       arm <= (!arm & !compute & !commit_ack & request & !slice_hold) | cut_end | (arm & next_cut & !copy);
+       arm <= !arm & !compute & !commit_ack & request & !slice_hold;
        compute <= copy | (compute & !last_step);
 -      dropped <= compute & (dropped | !request);
 -      commit_ack <= (last_step & request & !dropped) | (commit_ack & request);
 +      dropped <= compute & (dropped | !live);
 +      commit_ack <= (last_step & live & !dropped) | (commit_ack & live);
-       next_cut <= cut_end | (next_cut & !copy);
 +      if (copy) begin
 +        commit_ack_tag <= request_tag;
 +      end
@@ -138,8 +133,8 @@ diff -ru a/rtl/mrg_regs.sv b/rtl/mrg_regs.sv
    input  logic             wb_error,
    input  logic [7:0]       lanes
  );
-@@ -32,6 +35,8 @@
-   localparam logic [4:0] WORD_LONG_TERM = 5'd7;
+@@ -31,6 +34,8 @@
+   localparam logic [4:0] WORD_POC = 5'd6;
  
    logic             ack_seen;
 +  logic             ack_tag_seen;
@@ -147,7 +142,7 @@ diff -ru a/rtl/mrg_regs.sv b/rtl/mrg_regs.sv
    logic             core_reset_seen;
    logic             wb_error_seen;
    logic             data_write;          // write in its data phase, to be performed
-@@ -78,15 +83,31 @@
+@@ -75,15 +80,31 @@
    logic             poc_clock;
  
    // CORE SIGNALS
@@ -183,7 +178,7 @@ diff -ru a/rtl/mrg_regs.sv b/rtl/mrg_regs.sv
    // ADDRESS PHASE
    assign transfer = hsel & htrans[1] & hready;
    assign address_mapped = (haddr[11:7] == 5'd0);
-@@ -123,7 +144,7 @@
+@@ -119,7 +140,7 @@
    // NEXT STATUS
    assign core_reset_next = core_reset_seen | (core_reset_flag & !(write_status & hwdata[1]));
    assign bad_value_next = bad_value_set | (bad_value_flag & !(write_status & hwdata[3]));
@@ -192,7 +187,7 @@ diff -ru a/rtl/mrg_regs.sv b/rtl/mrg_regs.sv
    assign status_next = {28'd0, bad_value_next, wb_error_seen, core_reset_next, commit_req_next | ack_seen};
  
    // READ SELECT
-@@ -176,6 +197,8 @@
+@@ -171,6 +192,8 @@
      end
    end
  
@@ -201,4 +196,3 @@ diff -ru a/rtl/mrg_regs.sv b/rtl/mrg_regs.sv
    // SHADOW REGISTERS
    mrg_clock_gate u_gate_slice (
      .clk       (hclk),
-Only in b: rtl.patch.tmp

@@ -2,16 +2,16 @@ include = "signoff/guttera_mrg.limits.toml"
 design = "$design"
 patience = 4
 
-# The long-term ECO's final database, from release 1.2's final database. files.synth is the patched RTL as
+# The crossing ECO's final database, from release 1.2's final database. files.synth is the patched RTL as
 # release 1.2's synthesis maps it, which equiv compares the ECO's netlist with.
 [vars]
-design = "design_long_term.json"
-layout = "build/flow_lt/7_final.odb"
+design = "design_crossing.json"
+layout = "build/flow_cr/7_final.odb"
 
 [files]
 synth = "build/eco/synth/1_synth.v"
 odb = "$layout"
-gds = "build/flow_lt/7_final.gds"
+gds = "build/flow_cr/7_final.gds"
 
 # FROZEN DESIGN
 # The ECO keeps release 1.2's ports, pins, pin order, outline and the place of every cell. Left out: netlist and
@@ -20,7 +20,7 @@ gds = "build/flow_lt/7_final.gds"
 [frozen]
 start = "build/flow/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on release 1.2's routed database: the long-term references and the mended commit and reset crossings add cells in free sites and reroute the nets they join, and every cell of the release stays where it is"
+reason = "a functional ECO on release 1.2's routed database: the mended commit and reset crossings add cells in free sites and reroute the nets they join, and every cell of the release stays where it is"
 
 # FLAT-TIMING MARGINS
 # The chip times the block flat, where hold inside a block of this size reads up to 6 ps worse than alone. These are
@@ -75,13 +75,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains after placement"
 
-# LONG-TERM AND CROSSING RUNS
-# Release 1.2's twelve runs fill the design file, so the long-term run and the commit and reset crossing runs of the
-# patched testbench are a bench of their own, on the same top and files.
+# CROSSING AND FILL RESTART RUNS
+# Release 1.2's twelve runs fill the design file, so the commit and reset crossing runs and the fill restart run of
+# the patched testbench are a bench of their own, on the same top and files.
 [[extra_bench]]
 top = "guttera_mrg_tb"
 files = ["build/eco/tb/guttera_mrg_tb.sv"]
-plusargs = ["+test=long_term +case=long_term +seed=11", "+test=hresetn_commit +case=b_random +seed=3", "+test=core_reset_status +case=b_random +seed=3"]
+plusargs = ["+test=hresetn_commit +case=b_random +seed=3", "+test=core_reset_status +case=b_random +seed=3"]
 
 # UNREAD INPUTS
 [[allow]]
@@ -104,8 +104,8 @@ reason = "the commit request with its tag, the acknowledge with the tag it retur
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.picture_q", "u_regs.slice_q", "u_regs.poc_q", "u_regs.g_table[*].word_q", "u_regs.long_term_q"]
-reason = "the shadow register set is read by the core only between the synchronized commit request and the acknowledge, while the fabric holds it still; the fabric takes only an acknowledge that returns the request's tag, so a commit that hresetn cut never closes a later one; hresetn clears LONG_TERM and the request together, and a computation whose request falls or changes its tag leaves next unusable until a new copy"
+from = ["u_regs.picture_q", "u_regs.slice_q", "u_regs.poc_q", "u_regs.g_table[*].word_q"]
+reason = "the shadow register set is read by the core only between the synchronized commit request and the acknowledge, while the fabric holds it still; the fabric takes only an acknowledge that returns the request's tag, so a commit that hresetn cut never closes a later one, and a computation whose request falls or changes its tag is not acknowledged"
 
 # POWER
 # The window is one list burst of the workload run, in which every lane issues each cycle. Averaged over the

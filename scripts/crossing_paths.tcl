@@ -3,27 +3,17 @@ read_db $::env(DB)
 read_corner_libraries
 time_spef $::env(SPEF)
 
-# PATH CLASSES OF THE LONG-TERM ECO
+# PATH CLASSES OF THE CROSSING ECO
 # The worst setup slack at SS and hold slack at FF into each group of registers that the ECO adds or feeds. It
 # judges nothing.
 set classes {
-  "lane stage 1, temporal candidate" {g_lane*u_lane/s1_orig* g_lane*u_lane/s1_col* g_lane*u_lane/s1_outside*}
-  "temporal select, list flags" {u_temporal/select_avail*}
-  "configuration, handshake and cut" {u_config/arm* u_config/compute* u_config/select_step* u_config/entry*
-    u_config/next_no_backward* u_config/next_cut*}
-  "configuration, unscaled flags" {u_config/unscaled_*}
-  "configuration, long-term flags" {u_config/next_long_term*}
-  "register port, response and read" {u_regs/hrdata* u_regs/hreadyout* u_regs/hresp* u_regs/data_write*}
-  "register port, LONG_TERM" {u_regs/long_term_q*}
+  "configuration, handshake" {u_config/commit_ack* u_config/dropped* u_config/core_in_reset*}
+  "configuration, fabric synchronizer" {u_config/u_sync_fabric/*}
+  "register port, commit" {u_regs/commit_req* u_regs/commit_tag*}
+  "register port, core synchronizer" {u_regs/u_sync/*}
 }
-# The active set's long-term flags are cfg_active bits 519 to 536.
 foreach {label patterns} $classes {
   set cells [get_cells -quiet $patterns]
-  if {$label eq "configuration, long-term flags"} {
-    for {set bit 519} {$bit <= 536} {incr bit} {
-      set cells [concat $cells [get_cells -quiet "u_config/cfg_active\\\[$bit\\\]*"]]
-    }
-  }
   if {![llength $cells]} {
     error "no register matches the class $label"
   }

@@ -118,14 +118,16 @@ passed, with 100% of lines, 99.3% of branches, 96.7% of all mutants and
 reasons above; the RTL did not change. A mutant's catch can depend on the
 clock's halves (mutant 12 above), and none was lost at 870 ps.
 
-Long-term references (release 1.3)
-----------------------------------
+Long-term references (deferred)
+-------------------------------
 
-Release 1.3 adds long-term reference pictures (Guttera-MRG interface,
-"Merge list derivation", "Registers", "Commit and register sets" and
-"Reset"). The testbench of release 1.2 stays as it is in tb/, and its
-change is a patch, eco/long_term/tb.patch, which ``make eco-tb`` applies to
-a copy in build/eco/tb. The patch adds ``+test=long_term``, and the AHB
+The long-term change (Guttera-MRG plan, "Long-term references (deferred)")
+is not in any release, and make does not apply its patches at this commit.
+This section gives its tests and their runs at the commits it names; at
+d981da5 its make targets, design files and CI steps stand. The testbench of
+release 1.2 stays as it is in tb/, and the change's testbench is a patch,
+eco/long_term/tb.patch, which ``make eco-tb`` applied at d981da5 to a copy
+in build/eco/tb. The patch adds ``+test=long_term``, and the AHB
 cases of the commit run now expect LONG_TERM at 0x01C, where they expected
 an unmapped address that reads 0. Release 1.2's cases never write LONG_TERM,
 so that read gets the reset value 0 and the run passes as before.
@@ -262,11 +264,13 @@ Known weaknesses:
 Commit and reset crossings (release 1.3)
 ----------------------------------------
 
-Release 1.3 also mends the commit handshake after ``hresetn`` and the
-CORE_RESET bit (doc/design_review.rst, P4 and P5). The RTL change is
-eco/crossing/rtl.patch and the testbench change eco/crossing/tb.patch, which
-``make eco-rtl`` and ``make eco-tb`` apply after the long-term patches. The
-testbench patch adds two tests, each self-checking against the interface.
+Release 1.3 mends the commit handshake after ``hresetn`` and the CORE_RESET
+bit (doc/design_review.rst, P4 and P5), and the collocated window's fill
+assertion (P6). The RTL changes are eco/crossing/rtl.patch and
+eco/col_window/rtl.patch, and the testbench changes eco/crossing/tb.patch and
+eco/col_window/tb.patch, which ``make eco-rtl`` and ``make eco-tb`` apply in
+that order to copies of release 1.2's rtl/ and tb/. The testbench patches
+add three tests, each self-checking against the interface.
 
 - ``+test=hresetn_commit`` writes a set and commits it, then pulls
   ``hresetn`` low for one ``hclk`` edge (two with ``+fabric_edges=2``) at
@@ -289,18 +293,33 @@ testbench patch adds two tests, each self-checking against the interface.
   to 40 ``hclk`` cycles after a COMMIT, at eight phases, 80 points in all.
   Each commit must close within 4,000 ``hclk`` cycles, and after CORE_RESET
   is cleared and the set committed again, a slice start must list from the
-  committed set, not from the uncommitted decoys.
+  committed set, not from the uncommitted decoys. The case is loaded after
+  the status sweep.
+- ``+test=fill_restart`` lists a slice start while the DMA fills CTU (1,0)
+  of ``b_random``, stops that fill after 1 to 14 beats and pulls ``rst_n``
+  low for one edge k, or for two. The DMA then offers beat 0 of CTU (0,0)
+  and the MD its slice-start command at once: from k+1 after a one-edge
+  pulse, from k+1 while ``rst_n`` is still low after a two-edge pulse, and
+  from k+2 as ``rst_n`` rises after a two-edge pulse. The run fails unless
+  the window takes that beat at k+1 and k+2 exactly as often as the
+  interface allows (twice, once in the last variant). After each reset the
+  set is committed again, the fills are sent again, and the four regions of
+  CTU (0,0) are listed and checked against the case, 42 points in all. The
+  MD model's idle check no longer judges ``list_valid`` and ``wb_ready``
+  from ``rst_n`` low until edge m+3, since a region cut by a one-edge reset
+  may still offer beats at k+1 and k+2; the reset monitors judge the ports
+  from k+3 to m+2 as before.
 
 design_crossing_runs.json holds twelve runs: ``hresetn_commit`` with one
 and with two edges and ``core_reset_status``, each at 0.870 and 0.943 ns with
-two seeds (CI step ``crossing-runs``). ``make crossing-bad`` (CI step
-``crossing-runs-reject-unmended``) runs them on the RTL with the long-term
-patch alone, and every run must fail there except the two-edge ones. The
-table comes from the first version of the tests, on the working tree after
-c69eecb. The tests of 20c4338 gave the same pass and fail per run on the
-unmended and mended RTL (``make crossing-bad`` and ``crossing-runs`` on the
-working tree before that commit, and both CI steps in the CI dry run of
-20c4338, 18 passed and 0 failed):
+two seeds (CI step ``crossing-runs``). design_fill_restart_runs.json holds
+``fill_restart`` at both periods with two seeds (CI step
+``fill-restart-runs``). ``make crossing-bad`` (CI step
+``crossing-runs-reject-unmended``) runs the crossing runs on release 1.2's
+RTL, where every run must fail except the two-edge ones, and the fill
+restart runs on the RTL with the crossing mends alone, where every run must
+fail on the ``mrg_col_window`` assertion. The table comes from runs on the
+working tree after d434bac with the committed testbench patches:
 
 .. list-table::
    :header-rows: 1
@@ -309,44 +328,45 @@ working tree before that commit, and both CI steps in the CI dry run of
      - ``hresetn_commit``, one edge
      - ``hresetn_commit``, two edges
      - ``core_reset_status``
+     - ``fill_restart``
    * - release 1.2
      - fails: the slice is listed from the decoy set
      - passes
      - fails
-   * - long-term patch alone
-     - fails: no list beat within 6,000 cycles
+     - fails: the fill assertion stops the run
+   * - crossing mends alone
      - passes
-     - fails
-   * - long-term patch and crossing mends
+     - passes
+     - passes
+     - fails: the fill assertion stops the run at its first point
+   * - crossing mends and the window's assertion
+     - passes
      - passes
      - passes
      - passes
 
-Without the mends, CORE_RESET read 0 after 8 or 9 of 16 one-edge resets, 1
-to 3 of 16 two-edge resets, 8 or 9 of the 12 releases before ``hresetn``
-rises (those more than about 1.2 ns before it) and all 16 resets inside
-``hresetn``, on both RTLs. Releases after ``hresetn`` rises were never
-missed. A sweep of one point per run (1,312 points, from a script that is not
-committed) failed 20 of 328 one-edge points at 0.870 ns (offsets 196 to 199)
-and 28 of 328 at 0.943 ns (offsets 212 to 216) on both unmended RTLs, with
-COMMIT_OPEN already 0 one cycle after the served COMMIT, and none with the
-mends. The release runs and the long-term run pass with both patches.
+Without the mends, CORE_RESET read 0 after 8 of 16 one-edge resets, 3 of 16
+two-edge resets, 9 of the 12 releases before ``hresetn`` rises and all 16
+resets inside ``hresetn`` (seed 1; the counts vary by seed). Releases after
+``hresetn`` rises were never missed. The one-edge ``hresetn_commit`` runs
+failed at offset 196 (0.870 ns) and 212 (0.943 ns), listing region 0 of CTU
+(0,0) from the decoys. Each of the 42 ``fill_restart`` points fails alone on
+the crossing mends without the window's patch, at k+1 for the first two
+variants and k+2 for the third (runs of one point each). Release 1.2's
+twelve runs at 0.870 ns pass with both RTL patches and both testbench
+patches, and their logs match those of release 1.2's testbench on the same
+RTL line for line.
 
-The default mutant draw put one mutant into the mended logic (at
-``core_in_reset``, caught). Seven mutants written by hand against the
-mends were run through the crossing runs: the tag compare left out of the
-fabric's close, the tag left out of the core's ``live``, ``core_in_reset``
-without its hold, the ``hclk`` synchronizers reset by ``hresetn`` again, a
-tag that never toggles, and the tag left out of ``dropped`` and of the
-acknowledge's hold. The first version of the tests caught three. The WB_ERROR
-reads and the core resets across an open commit were added for the
-``hresetn`` synchronizer and ``live`` mutants, and catch both. The last two
-survive every run, and we take them as equivalent: the tag can change under
-a standing request and acknowledge only through a COMMIT, which is refused
-while either is seen unless ``hresetn`` pulls the request low for at least
-4 ns first, or through a core reset, which clears the acknowledge. A probe
-on the mended RTL over the crossing, long-term, ``resets`` and ``commit``
-runs never met either condition.
+Seven mutants written by hand against the mends were run through the
+crossing runs: the tag compare left out of the fabric's close, the tag left
+out of the core's ``live``, ``core_in_reset`` without its hold, the ``hclk``
+synchronizers reset by ``hresetn`` again, a tag that never toggles, and the
+tag left out of ``dropped`` and of the acknowledge's hold. On the earlier
+form of the mends, which sat on the long-term patch, five were caught and
+the last two were taken as equivalent: the tag can change under a standing
+request and acknowledge only through a COMMIT, which is refused while
+either is seen unless ``hresetn`` pulls the request low for at least 4 ns
+first, or through a core reset, which clears the acknowledge.
 
 Known weaknesses:
 
@@ -356,20 +376,22 @@ Known weaknesses:
 - The 100-cycle bound on a served commit comes from the RTL's computation
   length, not from the interface.
 - Lists are checked for the four regions of one CTU from one set of
-  ``b_random``, whose decoys leave PICTURE and LONG_TERM alone.
+  ``b_random``, whose decoys leave PICTURE alone.
 - ``core_reset_status`` sends no traffic, reads each reset's STATUS once and
   never lets ``rst_n`` fall before ``hresetn``. Its clear of CORE_RESET
-  comes about four ``hclk`` cycles after the core has left its held reset
-  state, so a core that held it longer would fail the read-back of 0.
+  comes about four ``hclk`` cycles after the core has stopped signalling its
+  reset, so a core that signalled it longer would fail the read-back of 0.
+- ``fill_restart`` cuts one fill only, of CTU (1,0) with two ring slots in
+  use. A full ring, other CTUs and other cases are not reached, and the DMA
+  offers nothing at edge k or the edge before it, so a beat of the old CTU
+  taken at k is not reached either. The bench cannot see inside the window:
+  that the restarted beats land in the cut fill's slot follows from the
+  take count and from the old assertion firing, and no mutant has shown
+  that the list check catches a window that keeps the mixed slot.
+- The one-bit tag relies on a cut request's acknowledge standing for a
+  shorter time than two COMMITs with ``hresetn`` between them (Guttera-MRG
+  plan, "Crossing mends (release 1.3)"). No run reaches that case.
 - A run stops at its first failing point.
-- The RTL assertion in ``mrg_col_window`` that a slot takes sixteen beats
-  of one CTU is stricter than the interface at a core reset. The testbench's
-  DMA starts its restarted fill at edge k+1, and the window still takes
-  beats at k+1 and k+2 into the slot that it was filling. The interface lets
-  it take them there, since the core clears them at k+3, but the assertion
-  fires. The crossing test therefore loads its case after the status sweep,
-  so that no fill runs across those resets (runs/crossings.rst, "Fills
-  across short core resets").
 - The hand-written mutants were run against the crossing runs only, and the
   mutant scores above do not count them.
 

@@ -17,16 +17,19 @@ crossing = bench_runs(sys.argv[1])
 # FILL RESTART RUNS ON THE CROSSING MENDS ALONE
 # Every run fails there, on the fill check that the collocated window's patch mends.
 restart = bench_runs(sys.argv[2])
-if len(crossing) != CROSSING_RUNS:
-    sys.exit(f"expected {CROSSING_RUNS} crossing runs, found {len(crossing)}")
-if len(restart) != RESTART_RUNS:
-    sys.exit(f"expected {RESTART_RUNS} fill restart runs, found {len(restart)}")
+if len(crossing) != 12:
+    sys.exit(f"expected 12 crossing runs, found {len(crossing)}")
+if len(restart) != 4:
+    sys.exit(f"expected 4 fill restart runs, found {len(restart)}")
 
 wrong = 0
 for item in crossing + restart:
     expected = "pass" if "fabric_edges=2" in item["name"] else "fail"
-    verdict = "as expected" if item["status"] == expected else "NOT AS EXPECTED"
-    wrong += item["status"] != expected
+    right = item["status"] == expected
+    if item in restart and "mrg_col_window.sv" not in item["text"]:
+        right = False
+    verdict = "as expected" if right else "NOT AS EXPECTED"
+    wrong += not right
     print(f"{item['name']}: {item['status']} ({verdict}) {item['text'][:120]}")
 
 if wrong:

@@ -81,7 +81,7 @@ reason = "scan flops are swapped and stitched into chains after placement"
 [[extra_bench]]
 top = "guttera_mrg_tb"
 files = ["build/eco/tb/guttera_mrg_tb.sv"]
-plusargs = ["+test=hresetn_commit +case=b_random +seed=1 +period_ns=0.870", "+test=core_reset_status +case=b_random +seed=1 +period_ns=0.870"]
+plusargs = ["+test=hresetn_commit +case=b_random +seed=1 +period_ns=0.870", "+test=core_reset_status +case=b_random +seed=1 +period_ns=0.870", "+test=fill_restart +case=b_random +seed=1 +period_ns=0.870"]
 
 # UNREAD INPUTS
 [[allow]]

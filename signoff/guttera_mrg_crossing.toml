@@ -81,7 +81,7 @@ reason = "scan flops are swapped and stitched into chains after placement"
 [[extra_bench]]
 top = "guttera_mrg_tb"
 files = ["build/eco/tb/guttera_mrg_tb.sv"]
-plusargs = ["+test=hresetn_commit +case=b_random +seed=3", "+test=core_reset_status +case=b_random +seed=3"]
+plusargs = ["+test=hresetn_commit +case=b_random +seed=3", "+test=core_reset_status +case=b_random +seed=3", "+test=fill_restart +case=b_random +seed=3"]
 
 # UNREAD INPUTS
 [[allow]]

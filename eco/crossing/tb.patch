@@ -1,8 +1,8 @@
 --- a/tb/guttera_mrg_tb.sv
 +++ b/tb/guttera_mrg_tb.sv
-@@ -56,8 +56,24 @@
+@@ -50,8 +50,24 @@
+   localparam int WATCHDOG_CYCLES = 20000;
    localparam int POLL_LIMIT = 4000;
-   localparam int CUT_WAIT_CYCLES = 2000;           // well past the computation of a set cut by hresetn
    localparam real HCLK_OFFSET_NS = 0.7071;
 +  localparam real HCLK_PERIOD_NS = 2.0;
    localparam real DRIVE_SKEW_NS = 0.1;
@@ -25,10 +25,10 @@
    // DUT PORTS
    logic clk = 1'b0;
    logic rst_n = 1'b0;
-@@ -185,11 +201,19 @@
+@@ -177,11 +193,19 @@
+   bit commit_actions = 1'b0;
+   bit loop_figure = 1'b0;
    bit late_traffic = 1'b0;
-   bit long_term_actions = 1'b0;
-   bit late_fills = 1'b0;
 +  bit fabric_sweep = 1'b0;
 +  bit core_reset_sweep = 1'b0;
 +  int offset_from = 190;
@@ -45,7 +45,7 @@
  
    // CASE CONTENTS
    logic [63:0] words [0:MAX_WORDS-1];
-@@ -272,6 +296,7 @@
+@@ -259,6 +283,7 @@
    logic [2:0] ahb_size [0:AHB_BATCH-1];
    logic [31:0] ahb_wdata [0:AHB_BATCH-1];
    bit ahb_expect_error [0:AHB_BATCH-1];
@@ -53,10 +53,10 @@
    logic [31:0] ahb_rdata [0:AHB_BATCH-1];
    bit ahb_error [0:AHB_BATCH-1];
    int ahb_count = 0;
-@@ -310,6 +335,20 @@
-   int cut_commits = 0;
-   int cut_waits = 0;
-   int late_fills_sent = 0;
+@@ -290,6 +315,20 @@
+   int first_cycle_fills = 0;
+   int late_ready_changes = 0;
+   int late_commands = 0;
 +  int sweep_points = 0;
 +  int sweep_refusals = 0;
 +  int sweep_refusals_read_closed = 0;
@@ -74,7 +74,7 @@
  
    // Bursts of list beats taken on consecutive edges, the latest two kept for the power window
    realtime clk_edge_ns = 0.0;
-@@ -355,6 +394,11 @@
+@@ -335,6 +374,11 @@
      clk_edge_ns = $realtime;
    end
  
@@ -86,7 +86,7 @@
    // FAILURE AND WATCHDOG
    task automatic fail(input string message);
      if (!failed) begin
-@@ -590,6 +634,7 @@
+@@ -569,6 +613,7 @@
      ahb_size[ahb_count] = size;
      ahb_wdata[ahb_count] = data;
      ahb_expect_error[ahb_count] = expect_error;
@@ -94,7 +94,7 @@
      ahb_count++;
    endtask
  
-@@ -649,7 +694,7 @@
+@@ -628,7 +673,7 @@
          end else begin
            ahb_okay++;
          end
@@ -103,7 +103,7 @@
            fail($sformatf("AHB %s 0x%03h: expected %s, got %s", ahb_write[data_index] ? "write" : "read",
                           ahb_addr[data_index], ahb_expect_error[data_index] ? "ERROR" : "OKAY",
                           error_cycle ? "ERROR" : "OKAY"));
-@@ -1885,6 +1930,628 @@
+@@ -1594,6 +1639,628 @@
      end
    end
  
@@ -627,8 +627,8 @@
 +  // CORE RESET ACROSS AN OPEN COMMIT
 +  // rst_n is low at `edges` clk edges, the first of them a wanted lag after the hclk edge `offset` cycles behind the
 +  // COMMIT write. The fabric clears its commit tag when it sees the core reset, which may be after the core has
-+  // copied the request again with the old tag; the core must cut that copy and copy once more. The request carries
-+  // decoys, and the case's set is committed again behind it, as software must after a core reset.
++  // copied the request again with the old tag; the core must leave that copy unacknowledged and copy once more. The
++  // request carries decoys, and the case's set is committed again behind it, as software must after a core reset.
 +  task automatic open_commit_reset_point(input int config_record, input int region_count, input int fill_limit,
 +                                         input int offset, input real wanted, input int edges);
 +    int open_cycles;
@@ -732,7 +732,7 @@
    // END OF RUN
    task automatic drain();
      while (md_next < accepted_total || dma_next < fill_total) begin
-@@ -1946,6 +2613,25 @@
+@@ -1655,6 +2322,25 @@
          fail("a directed reset sequence did not take place");
        end
      end
@@ -755,10 +755,10 @@
 +        fail("a core reset point or a fabric reset with WB_ERROR set did not take place");
 +      end
 +    end
-     if (long_term_actions) begin
-       $display("directed: %0d LONG_TERM register runs, %0d writes while COMMIT_OPEN, %0d fabric resets in mid-list, %s",
-                long_term_register_runs, long_term_open_errors, long_term_fabric_resets,
-@@ -2008,6 +2694,10 @@
+   endtask
+ 
+   task automatic loop_report();
+@@ -1705,6 +2391,10 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("case=%s", case_name));
      void'($value$plusargs("seed=%d", seed));
@@ -769,10 +769,10 @@
      for (int i = 0; i < 32; i++) begin
        shadow_value[i] = '0;
        shadow_known[i] = 1'b0;
-@@ -2036,29 +2726,49 @@
-       late_traffic = 1'b1;
-       long_term_actions = 1'b1;
-       late_fills = 1'b1;
+@@ -1728,29 +2418,49 @@
+       commit_actions = 1'b1;
+     end else if (test_name == "workload") begin
+       loop_figure = 1'b1;
 +    end else if (test_name == "hresetn_commit") begin
 +      fabric_sweep = 1'b1;
 +    end else if (test_name == "core_reset_status") begin

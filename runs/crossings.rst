@@ -3,8 +3,11 @@ Commit and reset crossings (release 1.3)
 
 Two faults sit in the crossing between the register port (``u_regs`` on
 ``hclk``) and the configuration unit (``u_config`` on ``clk``), in release
-1.2's RTL and in the long-term patch alike. Release 1.3 mends both in the
-same ECO as the long-term references.
+1.2's RTL and in the long-term patch alike. The mends were first written on
+the long-term patch, and runs of that form are recorded below. Release 1.3
+carries them, rebased onto release 1.2's RTL, in an ECO of their own
+(runs/crossing_eco.rst), where the same tests give the same pass and fail per
+run (doc/verification.rst, "Commit and reset crossings").
 
 Commit after a one-cycle hresetn
 --------------------------------
@@ -177,6 +180,24 @@ or k+2. With the assertion left out of a scratch copy of the RTL and the
 case loaded first, ``+test=core_reset_status +case=b_random`` passed at
 0.870 and 0.943 ns with seeds 1 to 4 (231 core resets each). The status
 sweep sends no commands, so those runs show only that nothing carried into
-the case sweep behind it. The committed test keeps the case behind the
-sweep, and the assertion stays as it is in release 1.2's RTL.
+the case sweep behind it. The committed ``core_reset_status`` keeps the case
+behind the sweep.
+
+The mend (eco/col_window/rtl.patch) keeps the check and allows a beat of
+another CTU only when the core reset lands within two edges after it: two
+edges after such a beat the window is in reset, or was at the edge before.
+No other RTL assertion compares port data with the block's state; the
+others check the block's own registers. ``+test=fill_restart``
+(eco/col_window/tb.patch) offers the restarted slice's first beat and its
+slice-start command as ``rst_n`` rises after 1 to 14 beats of a fill, for
+one-edge and two-edge pulses, and lists the slice after each restart. On
+the tree of df7e68f its four runs (0.870 and 0.943 ns, two seeds each)
+failed on the crossing mends alone, each at its first point with::
+
+   %Error: mrg_col_window.sv:251: Assertion failed in guttera_mrg_tb.dut.u_col_window: 'assert' failed.
+
+and passed with the mend, where the crossing runs and release 1.2's twelve
+runs pass too. Run one point at a time on the crossing mends alone, each of
+the 42 points failed at k+1, or at k+2 where the restart is offered as a
+two-edge pulse ends.
 

@@ -1,0 +1,65 @@
+Crossing ECO (release 1.3)
+==========================
+
+Release 1.3 puts the mends of the commit and reset crossings on release 1.2's
+routed final database (Guttera-MRG plan, "Crossing mends (release 1.3)"). The
+start is release 1.2 rebuilt from 8932f0e's RTL and scripts to ``7_final``
+(SS setup +11.5 ps, FF hold +7.2 ps, runs/long_term_eco.rst), kept under the
+build folder. Every run below is at 8 or 12 threads, as named.
+
+Insertion
+---------
+
+The first insertion (d434bac's scripts with a 30 ps setup margin, 8 threads)
+added 56 cells, 8 of them registers, and resolved 41 input and 10 output
+anchors. Its setup repair then worked through release 1.2's own lane paths,
+112 endpoints under the 30 ps margin, none of which the ECO touches::
+
+   ECO inserted slow setup: worst path 11.5 ps
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   11.470 | ... | g_lane\[2\].u_lane/s1_orig\[203\]$_DFF_P_/D
+         17* |       0 |       8 |        0 |      0 |     0 |    +0.0% |   18.631 | ... | g_lane\[1\].u_lane/s1_orig\[28\]$_DFF_P_/D
+
+The stage is meant to repair the new logic only, and the release's paths
+closed at +11.5 ps with the release's own hold ECO after them. We stopped it
+there and set the margin to 10 ps, the 8 ps goal and 2 ps for new nets, so
+that no release path falls under it.
+
+The second insertion (d434bac, 423 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added
+     - 58 (56 of the logic, 2 buffers of repair_design)
+   * - registers
+     - 8 (3 on ``hclk``, 5 on ``core_clk``)
+   * - nets routed again
+     - 114, 58 of them new
+   * - release cells swapped or set back
+     - 0
+   * - largest move in legalization
+     - 6.1 um
+   * - chains, core
+     - 666 to 670 (666 to 668 before)
+   * - chain, ``hclk``
+     - 634 (631 before)
+   * - SS setup, stage estimate
+     - +11.5 ps (release 1.2's worst path)
+   * - FF hold, stage estimate
+     - -7.1 ps
+
+Sign-off's ``equiv`` (6 of 6), ``rtl`` (7 of 7), ``frozen`` (5 of 5) and
+``crossings`` (5 of 5) passed on its ``8_1_insert.odb`` (``signoff run
+signoff/guttera_mrg_1g15_crossing.toml -D layout=build/flow_cr/8_1_insert.odb
+--only equiv,rtl,frozen,crossings -j 2``), against the patched RTL as
+release 1.2's synthesis maps it.
+
+Route
+-----
+
+``make cr-route NUM_CORES=12`` on the second insertion. The route first
+unrouted 7 nets with split wire ends on their own pins. Iteration 0 ended
+with 529 violations, as release 1.2's hold ECO routes, which read 422 to 429
+after their iteration 0, did on the same database.

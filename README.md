@@ -37,11 +37,10 @@ Figures are from the release 1.2 build (the grade's sixth build): a clean clone 
 
 ## Status
 
-Release 1.3 (long-term reference pictures in the temporal candidate, and
-mends of the commit and reset crossings, as one functional ECO on release
-1.2's routed database) is in progress at this commit and is not signed off.
-Release 1.2 remains the signed-off part, and the targets below are its
-figures.
+Release 1.3 is a functional ECO on release 1.2's routed database that mends
+the commit and reset crossings, and nothing else in the function. It is in
+progress at this commit and is not signed off. Release 1.2 remains the
+signed-off part, and the targets above are its figures.
 
 Release 1.2 as signed off has two faults in its crossings, which release 1.3
 carries the mends of (doc/design_review.rst, P4 and P5; runs/crossings.rst):
@@ -51,88 +50,44 @@ carries the mends of (doc/design_review.rst, P4 and P5; runs/crossings.rst):
   request's acknowledge, and the slice is then listed from shadow values
   written after COMMIT_OPEN fell. With `hresetn` low for two `hclk` edges
   the bench run passed at every point.
-- STATUS.CORE_RESET stays 0 after most core resets of one or two `clk`
-  edges and after one that ends while `hresetn` is low, so software that
-  relies on it may not commit again.
+- STATUS.CORE_RESET can stay 0 after a core reset of one or two `clk` edges
+  and after one that ends while `hresetn` is low, so software that relies on
+  it may not commit again.
+
+Its RTL also carries an assertion in `mrg_col_window` that stops a
+simulation when the DMA restarts a fill as `rst_n` rises, which the
+interface allows (doc/design_review.rst, P6). Release 1.3 mends that
+assertion; it is not in the netlist.
 
 What stands for release 1.3:
 
-- The crossing mends (`eco/crossing/rtl.patch`) add a commit tag that the
-  acknowledge returns, `hclk` synchronizers that `hresetn` does not reset,
-  and a core reset state held until CORE_RESET is seen. The testbench patch
-  (`eco/crossing/tb.patch`) adds `+test=hresetn_commit` and
-  `+test=core_reset_status`. On the working tree after c69eecb they fail on
-  release 1.2's RTL and on the long-term patch alone (`make crossing-bad`)
-  and pass with the mends, where the release runs and the long_term run pass
-  too (doc/verification.rst, "Commit and reset crossings"). Of seven
-  mutants written against the mends, five are caught and two are taken as
-  equivalent, with the reason given there. The ECO logic carries the mends
-  beside the long-term logic (runs/crossings.rst).
-
-- The specification (doc/interface.rst), the RTL patch
-  (`eco/long_term/rtl.patch`), the model and cases, and the testbench patch
-  with its long_term run are done. On the patched RTL the CI dry run of
-  58dbe5a (clean clone, empty home, 16 passed, 0 failed) passed the twelve
-  release runs at 870 ps and the long_term run at 870 and 943 ps, with
-  coverage 100% of lines and 99.3% of branches and mutants 100% of all and
-  85.0% of control; the twelve release runs at 943 ps passed in a run on
-  the working tree before 65f622c, not in CI. Sign-off's
-  bench check runs only the design file's twelve release runs (its limit),
-  so the long_term run is checked by the CI step `long-term-runs` and counts
-  for mutants and coverage as an extra bench.
-- The ECO stage (`make lt-logic`, `eco/long_term/match.py`, `make lt-insert`,
-  `make lt-route`, then release 1.2's post-route stages in `build/flow_lt`
-  by `make lt-final`) has run to detailed routing, and no insertion has
-  routed clean yet (runs/long_term_eco.rst, "Crowded ECO logic"):
-  - The insertion of 58dbe5a met no DRT-1231 once the split-end nets were
-    unrouted first. It ended its last allowed iteration with 2,570
-    violations, and 2,328 of them lay in two 10 um squares where the three
-    lanes' new logic had been legalized to 90% and 76% fill.
-  - With new logic spread under 70% fill (2a4dc8f), the route fell to 636
-    violations after iteration 8, still falling slowly, and was stopped
-    there. Its lane logic still made two squares 2,166 signal pins dense,
-    against at most 1,758 in release 1.2.
-  - The insertion of d21f9f0 also keeps each square's signal pins under
-    the start database's 90th percentile (1,533). Its route (d21f9f0's
-    `route.tcl`) left 28,258 violations after iteration 0, as the others
-    did; it was in iteration 1 when the session stopped, which ended it.
-  - The insertion with the crossing mends (the logic of e23749b,
-    unchanged since) was run on the rebuilt release's `7_final`
-    (runs/long_term_eco.rst, "Gates on the candidate nets"). Its worst
-    lane endpoint reads 64 ps worse than in release 1.2. The OR on that
-    candidate net takes its input from a branch behind one of release
-    1.2's buffers, so a load that sat ahead of that buffer now waits for it
-    (84 ps) as well as for the OR (33 ps). That cause is not mended yet.
-    e02e645 made another change, that the add bits (135 ps or more to
-    spare) no longer pull the gates' placement. With it, the stage's own SS
-    setup estimate went from -65.3 to -8.1 ps and a fresh session's from
-    -36.5 to -86.9 ps. The route of that insertion, with twenty iterations
-    allowed (8445bd4), left 30,514, 7,946 and 6,300 violations after
-    iterations 0 to 2 (12 threads), close to the route of 58dbe5a that
-    stalled near 2,600. It was in iteration 3 when this head was written
-    and has no result.
-  - The insertions up to d21f9f0 passed sign-off's `equiv` (6 of 6),
-    `rtl` (7 of 7) and `frozen` (5 of 5) against the patched RTL and
-    release 1.2's final database (`signoff run --only equiv,rtl,frozen` on
-    their `8_1_insert.odb`). The insertion of e02e645 passes `equiv` 6 of 6,
-    `rtl` 7 of 7, `frozen` 5 of 5 and `crossings` 5 of 5 the same way.
-  - SS setup estimates before routing range from +12.0 to -65.3 ps (the
-    stage's own) and from -86.9 to -36.5 ps (a fresh session from a script
-    that is not committed). The two disagree by up to 100 ps and rank the
-    insertions in opposite orders, so whether +8 ps holds after routing is
-    not known. No routed, timed or signed-off figure of the ECO exists.
-- Release 1.2 rebuilt from a clean clone of 8932f0e gave `SIGNOFF PASS`
-  for `guttera_mrg_1g15` and `guttera_mrg` (their configurations, unchanged
-  at this head), with the release's figures.
-- Not done for release 1.3: a clean route of the ECO, `make lt-final`, the
-  long-term sign-offs, the own checks and views on the ECO's database, the
-  path-class timing table of the plan, a layout picture of the ECO, and the
-  clean-checkout `make signoff`. No row stands in signoff/pending for the
-  long-term configurations, since none of their timing or layout checks has
-  run to give a figure.
-- `make signoff` at this head builds release 1.2, signs it off, runs the ECO
-  and signs both long-term configurations off; it has not been run to its
-  end. To build release 1.2 alone, run `make signoff` at 8932f0e.
+- RTL: `eco/crossing/rtl.patch` adds a commit tag that the acknowledge
+  returns, `hclk` synchronizers that `hresetn` does not reset, and a core
+  reset indication held until CORE_RESET is seen. `eco/col_window/rtl.patch`
+  mends the fill assertion. Make applies both to a copy of release 1.2's
+  rtl/ (`make eco-rtl`).
+- Testbench: `eco/crossing/tb.patch` adds `+test=hresetn_commit` and
+  `+test=core_reset_status`, and `eco/col_window/tb.patch` adds
+  `+test=fill_restart`. On the tree of df7e68f the crossing runs fail on
+  release 1.2's RTL and the fill restart runs on the crossing mends alone
+  (`make crossing-bad`), and all pass with both patches, where release 1.2's
+  twelve runs pass too (doc/verification.rst, "Commit and reset crossings").
+- ECO: `make cr-logic`, `make cr-insert`, `make cr-route`, then release 1.2's
+  post-route stages in `build/flow_cr` by `make cr-final` (doc/plan.rst,
+  "Crossing mends (release 1.3)"). The logic is 56 cells with 8 registers.
+  The insertion of d434bac passed sign-off's `equiv` (6 of 6), `rtl` (7 of
+  7), `frozen` (5 of 5) and `crossings` (5 of 5) against the patched RTL
+  and release 1.2's final database, with a stage estimate of +11.5 ps SS
+  setup (release 1.2's own worst path) and -7.1 ps FF hold, which release
+  1.2's hold ECO stage takes up (runs/crossing_eco.rst).
+- The long-term reference change is deferred and is not in any release. Its
+  patches and ECO scripts stay in `eco/long_term`, outside the build and
+  CI, and run at d981da5, where their make targets, design files and
+  sign-off configurations stand. No insertion of it has routed clean
+  (runs/long_term_eco.rst).
+- `make signoff` at this head builds release 1.2, signs it off, runs the
+  crossing ECO and signs both crossing configurations off. To build release
+  1.2 alone, run `make signoff` at 8932f0e.
 
 ### Release 1.2
 
@@ -182,47 +137,25 @@ doc/verification.rst:
 
 - Release 1.2 as signed off has the two crossing faults given under
   Status. Their mends are in release 1.3, which is not signed off.
-- The RTL assertion in `mrg_col_window` that a slot takes sixteen beats
-  of one CTU fires when the DMA restarts a fill at edge k+1 of a core
-  reset. The interface allows those beats, which the core clears at edge
-  k+3, so the assertion is stricter than the interface there. With it left
-  out, the scratch runs of that trial passed (runs/crossings.rst).
 - The loop figure of 21 cycles holds when the command for a region is
   accepted at least 7 cycles before the previous region's first write-back
   beat and the fills it waits for at least 13 cycles before the previous
   region's last write-back beat (runs/loop_leads.rst). The workload run keeps both
   leads and never tests the limits.
-- Release 1.3's ECO has not been routed clean, timed on extracted
-  parasitics or signed off. Two insertions did not route: the new logic
-  crowded the lanes' densest squares. The insertion now spreads it by fill
-  and by pin count, which no route has yet proved. FF hold of -14.5 ps
-  (estimated) is left to release 1.2's hold ECO stage.
-  So whether both grades keep +8 ps setup and +6 ps hold is not known. The
-  timing risk is the lanes' fix itself. The OR on each candidate net costs
-  about 33 ps at SS, in release 1.2's tightest class (`s1_orig`, +11.5 ps
-  worst, read on the rebuilt release's `7_final` with its SPEF by an
-  uncommitted script). The ECO must win that back by threshold-voltage
-  swaps of release cells, since it keeps their sizes and places, and its
-  repair splits some nets that both the lanes and the new logic read,
-  such as the crossbar's beat register.
-- The lane's fix rests on nets that `eco/long_term/match.py` finds by
-  simulating 512 random register states; a net that equals the candidate on
-  those states only is caught by sign-off's `equiv` and `rtl`, which passed
-  on the inserted database. Ten loads of candidate nets keep the old value
-  and lane 2 needs the paired-factor rule; a new synthesis of release 1.2
-  could need another rule.
-- The cut-commit tests cut at two delays only, and a set committed with the
-  `hresetn`-cleared LONG_TERM is never listed by the long_term case
-  (doc/verification.rst).
-- The insertion's repair margins (30 ps setup, 40% slew and capacitance) are
-  chosen settings, not derived. Its repair resizes release cells that a
-  don't-touch mark would have protected, because a don't-touch load stops
-  buffering with RSZ-3006; the stage sets those cells back (78 on 58dbe5a)
-  and keeps only their threshold swaps (321).
-- The long_term run is outside sign-off's bench and gatesim checks, whose
-  design file holds release 1.2's twelve runs; it counts for mutants and
-  coverage as an extra bench (not at a release) and is checked by the CI
-  step `long-term-runs`.
+- Release 1.3's ECO has not yet been routed, timed on extracted
+  parasitics or signed off at this commit (runs/crossing_eco.rst).
+- The crossing tests' weaknesses (doc/verification.rst, "Commit and reset
+  crossings"): lists are checked for one CTU of one case, `core_reset_status`
+  sends no traffic, `fill_restart` cuts one fill of one CTU, a run stops at
+  its first failing point, and the one-bit commit tag rests on a cut
+  request's acknowledge standing shorter than two COMMITs with `hresetn`
+  between them, which no run reaches.
+- The crossing and fill restart runs are outside sign-off's bench and
+  gatesim checks, whose design file holds release 1.2's twelve runs; they
+  count for mutants and coverage as an extra bench and are checked by the
+  CI steps `crossing-runs` and `fill-restart-runs`.
+- The insertion's repair margins (10 ps setup, 40% slew and capacitance) are
+  chosen settings, not derived.
 
 - No stage stops itself on a missed gate: `make gates` judges the logs
   after the build. This build met the global-route gate by 0.1 ps (+34.1
@@ -243,8 +176,8 @@ doc/verification.rst:
 - The routed hold ECO's detailed route stops with DRT-1231 at pins of nets
   that it did not touch (four pins on the rebuilt release). The cause is now
   traced (runs/long_term_eco.rst, "Pins without access points"): wires that
-  the full route cut on a pin at a worker boundary. The long-term ECO's
-  route unroutes such nets first; release 1.2's frozen hold ECO route keeps
+  the full route cut on a pin at a worker boundary. The crossing ECO's
+  routes unroute such nets first; release 1.2's frozen hold ECO route keeps
   its retry rule of up to eight runs.
 - The input buffers that scan stitching adds for `scan_in` stand beside the
   first flop of each chain, up to 141 um from their pins; their slew passed
@@ -292,17 +225,24 @@ with the placed database as the layout. It then runs the project's own
 layout check on a database with one fault for each of its checks, which it
 must reject, the four-state reset simulation on the synthesized netlist,
 `signoff validate` on the 943 ps configuration, and `signoff run --early` of
-the 870 ps configuration on the stitched database. It closes with a line
+the 870 ps configuration on the stitched database. For release 1.3 it
+applies the ECO's patches, runs `lock,design,bench,mutants,coverage` of the
+870 ps crossing configuration on the patched RTL, the crossing and fill
+restart runs at both periods, `make crossing-bad`, `make cr-logic` and
+`signoff validate` on the 943 ps crossing configuration. It closes with a line
 `N passed, N failed`. The goals are left to the full sign-off, because the
 grade's slack goals need the routed layout's slack. A dry run on a clean
 clone of 16d9927 with an empty environment gave 10 passed, 0 failed in
 12 min 58 s; the later commits change only the README, doc/ and runs/.
 
-`make signoff` builds the block from the checkout to GDS at 870 ps, the
-routed hold ECO included, then runs `signoff run` with
-`signoff/guttera_mrg_1g15.toml` and with `signoff/guttera_mrg.toml` on the
-one final database, the project's own checks on it, the views and their
-checks, each check with its bad input. It runs outside CI. With
+`make signoff` builds release 1.2 from the checkout to GDS at 870 ps, the
+routed hold ECO included, runs `signoff run` with
+`signoff/guttera_mrg_1g15.toml` and with `signoff/guttera_mrg.toml` on that
+final database, then runs the crossing ECO on it and `signoff run` with
+`signoff/guttera_mrg_1g15_crossing.toml` and
+`signoff/guttera_mrg_crossing.toml` on the ECO's final database, and the
+project's own checks, the views and their checks on the ECO's database,
+each check with its bad input (scripts/signoff_steps.sh). It runs outside CI. With
 `SIGNOFF_RECORD=1`, or when runs/signoff.csv has no row for a
 configuration, that configuration's sign-off writes its figures to
 runs/signoff.csv, to be committed; the two runs then go one after the other.
@@ -332,6 +272,9 @@ sets the grade that make builds (870 by default).
 | `make eco-guard-bad`, `eco-summary-bad` | breaks a routed database in seven ways the ECO may not and expects each guard to reject it; the one-session ECO whose stale timer summary must be caught |
 | `make scan-sim`, `scan-sim-bad` | the scan shift simulation through every chain |
 | `make four-state`, `four-state-bad` | the four-state reset simulation in Icarus |
+| `make eco-rtl`, `eco-tb`, `eco-synth` | release 1.3's patched RTL and testbench under build/eco, and the patched RTL through release 1.2's synthesis |
+| `make crossing-bad` | the crossing runs on release 1.2's RTL and the fill restart runs on the crossing mends alone, which must fail |
+| `make cr-logic`, `cr-insert`, `cr-route`, `cr-final`, `cr-paths` | the crossing ECO in build/flow_cr: its logic mapped, inserted on release 1.2's `7_final`, routed, taken through release 1.2's post-route stages, and its register groups' worst slack |
 | `make signoff` | the whole build and every check, as above |
 | `make ci` | the CI path |
 

@@ -15,24 +15,14 @@ alone.
 Release 1.3 (in progress, not signed off)
 -----------------------------------------
 
-Release 1.3 adds long-term reference pictures to the temporal candidate and
-the cut-commit rule, and mends the commit and reset crossings, as one
-functional ECO on release 1.2's routed database
-(Guttera-MRG interface, "Merge list derivation", "Registers" and "Commit and
-register sets"; Guttera-MRG plan, "Long-term references (release 1.3)"). It
-builds on release 1.2, whose RTL, constraints, flow scripts and testbench
-stay unchanged. At this commit it is not signed off. The insertions up to
-d21f9f0 passed ``equiv``, ``rtl`` and ``frozen`` against the patched RTL and
-release 1.2's final database. Their routing did not converge. The
-insertion of 58dbe5a crowded the lanes' new logic and its route ended with
-2,570 violations. The one of 2a4dc8f spread it by fill, and its route was
-stopped at 636, still falling slowly. The insertion of d21f9f0 also caps
-pins per square. The insertion of e02e645, which carries the crossing mends
-and no longer lets the add bits pull the gates on the candidate nets, left 6,300
-routing violations after iteration 2 and was still being routed at this
-commit. Timing and sign-off of the ECO have not been run
-(runs/long_term_eco.rst, "Crowded ECO logic" and "Gates on the candidate
-nets"). Release 1.2 remains the signed-off part.
+Release 1.3 mends the commit and reset crossings, as a functional ECO on
+release 1.2's routed database (Guttera-MRG interface, "Registers", "Commit
+and register sets" and "Reset"; Guttera-MRG plan, "Crossing mends (release
+1.3)"). It also mends an RTL assertion of the collocated window that the
+interface's reset rules break, which is not in the netlist. It builds on
+release 1.2, whose RTL, constraints, flow scripts and testbench stay
+unchanged. At this commit it is not signed off, and release 1.2 remains the
+signed-off part (runs/crossing_eco.rst).
 
 .. list-table::
    :header-rows: 1
@@ -40,35 +30,35 @@ nets"). Release 1.2 remains the signed-off part.
    * - item
      - release 1.2
      - release 1.3
-   * - register map
-     - 0x01C unmapped (reads 0)
-     - LONG_TERM at 0x01C, RW shadow, reset to 0 by ``hresetn``
-   * - temporal candidate
-     - one block for both lists, long-term references not supported
-     - block chosen per list; a list gets nothing when exactly one reference
-       is long-term, and is unscaled when both are
-   * - commit cut by ``hresetn``
-     - the cut set stays in ``next`` and a slice start may take it
-     - ``next`` unusable until a new commit; a slice start waits
+   * - register map, fields, ID
+     - as in the interface
+     - unchanged
    * - COMMIT as the first transfer after a one-cycle ``hresetn`` at the end
        of a computation
      - may be closed by the cut request's acknowledge, without a copy
      - closed only by an acknowledge with its own tag; served by a new copy,
        or ERROR while the cut request's acknowledge is high
    * - STATUS.CORE_RESET
-     - missed after most resets of one or two ``clk`` edges and after one
+     - can stay 0 after a reset of one or two ``clk`` edges and after one
        that ends while ``hresetn`` is low
      - set after every core reset
    * - WB_ERROR in the first two ``hclk`` cycles after ``hresetn``
      - reads 0
      - reads the core's error bit
+   * - fill beats of another CTU at edges k+1 and k+2 of a core reset
+     - taken and cleared, but the RTL assertion stops a simulation
+     - taken and cleared; the assertion allows them
    * - new cells and registers
      - none
-     - 1,715 cells with 63 scan registers (the insertion of e02e645, before
-       routing: 1,449 logic cells, 266 repair buffers)
+     - 58 cells with 8 scan registers (the insertion of d434bac, before
+       routing: 56 logic cells, 2 repair buffers)
    * - scan chains
      - core 666 to 668, ``hclk`` 631
-     - core 667 to 671, ``hclk`` 652
+     - core 666 to 670, ``hclk`` 634
+
+The long-term reference change that was planned as release 1.3 is deferred
+and is not in any release (Guttera-MRG plan, "Long-term references
+(deferred)"). Its patches and scripts run at d981da5.
 
 Release 1.2
 -----------
@@ -150,7 +140,7 @@ release 1.3 (Guttera-MRG design review, P4 and P5). A COMMIT as the first
 transfer after a one-cycle ``hresetn`` that cut a commit in the last steps of
 its computation may be closed by the cut request's acknowledge, and the
 slice is then listed from shadow values written after COMMIT_OPEN fell.
-STATUS.CORE_RESET stays 0 after most core resets of one or two ``clk``
+STATUS.CORE_RESET can stay 0 after a core reset of one or two ``clk``
 edges and after one that ends while ``hresetn`` is low. On release 1.2 the
 ``hresetn_commit`` runs passed with ``hresetn`` low for two ``hclk`` edges,
 and the ``core_reset_status`` runs found CORE_RESET set after every core

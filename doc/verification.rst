@@ -358,15 +358,45 @@ patches, and their logs match those of release 1.2's testbench on the same
 RTL line for line.
 
 Seven mutants written by hand against the mends were run through the
-crossing runs: the tag compare left out of the fabric's close, the tag left
-out of the core's ``live``, ``core_in_reset`` without its hold, the ``hclk``
-synchronizers reset by ``hresetn`` again, a tag that never toggles, and the
-tag left out of ``dropped`` and of the acknowledge's hold. On the earlier
-form of the mends, which sat on the long-term patch, five were caught and
-the last two were taken as equivalent: the tag can change under a standing
-request and acknowledge only through a COMMIT, which is refused while
-either is seen unless ``hresetn`` pulls the request low for at least 4 ns
-first, or through a core reset, which clears the acknowledge.
+crossing runs on the tree of df7e68f, each a one-line change of the mended
+RTL, with the unchanged mended RTL passing 12 of 12 as the control:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+   * - tag compare left out of the fabric's close (``ack_matched = ack_seen``)
+     - caught by the four one-edge ``hresetn_commit`` runs (lists from the
+       decoys)
+   * - tag left out of the core's ``live``
+     - caught by the four ``core_reset_status`` runs (a COMMIT across a core
+       reset never closes)
+   * - ``core_in_reset`` without its hold
+     - caught by the four ``core_reset_status`` runs (CORE_RESET read 0)
+   * - ``hclk`` synchronizer reset by ``hresetn`` again
+     - caught by the four ``core_reset_status`` runs (WB_ERROR reads 0 after
+       ``hresetn``)
+   * - a tag that never toggles
+     - caught by the four one-edge ``hresetn_commit`` runs
+   * - tag left out of ``dropped`` (``dropped | !request``)
+     - survives
+   * - tag left out of the acknowledge's hold (``commit_ack & request``)
+     - survives
+
+We take the two survivors as equivalent in functional mode, by this
+argument from the RTL (not a formal proof). The fabric's tag changes only
+through a COMMIT or through the clear of a core reset. A COMMIT is refused
+while the request or the synchronized acknowledge is seen, unless
+``hresetn`` pulls the request low for at least 4 ns first, which the core
+samples at four or more ``clk`` edges, so both forms see the request fall.
+A core reset clears the acknowledge, ``compute`` and ``dropped`` together,
+and its tag clear lands once, a few ``hclk`` cycles after it, long before a
+computation of 448 ``clk`` cycles ends. A copy needs ``commit_ack`` low, so
+the copied tag cannot change under a standing acknowledge. The two forms
+could differ only with two tag changes inside one computation while the
+request is never seen low, or with a tag change under a standing
+acknowledge and request, and neither can occur.
 
 Known weaknesses:
 

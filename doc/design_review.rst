@@ -214,7 +214,7 @@ Found while building
        ``hresetn``, swept across the end of the computation); ``make
        crossing-bad``
    * - P5
-     - STATUS.CORE_RESET stays 0 after most core resets of one or two
+     - STATUS.CORE_RESET can stay 0 after a core reset of one or two
        ``clk`` edges, and after one that ends while ``hresetn`` is low,
        because the core shows its reset state only while it lasts.
      - moderate

@@ -589,7 +589,7 @@ operation. The crossings are all inside the block:
      - from
      - scheme
    * - commit request and its tag, acknowledge and the tag it returns, core
-       reset state and the CORE_RESET bit that ends it, write-back error
+       reset indication and the CORE_RESET bit that ends it, write-back error
      - ``u_regs.commit_req``, ``u_regs.commit_tag``, ``u_config.commit_ack``,
        ``u_config.commit_ack_tag``, ``u_config.core_in_reset``,
        ``u_regs.core_reset_flag``, ``u_sequencer.wb_error``

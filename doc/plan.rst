@@ -742,7 +742,7 @@ Change by unit
        synchronizers' D pins while ``hresetn`` is low (28 cells)
    * - ``u_config``
      - tag of the copied request, no acknowledge for a request whose tag
-       changed, reset state held until CORE_RESET is seen
+       changed, reset indication held until CORE_RESET is seen
      - 5
      - two-stage synchronizer of the tag and of CORE_RESET, the copied tag,
        the tag compare at the D pins of ``commit_ack`` and ``dropped``, the
@@ -859,7 +859,7 @@ Change by unit
        ``commit_req``, the raw values ORed into the synchronizers' D pins
        while ``hresetn`` is low
    * - ``u_config``, crossing mends
-     - tag of the copied request, reset state held until CORE_RESET is seen
+     - tag of the copied request, reset indication held until CORE_RESET is seen
      - 5
      - synchronizer of the tag and CORE_RESET, the copied tag, the tag
        compare at the D pins of ``commit_ack`` and ``dropped`` and in the cut

@@ -59,7 +59,28 @@ release 1.2's synthesis maps it.
 Route
 -----
 
-``make cr-route NUM_CORES=12`` on the second insertion. The route first
-unrouted 7 nets with split wire ends on their own pins. Iteration 0 ended
-with 529 violations, as release 1.2's hold ECO routes, which read 422 to 429
-after their iteration 0, did on the same database.
+``make cr-route NUM_CORES=12`` on the second insertion routed clean at its
+first attempt, in 3,310 s, with no DRT-1231. It first unrouted 7 nets with
+split wire ends on their own pins (eco/crossing/route.tcl). The violations
+fell as in release 1.2's hold ECO routes on the same database, which read
+422 to 429 after iteration 0 and 398 after iteration 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after iteration
+     - violations
+   * - 0
+     - 612
+   * - 1
+     - 244
+   * - 2
+     - 247
+   * - 3
+     - 3
+   * - 4
+     - 0
+
+Antenna check: 0 net and 0 pin violations. The fill went back in (82,173
+filler cells), every supply pin is connected, and the design area reads
+13,949 um2 at 56% utilization.

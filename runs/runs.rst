@@ -487,3 +487,33 @@ something. The records beside this file give the details.
      - 6,300 after iteration 2 (30,514 after iteration 0, 7,946 after iteration 1)
      -
      - long_term_eco.rst
+   * - crossing ECO (release 1.3), first insertion with a 30 ps setup margin (8 threads)
+     - d434bac's scripts with the margin at 30 ps
+     - insertion; stopped in setup repair, which worked on release 1.2's lane paths
+     - +11.5 (SS, stage's own)
+     -
+     - -8.5 (FF, stage's own)
+     -
+     -
+     -
+     - crossing_eco.rst
+   * - crossing ECO (release 1.3), insertion with a 10 ps setup margin (8 threads)
+     - d434bac
+     - insertion; equiv 6 of 6, rtl 7 of 7, frozen 5 of 5, crossings 5 of 5
+     - +11.5 (SS, stage's own)
+     -
+     - -7.1 (FF, stage's own)
+     -
+     -
+     - 58 cells added
+     - crossing_eco.rst
+   * - crossing ECO (release 1.3), detailed route (12 threads)
+     - d434bac
+     - detailed route, clean at the first attempt (3,310 s); antenna 0
+     -
+     -
+     -
+     -
+     - 0 after iteration 4 (612 after iteration 0)
+     - 13,949 (56%)
+     - crossing_eco.rst

@@ -100,7 +100,7 @@ reason = "the core reset is asserted asynchronously and released through the two
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.commit_req", "u_regs.commit_tag", "u_config.commit_ack", "u_config.commit_ack_tag", "u_config.core_in_reset", "u_regs.core_reset_flag", "u_sequencer.wb_error"]
-reason = "the commit request with its tag, the acknowledge with the tag it returns, the core's reset state and the fabric's CORE_RESET bit that ends it, and the write-back error status are level signals that cross through two-stage synchronizers"
+reason = "the commit request with its tag, the acknowledge with the tag it returns, the core's reset indication and the fabric's CORE_RESET bit that ends it, and the write-back error status are level signals that cross through two-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"

@@ -84,3 +84,38 @@ fell as in release 1.2's hold ECO routes on the same database, which read
 Antenna check: 0 net and 0 pin violations. The fill went back in (82,173
 filler cells), every supply pin is connected, and the design area reads
 13,949 um2 at 56% utilization.
+
+Release 1.2's post-route stages
+-------------------------------
+
+``make cr-final NUM_CORES=8`` copies the routed ECO database to
+``build/flow_cr/5_route.odb`` and runs release 1.2's routed ECO, final and
+hold ECO stages on it, unchanged. The figures, each from the stage's own
+report on the routed layout's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup (ps)
+     - FF hold (ps)
+     - change
+   * - 5_3_eco, setup and slew
+     - +11.8
+     - -9.3
+     - 0 swaps
+   * - 5_3_eco_hold
+     - +11.8
+     - -1.7
+     - 3 registers swapped to RVT (``u_regs/g_table[1].word_q[0]``,
+       ``word_q[30]``, ``u_regs/poc_q[16]``)
+   * - 7_1_hold_swaps and 7_1_hold_eco
+     - +11.8
+     - +8.0 (placement estimate of the new nets)
+     - 8 more cells to RVT, 3 hold buffers (BUFx2, RVT), 6 nets to route
+
+The three registers swapped in 5_3_eco_hold are those that the three new
+``hclk`` registers were stitched behind, 0.5 to 3.9 um away
+(``8_1_insert.txt``), which points to the scan links into the new registers,
+with no logic between. The failing endpoints themselves, and those of the
+later swaps and buffers, were not read.

@@ -232,8 +232,12 @@ restart runs at both periods, `make crossing-bad`, `make cr-logic` and
 `signoff validate` on the 943 ps crossing configuration. It closes with a line
 `N passed, N failed`. The goals are left to the full sign-off, because the
 grade's slack goals need the routed layout's slack. A dry run on a clean
-clone of 16d9927 with an empty environment gave 10 passed, 0 failed in
-12 min 58 s; the later commits change only the README, doc/ and runs/.
+clone of a3049b7 with an empty environment gave 18 passed, 0 failed in
+28 min 0 s, 7 min 22 s of it in the release 1.3 steps. Its crossing
+function check passed bench 16 of 16, coverage at 100% of lines and 99.3% of
+branches, and mutants at 96.7% of all and 85.0% of control, on the patched
+RTL. The later commits change the README, doc/, runs/ and the wording of a
+crossing reason in the two crossing configurations.
 
 `make signoff` builds release 1.2 from the checkout to GDS at 870 ps, the
 routed hold ECO included, runs `signoff run` with

@@ -470,11 +470,13 @@ ir-estimate: $(FLOW_BUILD)/3_3_place.odb flow/ir_estimate.tcl flow/drop_map.py
 	python3 flow/drop_map.py $(FLOW_BUILD)/ir
 
 # CHECKS
+# An ECO's build folder has no floorplan of its own: FLOORPLAN then names its start's.
 LAYOUT ?= 3_3_place.odb
+FLOORPLAN ?= 2_1_floorplan.odb
 CHECK_LAYOUT = $(OPENROAD) -python scripts/check_layout.py --build $(FLOW_BUILD)
 
 check-layout:
-	$(CHECK_LAYOUT) --layout $(LAYOUT) $(if $(filter 3_1_global_place.odb,$(LAYOUT)),--global-placement)
+	$(CHECK_LAYOUT) --layout $(LAYOUT) --floorplan $(FLOORPLAN) $(if $(filter 3_1_global_place.odb,$(LAYOUT)),--global-placement)
 
 # The check must reject a layout with one fault for each of its checks, and name each fault.
 check-layout-bad: | $(FLOW_BUILD)/3_2_scan_stitch.odb

@@ -19,7 +19,8 @@ release 1.1's in outline, pins and obstructions (``make compare-abstract``).
 Release 1.3 is a functional ECO on release 1.2's routed database that mends
 the commit and reset crossings (Release 1.3 crossing mends). It is not signed
 off. The sections Resets and Register commit across the clocks give release
-1.3's behaviour, and no figure in these notes is release 1.3's.
+1.3's behaviour. The figures of these notes are release 1.2's, except in the
+section Release 1.3 crossing mends.
 
 The figures in these notes come from the release 1.2 build, which is the
 grade's sixth build. It is a clean clone of commit 16d9927, built from
@@ -639,6 +640,34 @@ Software that follows the steps at the start of this section needs no change
 for release 1.3. The mends add the crossings of the commit tag, of the tag
 that the acknowledge returns and of the CORE_RESET bit (table above), and no
 port.
+
+The ECO keeps release 1.2's outline, pins, pin order, bumps and placement,
+and adds 61 cells in free sites. On its routed database (the insertion of
+d434bac, run record "Crossing ECO (release 1.3)"), sign-off read these
+figures. The database is not released, because a layout check of the scan
+chains fails on it, and its views are not a release 1.3 hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 870 ps
+     - 943 ps
+   * - SS setup
+     - +11.71 ps
+     - +84.71 ps
+   * - FF hold, both modes
+     - +6.49 ps
+     - +6.49 ps
+   * - power at the workload's burst (TT)
+     - 52.68 mW
+     - 48.62 mW
+   * - static drop, VDD, at the workload's burst
+     - 1.65% (11.6 mV)
+     -
+   * - port skew at SS, ``core_clk``
+     - 29.3 ps
+     -
 
 Hand-off views
 --------------

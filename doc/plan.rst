@@ -797,8 +797,11 @@ again).
 
 Each new register goes in behind the nearest register of a chain of its own
 clock whose successor reads its output directly, at most three to a core
-chain. The core chains grow from 666 to 668 flops to 666 to 670, and the
-``hclk`` chain from 631 to 634, below the longest core chain.
+chain. A new synchronizer's first stage goes in together with its second
+stage behind it, and no register goes in behind a first stage, so that every
+first stage is followed by its second. The core chains grow from 666 to 668
+flops to 666 to 670, and the ``hclk`` chain from 631 to 634, below the
+longest core chain.
 
 Long-term references (deferred)
 -------------------------------

@@ -22,7 +22,13 @@ and register sets" and "Reset"; Guttera-MRG plan, "Crossing mends (release
 interface's reset rules break, which is not in the netlist. It builds on
 release 1.2, whose RTL, constraints, flow scripts and testbench stay
 unchanged. At this commit it is not signed off, and release 1.2 remains the
-signed-off part (runs/crossing_eco.rst).
+signed-off part (runs/crossing_eco.rst). Both crossing configurations gave
+SIGNOFF PASS on the routed ECO database of d434bac's insertion, with SS setup
++11.71 ps at 870 ps and +84.71 ps at 943 ps and FF hold +6.49 ps, but the
+project's layout check fails on it: three new synchronizer registers were
+stitched into the scan chains away from their partner stages. The insertion
+at this head keeps each first stage followed by its second; it passes the
+layout check before routing and has not been routed or signed off.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +56,14 @@ signed-off part (runs/crossing_eco.rst).
      - taken and cleared; the assertion allows them
    * - new cells and registers
      - none
-     - 58 cells with 8 scan registers (the insertion of d434bac, before
-       routing: 56 logic cells, 2 repair buffers)
+     - 61 cells with 8 scan registers on the routed ECO database of
+       d434bac's insertion (56 logic cells, 2 repair buffers, 3 hold buffers)
+   * - timing at sign-off
+     - SS setup +11.47 ps (870 ps), +84.47 ps (943 ps); FF hold +6.81 ps
+     - SS setup +11.71 ps (870 ps), +84.71 ps (943 ps); FF hold +6.49 ps
+   * - power at the workload's burst, drop
+     - 52.67 mW at 870 ps, drop 1.65%
+     - 52.68 mW at 870 ps, 48.62 mW at 943 ps, drop 1.65%
    * - scan chains
      - core 666 to 668, ``hclk`` 631
      - core 666 to 670, ``hclk`` 634

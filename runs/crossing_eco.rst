@@ -119,3 +119,100 @@ The three registers swapped in 5_3_eco_hold are those that the three new
 (``8_1_insert.txt``), which points to the scan links into the new registers,
 with no logic between. The failing endpoints themselves, and those of the
 later swaps and buffers, were not read.
+
+The hold ECO's route (``eco/crossing/route.tcl`` from ``7_1_hold_eco`` to
+``7_2_hold_route``) first unrouted 2 nets with split ends and routed clean at
+its first attempt in 3,927 s: 185, 171 and 170 violations after iterations 0
+to 2, and 0 after iteration 3, with no DRT-1231, where release 1.2's own hold
+ECO route on this database needed four attempts. The final stage read:
+
+::
+
+   Hold ECO final slow setup: worst path 11.7 ps
+   Hold ECO final slow hold: worst path 11.1 ps
+   Hold ECO final fast setup: worst path 159.9 ps
+   Hold ECO final fast hold: worst path 7.1 ps
+
+``scripts/layout_picture.py`` drew doc/images/routed_1_3.png from
+``build/flow_cr/7_final.def``. It draws placement, not routing, and differs
+from release 1.2's picture only where the 61 new cells stand.
+
+Sign-off
+--------
+
+Both crossing configurations ran on ``build/flow_cr/7_final`` side by side
+(``signoff run signoff/guttera_mrg_1g15_crossing.toml -j 8 --record`` and
+``signoff/guttera_mrg_crossing.toml -j 6 --record``, from a copy of
+scripts/signoff_steps.sh without release 1.2's two sign-offs, which passed on
+the same start database before; 2,025 s for the 870 ps run)::
+
+   SIGNOFF PASS guttera_mrg_1g15_crossing: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS guttera_mrg_crossing: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3 ECO
+   * - SS setup, 870 ps
+     - +11.47 ps
+     - +11.71 ps
+   * - SS setup, 943 ps
+     - +84.47 ps
+     - +84.71 ps
+   * - FF hold, both modes
+     - +6.81 ps
+     - +6.49 ps
+   * - power at the workload's burst, 870 ps
+     - 52.67 mW
+     - 52.68 mW
+   * - static drop, VDD
+     - 1.65%
+     - 1.65% (11.6 mV)
+   * - worst data slew, SS
+     - 279 ps
+     - 279 ps
+   * - frozen
+     -
+     - 61 cells added, 0 removed, 5 resized, 0 moved, 349 nets rerouted
+   * - mutants, patched RTL
+     - 96.7% all, 85.0% control
+     - 96.7% all, 85.0% control
+
+The figures are in runs/signoff.csv under both configurations' names.
+
+Chain rule miss
+---------------
+
+The project's layout check (``make check-layout`` with ``LAYOUT=7_final.odb``
+in the ECO's folder and release 1.2's floorplan) failed one of its nine
+checks::
+
+   FAIL scan chains
+        chain 1: u_config/u_sync/sync_stage1$_SDFF_PN0_ is followed by u_config/u_sync_fabric/sync_stage1\[0\]$_SDFF_PN0_, not its second stage
+        chain 1: u_config/u_sync_fabric/sync_stage1\[0\]$_SDFF_PN0_ is followed by u_config/u_sync/q$_SDFF_PN0_, not its second stage
+        chain 2: u_config/u_sync_fabric/sync_stage1\[1\]$_SDFF_PN0_ is followed by u_config/dropped$_SDFF_PN0_, not its second stage
+        chain 15: u_regs/u_sync/sync_stage1\[3\]$_SDFF_PN0_ is followed by u_regs/g_table\[1\].word_q\[5\]$_DFF_P_, not its second stage
+   LAYOUT CHECK FAILED: 1 of 9 checks
+
+The insertion stitched each new register behind the nearest chain register
+with a direct successor. It put a new first stage behind a release first
+stage, which broke that pair, and left the new first stages apart from their
+second stages. Sign-off's ``crossings`` does not judge chain order, and the
+long-term insertion, which stitched the same way, never reached this check.
+The first run of the check in the ECO's folder also stopped because that
+folder holds no floorplan of its own; ``make check-layout`` now takes
+``FLOORPLAN``, which scripts/signoff_steps.sh points at release 1.2's.
+
+The insertion script now groups each new first stage with its second stage,
+stitches the pair together, and never inserts behind a first stage. Its
+insertion (398 s, 108 nets to route against 114) put the three pairs
+behind ``u_config/commit_ack``, ``u_config/u_sync/q`` and
+``u_regs/g_table[1].word_q[0]``. On that ``8_1_insert.odb`` the layout check
+passes (``scan chains: 15 core_clk chains of 666 to 670 flops and the hclk
+chain of 634 ... each first synchronizer stage followed by its second``),
+and so do ``equiv`` 6 of 6 and ``crossings`` 5 of 5. Its stage estimate is
+the first insertion's (+11.5 ps SS setup, -7.1 ps FF hold). It has not been
+routed, taken through the post-route stages or signed off, which at this
+build's pace takes about three hours before sign-off.

@@ -57,7 +57,7 @@ step drop-map python3 flow/drop_map.py build/signoff --summary ${FINAL}_ir_summa
 # OWN CHECKS ON THE ECO'S DATABASE
 # The gates belong to the stages before routing, which are release 1.2's, so they are read from its build.
 step gates make gates
-step layout-check "${CR_MAKE[@]}" check-layout LAYOUT=7_final.odb
+step layout-check "${CR_MAKE[@]}" check-layout LAYOUT=7_final.odb FLOORPLAN=$PWD/build/flow/2_1_floorplan.odb
 step vt-share "${CR_MAKE[@]}" vt-share DB=$PWD/$FINAL.odb
 for corner in SS TT FF; do
     step clock-tree-$corner "${CR_MAKE[@]}" clock-report DB=$PWD/$FINAL.odb SPEF=$PWD/$FINAL.spef CORNER=$corner

@@ -461,7 +461,9 @@ foreach inst $flops {
 # SCAN CHAINS
 # Each chain is walked from its scan input. A new register goes in behind the nearest register of a chain of its
 # own clock whose successor reads its output directly, at most three to a core chain so that the core chains stay
-# within a few flip-flops of each other. The fabric chain takes the hclk registers.
+# within a few flip-flops of each other. The fabric chain takes the hclk registers. The chain rules want every
+# synchronizer's first stage followed by its second, so no register goes in behind a first stage, and a new first
+# stage goes in together with its second stage behind it.
 set chains {}
 set follows {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -512,16 +514,35 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set taken {}
 set stitched {}
+set is_flop {}
 foreach inst $flops {
+  dict set is_flop [$inst getName] $inst
+}
+set groups {}
+foreach inst $flops {
+  set name [$inst getName]
+  set second [string map {sync_stage1 q} $name]
+  if {[string match {*/sync_stage1*} $name]} {
+    if {![dict exists $is_flop $second]} {
+      error "the new first stage $name has no new second stage $second"
+    }
+    lappend groups [list $inst [dict get $is_flop $second]]
+  } elseif {![string match {*/q*} $name] || ![dict exists $is_flop [string map {/q /sync_stage1} $name]]} {
+    lappend groups [list $inst]
+  }
+}
+foreach group $groups {
+  set inst [lindex $group 0]
+  set size [llength $group]
   set fabric [string match {u_regs/*} [$inst getName]]
   lassign [centre $inst] x y
   set best ""
   set best_distance ""
   for {set chain 0} {$chain < 16} {incr chain} {
-    if {($chain == 15) != $fabric || [dict get $quota $chain] == 0} continue
+    if {($chain == 15) != $fabric || [dict get $quota $chain] < $size} continue
     foreach member [lindex $chains $chain] {
       set name [$member getName]
-      if {![dict exists $follows $name] || [dict exists $taken $name]} continue
+      if {![dict exists $follows $name] || [dict exists $taken $name] || [string match {*sync_stage1*} $name]} continue
       lassign [centre $member] member_x member_y
       set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
@@ -535,20 +556,23 @@ foreach inst $flops {
   }
   lassign $best chain member
   dict set taken [$member getName] 1
-  dict set quota $chain [expr {[dict get $quota $chain] - 1}]
+  dict set quota $chain [expr {[dict get $quota $chain] - $size}]
   set successor [dict get $follows [$member getName]]
   set scan_net [net_of [pin_of $member QN]]
   set enable_net [net_of [pin_of $successor SE]]
-  [pin_of $inst SI] connect $scan_net
-  [pin_of $inst SE] connect $enable_net
-  [pin_of $successor SI] disconnect
-  [pin_of $successor SI] connect [net_of [pin_of $inst QN]]
-  foreach net [list $scan_net $enable_net [net_of [pin_of $inst QN]]] {
-    dict set touched [$net getName] $net
+  dict set touched [$scan_net getName] $scan_net
+  dict set touched [$enable_net getName] $enable_net
+  foreach flop $group {
+    [pin_of $flop SI] connect $scan_net
+    [pin_of $flop SE] connect $enable_net
+    set scan_net [net_of [pin_of $flop QN]]
+    dict set touched [$scan_net getName] $scan_net
+    dict lappend stitched $chain [$flop getName]
   }
-  dict lappend stitched $chain [$inst getName]
-  lappend chain_report [format "%s chain %d behind %s, %.1f um" [$inst getName] $chain [$member getName] \
-    [expr {$best_distance / $dbu}]]
+  [pin_of $successor SI] disconnect
+  [pin_of $successor SI] connect $scan_net
+  lappend chain_report [format "%s chain %d behind %s, %.1f um" [join [lmap flop $group {$flop getName}] " then "] \
+    $chain [$member getName] [expr {$best_distance / $dbu}]]
 }
 set lengths {}
 for {set chain 0} {$chain < 16} {incr chain} {

@@ -38,9 +38,15 @@ Figures are from the release 1.2 build (the grade's sixth build): a clean clone 
 ## Status
 
 Release 1.3 is a functional ECO on release 1.2's routed database that mends
-the commit and reset crossings, and nothing else in the function. It is in
-progress at this commit and is not signed off. Release 1.2 remains the
-signed-off part, and the targets above are its figures.
+the commit and reset crossings, and nothing else in the function. It is not
+signed off. Both of its sign-off configurations gave SIGNOFF PASS on the
+routed ECO database, but one of the project's own checks fails on it: the
+insertion stitched three new synchronizer registers into the scan chains
+away from their partner stages, against the chain rules (signoff/pending,
+`layout-check`). The insertion script at this head mends that and its
+insertion passes the layout check, but it has not been routed or signed off.
+Release 1.2 remains the signed-off part, and the targets above are its
+figures.
 
 Release 1.2 as signed off has two faults in its crossings, which release 1.3
 carries the mends of (doc/design_review.rst, P4 and P5; runs/crossings.rst):
@@ -74,12 +80,31 @@ What stands for release 1.3:
   twelve runs pass too (doc/verification.rst, "Commit and reset crossings").
 - ECO: `make cr-logic`, `make cr-insert`, `make cr-route`, then release 1.2's
   post-route stages in `build/flow_cr` by `make cr-final` (doc/plan.rst,
-  "Crossing mends (release 1.3)"). The logic is 56 cells with 8 registers.
-  The insertion of d434bac passed sign-off's `equiv` (6 of 6), `rtl` (7 of
-  7), `frozen` (5 of 5) and `crossings` (5 of 5) against the patched RTL
-  and release 1.2's final database, with a stage estimate of +11.5 ps SS
-  setup (release 1.2's own worst path) and -7.1 ps FF hold, which release
-  1.2's hold ECO stage takes up (runs/crossing_eco.rst).
+  "Crossing mends (release 1.3)"; runs/crossing_eco.rst). The logic is 56
+  cells with 8 registers. The insertion of d434bac (12 threads from the
+  route on) routed clean at its first attempt, and so did the hold ECO's
+  route after it, with no DRT-1231.
+- Sign-off of that database (its own runs, not yet a clean-checkout `make
+  signoff`): `SIGNOFF PASS guttera_mrg_1g15_crossing` and `SIGNOFF PASS
+  guttera_mrg_crossing`, 29 passed each, `equiv`, `rtl` and `frozen` among
+  them. Figures (runs/signoff.csv):
+
+  | figure | 870 ps | 943 ps | goal or limit |
+  |---|---|---|---|
+  | SS setup | +11.71 ps | +84.71 ps | at least +8 ps |
+  | FF hold, both modes | +6.49 ps | +6.49 ps | at least +6 ps |
+  | power, workload burst | 52.68 mW | 48.62 mW | as release 1.2 |
+  | static drop | 1.65% (11.6 mV) | | at most 2.4% |
+  | frozen | 61 cells added, 0 removed, 5 resized, 0 moved, 349 nets rerouted | | ports, pins, pin order, outline, placement kept |
+  | bench, coverage, mutants (patched RTL) | every run; 100% lines, 99.3% branches; 96.7% all, 85.0% control | | 90%, 90%, 85%, 70% |
+
+- Own checks on that database (scripts/signoff_steps.sh without release
+  1.2's sign-offs, which passed on the same database before and were not
+  run again): the layout check fails on the chain rule, as above; the gates,
+  SLVT share (3.83%), clock reports at SS, TT and FF (`core_clk` 64.8 ps
+  spread, 406.7 ps insertion; SRAM clock pins -69.5 to -31.6 ps) and the scan
+  shift simulation pass. The views and the other checks are listed in
+  runs/crossing_eco.rst with their results.
 - The long-term reference change is deferred and is not in any release. Its
   patches and ECO scripts stay in `eco/long_term`, outside the build and
   CI, and run at d981da5, where their make targets, design files and

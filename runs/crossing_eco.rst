@@ -212,7 +212,8 @@ behind ``u_config/commit_ack``, ``u_config/u_sync/q`` and
 ``u_regs/g_table[1].word_q[0]``. On that ``8_1_insert.odb`` the layout check
 passes (``scan chains: 15 core_clk chains of 666 to 670 flops and the hclk
 chain of 634 ... each first synchronizer stage followed by its second``),
-and so do ``equiv`` 6 of 6 and ``crossings`` 5 of 5. Its stage estimate is
+and so do ``equiv`` 6 of 6, ``rtl`` 7 of 7, ``frozen`` 5 of 5 and
+``crossings`` 5 of 5. Its stage estimate is
 the first insertion's (+11.5 ps SS setup, -7.1 ps FF hold). It has not been
 routed, taken through the post-route stages or signed off, which at this
 build's pace takes about three hours before sign-off.

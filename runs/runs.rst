@@ -517,3 +517,23 @@ something. The records beside this file give the details.
      - 0 after iteration 4 (612 after iteration 0)
      - 13,949 (56%)
      - crossing_eco.rst
+   * - crossing ECO (release 1.3), release 1.2's post-route stages and both crossing sign-offs (8 threads; sign-off 8 and 6)
+     - d434bac's insertion, post-route stages of release 1.2
+     - final database; SIGNOFF PASS at 870 ps and at 943 ps; own layout check fails the chain rule (4 items)
+     - +11.71 (SS, 870 ps); +84.71 (943 ps)
+     - 0
+     - +6.49 (FF)
+     -
+     - 0
+     - 13,949 (56%)
+     - crossing_eco.rst
+   * - crossing ECO (release 1.3), insertion with each synchronizer pair stitched together (6 threads)
+     - 8d4c14c
+     - insertion; layout check passes, equiv 6 of 6, rtl 7 of 7, frozen 5 of 5, crossings 5 of 5; not routed
+     - +11.5 (SS, stage's own)
+     -
+     - -7.1 (FF, stage's own)
+     -
+     -
+     -
+     - crossing_eco.rst

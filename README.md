@@ -43,8 +43,9 @@ signed off. Both of its sign-off configurations gave SIGNOFF PASS on the
 routed ECO database, but one of the project's own checks fails on it: the
 insertion stitched three new synchronizer registers into the scan chains
 away from their partner stages, against the chain rules (signoff/pending,
-`layout-check`). The insertion script at this head mends that and its
-insertion passes the layout check, but it has not been routed or signed off.
+`layout-check`). The insertion script at this head mends that, and its
+insertion passes the layout check and sign-off's `equiv`, `rtl`, `frozen`
+and `crossings`, but it has not been routed or signed off.
 Release 1.2 remains the signed-off part, and the targets above are its
 figures.
 
@@ -167,8 +168,14 @@ doc/verification.rst:
   beat and the fills it waits for at least 13 cycles before the previous
   region's last write-back beat (runs/loop_leads.rst). The workload run keeps both
   leads and never tests the limits.
-- Release 1.3's ECO has not yet been routed, timed on extracted
-  parasitics or signed off at this commit (runs/crossing_eco.rst).
+- Release 1.3 is not signed off. Its routed ECO database (d434bac's
+  insertion) passes both crossing sign-offs but fails the project's layout
+  check on the scan chain rule (signoff/pending). The head's insertion,
+  which mends the chain order, has passed the layout check and `equiv`,
+  `rtl`, `frozen` and `crossings` before routing only. No clean-checkout
+  `make signoff` of release 1.3 has run; its pieces ran on the build
+  folder, and release 1.2's two sign-offs were not run again on the
+  unchanged start database (runs/crossing_eco.rst).
 - The crossing tests' weaknesses (doc/verification.rst, "Commit and reset
   crossings"): lists are checked for one CTU of one case, `core_reset_status`
   sends no traffic, `fill_restart` cuts one fill of one CTU, a run stops at

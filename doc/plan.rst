@@ -765,7 +765,27 @@ between the clocks through a two-stage synchronizer that the existing
 ``set_max_delay`` of one core period bounds. On ``hclk`` the tag compare
 and the OR at the synchronizers' D pins have 2.0 ns. On ``core_clk`` the
 deepest new term is the tag compare into ``commit_ack`` and ``dropped``,
-two gates behind the synchronizer's output.
+two gates behind the synchronizer's output. ``make cr-paths`` on the routed
+ECO of d434bac's insertion, with its SPEF, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group
+     - SS setup
+     - FF hold
+   * - configuration, handshake (``commit_ack``, ``dropped``, ``core_in_reset``)
+     - +126.6 ps
+     - +20.9 ps
+   * - configuration, fabric synchronizer
+     - +332.8 ps
+     - +28.0 ps
+   * - register port, commit (``commit_req``, ``commit_tag``)
+     - +580.9 ps
+     - +12.0 ps
+   * - register port, core synchronizer
+     - +510.6 ps
+     - +9.3 ps
 
 ECO steps
 ~~~~~~~~~

@@ -116,9 +116,15 @@ report on the routed layout's extraction:
 
 The three registers swapped in 5_3_eco_hold are those that the three new
 ``hclk`` registers were stitched behind, 0.5 to 3.9 um away
-(``8_1_insert.txt``), which points to the scan links into the new registers,
-with no logic between. The failing endpoints themselves, and those of the
-later swaps and buffers, were not read.
+(``8_1_insert.txt``). ``make hold-endpoints`` on ``6_final`` (after those
+swaps) lists the scan links into the new registers as the only endpoints
+under 6 ps, in ``shift``::
+
+   shift      -1.72   9364.97  scan link            u_regs/u_sync/q[3]$_SDFF_PN0_/SI <- u_regs/poc_q[16]$_DFF_P_/QN
+   shift       1.11   9622.77  scan link            u_regs/commit_tag$_SDFFE_PP0P_/SI <- u_regs/g_table[1].word_q[30]$_DFF_P_/QN
+   shift       2.17   9580.33  scan link            u_regs/u_sync/sync_stage1[3]$_SDFF_PN0_/SI <- u_regs/g_table[1].word_q[0]$_DFF_P_/QN
+
+The hold ECO's three buffers went onto those links.
 
 The hold ECO's route (``eco/crossing/route.tcl`` from ``7_1_hold_eco`` to
 ``7_2_hold_route``) first unrouted 2 nets with split ends and routed clean at
@@ -181,6 +187,11 @@ the same start database before; 2,025 s for the 870 ps run)::
      - 96.7% all, 85.0% control
 
 The figures are in runs/signoff.csv under both configurations' names.
+``make hold-endpoints`` on the final database finds no endpoint under 6 ps in
+either mode (worst FF hold 7.11 ps in the flow's own timing, 6.49 ps in
+sign-off's), and ``make cr-paths`` gives the ECO's register groups +126.6 ps
+or more of SS setup and +9.3 ps or more of FF hold (Guttera-MRG plan,
+"Crossing mends (release 1.3)").
 
 Chain rule miss
 ---------------

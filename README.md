@@ -84,7 +84,8 @@ What stands for release 1.3:
   "Crossing mends (release 1.3)"; runs/crossing_eco.rst). The logic is 56
   cells with 8 registers. The insertion of d434bac (12 threads from the
   route on) routed clean at its first attempt, and so did the hold ECO's
-  route after it, with no DRT-1231.
+  route after it, with no DRT-1231. doc/images/routed_1_3.png draws that
+  database (`scripts/layout_picture.py` on its final DEF).
 - Sign-off of that database (its own runs, not yet a clean-checkout `make
   signoff`): `SIGNOFF PASS guttera_mrg_1g15_crossing` and `SIGNOFF PASS
   guttera_mrg_crossing`, 29 passed each, `equiv`, `rtl` and `frozen` among

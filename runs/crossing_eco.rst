@@ -214,7 +214,11 @@ second stages. Sign-off's ``crossings`` does not judge chain order, and the
 long-term insertion, which stitched the same way, never reached this check.
 The first run of the check in the ECO's folder also stopped because that
 folder holds no floorplan of its own; ``make check-layout`` now takes
-``FLOORPLAN``, which scripts/signoff_steps.sh points at release 1.2's.
+``FLOORPLAN``, which scripts/signoff_steps.sh points at release 1.2's. The
+run of the own checks, started before that change, ended ``32 passed, 1
+failed`` with ``failed steps: layout-check`` on the missing floorplan; the
+chain rule failure above is the check run by hand with the floorplan set.
+Every other own check passed, each bad input among them.
 
 The insertion script now groups each new first stage with its second stage,
 stitches the pair together, and never inserts behind a first stage. Its

@@ -100,13 +100,17 @@ What stands for release 1.3:
   | frozen | 61 cells added, 0 removed, 5 resized, 0 moved, 349 nets rerouted | | ports, pins, pin order, outline, placement kept |
   | bench, coverage, mutants (patched RTL) | every run; 100% lines, 99.3% branches; 96.7% all, 85.0% control | | 90%, 90%, 85%, 70% |
 
-- Own checks on that database (scripts/signoff_steps.sh without release
-  1.2's sign-offs, which passed on the same database before and were not
-  run again): the layout check fails on the chain rule, as above; the gates,
-  SLVT share (3.83%), clock reports at SS, TT and FF (`core_clk` 64.8 ps
-  spread, 406.7 ps insertion; SRAM clock pins -69.5 to -31.6 ps) and the scan
-  shift simulation pass. The views and the other checks are listed in
-  runs/crossing_eco.rst with their results.
+- Own checks on that database (a copy of scripts/signoff_steps.sh without
+  release 1.2's two sign-offs, which passed on the same start database
+  before and were not run again): 32 passed, 1 failed. The failed step is the
+  layout check. In that run it stopped on the missing floorplan of the ECO's
+  folder, and run by hand with release 1.2's floorplan (now the script's
+  setting) it fails the chain rule, as above. The gates, SLVT share (3.83%),
+  clock reports at SS, TT and FF (`core_clk` 64.8 ps spread, 406.7 ps
+  insertion; SRAM clock pins -69.5 to -31.6 ps), scan shift, four-state
+  reset, views and their checks, abstract against release 1.1's, flat
+  timing, SPEF and GDS read-back passed, each with its bad input rejected.
+  No endpoint is under 6 ps of FF hold in either mode.
 - The long-term reference change is deferred and is not in any release. Its
   patches and ECO scripts stay in `eco/long_term`, outside the build and
   CI, and run at d981da5, where their make targets, design files and

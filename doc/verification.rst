@@ -351,8 +351,8 @@ resets inside ``hresetn`` (seed 1; the counts vary by seed). Releases after
 ``hresetn`` rises were never missed. The one-edge ``hresetn_commit`` runs
 failed at offset 196 (0.870 ns) and 212 (0.943 ns), listing region 0 of CTU
 (0,0) from the decoys. Each of the 42 ``fill_restart`` points fails alone on
-the crossing mends without the window's patch, at k+1 for the first two
-variants and k+2 for the third (runs of one point each). Release 1.2's
+the crossing mends without the window's patch, on the window's assertion, at
+both periods (84 runs of one point each). Release 1.2's
 twelve runs at 0.870 ns pass with both RTL patches and both testbench
 patches, and their logs match those of release 1.2's testbench on the same
 RTL line for line.

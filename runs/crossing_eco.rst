@@ -5,7 +5,10 @@ Release 1.3 puts the mends of the commit and reset crossings on release 1.2's
 routed final database (Guttera-MRG plan, "Crossing mends (release 1.3)"). The
 start is release 1.2 rebuilt from 8932f0e's RTL and scripts to ``7_final``
 (SS setup +11.5 ps, FF hold +7.2 ps, runs/long_term_eco.rst), kept under the
-build folder. Every run below is at 8 or 12 threads, as named.
+build folder. Every run below is at 8 or 12 threads, as named. The insertion,
+route and post-route stages are those of d434bac's scripts (unchanged up to
+3f2100b), and the sign-offs and own checks ran on the tree of 3f2100b. Only
+the last insertion, under "Chain rule miss", is that of 8d4c14c.
 
 Insertion
 ---------
@@ -140,8 +143,8 @@ ECO route on this database needed four attempts. The final stage read:
    Hold ECO final fast hold: worst path 7.1 ps
 
 ``scripts/layout_picture.py`` drew doc/images/routed_1_3.png from
-``build/flow_cr/7_final.def``. It draws placement, not routing, and differs
-from release 1.2's picture only where the 61 new cells stand.
+``build/flow_cr/7_final.def``. It draws placement, not routing. We did not
+compare it with release 1.2's picture beyond seeing that the files differ.
 
 Sign-off
 --------

@@ -198,6 +198,6 @@ failed on the crossing mends alone, each at its first point with::
 
 and passed with the mend, where the crossing runs and release 1.2's twelve
 runs pass too. Run one point at a time on the crossing mends alone, each of
-the 42 points failed at k+1, or at k+2 where the restart is offered as a
-two-edge pulse ends.
+the 42 points failed on the window's assertion at both periods (84 of 84
+runs).
 

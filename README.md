@@ -82,35 +82,36 @@ What stands for release 1.3:
 - ECO: `make cr-logic`, `make cr-insert`, `make cr-route`, then release 1.2's
   post-route stages in `build/flow_cr` by `make cr-final` (doc/plan.rst,
   "Crossing mends (release 1.3)"; runs/crossing_eco.rst). The logic is 56
-  cells with 8 registers. The insertion of d434bac (12 threads from the
-  route on) routed clean at its first attempt, and so did the hold ECO's
-  route after it, with no DRT-1231. doc/images/routed_1_3.png draws that
+  cells with 8 registers. The insertion of d434bac routed clean at its
+  first attempt (12 threads), and so did the hold ECO's route in the
+  post-route stages after it (8 threads), with no DRT-1231. doc/images/routed_1_3.png draws that
   database (`scripts/layout_picture.py` on its final DEF).
-- Sign-off of that database (its own runs, not yet a clean-checkout `make
-  signoff`): `SIGNOFF PASS guttera_mrg_1g15_crossing` and `SIGNOFF PASS
+- Sign-off of that database, from the configurations of 3f2100b (runs of
+  their own on the build folder, not a clean-checkout `make signoff`):
+  `SIGNOFF PASS guttera_mrg_1g15_crossing` and `SIGNOFF PASS
   guttera_mrg_crossing`, 29 passed each, `equiv`, `rtl` and `frozen` among
-  them. Figures (runs/signoff.csv):
+  them. Figures (runs/signoff.csv; runs/crossing_eco.rst, "Sign-off"):
 
   | figure | 870 ps | 943 ps | goal or limit |
   |---|---|---|---|
   | SS setup | +11.71 ps | +84.71 ps | at least +8 ps |
   | FF hold, both modes | +6.49 ps | +6.49 ps | at least +6 ps |
-  | power, workload burst | 52.68 mW | 48.62 mW | as release 1.2 |
+  | power, workload burst | 52.68 mW | 48.62 mW | no limit; release 1.2 52.67 mW at 870 ps |
   | static drop | 1.65% (11.6 mV) | | at most 2.4% |
   | frozen | 61 cells added, 0 removed, 5 resized, 0 moved, 349 nets rerouted | | ports, pins, pin order, outline, placement kept |
   | bench, coverage, mutants (patched RTL) | every run; 100% lines, 99.3% branches; 96.7% all, 85.0% control | | 90%, 90%, 85%, 70% |
 
-- Own checks on that database (a copy of scripts/signoff_steps.sh without
-  release 1.2's two sign-offs, which passed on the same start database
-  before and were not run again): 32 passed, 1 failed. The failed step is the
+- Own checks on that database (a copy of 3f2100b's scripts/signoff_steps.sh
+  without release 1.2's two sign-offs, which passed on the same start
+  database before and were not run again): 32 passed, 1 failed. The failed step is the
   layout check. In that run it stopped on the missing floorplan of the ECO's
   folder, and run by hand with release 1.2's floorplan (now the script's
   setting) it fails the chain rule, as above. The gates, SLVT share (3.83%),
   clock reports at SS, TT and FF (`core_clk` 64.8 ps spread, 406.7 ps
   insertion; SRAM clock pins -69.5 to -31.6 ps), scan shift, four-state
   reset, views and their checks, abstract against release 1.1's, flat
-  timing, SPEF and GDS read-back passed, each with its bad input rejected.
-  No endpoint is under 6 ps of FF hold in either mode.
+  timing, SPEF and GDS read-back passed, and each of their bad inputs was
+  rejected. No endpoint is under 6 ps of FF hold in either mode.
 - The long-term reference change is deferred and is not in any release. Its
   patches and ECO scripts stay in `eco/long_term`, outside the build and
   CI, and run at d981da5, where their make targets, design files and
@@ -173,14 +174,10 @@ doc/verification.rst:
   beat and the fills it waits for at least 13 cycles before the previous
   region's last write-back beat (runs/loop_leads.rst). The workload run keeps both
   leads and never tests the limits.
-- Release 1.3 is not signed off. Its routed ECO database (d434bac's
-  insertion) passes both crossing sign-offs but fails the project's layout
-  check on the scan chain rule (signoff/pending). The head's insertion,
-  which mends the chain order, has passed the layout check and `equiv`,
-  `rtl`, `frozen` and `crossings` before routing only. No clean-checkout
-  `make signoff` of release 1.3 has run; its pieces ran on the build
-  folder, and release 1.2's two sign-offs were not run again on the
-  unchanged start database (runs/crossing_eco.rst).
+- Release 1.3 is not signed off, for the chain rule miss given under
+  Status. No clean-checkout `make signoff` of release 1.3 has run; its
+  pieces ran on the build folder, and release 1.2's two sign-offs were not
+  run again on the unchanged start database (runs/crossing_eco.rst).
 - The crossing tests' weaknesses (doc/verification.rst, "Commit and reset
   crossings"): lists are checked for one CTU of one case, `core_reset_status`
   sends no traffic, `fill_restart` cuts one fill of one CTU, a run stops at
@@ -273,8 +270,14 @@ clone of a3049b7 with an empty environment gave 18 passed, 0 failed in
 28 min 0 s, 7 min 22 s of it in the release 1.3 steps. Its crossing
 function check passed bench 16 of 16, coverage at 100% of lines and 99.3% of
 branches, and mutants at 96.7% of all and 85.0% of control, on the patched
-RTL. The later commits change the README, doc/, runs/ and the wording of a
-crossing reason in the two crossing configurations.
+RTL. The later commits change, besides the README, doc/ and runs/, the
+wording of a crossing reason in the two crossing configurations, the
+`FLOORPLAN` setting of `make check-layout`, the insertion script (which CI
+does not run), the sign-off steps and signoff/pending. After them `signoff
+validate` passed on `guttera_mrg_1g15`, `guttera_mrg`, `guttera_mrg_1g15_crossing` and
+`guttera_mrg_crossing`, `signoff run --only lock` on the 870 ps crossing
+configuration, and `make check-layout-bad` within the own checks; CI itself
+was not run again.
 
 `make signoff` builds release 1.2 from the checkout to GDS at 870 ps, the
 routed hold ECO included, runs `signoff run` with

@@ -748,6 +748,7 @@ $(CR_BUILD)/8_2_route.odb: $(CR_BUILD)/8_1_insert.odb eco/crossing/route.tcl eco
 
 # Release 1.2's post-route stages take the routed ECO database as their routed database, in the ECO's build folder.
 # Every make that runs in that folder is told not to remake 5_route.odb, whose stages before it are release 1.2's.
+# Since that also keeps the later stages from seeing a new 5_route.odb, their products are removed before it is copied.
 CR_MAKE = $(MAKE) -o $(CR_BUILD)/5_route.odb FLOW_BUILD=$(CR_BUILD)
 
 cr-final: $(CR_BUILD)/7_final.odb
@@ -756,6 +757,7 @@ ifneq ($(FLOW_BUILD),$(CR_BUILD))
 $(CR_BUILD)/7_final.odb: $(CR_BUILD)/8_2_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/final.tcl \
 		eco/hold_swaps.tcl eco/hold.tcl eco/crossing/route.tcl eco/crossing/split_ends.tcl eco/final.tcl \
 		flow/eco_guard.tcl $(SETUP)
+	rm -f $(CR_BUILD)/5_3_eco* $(CR_BUILD)/6_final* $(CR_BUILD)/7_1_* $(CR_BUILD)/7_2_* $(CR_BUILD)/7_final*
 	cp $(CR_BUILD)/8_2_route.odb $(CR_BUILD)/5_route.odb
 	$(CR_MAKE) hold-eco-final
 endif

@@ -764,12 +764,16 @@ endif
 
 # Worst setup and hold slack into each register group that the crossing ECO adds or feeds, on a database and its
 # SPEF (scripts/crossing_paths.tcl). It judges nothing.
+# CR_PATHS_NETLIST=1 times the database's flat netlist in its place, which annotates every net of the SPEF.
 CR_PATHS_DB ?= $(CR_BUILD)/7_final
+CR_PATHS_NETLIST ?=
+CR_PATHS_LOG = $(CR_BUILD)/logs/cr_paths$(if $(CR_PATHS_NETLIST),_netlist).log
 .PHONY: cr-paths
 cr-paths:
-	DB=$(CR_PATHS_DB).odb SPEF=$(CR_PATHS_DB).spef $(OPENROAD) scripts/crossing_paths.tcl > $(CR_BUILD)/logs/cr_paths.log 2>&1; \
-	status=$$?; grep -E ' (slow|fast) +(setup|hold)' $(CR_BUILD)/logs/cr_paths.log; \
-	test $$status -eq 0 || { tail -n 20 $(CR_BUILD)/logs/cr_paths.log; exit 1; }
+	DB=$(CR_PATHS_DB).odb SPEF=$(CR_PATHS_DB).spef NETLIST=$(if $(CR_PATHS_NETLIST),$(CR_PATHS_DB).v) \
+		$(OPENROAD) scripts/crossing_paths.tcl > $(CR_PATHS_LOG) 2>&1; \
+	status=$$?; grep -E ' (slow|fast) +(setup|hold)' $(CR_PATHS_LOG); \
+	test $$status -eq 0 || { tail -n 20 $(CR_PATHS_LOG); exit 1; }
 
 # SIGN-OFF
 # Builds release 1.2 to GDS from the checkout, runs the crossing ECO on its final database, then runs the sign-off

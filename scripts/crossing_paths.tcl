@@ -1,6 +1,16 @@
 source [file dirname [info script]]/../flow/setup.tcl
-read_db $::env(DB)
-read_corner_libraries
+# The design is the database, or with NETLIST set the flat netlist linked against the cells' views. The ECO's
+# registers in u_config/u_sync_fabric stand at the top of the database's module tree, so a SPEF read onto the
+# database leaves their nets unannotated (STA-1648, STA-1650); the netlist has no module tree and annotates them.
+if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {
+  read_physical
+  read_corner_libraries
+  read_verilog $::env(NETLIST)
+  link_design guttera_mrg
+} else {
+  read_db $::env(DB)
+  read_corner_libraries
+}
 time_spef $::env(SPEF)
 
 # PATH CLASSES OF THE CROSSING ECO

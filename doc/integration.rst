@@ -642,10 +642,10 @@ that the acknowledge returns and of the CORE_RESET bit (table above), and no
 port.
 
 The ECO keeps release 1.2's outline, pins, pin order, bumps and placement,
-and adds 61 cells in free sites. On its routed database (the insertion of
-d434bac, run record "Crossing ECO (release 1.3)"), sign-off read these
-figures. The database is not released, because a layout check of the scan
-chains fails on it, and its views are not a release 1.3 hand-off.
+and adds 60 cells in free sites. On its routed database (run record
+"Crossing ECO (release 1.3)", "Release database"), sign-off read these
+figures. The views of release 1.3 are ``make views`` on that database; no
+clean-checkout ``make signoff`` has rebuilt them yet.
 
 .. list-table::
    :header-rows: 1
@@ -657,8 +657,8 @@ chains fails on it, and its views are not a release 1.3 hand-off.
      - +11.71 ps
      - +84.71 ps
    * - FF hold, both modes
-     - +6.49 ps
-     - +6.49 ps
+     - +7.31 ps
+     - +7.31 ps
    * - power at the workload's burst (TT)
      - 52.68 mW
      - 48.62 mW

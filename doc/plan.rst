@@ -765,8 +765,9 @@ between the clocks through a two-stage synchronizer that the existing
 ``set_max_delay`` of one core period bounds. On ``hclk`` the tag compare
 and the OR at the synchronizers' D pins have 2.0 ns. On ``core_clk`` the
 deepest new term is the tag compare into ``commit_ack`` and ``dropped``,
-two gates behind the synchronizer's output. ``make cr-paths`` on the routed
-ECO of d434bac's insertion, with its SPEF, reads:
+two gates behind the synchronizer's output. ``make cr-paths
+CR_PATHS_NETLIST=1`` on release 1.3's routed database (its netlist, with its
+SPEF) reads:
 
 .. list-table::
    :header-rows: 1
@@ -775,17 +776,24 @@ ECO of d434bac's insertion, with its SPEF, reads:
      - SS setup
      - FF hold
    * - configuration, handshake (``commit_ack``, ``dropped``, ``core_in_reset``)
-     - +126.6 ps
-     - +20.9 ps
+     - +127.2 ps
+     - +32.4 ps
    * - configuration, fabric synchronizer
-     - +332.8 ps
-     - +28.0 ps
+     - +325.4 ps
+     - +35.6 ps
    * - register port, commit (``commit_req``, ``commit_tag``)
-     - +580.9 ps
-     - +12.0 ps
+     - +581.2 ps
+     - +12.1 ps
    * - register port, core synchronizer
-     - +510.6 ps
+     - +508.1 ps
      - +9.3 ps
+
+The four ``u_config/u_sync_fabric`` registers stand at the top of the
+database's module tree, so ``make cr-paths`` on the database itself leaves
+their nets without parasitics. It reads +328.6 ps and +29.3 ps for the fabric
+synchronizer and +20.9 ps of FF hold for the handshake group (at
+``core_in_reset``, whose input comes from that synchronizer); the other
+groups read the same.
 
 ECO steps
 ~~~~~~~~~

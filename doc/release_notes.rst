@@ -3,8 +3,9 @@ Guttera-MRG release notes
 
 Guttera-MRG goes to chip integration as a routed hard macro in ASAP7, with
 the views that the integration notes (Guttera-MRG integration notes)
-describe. Releases 1.0, 1.1 and 1.2 are signed off and released; release
-1.3 is in progress. Each
+describe. Releases 1.0, 1.1 and 1.2 are signed off and released. Release
+1.3 is signed off on its ECO database, and its clean-checkout ``make
+signoff`` has not run. Each
 release below is the commit whose README and these notes name it, and each
 stays buildable from its own commit. Since release 1.2 the lock also holds
 the grade's limits file, which the earlier commits predate; copy
@@ -12,8 +13,8 @@ the grade's limits file, which the earlier commits predate; copy
 before their ``make signoff``, or their ``lock`` check fails on that file
 alone.
 
-Release 1.3 (in progress, not signed off)
------------------------------------------
+Release 1.3
+-----------
 
 Release 1.3 mends the commit and reset crossings, as a functional ECO on
 release 1.2's routed database (Guttera-MRG interface, "Registers", "Commit
@@ -21,14 +22,12 @@ and register sets" and "Reset"; Guttera-MRG plan, "Crossing mends (release
 1.3)"). It also mends an RTL assertion of the collocated window that the
 interface's reset rules break, which is not in the netlist. It builds on
 release 1.2, whose RTL, constraints, flow scripts and testbench stay
-unchanged. At this commit it is not signed off, and release 1.2 remains the
-signed-off part (runs/crossing_eco.rst). Both crossing configurations gave
-SIGNOFF PASS on the routed ECO database of d434bac's insertion, with SS setup
-+11.71 ps at 870 ps and +84.71 ps at 943 ps and FF hold +6.49 ps, but the
-project's layout check fails on it: three new synchronizer registers were
-stitched into the scan chains away from their partner stages. The insertion
-at this head keeps each first stage followed by its second; it passes the
-layout check before routing and has not been routed or signed off.
+unchanged. Both crossing configurations gave SIGNOFF PASS on its database,
+with SS setup +11.71 ps at 870 ps and +84.71 ps at 943 ps and FF hold
++7.31 ps, also with the release bars (``--release``), and every own check
+passed on it (runs/crossing_eco.rst, "Release database"). Those runs were made on the build folder, stage by stage, from
+a start database that it kept; a clean-checkout ``make signoff`` of this
+commit has not run.
 
 .. list-table::
    :header-rows: 1
@@ -56,14 +55,17 @@ layout check before routing and has not been routed or signed off.
      - taken and cleared; the assertion allows them
    * - new cells and registers
      - none
-     - 61 cells with 8 scan registers on the routed ECO database of
-       d434bac's insertion (56 logic cells, 2 repair buffers, 3 hold buffers)
+     - 60 cells with 8 scan registers (56 logic cells, 2 repair buffers,
+       2 hold buffers); 4 release cells swapped to RVT
    * - timing at sign-off
      - SS setup +11.47 ps (870 ps), +84.47 ps (943 ps); FF hold +6.81 ps
-     - SS setup +11.71 ps (870 ps), +84.71 ps (943 ps); FF hold +6.49 ps
+     - SS setup +11.71 ps (870 ps), +84.71 ps (943 ps); FF hold +7.31 ps
    * - power at the workload's burst, drop
      - 52.67 mW at 870 ps, drop 1.65%
      - 52.68 mW at 870 ps, 48.62 mW at 943 ps, drop 1.65%
+   * - SLVT share
+     - 3.83% (2,367 of 61,760)
+     - 3.83% (2,368 of 61,820)
    * - scan chains
      - core 666 to 668, ``hclk`` 631
      - core 666 to 670, ``hclk`` 634

@@ -5,10 +5,13 @@ Release 1.3 puts the mends of the commit and reset crossings on release 1.2's
 routed final database (Guttera-MRG plan, "Crossing mends (release 1.3)"). The
 start is release 1.2 rebuilt from 8932f0e's RTL and scripts to ``7_final``
 (SS setup +11.5 ps, FF hold +7.2 ps, runs/long_term_eco.rst), kept under the
-build folder. Every run below is at 8 or 12 threads, as named. The insertion,
-route and post-route stages are those of d434bac's scripts (unchanged up to
-3f2100b), and the sign-offs and own checks ran on the tree of 3f2100b. Only
-the last insertion, under "Chain rule miss", is that of 8d4c14c.
+build folder. Every run below is at 8 or 12 threads, as named. The first
+sections are the runs of d434bac's insertion: its insertion, route and
+post-route stages are those of d434bac's scripts (unchanged up to 3f2100b),
+and its sign-offs and own checks ran on the tree of 3f2100b. The insertion
+under "Chain rule miss" is that of 8d4c14c, and the last section,
+"Release database", is the run of that insertion through route, post-route
+stages, sign-off and own checks, on which release 1.3 rests.
 
 Insertion
 ---------
@@ -235,3 +238,224 @@ and so do ``equiv`` 6 of 6, ``rtl`` 7 of 7, ``frozen`` 5 of 5 and
 the first insertion's (+11.5 ps SS setup, -7.1 ps FF hold). It has not been
 routed, taken through the post-route stages or signed off, which at this
 build's pace takes about three hours before sign-off.
+
+Release database
+----------------
+
+The chain-fixed insertion (8d4c14c's ``insert.tcl``, unchanged at e2216ea;
+``8_1_insert.odb`` as above) went through ``make cr-route NUM_CORES=12`` at
+e2216ea and ``make cr-final NUM_CORES=12`` at 996a6ac. The first run of
+``make cr-final`` did nothing: the post-route stages run with
+``5_route.odb`` marked old, so the products of d434bac's database stood
+and make took them as current. 996a6ac removes them before the copy; the
+second run then took the new route through every stage. The sign-offs and
+own checks below ran on the tree of 996a6ac plus the ``NETLIST`` option of
+scripts/crossing_paths.tcl, which no sign-off step reads.
+
+Route (3,786 s): 7 nets unrouted first for split wire ends on their own pins,
+no DRT-1231, clean at the first attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after iteration
+     - violations
+   * - 0
+     - 550
+   * - 1
+     - 248
+   * - 2
+     - 241
+   * - 3
+     - 9
+   * - 4
+     - 0
+
+Antenna check: 0 net and 0 pin violations; 82,173 filler cells; every
+supply pin connected; 13,949 um2 at 56% utilization.
+
+Release 1.2's post-route stages, each figure from the stage's own report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - SS setup (ps)
+     - FF hold (ps)
+     - change
+   * - 5_3_eco, setup and slew
+     - 393
+     - +11.8
+     - -6.6
+     - 0 swaps
+   * - 5_3_eco_hold
+     - 348
+     - +11.8
+     - +1.1
+     - 2 registers to RVT (``u_regs/g_table[1].word_q[0]``,
+       ``word_q[30]``, the two that the new ``hclk`` registers follow in
+       the chain)
+   * - 6_final
+     - 426
+     - +11.8
+     - +1.1
+     -
+   * - 7_1_hold_swaps and 7_1_hold_eco
+     - 342 and 299
+     - +11.8
+     - +8.0 (placement estimate of the new nets)
+     - 8 more cells to RVT (release registers
+       ``g_lane[2].u_lane/out_list[158]`` and ``u_regs/u_sync/sync_stage1[1]``,
+       the new ``u_regs/u_sync/sync_stage1[3]`` and five of the ECO's OAI21
+       cells), 2 hold buffers (BUFx2, RVT)
+   * - 7_2_hold_route
+     - 3,197
+     -
+     -
+     - 2 nets unrouted first for split ends; 179, 165 and 164 violations
+       after iterations 0 to 2, 0 after iteration 3; no DRT-1231
+   * - 7_final
+     - 371
+     - +11.7
+     - +7.1
+     - antenna 0; 82,172 filler cells; every supply pin connected
+
+``scripts/layout_picture.py`` on ``build/flow_cr/7_final.def`` wrote a
+doc/images/routed_1_3.png equal byte for byte to the one drawn from
+d434bac's database: the picture shows cell density in 2 um squares, and the
+two insertions placed the same cells.
+
+Sign-off of the release database (``signoff run`` with ``--record``,
+``signoff/guttera_mrg_1g15_crossing.toml`` at 8 threads, then
+``signoff/guttera_mrg_crossing.toml`` at 6 beside the own checks; 2,142 s
+for the 870 ps run)::
+
+   SIGNOFF PASS guttera_mrg_1g15_crossing: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS guttera_mrg_crossing: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - d434bac's insertion
+     - release database
+   * - SS setup, 870 ps
+     - +11.47 ps
+     - +11.71 ps
+     - +11.71 ps
+   * - SS setup, 943 ps
+     - +84.47 ps
+     - +84.71 ps
+     - +84.71 ps
+   * - FF hold, both modes
+     - +6.81 ps
+     - +6.49 ps
+     - +7.31 ps (``wb_data[198]`` to ``u_motion_store/row[454]``)
+   * - power at the workload's burst, 870 ps / 943 ps
+     - 52.67 / 48.61 mW
+     - 52.68 / 48.62 mW
+     - 52.68 / 48.62 mW
+   * - static drop, VDD / VSS
+     - 1.65%
+     - 1.65%
+     - 1.65% (11.6 mV) / 1.60% (11.2 mV)
+   * - worst data slew, SS
+     - 279 ps
+     - 279 ps
+     - 279 ps
+   * - port skew at SS, ``core_clk`` / ``hclk``
+     -
+     -
+     - 29.3 ps (limit 43.5) / 10.0 ps
+   * - frozen
+     -
+     - 61 added, 0 removed, 5 resized, 0 moved, 349 nets rerouted
+     - 60 added, 0 removed, 4 resized, 0 moved, 337 nets rerouted
+   * - mutants, patched RTL, by the design's own bench alone
+     - 96.7% all, 85.0% control
+     - 96.7% all, 85.0% control
+     - 96.7% all, 85.0% control
+   * - coverage, by the design's own bench alone
+     - 100% lines, 99.3% branches
+     - 100% lines, 99.3% branches
+     - 100% lines, 99.3% branches
+
+With the release bars, on the same database and tree, each configuration
+into a folder of its own (``signoff run ... --release --out
+build/signoff_release_1g15_crossing -j 6``, and ``--out
+build/signoff_release_crossing -j 4`` at 943 ps, both beside the own
+checks)::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS guttera_mrg_1g15_crossing: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS guttera_mrg_crossing: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check held each run's figures to the rows that the plain runs
+had just written. Mutants and coverage at the release bars count the
+design's own bench alone: 96.7% of all and 85.0% of control mutants, 100%
+of lines and 99.3% of branches.
+
+Release 1.2's two configurations ran again on the start database at
+e2216ea (3 threads each, held to their rows in runs/signoff.csv) and passed:
+``SIGNOFF PASS guttera_mrg_1g15: 29 passed`` and ``SIGNOFF PASS
+guttera_mrg: 29 passed``.
+
+Own checks (996a6ac's scripts/signoff_steps.sh without release 1.2's two
+sign-offs, the layout check given release 1.2's floorplan): ``33 passed, 0
+failed``. The layout check passed all nine of its checks::
+
+   PASS scan chains: 15 core_clk chains of 666 to 670 flops and the hclk chain of 634, within 5% on each clock and none over 670, each first synchronizer stage followed by its second
+   LAYOUT CHECK PASSED
+
+Further figures: SLVT share 3.83% (2,368 of 61,820); ``core_clk`` 64.8 ps
+spread and 406.6 ps insertion at SS, SRAM clock pins -69.6 to -31.5 ps from
+the mean register arrival; ``hclk`` 19.7 ps spread and 221.4 ps insertion.
+``make hold-endpoints`` on ``6_final`` (before the routed hold ECO) listed
+three endpoints under 6 ps in ``func`` and two in ``shift``, the scan links
+into ``u_regs/commit_tag`` (1.09 ps) and ``u_regs/u_sync/sync_stage1[3]``
+(2.65 ps) and ``hresetn`` into ``u_regs/u_sync/sync_stage1[1]`` (3.30 ps); on
+``7_final`` it lists none, with the worst FF hold at 7.11 ps in ``func`` and
+7.96 ps in ``shift`` in the flow's own timing.
+
+Database hierarchy of the new ``u_config`` registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every OpenROAD session of this database that reads a SPEF warns that it
+cannot find the four ``u_config/u_sync_fabric`` registers and their output
+nets (STA-1648, STA-1650: 416 warnings in ``make hold-endpoints``, 104 in
+each Liberty view's session; also seen in the logs of d434bac's database).
+The database keeps synthesis's module tree, and the insertion created those
+registers at its top under their full names, as no module instance
+``u_config/u_sync_fabric`` exists; the SPEF reader looks names up through
+the tree. The other new registers extend module instances that exist
+(``u_regs/u_sync``) or sit in them. The netlist view is flat, so ``make
+flat-timing`` reads every net annotated, as does sign-off, which showed no
+such warning. ``make cr-paths CR_PATHS_NETLIST=1`` (scripts/crossing_paths.tcl
+with the netlist linked in place of the database) against ``make
+cr-paths``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group
+     - database, SS setup / FF hold
+     - netlist, SS setup / FF hold
+   * - configuration, handshake
+     - +127.0 / +20.9 ps (``core_in_reset``)
+     - +127.2 / +32.4 ps (``dropped``)
+   * - configuration, fabric synchronizer
+     - +328.6 / +29.3 ps
+     - +325.4 / +35.6 ps
+   * - register port, commit
+     - +581.2 / +12.1 ps
+     - +581.2 / +12.1 ps
+   * - register port, core synchronizer
+     - +508.1 / +9.3 ps
+     - +508.1 / +9.3 ps
+
+The unannotated nets make the database reading 3.2 ps optimistic in setup
+and 11.5 ps pessimistic in hold on these groups; no verdict changes. The
+flow's post-route stages timed these registers the same way.

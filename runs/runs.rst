@@ -537,3 +537,23 @@ something. The records beside this file give the details.
      -
      -
      - crossing_eco.rst
+   * - crossing ECO (release 1.3), detailed route of that insertion (12 threads)
+     - e2216ea (insertion of 8d4c14c's script)
+     - detailed route, clean at the first attempt (3,786 s); antenna 0
+     -
+     -
+     -
+     -
+     - 0 after iteration 4 (550 after iteration 0)
+     - 13,949 (56%)
+     - crossing_eco.rst
+   * - crossing ECO (release 1.3), release 1.2's post-route stages, both crossing sign-offs and the own checks (12 threads; sign-off 8 and 6)
+     - 996a6ac
+     - final database; SIGNOFF PASS at 870 ps and at 943 ps; layout check passes; own checks 33 passed, 0 failed
+     - +11.71 (SS, 870 ps); +84.71 (943 ps)
+     - 0
+     - +7.31 (FF)
+     -
+     - 0
+     - 13,949 (56%)
+     - crossing_eco.rst

@@ -5,52 +5,54 @@ accelerator's encoder core. For each 32x32 merge estimation region it builds
 the merge lists of the 41 prediction units of the encoder's partition set and
 sends them, three PUs a beat, to the mode-decision engine, which writes back
 the motion it chose. The block is one flat level in ASAP7 with 13 SRAM
-macros and a bump-fed power grid. Release 1.2, at this commit, is signed
-off at 870 ps (1.149 GHz at SS, 0.63 V, 100 C), and the same database is
-signed off at 943 ps (1.06 GHz) as a drop-in part for release 1.1.
+macros and a bump-fed power grid. Release 1.3, at this commit, is release
+1.2's routed database with the mends of the commit and reset crossings put
+on it as a functional ECO. Its database gave SIGNOFF PASS at 870 ps (1.149
+GHz at SS, 0.63 V, 100 C) and at 943 ps (1.06 GHz, the drop-in part for
+release 1.1), and every own check passed on it; those runs were made on
+the build folder, and the clean-checkout `make signoff` that a release
+rests on has not run for it (Status). Release 1.2 is the last part signed
+off from a clean checkout.
 
-![Routed layout: line buffers and motion banks outlined and named, cell density shaded, keep-out and bumps marked](doc/images/routed.png)
+![Routed layout: line buffers and motion banks outlined and named, cell density shaded, keep-out and bumps marked](doc/images/routed_1_3.png)
 
-The routed block, 178.2 x 142.56 um (`scripts/layout_picture.py` on the final DEF of the release 1.2 build, the grade's sixth; routing and the power mesh are not drawn).
+The routed block of release 1.3, 178.2 x 142.56 um (`scripts/layout_picture.py` on `build/flow_cr/7_final.def`; routing and the power mesh are not drawn). Release 1.2's picture is doc/images/routed.png.
 
 ## Targets
 
-Figures are from the release 1.2 build (the grade's sixth build): a clean clone of 16d9927 with an empty environment, built from synthesis through every sign-off step in one run of `make signoff NUM_CORES=12 SIGNOFF_RECORD=1` (runs/speed_grade.rst, "Sixth build"; runs/signoff.csv), unless the row names another run. The commits after 16d9927 change only the README, doc/, runs/ and the layout picture.
+Figures are from release 1.3's database (runs/crossing_eco.rst, "Release database"): release 1.2's `7_final`, rebuilt from 8932f0e's RTL and scripts in the build folder, with the insertion of e2216ea routed by `make cr-route NUM_CORES=12` and taken through release 1.2's post-route stages by `make cr-final NUM_CORES=12` at 996a6ac. Sign-off ran with `--record` on the tree of 996a6ac (runs/signoff.csv), and the own checks ran from 996a6ac's scripts/signoff_steps.sh without release 1.2's two sign-offs (which passed again on the start database at e2216ea, held to their rows). The stages before routing are release 1.2's, so the gates row is its build's. Release 1.2's own figures are in doc/release_notes.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| timing closed in `func` and `shift` at sign-off, 870 ps grade | no negative slack; slew, capacitance and fanout within limits | met: setup +11.47 ps at SS and hold +6.81 ps at FF; worst data slew 279 ps (limit 320 ps), worst clock slew 24.8 ps at TT (limit 60 ps) | sign-off of `guttera_mrg_1g15` |
-| timing closed at sign-off, 943 ps grade, same database | the same | met: setup +84.47 ps, hold +6.81 ps | sign-off of `guttera_mrg` |
-| margins for the chip's flat timing, both grades | FF hold at least +6 ps and SS setup at least +8 ps at every endpoint of both modes | met: +6.81 ps hold, +11.47 ps setup at 870 ps; no endpoint under 6 ps in either mode (five in each before the routed hold ECO) | sign-off `goals`, `make hold-endpoints`, `make flat-timing` |
-| gates of the 870 ps grade | SS setup +43 ps or better placed, +34 ps or better after global route (derived from the third build) | met: placement +43.6 ps, global route +34.1 ps, FF hold at global route 10.0 ps | `make gates` |
+| timing closed in `func` and `shift` at sign-off, 870 ps grade | no negative slack; slew, capacitance and fanout within limits | met: setup +11.71 ps at SS and hold +7.31 ps at FF; worst data slew 279 ps (limit 320 ps), worst clock slew 24.8 ps at TT (limit 60 ps) | sign-off of `guttera_mrg_1g15_crossing` |
+| timing closed at sign-off, 943 ps grade, same database | the same | met: setup +84.71 ps, hold +7.31 ps | sign-off of `guttera_mrg_crossing` |
+| margins for the chip's flat timing, both grades | FF hold at least +6 ps and SS setup at least +8 ps at every endpoint of both modes | met: +7.31 ps hold, +11.71 ps setup at 870 ps; no endpoint under 6 ps in either mode (three in `func` and two in `shift` before the routed hold ECO, all at registers that the ECO adds or feeds) | sign-off `goals`, `make hold-endpoints`, `make flat-timing` |
+| gates of the 870 ps grade | SS setup +43 ps or better placed, +34 ps or better after global route (derived from the third build) | met on release 1.2's build: placement +43.6 ps, global route +34.1 ps, FF hold at global route 10.0 ps | `make gates` |
 | drop-in part for release 1.1 | outline, pins and obstructions of release 1.1's abstract | equal; the check rejects a moved `list_valid` | `make compare-abstract` |
 | die area (outline fixed at RTL freeze) | at most 25,404.2 um2 | 25,404.2 um2 | sign-off `placement` and `goals` |
-| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 3.83% (2,367 of 61,760) | `make vt-share` |
-| static IR drop per rail at 1.25 times peak, 870 ps grade | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.65% (11.56 mV); at 1.25 times it, 2.07% | sign-off `ir` of `guttera_mrg_1g15` |
+| SLVT share of standard cells other than fill, taps and decaps | at most 25% | 3.83% (2,368 of 61,820) | `make vt-share` |
+| static IR drop per rail at 1.25 times peak, 870 ps grade | at most 3% (2.4% at the workload's power) | estimate at the workload's burst: 1.65% (11.6 mV); at 1.25 times it, 2.07% | sign-off `ir` of `guttera_mrg_1g15_crossing` |
 | loop overhead, last write-back to last list beat, beyond the list beats | at most 8 cycles | 7 (21 cycles, 14 beats) at 870 ps and at 943 ps | sign-off `bench` |
-| locked testbench | release 1.1's, unchanged, at `+period_ns=0.870` | unchanged (the lock check passes); every run passes | sign-off `lock` and `bench` |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass at 870 ps; 100% lines, 99.3% branches; 96.7% of all and 85.0% of control mutants | sign-off of `guttera_mrg_1g15` |
+| locked testbench | release 1.1's, unchanged, at `+period_ns=0.870` | unchanged (the lock check passes); every run passes on the patched RTL | sign-off `lock` and `bench` |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass at 870 ps, the crossing and fill restart runs among them; 100% lines, 99.3% branches; 96.7% of all and 85.0% of control mutants, each by the design's own bench alone | sign-off of `guttera_mrg_1g15_crossing` |
 | control outputs known after reset | every bit 0 or 1 | all known on the final netlist, bad input rejected | `make four-state` on the final netlist |
-| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | all sixteen shift; the layout check's chain rules pass | `make check-layout` and `make scan-sim` |
+| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting, each first synchronizer stage followed by its second | 15 `core_clk` chains of 666 to 670 flops and the `hclk` chain of 634; all sixteen shift; the layout check's chain rules pass | `make check-layout` and `make scan-sim` |
 | clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps, SRAM clock pins within 80 ps of the mean register arrival | `core_clk` 64.8 ps spread, 406.6 ps insertion; SRAM clock pins -69.6 to -31.5 ps | `make clock-report` |
-| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all built by `make views`; `make check-views`, `make compare-abstract`, `make flat-timing`, `make spef-compare` and `make gds-readback` pass, and each rejects its bad input | `make signoff` of the release 1.2 build (doc/release_notes.rst) |
+| hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all built by `make views` on the ECO's database; `make check-views`, `make compare-abstract`, `make flat-timing`, `make spef-compare` and `make gds-readback` pass, and each rejects its bad input | the own checks above |
 
 ## Status
 
 Release 1.3 is a functional ECO on release 1.2's routed database that mends
-the commit and reset crossings, and nothing else in the function. It is not
-signed off. Both of its sign-off configurations gave SIGNOFF PASS on the
-routed ECO database, but one of the project's own checks fails on it: the
-insertion stitched three new synchronizer registers into the scan chains
-away from their partner stages, against the chain rules (signoff/pending,
-`layout-check`). The insertion script at this head mends that, and its
-insertion passes the layout check and sign-off's `equiv`, `rtl`, `frozen`
-and `crossings`, but it has not been routed or signed off.
-Release 1.2 remains the signed-off part, and the targets above are its
-figures.
+the commit and reset crossings, and nothing else in the function. Both of
+its sign-off configurations gave SIGNOFF PASS on its database, 29 passed
+each, `equiv`, `rtl`, `frozen` and `crossings` among them, and the own
+checks ended `33 passed, 0 failed`. signoff/pending is empty. Not run: a clean-checkout
+`make signoff` of this commit, which would rebuild release 1.2 and the ECO
+from an empty build folder. Until it has run, release 1.2 is the last part
+signed off from a clean checkout.
 
 Release 1.2 as signed off has two faults in its crossings, which release 1.3
-carries the mends of (doc/design_review.rst, P4 and P5; runs/crossings.rst):
+mends (doc/design_review.rst, P4 and P5; runs/crossings.rst):
 
 - A COMMIT as the first transfer after a one-cycle `hresetn` that cut a
   commit in the last steps of its computation is closed by the cut
@@ -82,36 +84,33 @@ What stands for release 1.3:
 - ECO: `make cr-logic`, `make cr-insert`, `make cr-route`, then release 1.2's
   post-route stages in `build/flow_cr` by `make cr-final` (doc/plan.rst,
   "Crossing mends (release 1.3)"; runs/crossing_eco.rst). The logic is 56
-  cells with 8 registers. The insertion of d434bac routed clean at its
-  first attempt (12 threads), and so did the hold ECO's route in the
-  post-route stages after it (8 threads), with no DRT-1231. doc/images/routed_1_3.png draws that
-  database (`scripts/layout_picture.py` on its final DEF).
-- Sign-off of that database, from the configurations of 3f2100b (runs of
-  their own on the build folder, not a clean-checkout `make signoff`):
-  `SIGNOFF PASS guttera_mrg_1g15_crossing` and `SIGNOFF PASS
-  guttera_mrg_crossing`, 29 passed each, `equiv`, `rtl` and `frozen` among
-  them. Figures (runs/signoff.csv; runs/crossing_eco.rst, "Sign-off"):
+  cells with 8 registers; the insertion stitches each new synchronizer pair
+  together into the scan chains. The route and the hold ECO's route were
+  clean at their first attempts (12 threads, 3,786 s and 3,197 s), with no
+  DRT-1231.
+- Sign-off of that database (runs/signoff.csv; runs/crossing_eco.rst,
+  "Release database"), plain with `--record` and again with `--release`
+  (`SIGNOFF PASS`, 30 passed each, `record` 22 of 22):
 
   | figure | 870 ps | 943 ps | goal or limit |
   |---|---|---|---|
   | SS setup | +11.71 ps | +84.71 ps | at least +8 ps |
-  | FF hold, both modes | +6.49 ps | +6.49 ps | at least +6 ps |
+  | FF hold, both modes | +7.31 ps | +7.31 ps | at least +6 ps |
   | power, workload burst | 52.68 mW | 48.62 mW | no limit; release 1.2 52.67 mW at 870 ps |
   | static drop | 1.65% (11.6 mV) | | at most 2.4% |
-  | frozen | 61 cells added, 0 removed, 5 resized, 0 moved, 349 nets rerouted | | ports, pins, pin order, outline, placement kept |
+  | frozen | 60 cells added, 0 removed, 4 resized, 0 moved, 337 nets rerouted | | ports, pins, pin order, outline, placement kept |
   | bench, coverage, mutants (patched RTL) | every run; 100% lines, 99.3% branches; 96.7% all, 85.0% control | | 90%, 90%, 85%, 70% |
 
-- Own checks on that database (a copy of 3f2100b's scripts/signoff_steps.sh
-  without release 1.2's two sign-offs, which passed on the same start
-  database before and were not run again): 32 passed, 1 failed. The failed step is the
-  layout check. In that run it stopped on the missing floorplan of the ECO's
-  folder, and run by hand with release 1.2's floorplan (now the script's
-  setting) it fails the chain rule, as above. The gates, SLVT share (3.83%),
-  clock reports at SS, TT and FF (`core_clk` 64.8 ps spread, 406.7 ps
-  insertion; SRAM clock pins -69.5 to -31.6 ps), scan shift, four-state
-  reset, views and their checks, abstract against release 1.1's, flat
-  timing, SPEF and GDS read-back passed, and each of their bad inputs was
-  rejected. No endpoint is under 6 ps of FF hold in either mode.
+- Own checks on that database (996a6ac's scripts/signoff_steps.sh without
+  release 1.2's two sign-offs): 33 passed, 0 failed. The layout check
+  passes every rule, the chain rule among them. The gates, SLVT share
+  (3.83%), clock reports at SS, TT and FF, scan shift through all sixteen
+  chains, four-state reset, views and their checks, abstract against
+  release 1.1's, flat timing, SPEF and GDS read-back passed, and each of
+  their bad inputs was rejected. No endpoint is under 6 ps of FF hold in
+  either mode.
+- A first routed insertion (d434bac) also passed both sign-offs but failed
+  the layout check's chain rule; its figures stay in runs/crossing_eco.rst.
 - The long-term reference change is deferred and is not in any release. Its
   patches and ECO scripts stay in `eco/long_term`, outside the build and
   CI, and run at d981da5, where their make targets, design files and
@@ -168,16 +167,35 @@ Stated in runs/, doc/release_notes.rst, doc/design_review.rst and
 doc/verification.rst:
 
 - Release 1.2 as signed off has the two crossing faults given under
-  Status. Their mends are in release 1.3, which is not signed off.
+  Status. Their mends are in release 1.3.
 - The loop figure of 21 cycles holds when the command for a region is
   accepted at least 7 cycles before the previous region's first write-back
   beat and the fills it waits for at least 13 cycles before the previous
   region's last write-back beat (runs/loop_leads.rst). The workload run keeps both
   leads and never tests the limits.
-- Release 1.3 is not signed off, for the chain rule miss given under
-  Status. No clean-checkout `make signoff` of release 1.3 has run; its
-  pieces ran on the build folder, and release 1.2's two sign-offs were not
-  run again on the unchanged start database (runs/crossing_eco.rst).
+- No clean-checkout `make signoff` of release 1.3 has run. Its pieces ran
+  on the build folder from a start database that the build folder kept
+  (release 1.2 rebuilt from 8932f0e), one stage at a time, and the sign-off
+  steps ran from a copy of scripts/signoff_steps.sh without release 1.2's
+  two sign-offs, which ran apart on the same start database
+  (runs/crossing_eco.rst). By the stage times on record, the whole run
+  would take about seven and a half hours (release 1.2's build with its
+  routed hold ECO, the ECO's two routes of about an hour each, sign-off and
+  own checks); that is an estimate, not a run.
+- The ECO's four registers in `u_config/u_sync_fabric` stand at the top of
+  the database's module tree, while every other cell sits in its module
+  instance. OpenROAD sessions that read the database and a SPEF therefore
+  leave those registers' pins and their output nets unannotated (STA-1648,
+  STA-1650): release 1.2's post-route stages, `make hold-endpoints`, `make
+  clock-report`, `make cr-paths` and the Liberty views time them without
+  their wires. Sign-off's logs show no such warning, and `make
+  flat-timing` and `make cr-paths CR_PATHS_NETLIST=1` read the flat
+  netlist and annotate them. On the ECO's
+  register groups the two readings differ by at most 11.5 ps (fabric
+  synchronizer SS setup +328.6 ps from the database against +325.4 ps from
+  the netlist; handshake FF hold +20.9 against +32.4 ps), where every group
+  has +127 ps or more of setup and +9.3 ps or more of hold. The insertion
+  does not yet add a module instance for a new submodule.
 - The crossing tests' weaknesses (doc/verification.rst, "Commit and reset
   crossings"): lists are checked for one CTU of one case, `core_reset_status`
   sends no traffic, `fill_restart` cuts one fill of one CTU, a run stops at
@@ -266,18 +284,13 @@ restart runs at both periods, `make crossing-bad`, `make cr-logic` and
 `signoff validate` on the 943 ps crossing configuration. It closes with a line
 `N passed, N failed`. The goals are left to the full sign-off, because the
 grade's slack goals need the routed layout's slack. A dry run on a clean
-clone of a3049b7 with an empty environment gave 18 passed, 0 failed in
-28 min 0 s, 7 min 22 s of it in the release 1.3 steps. Its crossing
-function check passed bench 16 of 16, coverage at 100% of lines and 99.3% of
-branches, and mutants at 96.7% of all and 85.0% of control, on the patched
-RTL. The later commits change, besides the README, doc/ and runs/, the
-wording of a crossing reason in the two crossing configurations, the
-`FLOORPLAN` setting of `make check-layout`, the insertion script (which CI
-does not run), the sign-off steps and signoff/pending. After them `signoff
-validate` passed on `guttera_mrg_1g15`, `guttera_mrg`, `guttera_mrg_1g15_crossing` and
-`guttera_mrg_crossing`, `signoff run --only lock` on the 870 ps crossing
-configuration, and `make check-layout-bad` within the own checks; CI itself
-was not run again.
+clone of 996a6ac with an empty environment gave 18 passed, 0 failed in
+30 min 1 s, beside the release 1.3 own checks. Its crossing
+function check passed bench 16 of 16, coverage at 100% of lines and 99.3%
+of branches, and mutants at 96.7% of all and 85.0% of control, on the
+patched RTL. The later commits change the README,
+doc/, runs/, signoff/pending (now empty) and the `NETLIST` option of
+`make cr-paths`, which CI does not run.
 
 `make signoff` builds release 1.2 from the checkout to GDS at 870 ps, the
 routed hold ECO included, runs `signoff run` with

@@ -17,9 +17,10 @@ picoseconds are release 1.1's. The release 1.2 build's abstract equals
 release 1.1's in outline, pins and obstructions (``make compare-abstract``).
 
 Release 1.3 is a functional ECO on release 1.2's routed database that mends
-the commit and reset crossings (Release 1.3 crossing mends). It is not signed
-off. The sections Resets and Register commit across the clocks give release
-1.3's behaviour. The figures of these notes are release 1.2's, except in the
+the commit and reset crossings (Release 1.3 crossing mends). Its database is
+signed off at 870 ps and at 943 ps; no clean-checkout ``make signoff`` has
+rebuilt it yet. The sections Resets and Register commit across the clocks
+give release 1.3's behaviour. The figures of these notes are release 1.2's, except in the
 section Release 1.3 crossing mends.
 
 The figures in these notes come from the release 1.2 build, which is the
@@ -645,7 +646,12 @@ The ECO keeps release 1.2's outline, pins, pin order, bumps and placement,
 and adds 60 cells in free sites. On its routed database (run record
 "Crossing ECO (release 1.3)", "Release database"), sign-off read these
 figures. The views of release 1.3 are ``make views`` on that database; no
-clean-checkout ``make signoff`` has rebuilt them yet.
+clean-checkout ``make signoff`` has rebuilt them yet. The Liberty models are
+timed from the database with its SPEF, in which the four
+``u_config/u_sync_fabric`` registers' nets go unannotated (they stand at the
+top of the database's module tree). Those registers lie inside the block,
+on no port's path, and the netlist and SPEF views themselves are complete:
+``make flat-timing`` annotates every loaded net.
 
 .. list-table::
    :header-rows: 1

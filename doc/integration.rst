@@ -649,9 +649,11 @@ figures. The views of release 1.3 are ``make views`` on that database; no
 clean-checkout ``make signoff`` has rebuilt them yet. The Liberty models are
 timed from the database with its SPEF, in which the four
 ``u_config/u_sync_fabric`` registers' nets go unannotated (they stand at the
-top of the database's module tree). Those registers lie inside the block,
-on no port's path, and the netlist and SPEF views themselves are complete:
-``make flat-timing`` annotates every loaded net.
+top of the database's module tree). Their synchronous reset comes from
+``rst_n``, among the thousands of registers that it reaches; whether any arc
+of the models rests on those nets was not checked. The netlist and SPEF
+views themselves are complete: ``make flat-timing`` annotates every loaded
+net.
 
 .. list-table::
    :header-rows: 1

@@ -20,8 +20,8 @@ Release 1.3 is a functional ECO on release 1.2's routed database that mends
 the commit and reset crossings (Release 1.3 crossing mends). Its database is
 signed off at 870 ps and at 943 ps; no clean-checkout ``make signoff`` has
 rebuilt it yet. The sections Resets and Register commit across the clocks
-give release 1.3's behaviour. The figures of these notes are release 1.2's, except in the
-section Release 1.3 crossing mends.
+give release 1.3's behaviour. The figures of these notes are release 1.2's,
+except in the section Release 1.3 crossing mends.
 
 The figures in these notes come from the release 1.2 build, which is the
 grade's sixth build. It is a clean clone of commit 16d9927, built from

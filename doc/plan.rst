@@ -766,8 +766,8 @@ between the clocks through a two-stage synchronizer that the existing
 and the OR at the synchronizers' D pins have 2.0 ns. On ``core_clk`` the
 deepest new term is the tag compare into ``commit_ack`` and ``dropped``,
 two gates behind the synchronizer's output. ``make cr-paths
-CR_PATHS_NETLIST=1`` on release 1.3's routed database (its netlist, with its
-SPEF) reads:
+CR_PATHS_NETLIST=1`` (the script of 79fb3fc) on release 1.3's routed
+database (its netlist, with its SPEF) reads:
 
 .. list-table::
    :header-rows: 1
@@ -788,12 +788,11 @@ SPEF) reads:
      - +508.1 ps
      - +9.3 ps
 
-The four ``u_config/u_sync_fabric`` registers stand at the top of the
-database's module tree, so ``make cr-paths`` on the database itself leaves
-their nets without parasitics. It reads +328.6 ps and +29.3 ps for the fabric
-synchronizer and +20.9 ps of FF hold for the handshake group (at
-``core_in_reset``, whose input comes from that synchronizer); the other
-groups read the same.
+The netlist is read in place of the database because the four
+``u_config/u_sync_fabric`` registers stand at the top of the database's
+module tree, where a SPEF read onto the database leaves their nets
+unannotated (run record "Crossing ECO (release 1.3)", "Database hierarchy of
+the new u_config registers").
 
 ECO steps
 ~~~~~~~~~

@@ -25,9 +25,9 @@ release 1.2, whose RTL, constraints, flow scripts and testbench stay
 unchanged. Both crossing configurations gave SIGNOFF PASS on its database,
 with SS setup +11.71 ps at 870 ps and +84.71 ps at 943 ps and FF hold
 +7.31 ps, also with the release bars (``--release``), and every own check
-passed on it (runs/crossing_eco.rst, "Release database"). Those runs were made on the build folder, stage by stage, from
-a start database that it kept; a clean-checkout ``make signoff`` of this
-commit has not run.
+passed on it (runs/crossing_eco.rst, "Release database"). Those runs were
+made on the build folder, stage by stage, from a start database that it
+kept; a clean-checkout ``make signoff`` of this commit has not run.
 
 .. list-table::
    :header-rows: 1

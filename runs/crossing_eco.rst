@@ -323,13 +323,14 @@ Release 1.2's post-route stages, each figure from the stage's own report:
 
 ``scripts/layout_picture.py`` on ``build/flow_cr/7_final.def`` wrote a
 doc/images/routed_1_3.png equal byte for byte to the one drawn from
-d434bac's database: the picture shows cell density in 2 um squares, and the
-two insertions placed the same cells.
+d434bac's database. The picture draws cell density in 2 um squares, which
+the two insertions leave the same; the placements were not compared cell by
+cell.
 
 Sign-off of the release database (``signoff run`` with ``--record``,
-``signoff/guttera_mrg_1g15_crossing.toml`` at 8 threads, then
-``signoff/guttera_mrg_crossing.toml`` at 6 beside the own checks; 2,142 s
-for the 870 ps run)::
+``signoff/guttera_mrg_1g15_crossing.toml`` at 8 threads and
+``signoff/guttera_mrg_crossing.toml`` at 6, started together by the copy of
+the sign-off steps named below; 2,142 s for the 870 ps run)::
 
    SIGNOFF PASS guttera_mrg_1g15_crossing: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS guttera_mrg_crossing: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -403,9 +404,11 @@ e2216ea (3 threads each, held to their rows in runs/signoff.csv) and passed:
 ``SIGNOFF PASS guttera_mrg_1g15: 29 passed`` and ``SIGNOFF PASS
 guttera_mrg: 29 passed``.
 
-Own checks (996a6ac's scripts/signoff_steps.sh without release 1.2's two
-sign-offs, the layout check given release 1.2's floorplan): ``33 passed, 0
-failed``. The layout check passed all nine of its checks::
+Own checks (an uncommitted copy of 996a6ac's scripts/signoff_steps.sh that
+leaves out release 1.2's two sign-offs and starts both crossing sign-offs
+together, at 8 and 6 threads, where the committed script runs the 870 ps
+one alone at 12 first; the layout check given release 1.2's floorplan):
+``33 passed, 0 failed``. The layout check passed all nine of its checks::
 
    PASS scan chains: 15 core_clk chains of 666 to 670 flops and the hclk chain of 634, within 5% on each clock and none over 670, each first synchronizer stage followed by its second
    LAYOUT CHECK PASSED
@@ -425,15 +428,16 @@ Database hierarchy of the new ``u_config`` registers
 
 Every OpenROAD session of this database that reads a SPEF warns that it
 cannot find the four ``u_config/u_sync_fabric`` registers and their output
-nets (STA-1648, STA-1650: 416 warnings in ``make hold-endpoints``, 104 in
-each Liberty view's session; also seen in the logs of d434bac's database).
-The database keeps synthesis's module tree, and the insertion created those
-registers at its top under their full names, as no module instance
-``u_config/u_sync_fabric`` exists; the SPEF reader looks names up through
-the tree. The other new registers extend module instances that exist
-(``u_regs/u_sync``) or sit in them. The netlist view is flat, so ``make
-flat-timing`` reads every net annotated, as does sign-off, which showed no
-such warning. ``make cr-paths CR_PATHS_NETLIST=1`` (scripts/crossing_paths.tcl
+nets (STA-1648, STA-1650: 368 warnings in each session of ``make
+hold-endpoints`` on ``7_final``, 352 in each of release 1.2's post-route
+stages, 92 in each Liberty view's session; also seen in the logs of
+d434bac's database). No warning names another register. The database keeps
+synthesis's module tree, and the insertion created those registers at its
+top under their full names, as no module instance ``u_config/u_sync_fabric``
+exists; that the SPEF reader then fails to find them through the tree is
+our reading of the warnings, not traced in the tool's source. The netlist
+view is flat, and ``make flat-timing`` reads every loaded net annotated.
+Sign-off's logs of both configurations hold no such warning. ``make cr-paths CR_PATHS_NETLIST=1`` (scripts/crossing_paths.tcl
 with the netlist linked in place of the database) against ``make
 cr-paths``:
 
@@ -458,4 +462,5 @@ cr-paths``:
 
 The unannotated nets make the database reading 3.2 ps optimistic in setup
 and 11.5 ps pessimistic in hold on these groups; no verdict changes. The
-flow's post-route stages timed these registers the same way.
+flow's post-route stages timed these registers the same way (the warnings
+above), so their setup and hold repair saw them without their wires.

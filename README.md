@@ -20,7 +20,7 @@ The routed block of release 1.3, 178.2 x 142.56 um (`scripts/layout_picture.py` 
 
 ## Targets
 
-Figures are from release 1.3's database (runs/crossing_eco.rst, "Release database"): release 1.2's `7_final`, rebuilt from 8932f0e's RTL and scripts in the build folder, with the insertion of e2216ea routed by `make cr-route NUM_CORES=12` and taken through release 1.2's post-route stages by `make cr-final NUM_CORES=12` at 996a6ac. Sign-off ran with `--record` on the tree of 996a6ac (runs/signoff.csv), and the own checks ran from 996a6ac's scripts/signoff_steps.sh without release 1.2's two sign-offs (which passed again on the start database at e2216ea, held to their rows). The stages before routing are release 1.2's, so the gates row is its build's. Release 1.2's own figures are in doc/release_notes.rst.
+Figures are from release 1.3's database (runs/crossing_eco.rst, "Release database"): release 1.2's `7_final`, rebuilt from 8932f0e's RTL and scripts in the build folder, with the insertion of e2216ea routed by `make cr-route NUM_CORES=12` and taken through release 1.2's post-route stages by `make cr-final NUM_CORES=12` at 996a6ac. Sign-off ran with `--record` on the tree of 996a6ac (runs/signoff.csv), and the own checks ran from an uncommitted copy of 996a6ac's scripts/signoff_steps.sh that leaves out release 1.2's two sign-offs (which passed again on the start database at e2216ea, held to their rows) and starts both crossing sign-offs together. The stages before routing are release 1.2's, so the gates row is its build's. Release 1.2's own figures are in doc/release_notes.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Figures are from release 1.3's database (runs/crossing_eco.rst, "Release databas
 | locked testbench | release 1.1's, unchanged, at `+period_ns=0.870` | unchanged (the lock check passes); every run passes on the patched RTL | sign-off `lock` and `bench` |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 85% of all and 70% of control mutants | all runs pass at 870 ps, the crossing and fill restart runs among them; 100% lines, 99.3% branches; 96.7% of all and 85.0% of control mutants, each by the design's own bench alone | sign-off of `guttera_mrg_1g15_crossing` |
 | control outputs known after reset | every bit 0 or 1 | all known on the final netlist, bad input rejected | `make four-state` on the final netlist |
-| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting, each first synchronizer stage followed by its second | 15 `core_clk` chains of 666 to 670 flops and the `hclk` chain of 634; all sixteen shift; the layout check's chain rules pass | `make check-layout` and `make scan-sim` |
+| scan chains | 16, the chains of one clock within 5%, none longer than the longest `core_clk` chain, each shifting | 15 `core_clk` chains of 666 to 670 flops and the `hclk` chain of 634; all sixteen shift; the layout check's chain rules pass, each first synchronizer stage followed by its second among them | `make check-layout` and `make scan-sim` |
 | clock skew at SS (own limit) | register spread at most 100 ps, insertion at most 500 ps, SRAM clock pins within 80 ps of the mean register arrival | `core_clk` 64.8 ps spread, 406.6 ps insertion; SRAM clock pins -69.6 to -31.5 ps | `make clock-report` |
 | hand-off views | GDS, LEF, Liberty for `func` and `shift` at each corner, netlist, SPEF, SDC, bump map, IR map | all built by `make views` on the ECO's database; `make check-views`, `make compare-abstract`, `make flat-timing`, `make spef-compare` and `make gds-readback` pass, and each rejects its bad input | the own checks above |
 
@@ -101,8 +101,8 @@ What stands for release 1.3:
   | frozen | 60 cells added, 0 removed, 4 resized, 0 moved, 337 nets rerouted | | ports, pins, pin order, outline, placement kept |
   | bench, coverage, mutants (patched RTL) | every run; 100% lines, 99.3% branches; 96.7% all, 85.0% control | | 90%, 90%, 85%, 70% |
 
-- Own checks on that database (996a6ac's scripts/signoff_steps.sh without
-  release 1.2's two sign-offs): 33 passed, 0 failed. The layout check
+- Own checks on that database (the copy of the sign-off steps named under
+  Targets): 33 passed, 0 failed. The layout check
   passes every rule, the chain rule among them. The gates, SLVT share
   (3.83%), clock reports at SS, TT and FF, scan shift through all sixteen
   chains, four-state reset, views and their checks, abstract against

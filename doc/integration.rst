@@ -600,10 +600,13 @@ operation. The crossings are all inside the block:
    * - shadow registers into the core's ``next`` set
      - ``u_regs.picture_q``, ``u_regs.slice_q``, ``u_regs.poc_q``,
        ``u_regs.g_table[*].word_q``
-     - qualified: read only between the synchronized request and the
-       acknowledge, while the fabric holds them still. The fabric takes only
-       an acknowledge with the request's tag, so it never opens the shadows
-       under a copy that it has not seen acknowledged
+     - qualified: a commit that ``hresetn`` does not cut reads them only
+       between the synchronized request and the acknowledge, while the
+       fabric holds them still. The fabric takes only an acknowledge with the
+       request's tag. A computation that ``hresetn`` cuts may read shadows
+       that software is changing. It is never acknowledged, and its set is
+       never used, because software commits again before the next slice
+       start
    * - core reset
      - ``rst_n``
      - asynchronous assertion, released through ``u_reset_sync``

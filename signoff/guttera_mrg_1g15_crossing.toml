@@ -105,7 +105,7 @@ reason = "the commit request with its tag, the acknowledge with the tag it retur
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.picture_q", "u_regs.slice_q", "u_regs.poc_q", "u_regs.g_table[*].word_q"]
-reason = "the shadow register set is read by the core only between the synchronized commit request and the acknowledge, while the fabric holds it still; the fabric takes only an acknowledge that returns the request's tag, so a commit that hresetn cut never closes a later one, and a computation whose request falls or changes its tag is not acknowledged"
+reason = "a commit that hresetn does not cut reads the shadow register set only between the synchronized commit request and the acknowledge, while the fabric holds it still, and the fabric takes only an acknowledge that returns the request's tag; a computation that hresetn cuts may read shadows that software is changing, but it is never acknowledged and its set is never used, because software commits again before the next slice start"
 
 # POWER
 # The window is one list burst of the workload run, in which every lane issues each cycle. Averaged over the

@@ -464,3 +464,37 @@ The unannotated nets make the database reading 3.2 ps optimistic in setup
 and 11.5 ps pessimistic in hold on these groups; no verdict changes. The
 flow's post-route stages timed these registers the same way (the warnings
 above), so their setup and hold repair saw them without their wires.
+
+Sign-off with the cut-commit reason (f0b0759)
+---------------------------------------------
+
+f0b0759 gives the shadow register set's qualified crossing a new reason in
+both crossing configurations: a commit that ``hresetn`` does not cut reads
+the set only between the synchronized request and the acknowledge, while the
+fabric holds it still, and a computation that ``hresetn`` cuts may read
+shadows that software is changing but is never acknowledged, and its set is
+never used, because software commits again before the next slice start. The
+reason it replaced said that the fabric never opens the shadows under a copy
+that it has not seen acknowledged, which is false after a one-cycle
+``hresetn`` cuts a commit: the fabric then serves the next transfers at once
+while the core goes on computing the cut copy.
+
+Both configurations ran again on the release database above, from the
+tree of f0b0759, one after the other at 3 threads each beside the clean
+build below, each into a folder of its own (``--out
+build/so_f0b0759/NAME``), without ``--record``, so that the record check
+held each run to its rows in runs/signoff.csv::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS guttera_mrg_1g15_crossing: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS guttera_mrg_crossing: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The 870 ps run took 4,698 s, the 943 ps run about 3,970 s. The figures
+equal the rows: SS setup +11.71 ps and +84.71 ps, FF hold +7.31 ps, 52.68
+and 48.62 mW. The reports do not print a crossing's reason, so these runs
+show that the configurations with the new text are read and pass, not what
+the crossings check made of the words.
+
+A CI dry run of a clean clone of f0b0759 with an empty home (``bash
+.ci/run``): ``18 passed, 0 failed`` in 33 min 20 s.

@@ -557,3 +557,13 @@ something. The records beside this file give the details.
      - 0
      - 13,949 (56%)
      - crossing_eco.rst
+   * - crossing ECO (release 1.3), both crossing sign-offs again with the shadow crossing's new reason, on the release database (3 threads each)
+     - f0b0759
+     - SIGNOFF PASS at 870 ps and at 943 ps, 30 passed each, held to their rows
+     - +11.71 (SS, 870 ps); +84.71 (943 ps)
+     - 0
+     - +7.31 (FF)
+     -
+     - 0
+     - 13,949 (56%)
+     - crossing_eco.rst

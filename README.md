@@ -46,7 +46,11 @@ Release 1.3 is a functional ECO on release 1.2's routed database that mends
 the commit and reset crossings, and nothing else in the function. Both of
 its sign-off configurations gave SIGNOFF PASS on its database, 29 passed
 each, `equiv`, `rtl`, `frozen` and `crossings` among them, and the own
-checks ended `33 passed, 0 failed`. signoff/pending is empty. Not run: a clean-checkout
+checks ended `33 passed, 0 failed`. At f0b0759, which changed only the
+reason given for the shadow registers' qualified crossing, both ran again
+on the same database and passed, 30 passed each, the record check holding
+their figures to runs/signoff.csv (runs/crossing_eco.rst, "Sign-off with
+the cut-commit reason"). signoff/pending is empty. Not run: a clean-checkout
 `make signoff` of this commit, which would rebuild release 1.2 and the ECO
 from an empty build folder. Until it has run, release 1.2 is the last part
 signed off from a clean checkout.

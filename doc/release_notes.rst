@@ -5,7 +5,7 @@ Guttera-MRG goes to chip integration as a routed hard macro in ASAP7, with
 the views that the integration notes (Guttera-MRG integration notes)
 describe. Releases 1.0, 1.1 and 1.2 are signed off and released. Release
 1.3 is signed off on its ECO database, and its clean-checkout ``make
-signoff`` has not run. Each
+signoff`` has not ended. Each
 release below is the commit whose README and these notes name it, and each
 stays buildable from its own commit. Since release 1.2 the lock also holds
 the grade's limits file, which the earlier commits predate; copy
@@ -27,7 +27,10 @@ with SS setup +11.71 ps at 870 ps and +84.71 ps at 943 ps and FF hold
 +7.31 ps, also with the release bars (``--release``), and every own check
 passed on it (runs/crossing_eco.rst, "Release database"). Those runs were
 made on the build folder, stage by stage, from a start database that it
-kept; a clean-checkout ``make signoff`` of this commit has not run.
+kept. A clean-checkout ``make signoff`` of f0b0759 has rebuilt release
+1.2's final database, identical in netlist and DEF to that start, and the
+ECO's insertion, and has not yet run the ECO's route, its post-route stages
+or the sign-off steps.
 
 .. list-table::
    :header-rows: 1

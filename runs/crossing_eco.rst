@@ -498,3 +498,60 @@ the crossings check made of the words.
 
 A CI dry run of a clean clone of f0b0759 with an empty home (``bash
 .ci/run``): ``18 passed, 0 failed`` in 33 min 20 s.
+
+Clean-checkout ``make signoff`` of f0b0759 (not finished)
+---------------------------------------------------------
+
+A clean clone of f0b0759, in a folder of its own outside the checkout, ran
+``make signoff NUM_CORES=12`` with an empty home and a bare environment
+(``env -i HOME=EMPTY PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin``).
+It rebuilt release 1.2 from synthesis to ``7_final``, ran the crossing
+insertion (``8_1_insert``, 259 s), and had started the ECO's route when this
+session's runs ended. The insertion's log equals that of the release
+database's insertion line for line, but for the folder names and the thread
+count (12 here, 6 there): 108 nets to route, 58 of them new, 0 release cells
+swapped, moved or resized. The ECO's route and post-route stages and the
+sign-off steps have not run from this clone. An earlier clean clone of 79fb3fc reached
+placement before its session's runs ended, and was removed.
+
+Stage times of the clone's release 1.2 build (its ``logs/times.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+   * - synthesis
+     - 197
+   * - floorplan, grid, scan swap
+     - 110
+   * - global placement, scan stitch, detailed placement
+     - 868
+   * - clock tree
+     - 1,559
+   * - global route
+     - 1,829
+   * - detailed route
+     - 4,716
+   * - routed ECO (setup, hold, apply)
+     - 643
+   * - 6_final
+     - 367
+   * - hold swaps and hold ECO
+     - 259 and 275
+   * - hold ECO route, four runs
+     - 741, 1,991, 2,290 (each stopped by DRT-1231, naming pins whose nets
+       the next run unroutes) and 3,080 (clean)
+   * - 7_final
+     - 337
+
+``7_final``'s own report: SS setup +11.5 ps, FF hold +7.2 ps, release 1.2's
+figures. Its ``7_final.v`` and ``7_final.def`` are byte for byte those of the
+build folder's release 1.2 rebuild of 8932f0e, the start of the release
+database above; its ``7_final.spef`` differs only in the ``*DATE`` line.
+The clone took 19,262 s (5.4 h) to release 1.2's final database. The
+ECO's stages took about 2.7 h on the release database (insertion, route,
+post-route stages and hold route above), and the sign-off steps take about
+two more, so the whole clean run needs about ten hours at 12 threads, more
+than the time between two session stops. It is run in the same clone across
+sessions: make takes up at the first stage whose product is missing.

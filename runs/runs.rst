@@ -567,3 +567,13 @@ something. The records beside this file give the details.
      - 0
      - 13,949 (56%)
      - crossing_eco.rst
+   * - release 1.3 clean-clone ``make signoff`` of f0b0759, twelve threads (not finished: runs ended in the ECO's route)
+     - f0b0759
+     - release 1.2's final database (netlist and DEF identical to the release database's start) and the ECO's insertion
+     - +11.5 (SS, 7_final's own report)
+     -
+     - +7.2 (FF, 7_final's own report)
+     -
+     - 0; hold ECO route 0 in its fourth run (DRT-1231 in the first three)
+     -
+     - crossing_eco.rst

@@ -50,10 +50,15 @@ checks ended `33 passed, 0 failed`. At f0b0759, which changed only the
 reason given for the shadow registers' qualified crossing, both ran again
 on the same database and passed, 30 passed each, the record check holding
 their figures to runs/signoff.csv (runs/crossing_eco.rst, "Sign-off with
-the cut-commit reason"). signoff/pending is empty. Not run: a clean-checkout
-`make signoff` of this commit, which would rebuild release 1.2 and the ECO
-from an empty build folder. Until it has run, release 1.2 is the last part
-signed off from a clean checkout.
+the cut-commit reason"). signoff/pending is empty. Not finished: a
+clean-checkout `make signoff`, which rebuilds release 1.2 and the ECO from
+an empty build folder. A clean clone of f0b0759 rebuilt release 1.2 to its
+final database, byte for byte the netlist and DEF that the ECO was made on,
+ran the ECO's insertion, and its runs ended in the ECO's route
+(runs/crossing_eco.rst, "Clean-checkout
+make signoff of f0b0759"); the whole run needs about ten hours at 12
+threads. Until it has ended, release 1.2 is the last part signed off from
+a clean checkout.
 
 Release 1.2 as signed off has two faults in its crossings, which release 1.3
 mends (doc/design_review.rst, P4 and P5; runs/crossings.rst):
@@ -177,15 +182,17 @@ doc/verification.rst:
   beat and the fills it waits for at least 13 cycles before the previous
   region's last write-back beat (runs/loop_leads.rst). The workload run keeps both
   leads and never tests the limits.
-- No clean-checkout `make signoff` of release 1.3 has run. Its pieces ran
+- No clean-checkout `make signoff` of release 1.3 has ended. Its pieces ran
   on the build folder from a start database that the build folder kept
   (release 1.2 rebuilt from 8932f0e), one stage at a time, and the sign-off
   steps ran from a copy of scripts/signoff_steps.sh without release 1.2's
   two sign-offs, which ran apart on the same start database
-  (runs/crossing_eco.rst). By the stage times on record, the whole run
-  would take about seven and a half hours (release 1.2's build with its
-  routed hold ECO, the ECO's two routes of about an hour each, sign-off and
-  own checks); that is an estimate, not a run.
+  (runs/crossing_eco.rst). A clean clone of f0b0759 rebuilt release 1.2 to
+  `7_final` in 5.4 h, with the same netlist and DEF as that start
+  database, ran the same insertion, and stopped in the ECO's route when the
+  session's runs ended. By
+  the stage times on record, the whole run needs about ten hours at 12
+  threads; the remainder is an estimate, not a run.
 - The ECO's four registers in `u_config/u_sync_fabric` stand at the top of
   the database's module tree, while every other cell sits in its module
   instance. OpenROAD sessions that read the database and a SPEF therefore

@@ -490,7 +490,8 @@ held each run to its rows in runs/signoff.csv::
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS guttera_mrg_crossing: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The 870 ps run took 4,698 s, the 943 ps run about 3,970 s. The figures
+The 870 ps run took 4,698 s (its log); the 943 ps run about 3,970 s (the
+time between the two logs' last writes). The figures
 equal the rows: SS setup +11.71 ps and +84.71 ps, FF hold +7.31 ps, 52.68
 and 48.62 mW. The reports do not print a crossing's reason, so these runs
 show that the configurations with the new text are read and pass, not what
@@ -506,8 +507,8 @@ A clean clone of f0b0759, in a folder of its own outside the checkout, ran
 ``make signoff NUM_CORES=12`` with an empty home and a bare environment
 (``env -i HOME=EMPTY PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin``).
 It rebuilt release 1.2 from synthesis to ``7_final``, ran the crossing
-insertion (``8_1_insert``, 259 s), and had started the ECO's route when this
-session's runs ended. The insertion's log equals that of the release
+insertion (``8_1_insert``, 259 s), and was in the ECO's route when this
+record was committed; the session's stop ends that route. The insertion's log equals that of the release
 database's insertion line for line, but for the folder names and the thread
 count (12 here, 6 there): 108 nets to route, 58 of them new, 0 release cells
 swapped, moved or resized. The ECO's route and post-route stages and the
@@ -545,13 +546,16 @@ Stage times of the clone's release 1.2 build (its ``logs/times.txt``):
    * - 7_final
      - 337
 
-``7_final``'s own report: SS setup +11.5 ps, FF hold +7.2 ps, release 1.2's
+``7_final``'s stage log: SS setup +11.5 ps, FF hold +7.2 ps, release 1.2's
 figures. Its ``7_final.v`` and ``7_final.def`` are byte for byte those of the
 build folder's release 1.2 rebuild of 8932f0e, the start of the release
-database above; its ``7_final.spef`` differs only in the ``*DATE`` line.
+database above (md5 sums); its ``7_final.spef`` differs only in the
+``*DATE`` line. The two ``7_final.odb`` files differ in their bytes; they
+were not compared further.
 The clone took 19,262 s (5.4 h) to release 1.2's final database. The
 ECO's stages took about 2.7 h on the release database (insertion, route,
-post-route stages and hold route above), and the sign-off steps take about
-two more, so the whole clean run needs about ten hours at 12 threads, more
+post-route stages and hold route above), and the sign-off steps would take
+about two more (an estimate from the sign-off and own-check times above,
+not a run), so the whole clean run needs about ten hours at 12 threads, more
 than the time between two session stops. It is run in the same clone across
 sessions: make takes up at the first stage whose product is missing.

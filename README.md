@@ -44,8 +44,8 @@ Figures are from release 1.3's database (runs/crossing_eco.rst, "Release databas
 
 Release 1.3 is a functional ECO on release 1.2's routed database that mends
 the commit and reset crossings, and nothing else in the function. Both of
-its sign-off configurations gave SIGNOFF PASS on its database, 29 passed
-each, `equiv`, `rtl`, `frozen` and `crossings` among them, and the own
+its sign-off configurations gave SIGNOFF PASS on its database at 996a6ac,
+29 passed each, `equiv`, `rtl`, `frozen` and `crossings` among them, and the own
 checks ended `33 passed, 0 failed`. At f0b0759, which changed only the
 reason given for the shadow registers' qualified crossing, both ran again
 on the same database and passed, 30 passed each, the record check holding
@@ -54,10 +54,10 @@ the cut-commit reason"). signoff/pending is empty. Not finished: a
 clean-checkout `make signoff`, which rebuilds release 1.2 and the ECO from
 an empty build folder. A clean clone of f0b0759 rebuilt release 1.2 to its
 final database, byte for byte the netlist and DEF that the ECO was made on,
-ran the ECO's insertion, and its runs ended in the ECO's route
-(runs/crossing_eco.rst, "Clean-checkout
-make signoff of f0b0759"); the whole run needs about ten hours at 12
-threads. Until it has ended, release 1.2 is the last part signed off from
+ran the ECO's insertion, and was in the ECO's route at the commit of its
+record, which the session's stop ends (runs/crossing_eco.rst,
+"Clean-checkout make signoff of f0b0759"). By the stage times on record the
+whole run needs about ten hours at 12 threads. Until it has ended, release 1.2 is the last part signed off from
 a clean checkout.
 
 Release 1.2 as signed off has two faults in its crossings, which release 1.3
@@ -187,12 +187,8 @@ doc/verification.rst:
   (release 1.2 rebuilt from 8932f0e), one stage at a time, and the sign-off
   steps ran from a copy of scripts/signoff_steps.sh without release 1.2's
   two sign-offs, which ran apart on the same start database
-  (runs/crossing_eco.rst). A clean clone of f0b0759 rebuilt release 1.2 to
-  `7_final` in 5.4 h, with the same netlist and DEF as that start
-  database, ran the same insertion, and stopped in the ECO's route when the
-  session's runs ended. By
-  the stage times on record, the whole run needs about ten hours at 12
-  threads; the remainder is an estimate, not a run.
+  (runs/crossing_eco.rst). How far a clean clone of f0b0759 has got is
+  under Status.
 - The ECO's four registers in `u_config/u_sync_fabric` stand at the top of
   the database's module tree, while every other cell sits in its module
   instance. OpenROAD sessions that read the database and a SPEF therefore

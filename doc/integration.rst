@@ -17,9 +17,9 @@ picoseconds are release 1.1's. The release 1.2 build's abstract equals
 release 1.1's in outline, pins and obstructions (``make compare-abstract``).
 
 Release 1.3 is a functional ECO on release 1.2's routed database that mends
-the commit and reset crossings (Release 1.3 crossing mends). Its database is
-signed off at 870 ps and at 943 ps; no clean-checkout ``make signoff`` has
-rebuilt it yet. The sections Resets and Register commit across the clocks
+the commit and reset crossings (Release 1.3 crossing mends). It is signed
+off at 870 ps and at 943 ps, from a clean-checkout ``make signoff`` of
+1f2a072. The sections Resets and Register commit across the clocks
 give release 1.3's behaviour. The figures of these notes are release 1.2's,
 except in the section Release 1.3 crossing mends.
 
@@ -646,10 +646,11 @@ that the acknowledge returns and of the CORE_RESET bit (table above), and no
 port.
 
 The ECO keeps release 1.2's outline, pins, pin order, bumps and placement,
-and adds 60 cells in free sites. On its routed database (run record
-"Crossing ECO (release 1.3)", "Release database"), sign-off read these
-figures. The views of release 1.3 are ``make views`` on that database; no
-clean-checkout ``make signoff`` has rebuilt them yet. The Liberty models are
+and adds 60 cells in free sites. In the clean-checkout ``make signoff`` of
+1f2a072 (run record "Crossing ECO (release 1.3)", "Clean-checkout make
+signoff of 1f2a072"), sign-off read these figures on its routed database.
+The views of release 1.3 are that run's ``make views`` on the same
+database. The Liberty models are
 timed from the database with its SPEF, in which the four
 ``u_config/u_sync_fabric`` registers' nets go unannotated (they stand at the
 top of the database's module tree). Their synchronous reset comes from

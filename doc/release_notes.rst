@@ -3,9 +3,7 @@ Guttera-MRG release notes
 
 Guttera-MRG goes to chip integration as a routed hard macro in ASAP7, with
 the views that the integration notes (Guttera-MRG integration notes)
-describe. Releases 1.0, 1.1 and 1.2 are signed off and released. Release
-1.3 is signed off on its ECO database, and its clean-checkout ``make
-signoff`` has not ended. Each
+describe. Releases 1.0, 1.1, 1.2 and 1.3 are signed off and released. Each
 release below is the commit whose README and these notes name it, and each
 stays buildable from its own commit. Since release 1.2 the lock also holds
 the grade's limits file, which the earlier commits predate; copy
@@ -22,15 +20,28 @@ and register sets" and "Reset"; Guttera-MRG plan, "Crossing mends (release
 1.3)"). It also mends an RTL assertion of the collocated window that the
 interface's reset rules break, which is not in the netlist. It builds on
 release 1.2, whose RTL, constraints, flow scripts and testbench stay
-unchanged. Both crossing configurations gave SIGNOFF PASS on its database,
-with SS setup +11.71 ps at 870 ps and +84.71 ps at 943 ps and FF hold
-+7.31 ps, also with the release bars (``--release``), and every own check
-passed on it (runs/crossing_eco.rst, "Release database"). Those runs were
-made on the build folder, stage by stage, from a start database that it
-kept. A clean-checkout ``make signoff`` of f0b0759 has rebuilt release
-1.2's final database, identical in netlist and DEF to that start, and the
-ECO's insertion, and has not yet run the ECO's route, its post-route stages
-or the sign-off steps.
+unchanged. Release 1.2 as signed off has three faults, which release 1.3
+mends (Guttera-MRG design review, P4 to P6; the table below).
+
+The release 1.3 build is a clean clone of 1f2a072 with an empty build folder
+and an empty environment. One run of ``make signoff NUM_CORES=12`` rebuilt
+release 1.2, signed it off at both grades, ran the crossing ECO on its final
+database, signed off both crossing configurations and ran the own checks on
+the ECO's database (run record "Crossing ECO (release 1.3)", section
+"Clean-checkout make signoff of 1f2a072"). Each sign-off's record check held
+its figures to its rows of runs/signoff.csv. ``lock`` was not applicable in
+the clone, whose folder has no locked set beside it; ``signoff lock`` in the
+checkout at 1f2a072 passed. Release 1.3 is the commit whose
+README and these notes name it; the commits after 1f2a072 change only the
+README, doc/ and the run records.
+
+::
+
+    SIGNOFF PASS guttera_mrg_1g15: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS guttera_mrg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS guttera_mrg_1g15_crossing: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS guttera_mrg_crossing: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    35 passed, 0 failed
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +163,9 @@ What changed
 Faults found after release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 as signed off has two faults in its crossings, both mended in
-release 1.3 (Guttera-MRG design review, P4 and P5). A COMMIT as the first
+Release 1.2 as signed off has three faults, all mended in release 1.3
+(Guttera-MRG design review, P4 to P6): two in its crossings and one in an
+RTL assertion. A COMMIT as the first
 transfer after a one-cycle ``hresetn`` that cut a commit in the last steps of
 its computation may be closed by the cut request's acknowledge, and the
 slice is then listed from shadow values written after COMMIT_OPEN fell.
@@ -162,7 +174,9 @@ edges and after one that ends while ``hresetn`` is low. On release 1.2 the
 ``hresetn_commit`` runs passed with ``hresetn`` low for two ``hclk`` edges,
 and the ``core_reset_status`` runs found CORE_RESET set after every core
 reset released after ``hresetn`` had risen (doc/verification.rst, "Commit
-and reset crossings").
+and reset crossings"). The collocated window's assertion "sixteen beats of
+one CTU per slot" stops a simulation when the DMA restarts a fill as
+``rst_n`` rises, which the interface allows; it is not in the netlist.
 
 The release 1.2 build
 ~~~~~~~~~~~~~~~~~~~~~

@@ -559,3 +559,126 @@ about two more (an estimate from the sign-off and own-check times above,
 not a run), so the whole clean run needs about ten hours at 12 threads, more
 than the time between two session stops. It is run in the same clone across
 sessions: make takes up at the first stage whose product is missing.
+
+The clone above was lost with its machine before its route ended, and was
+not taken up again.
+
+Clean-checkout ``make signoff`` of 1f2a072
+------------------------------------------
+
+A clean clone of 1f2a072, in a folder of its own outside the checkout on a
+newly started machine, ran ``make signoff NUM_CORES=12`` once, from an empty
+build folder to its last step, with an empty home and a bare environment
+(``env -i HOME=EMPTY PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin``),
+under ``time``. 1f2a072 differs from f0b0759 only in README.md,
+doc/release_notes.rst, runs/crossing_eco.rst and runs/runs.rst (``git diff
+--stat``), none of which the build reads. This machine ran each stage in
+about 0.6 times the previous clone's time at the same thread count.
+
+It ended in 5 h 59 min of wall time (``real 358m57.556s``) with every
+sign-off passing and every own check passing::
+
+    SIGNOFF PASS guttera_mrg_1g15: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS guttera_mrg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS guttera_mrg_1g15_crossing: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS guttera_mrg_crossing: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    35 passed, 0 failed
+
+Each sign-off ran without ``--record``, so its record check held it to its
+rows of runs/signoff.csv (``record`` 22 of 22 in each). Every figure of the
+four reports equals its row to the row's six digits: SS setup +11.47 ps
+(870 ps) and +84.47 ps (943 ps), FF hold +6.81 ps, 52.67 and 48.61 mW for
+release 1.2; SS setup +11.71 and +84.71 ps, FF hold +7.31 ps, 52.68 and
+48.62 mW for the crossing ECO. The crossing ECO's ``frozen`` read 60 cells
+added, 0 removed, 4 resized, 0 moved and 337 nets rerouted, and ``ir`` 1.65%
+(11.6 mV) on VDD and 1.60% (11.2 mV) on VSS. ``lock`` was not applicable,
+since the clone's folder has no locked set beside it; ``signoff lock`` in
+the checkout at 1f2a072 passed the same day (0 of 24 locked files missing
+or changed, 0 pending rows). The own checks repeated the release database's
+figures: layout check passed (chains of 666 to 670 and 634 flops), SLVT
+3.83% (2,368 of 61,820), ``core_clk`` skew 64.8 ps and insertion 406.6 ps
+at SS, all sixteen chains shift, no endpoint under 6 ps of FF hold after the
+hold ECO (three in ``func`` and two in ``shift`` before it), and each bad
+input was rejected.
+
+Stage times (the clone's ``logs/times.txt`` of ``build/flow`` and
+``build/flow_cr``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+   * - synthesis
+     - 124
+   * - floorplan, grid, scan swap
+     - 75
+   * - global placement, scan stitch, detailed placement
+     - 504
+   * - clock tree
+     - 930
+   * - global route
+     - 1,173
+   * - detailed route
+     - 3,065
+   * - routed ECO (setup, hold, apply)
+     - 380
+   * - 6_final
+     - 210
+   * - hold swaps and hold ECO
+     - 191 and 182
+   * - hold ECO route, four runs
+     - 414, 1,309, 1,487 (each stopped by DRT-1231) and 1,603 (clean)
+   * - 7_final (release 1.2's final database)
+     - 214
+   * - crossing insertion (``8_1_insert``)
+     - 168
+   * - crossing route (``8_2_route``)
+     - 1,598 (clean at the first attempt)
+   * - routed ECO on the crossing database (setup, hold, apply)
+     - 369
+   * - 6_final
+     - 210
+   * - hold swaps and hold ECO
+     - 159 and 165
+   * - hold ECO route
+     - 1,609 (clean at the first attempt)
+   * - 7_final (the crossing ECO's final database)
+     - 195
+
+Release 1.2's rebuild: the hold ECO route stopped with DRT-1231 three
+times, naming ``u_list_out/skid_data[812]`` SE, then
+``u_config/cfg_active[510]`` D, then ``u_list_out/skid_data[380]`` SI and
+``g_lane[0].u_lane/out_list[87]`` SI (the sixth build's record, run record
+"Speed grade at 870 ps", names the first, second and fourth of these), and
+its fourth run was clean (430, 398, 398, 6 and 0 violations after
+iterations 0 to 4). ``7_final``'s own report read SS setup +11.5 ps and FF
+hold +7.2 ps, the release's figures.
+
+The crossing ECO repeated the release database's records above stage by
+stage: the insertion put 108 nets to route, 58 of them new, and swapped,
+moved or resized no release cell; the route unrouted the same 7 nets for
+split wire ends first and read 550, 248, 241, 9 and 0 violations after
+iterations 0 to 4; the routed ECO swapped 0 cells for setup and 2 to RVT for
+hold (SS +11.8 ps, FF +1.1 ps); the hold swaps changed 8 cells and the hold
+ECO added 2 buffers (FF +8.0 ps on its estimate); the hold route unrouted 2
+nets for split ends first and read 179, 165, 164 and 0 violations; and
+``7_final`` read SS setup +11.7 ps, FF hold +7.1 ps and 13,949 um2 at 56%
+utilization. ``scripts/layout_picture.py`` on its ``7_final.def`` drew
+doc/images/routed_1_3.png byte for byte.
+
+sha256 of this run's final products, for later rebuilds to compare with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``build/flow/7_final.v``
+     - a2b129e422f02f8224498ae41fbc2d276864022929cabbfda2020ce1f4b12435
+   * - ``build/flow/7_final.def``
+     - 996264e9d8a79b053eb01fa336bced6da152bfc610b74f4a2ab05e469c664190
+   * - ``build/flow_cr/7_final.v``
+     - e6b31c54e2f3c6a3545c0acbf99dba12c792a86267fff9413e2a086093e4ed03
+   * - ``build/flow_cr/7_final.def``
+     - 516c5d29394823d5ea2facfd644941ff989d4ded575413bd0d59016a445c4014

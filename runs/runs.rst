@@ -577,3 +577,13 @@ something. The records beside this file give the details.
      - 0; hold ECO route 0 in its fourth run (DRT-1231 in the first three)
      -
      - crossing_eco.rst
+   * - release 1.3 clean-clone ``make signoff`` of 1f2a072, twelve threads, one run from an empty build folder
+     - 1f2a072
+     - release 1.2 and the crossing ECO rebuilt; SIGNOFF PASS for release 1.2 and for both crossing configurations, each held to its rows; own checks 35 passed, 0 failed; 5 h 59 min
+     - +11.71 (SS, 870 ps); +84.71 (943 ps)
+     - 0
+     - +7.31 (FF)
+     -
+     - 0; release 1.2's hold ECO route 0 in its fourth run (DRT-1231 in the first three), the ECO's routes clean at their first runs
+     - 13,949 (56%)
+     - crossing_eco.rst

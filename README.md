@@ -7,20 +7,18 @@ sends them, three PUs a beat, to the mode-decision engine, which writes back
 the motion it chose. The block is one flat level in ASAP7 with 13 SRAM
 macros and a bump-fed power grid. Release 1.3, at this commit, is release
 1.2's routed database with the mends of the commit and reset crossings put
-on it as a functional ECO. Its database gave SIGNOFF PASS at 870 ps (1.149
-GHz at SS, 0.63 V, 100 C) and at 943 ps (1.06 GHz, the drop-in part for
-release 1.1), and every own check passed on it; those runs were made on
-the build folder, and the clean-checkout `make signoff` that a release
-rests on has not run for it (Status). Release 1.2 is the last part signed
-off from a clean checkout.
+on it as a functional ECO. It is signed off: a clean-checkout `make
+signoff` of 1f2a072 gave SIGNOFF PASS at 870 ps (1.149 GHz at SS, 0.63 V,
+100 C) and at 943 ps (1.06 GHz, the drop-in part for release 1.1), and
+every own check passed (Status).
 
 ![Routed layout: line buffers and motion banks outlined and named, cell density shaded, keep-out and bumps marked](doc/images/routed_1_3.png)
 
-The routed block of release 1.3, 178.2 x 142.56 um (`scripts/layout_picture.py` on `build/flow_cr/7_final.def`; routing and the power mesh are not drawn). Release 1.2's picture is doc/images/routed.png.
+The routed block of release 1.3, 178.2 x 142.56 um (`scripts/layout_picture.py` on `build/flow_cr/7_final.def` of the clean-checkout `make signoff` of 1f2a072, which drew this file byte for byte; routing and the power mesh are not drawn). Release 1.2's picture is doc/images/routed.png.
 
 ## Targets
 
-Figures are from release 1.3's database (runs/crossing_eco.rst, "Release database"): release 1.2's `7_final`, rebuilt from 8932f0e's RTL and scripts in the build folder, with the insertion of e2216ea routed by `make cr-route NUM_CORES=12` and taken through release 1.2's post-route stages by `make cr-final NUM_CORES=12` at 996a6ac. Sign-off ran with `--record` on the tree of 996a6ac (runs/signoff.csv), and the own checks ran from an uncommitted copy of 996a6ac's scripts/signoff_steps.sh that leaves out release 1.2's two sign-offs (which passed again on the start database at e2216ea, held to their rows) and starts both crossing sign-offs together. The stages before routing are release 1.2's, so the gates row is its build's. Release 1.2's own figures are in doc/release_notes.rst.
+Figures are from the clean-checkout `make signoff NUM_CORES=12` of 1f2a072 (runs/crossing_eco.rst, "Clean-checkout make signoff of 1f2a072"): release 1.2 rebuilt from an empty build folder, the crossing ECO on its final database, both crossing sign-offs held to their rows of runs/signoff.csv, and the own checks on the ECO's database. The stages before routing are release 1.2's, so the gates row is its build's. Release 1.2's own figures are in doc/release_notes.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,41 +41,43 @@ Figures are from release 1.3's database (runs/crossing_eco.rst, "Release databas
 ## Status
 
 Release 1.3 is a functional ECO on release 1.2's routed database that mends
-the commit and reset crossings, and nothing else in the function. Both of
-its sign-off configurations gave SIGNOFF PASS on its database at 996a6ac,
-29 passed each, `equiv`, `rtl`, `frozen` and `crossings` among them, and the own
-checks ended `33 passed, 0 failed`. At f0b0759, which changed only the
-reason given for the shadow registers' qualified crossing, both ran again
-on the same database and passed, 30 passed each, the record check holding
-their figures to runs/signoff.csv (runs/crossing_eco.rst, "Sign-off with
-the cut-commit reason"). signoff/pending is empty. Not finished: a
-clean-checkout `make signoff`, which rebuilds release 1.2 and the ECO from
-an empty build folder. A clean clone of f0b0759 rebuilt release 1.2 to its
-final database, byte for byte the netlist and DEF that the ECO was made on,
-ran the ECO's insertion, and was in the ECO's route at the commit of its
-record, which the session's stop ends (runs/crossing_eco.rst,
-"Clean-checkout make signoff of f0b0759"). By the stage times on record the
-whole run needs about ten hours at 12 threads. Until it has ended, release 1.2 is the last part signed off from
-a clean checkout.
+the commit and reset crossings, and nothing else in the function. It is
+signed off. A clean clone of 1f2a072 ran `make signoff NUM_CORES=12` with an
+empty build folder and an empty environment, in one run of 5 h 59 min: it rebuilt
+release 1.2 and signed it off at both grades, ran the crossing ECO on its
+final database, signed off both crossing configurations and ran the own
+checks on the ECO's database (runs/crossing_eco.rst, "Clean-checkout make
+signoff of 1f2a072"):
 
-Release 1.2 as signed off has two faults in its crossings, which release 1.3
-mends (doc/design_review.rst, P4 and P5; runs/crossings.rst):
+    SIGNOFF PASS guttera_mrg_1g15: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS guttera_mrg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS guttera_mrg_1g15_crossing: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS guttera_mrg_crossing: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    35 passed, 0 failed
 
-- A COMMIT as the first transfer after a one-cycle `hresetn` that cut a
-  commit in the last steps of its computation is closed by the cut
+Each sign-off's record check held its figures to its rows of
+runs/signoff.csv. `lock` was not applicable in the clone, whose folder has no locked set beside
+it; `signoff lock` in the checkout at 1f2a072 passed, with 0 of 24 locked
+files missing or changed. signoff/pending is empty. The commits after 1f2a072
+change only the README, doc/ and the run records, which the build does not
+read.
+
+Release 1.2 as signed off has three faults, which release 1.3 mends
+(doc/design_review.rst, P4 to P6; runs/crossings.rst):
+
+- Serious: a COMMIT as the first transfer after a one-cycle `hresetn` that
+  cut a commit in the last steps of its computation is closed by the cut
   request's acknowledge, and the slice is then listed from shadow values
   written after COMMIT_OPEN fell. With `hresetn` low for two `hclk` edges
-  the bench run passed at every point.
+  the same runs pass.
 - STATUS.CORE_RESET can stay 0 after a core reset of one or two `clk` edges
   and after one that ends while `hresetn` is low, so software that relies on
   it may not commit again.
+- The RTL assertion in `mrg_col_window` that checks sixteen beats of one CTU
+  per slot stops a simulation when the DMA restarts a fill as `rst_n`
+  rises, which the interface allows. The assertion is not in the netlist.
 
-Its RTL also carries an assertion in `mrg_col_window` that stops a
-simulation when the DMA restarts a fill as `rst_n` rises, which the
-interface allows (doc/design_review.rst, P6). Release 1.3 mends that
-assertion; it is not in the netlist.
-
-What stands for release 1.3:
+What release 1.3 is made of:
 
 - RTL: `eco/crossing/rtl.patch` adds a commit tag that the acknowledge
   returns, `hclk` synchronizers that `hresetn` does not reset, and a core
@@ -86,20 +86,18 @@ What stands for release 1.3:
   rtl/ (`make eco-rtl`).
 - Testbench: `eco/crossing/tb.patch` adds `+test=hresetn_commit` and
   `+test=core_reset_status`, and `eco/col_window/tb.patch` adds
-  `+test=fill_restart`. On the tree of df7e68f the crossing runs fail on
-  release 1.2's RTL and the fill restart runs on the crossing mends alone
-  (`make crossing-bad`), and all pass with both patches, where release 1.2's
-  twelve runs pass too (doc/verification.rst, "Commit and reset crossings").
+  `+test=fill_restart`. All pass with both patches, where release 1.2's
+  twelve runs pass too; `make crossing-bad`, a CI step, requires the
+  crossing runs to fail on release 1.2's RTL and the fill restart runs on
+  the crossing mends alone (doc/verification.rst, "Commit and reset
+  crossings").
 - ECO: `make cr-logic`, `make cr-insert`, `make cr-route`, then release 1.2's
   post-route stages in `build/flow_cr` by `make cr-final` (doc/plan.rst,
   "Crossing mends (release 1.3)"; runs/crossing_eco.rst). The logic is 56
   cells with 8 registers; the insertion stitches each new synchronizer pair
-  together into the scan chains. The route and the hold ECO's route were
-  clean at their first attempts (12 threads, 3,786 s and 3,197 s), with no
-  DRT-1231.
-- Sign-off of that database (runs/signoff.csv; runs/crossing_eco.rst,
-  "Release database"), plain with `--record` and again with `--release`
-  (`SIGNOFF PASS`, 30 passed each, `record` 22 of 22):
+  together into the scan chains. In the clean run the route and the hold
+  ECO's route were clean at their first attempts, with no DRT-1231.
+- Sign-off of the ECO's database in the clean run:
 
   | figure | 870 ps | 943 ps | goal or limit |
   |---|---|---|---|
@@ -110,16 +108,14 @@ What stands for release 1.3:
   | frozen | 60 cells added, 0 removed, 4 resized, 0 moved, 337 nets rerouted | | ports, pins, pin order, outline, placement kept |
   | bench, coverage, mutants (patched RTL) | every run; 100% lines, 99.3% branches; 96.7% all, 85.0% control | | 90%, 90%, 85%, 70% |
 
-- Own checks on that database (the copy of the sign-off steps named under
-  Targets): 33 passed, 0 failed. The layout check
-  passes every rule, the chain rule among them. The gates, SLVT share
+- The clean run's sign-off steps ended 35 passed, 0 failed, the four
+  sign-offs among them. On the ECO's database the layout check passes every
+  rule, the chain rule among them. The gates, SLVT share
   (3.83%), clock reports at SS, TT and FF, scan shift through all sixteen
   chains, four-state reset, views and their checks, abstract against
   release 1.1's, flat timing, SPEF and GDS read-back passed, and each of
   their bad inputs was rejected. No endpoint is under 6 ps of FF hold in
   either mode.
-- A first routed insertion (d434bac) also passed both sign-offs but failed
-  the layout check's chain rule; its figures stay in runs/crossing_eco.rst.
 - The long-term reference change is deferred and is not in any release. Its
   patches and ECO scripts stay in `eco/long_term`, outside the build and
   CI, and run at d981da5, where their make targets, design files and
@@ -131,32 +127,15 @@ What stands for release 1.3:
 
 ### Release 1.2
 
-Release 1.2 is signed off. A clean-checkout `make signoff` of 16d9927 gave
-`SIGNOFF PASS guttera_mrg_1g15` and `SIGNOFF PASS guttera_mrg` on one
-database, with SS setup +11.47 ps at 870 ps and +84.47 ps at 943 ps, FF
-hold +6.81 ps in both modes, and an empty signoff/pending. Its own checks
-ended `32 passed, 0 failed`, `make gates` among them. Every target of both
-grades and every goal of their configurations is met.
-
-The grade took six builds, each with its record in runs/speed_grade.rst.
-The first missed the global-route gate on `list_ready` into the output clock
-gate; the second missed it after the hold buffers were legalized; the third
-met every timing goal but failed sign-off's slew checks at one input pin net
-and on 17 clock pins; a fourth attempt, a move of slow input buffers inside
-the routed hold ECO, stopped with EST-0104 and was reverted. The fifth fixed
-both slew causes before the tree: global placement puts every input's first
-buffer at its pin, and the clock tree stage moves each leaf buffer that
-stands more than 10 um from its sinks beside them. It passed sign-off, but
-global route left `col_valid` into `u_col_window/col_ready` at +22.9 ps
-against the +34 ps gate, held there by a buffer that setup repair had
-inserted and could not take out. The sixth removes such repair buffers on
-the paths under the margin after the last setup repair, and met the gate
-at +34.1 ps.
-
-No RTL change was needed: the RTL and the locked testbench are release
-1.1's, the loop is 7 cycles at both periods, and the plan's budget by path
-class, SLVT allocation and gates are in doc/plan.rst ("Speed grade at 1.15
-GHz (release 1.2)").
+Release 1.2 is signed off, with the three faults above. A clean-checkout
+`make signoff` of 16d9927 gave `SIGNOFF PASS guttera_mrg_1g15` and
+`SIGNOFF PASS guttera_mrg` on one database, with SS setup +11.47 ps at 870
+ps and +84.47 ps at 943 ps, FF hold +6.81 ps in both modes, and an empty
+signoff/pending. Its own checks ended `32 passed, 0 failed`, `make gates`
+among them. Its RTL and locked testbench are release 1.1's; the loop is 7
+cycles at both periods. The plan's budget by path class, SLVT allocation
+and gates are in doc/plan.rst ("Speed grade at 1.15 GHz (release 1.2)"),
+and the six builds that the grade took are in runs/speed_grade.rst.
 
 ### Earlier releases
 
@@ -175,20 +154,21 @@ with `signoff run --only lock` for both of its configurations).
 Stated in runs/, doc/release_notes.rst, doc/design_review.rst and
 doc/verification.rst:
 
-- Release 1.2 as signed off has the two crossing faults given under
-  Status. Their mends are in release 1.3.
 - The loop figure of 21 cycles holds when the command for a region is
   accepted at least 7 cycles before the previous region's first write-back
   beat and the fills it waits for at least 13 cycles before the previous
   region's last write-back beat (runs/loop_leads.rst). The workload run keeps both
   leads and never tests the limits.
-- No clean-checkout `make signoff` of release 1.3 has ended. Its pieces ran
-  on the build folder from a start database that the build folder kept
-  (release 1.2 rebuilt from 8932f0e), one stage at a time, and the sign-off
-  steps ran from a copy of scripts/signoff_steps.sh without release 1.2's
-  two sign-offs, which ran apart on the same start database
-  (runs/crossing_eco.rst). How far a clean clone of f0b0759 has got is
-  under Status.
+- The crossing comment of constraints/func.sdc and constraints/shift.sdc,
+  which release 1.3 reads unchanged from release 1.2, says that the core
+  copies the shadow registers only while the handshake holds them still. A
+  computation that a one-cycle `hresetn` cuts may read shadows that software
+  is changing; it is never acknowledged and its set is never used (the
+  shadow crossing's reason in both crossing configurations, and
+  doc/integration.rst, "Register commit across the clocks"). The
+  constraints under the comment (one core period and no hold check on each
+  crossing path) are the same in both releases. The comment stays, since the files are
+  release 1.2's frozen constraints and an edit would rebuild the release.
 - The ECO's four registers in `u_config/u_sync_fabric` stand at the top of
   the database's module tree, while every other cell sits in its module
   instance. OpenROAD sessions that read the database and a SPEF therefore
@@ -291,13 +271,10 @@ restart runs at both periods, `make crossing-bad`, `make cr-logic` and
 `signoff validate` on the 943 ps crossing configuration. It closes with a line
 `N passed, N failed`. The goals are left to the full sign-off, because the
 grade's slack goals need the routed layout's slack. A dry run on a clean
-clone of 996a6ac with an empty environment gave 18 passed, 0 failed in
-30 min 1 s, beside the release 1.3 own checks. Its crossing
-function check passed bench 16 of 16, coverage at 100% of lines and 99.3%
-of branches, and mutants at 96.7% of all and 85.0% of control, on the
-patched RTL. The later commits change the README,
-doc/, runs/, signoff/pending (now empty) and the `NETLIST` option of
-`make cr-paths`, which CI does not run.
+clone of f0b0759 with an empty home (`bash .ci/run`) gave 18 passed, 0
+failed in 33 min 20 s (runs/crossing_eco.rst, "Sign-off with the cut-commit
+reason"); the commits after f0b0759 change only the README, doc/ and the
+run records, which CI does not read.
 
 `make signoff` builds release 1.2 from the checkout to GDS at 870 ps, the
 routed hold ECO included, runs `signoff run` with

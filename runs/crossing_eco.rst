@@ -573,7 +573,7 @@ build folder to its last step, with an empty home and a bare environment
 under ``time``. 1f2a072 differs from f0b0759 only in README.md,
 doc/release_notes.rst, runs/crossing_eco.rst and runs/runs.rst (``git diff
 --stat``), none of which the build reads. This machine ran each stage in
-about 0.6 times the previous clone's time at the same thread count.
+0.52 to 0.66 times the previous clone's time at the same thread count.
 
 It ended in 5 h 59 min of wall time (``real 358m57.556s``) with every
 sign-off passing and every own check passing::
@@ -599,7 +599,8 @@ figures: layout check passed (chains of 666 to 670 and 634 flops), SLVT
 3.83% (2,368 of 61,820), ``core_clk`` skew 64.8 ps and insertion 406.6 ps
 at SS, all sixteen chains shift, no endpoint under 6 ps of FF hold after the
 hold ECO (three in ``func`` and two in ``shift`` before it), and each bad
-input was rejected.
+input was rejected. ``make signoff`` runs sign-off without ``--release``,
+so the release bars were not run on these databases.
 
 Stage times (the clone's ``logs/times.txt`` of ``build/flow`` and
 ``build/flow_cr``):

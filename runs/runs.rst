@@ -579,7 +579,7 @@ something. The records beside this file give the details.
      - crossing_eco.rst
    * - release 1.3 clean-clone ``make signoff`` of 1f2a072, twelve threads, one run from an empty build folder
      - 1f2a072
-     - release 1.2 and the crossing ECO rebuilt; SIGNOFF PASS for release 1.2 and for both crossing configurations, each held to its rows; own checks 35 passed, 0 failed; 5 h 59 min
+     - release 1.2 and the crossing ECO rebuilt; SIGNOFF PASS for release 1.2 and for both crossing configurations, each held to its rows; sign-off steps 35 passed, 0 failed; 5 h 59 min
      - +11.71 (SS, 870 ps); +84.71 (943 ps)
      - 0
      - +7.31 (FF)

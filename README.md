@@ -178,7 +178,10 @@ doc/verification.rst:
   their wires. Sign-off's logs show no such warning, and `make
   flat-timing` and `make cr-paths CR_PATHS_NETLIST=1` read the flat
   netlist and annotate them. On the ECO's
-  register groups the two readings differ by at most 11.5 ps (fabric
+  register groups the two readings (`make cr-paths` with and without
+  `CR_PATHS_NETLIST=1` on the release database, doc/plan.rst, "Crossing
+  mends (release 1.3)"; the clean run's `make cr-paths` read the same
+  database figures) differ by at most 11.5 ps (fabric
   synchronizer SS setup +328.6 ps from the database against +325.4 ps from
   the netlist; handshake FF hold +20.9 against +32.4 ps), where every group
   has +127 ps or more of setup and +9.3 ps or more of hold. The insertion
@@ -195,6 +198,15 @@ doc/verification.rst:
   CI steps `crossing-runs` and `fill-restart-runs`.
 - The insertion's repair margins (10 ps setup, 40% slew and capacitance) are
   chosen settings, not derived.
+- `make signoff` runs sign-off without `--release`, so the release bars
+  were not run on the clean run's databases. They passed on the crossing
+  ECO's database built stage by stage in the build folder at 996a6ac (30
+  passed each; runs/crossing_eco.rst, "Release database"), whose figures
+  the clean run repeats.
+
+Of release 1.2's flow, which release 1.3 rebuilds unchanged. "This build"
+is release 1.2's sixth build, a clean clone of 16d9927 (runs/speed_grade.rst,
+"Sixth build"); the clean run of 1f2a072 read the same gate figures.
 
 - No stage stops itself on a missed gate: `make gates` judges the logs
   after the build. This build met the global-route gate by 0.1 ps (+34.1
@@ -243,7 +255,8 @@ doc/verification.rst:
   signoff`; both were run by hand on this build (runs/speed_grade.rst,
   "Sixth build").
 - Sign-off's drc deck checks 54 of the die's 270 windows. The SRAMs are
-  empty cells in the GDS. Four mutants survive, with their reasons, in
+  empty cells in the GDS. Four mutants survive (17, 90, 103 and 108 in the
+  clean run's crossing sign-offs), with their reasons, in
   doc/verification.rst. The macro views are typical only, so every figure
   that rests on them is an estimate.
 - Duplication kept from release 1.1: `eco/hold_swaps.tcl` copies the path
